@@ -1,0 +1,199 @@
+Microarchitecture
+=================
+
+This chapter fixes the module boundaries inside ``pamir_core``.
+Every module is in its own file under ``rtl/`` with the module's name.
+All signals are active high unless their name ends in ``_n``.
+Single-bit control between units in one clock domain is a registered level or a one-cycle pulse, as stated.
+
+Hierarchy
+---------
+
+``pamir_chip`` holds one pad cell for each port, the supply and corner pads, and ``u_core`` (``pamir_core``).
+A signal pad is named ``u_pad_`` followed by the port name, with a bus bit as a suffix (``u_pad_rx_i_data_3``).
+``pamir_core`` has exactly the chip's ports, with the same names and widths, and holds these instances:
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - module
+     - clock
+   * - ``u_clock_reset``
+     - ``clock_reset``
+     - all
+   * - ``u_rx_capture``
+     - ``rx_capture``
+     - RXCLK, CORE_CLK
+   * - ``u_rx_writer``
+     - ``rx_writer``
+     - CORE_CLK
+   * - ``u_store``
+     - ``sample_store``
+     - CORE_CLK
+   * - ``u_table``
+     - ``replica_table``
+     - CORE_CLK
+   * - ``u_dec_capture``
+     - ``dec_capture``
+     - DCLK, CORE_CLK
+   * - ``u_return_buffer``
+     - ``return_buffer``
+     - DCLK, CORE_CLK
+   * - ``u_canceller``
+     - ``canceller``
+     - CORE_CLK (gated)
+   * - ``u_combiner``
+     - ``combiner``
+     - CORE_CLK (gated)
+   * - ``u_tx_output``
+     - ``tx_output``
+     - CORE_CLK, TXCLK_DIV
+   * - ``u_scheduler``
+     - ``scheduler``
+     - CORE_CLK
+   * - ``u_spi_slave``
+     - ``spi_slave``
+     - SCK, CORE_CLK
+   * - ``u_spi_regs``
+     - ``spi_regs``
+     - CORE_CLK
+
+Wrappers hold every kit cell outside the pads, each as instance ``u_cell`` (``u_sram`` for memories):
+``sram_512x32`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``), ``sram_64x64`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``), ``sram_2p_256x16`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``), ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` (``sg13g2_mux2_1``) and ``sync_2ff`` (two flops in RTL, kept by name ``sync_q1`` and ``sync_q2``).
+SRAM wrappers tie every bit mask to ones, ``A_DLY`` and ``B_DLY`` to 1 and every BIST input to 0.
+
+The parameter ``LANES`` (2 or 4, default 4) is passed from ``pamir_core`` to ``sample_store``, ``canceller`` and ``combiner``.
+
+Shared wrappers
+---------------
+
+.. code-block:: verilog
+
+   module clock_gate (input clk, input en, input test_en, output gclk);
+   module clock_mux (input clk0, input clk1, input sel, output clk_out);   // sel 1 selects clk1
+   module sync_2ff #(parameter WIDTH = 1) (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
+   module sram_512x32 (input clk, input men, input wen, input ren, input [8:0] addr, input [31:0] din, output [31:0] dout);
+   module sram_64x64 (input clk, input men, input wen, input ren, input [5:0] addr, input [63:0] din, output [63:0] dout);
+   module sram_2p_256x16 (input a_clk, input a_men, input a_wen, input [7:0] a_addr, input [15:0] a_din,
+                          input b_clk, input b_men, input b_ren, input [7:0] b_addr, output [15:0] b_dout);
+
+``clock_gate`` passes ``clk`` while ``en`` or ``test_en`` was high at its last low phase.
+The test enable of every clock gate is ``scan_en``.
+
+Clocks and resets
+-----------------
+
+.. code-block:: verilog
+
+   module clock_reset (
+     input  core_clk, input rx_clk, input dclk, input spi_sck,
+     input  rst_n, input test_mode,
+     input  soft_rx_reset, input soft_dec_reset, input soft_core_reset,   // CORE_CLK register bits
+     output clk_core, output clk_txdiv, output clk_rx, output clk_dec, output clk_sck,
+     output rst_core_n,        // chip reset, CORE_CLK
+     output rst_rx_core_n,     // chip or RX soft reset, CORE_CLK
+     output rst_rx_n,          // chip or RX soft reset, RXCLK
+     output rst_dec_core_n,    // chip or DEC soft reset, CORE_CLK
+     output rst_dec_n,         // chip, DEC soft or core soft reset, DCLK
+     output rst_dp_n,          // chip or core soft reset, CORE_CLK
+     output rst_txdiv_n,       // chip or core soft reset, TXCLK_DIV
+     output rst_sck_n);        // chip reset for the SCK side: asynchronous, test_mode forces it high
+
+Each synchronized reset asserts asynchronously and releases after two edges of its clock.
+In ``test_mode`` every reset output follows ``rst_n`` directly and every domain clock output is ``core_clk`` through a ``clock_mux``.
+``clk_txdiv`` is the divider flop's output after a clock buffer and the test mux; it runs from the release of ``rst_n``.
+The core soft reset reaches the DCLK side through ``rst_dec_n``, so the slot state there is cleared with the core's.
+
+Ports between units
+-------------------
+
+RX capture and writer
+~~~~~~~~~~~~~~~~~~~~~
+
+.. code-block:: verilog
+
+   module rx_capture (
+     input clk_rx, input rst_rx_n, input clk_core, input rst_rx_core_n, input scan_en,
+     input rx_i_valid, input [5:0] rx_i_data, input rx_q_sob, input [5:0] rx_q_data,
+     output fifo_valid, output [12:0] fifo_data,   // {sob, q[5:0], i[5:0]}
+     input  fifo_pop,
+     output overflow);                           // CORE_CLK pulse, one for each sample lost
+
+The FIFO has eight entries with Gray-coded pointers.
+A sample with valid high that finds the FIFO full is lost and counted by ``overflow``.
+
+Sample store
+~~~~~~~~~~~~
+
+Pair ``P`` (0 to 2047) is four symbols, words ``2P`` and ``2P+1``, in banks ``2(P mod 4)`` and ``2(P mod 4)+1`` at row ``P/4``.
+Word bits 15:0 hold the even symbol (I in 7:0, Q in 15:8) and bits 31:16 the odd one.
+A rotation counter ``t`` (modulo ``16/LANES``) runs from reset; requester ``r`` owns group ``(t + offset_r)`` with offsets C 0, M 1, W 2 and K 3 at four lanes.
+
+.. code-block:: verilog
+
+   module sample_store #(parameter LANES = 4) (
+     input clk, input rst_n,                             // rst_dp_n
+     // W: RX writer, one word
+     input w_valid, input [11:0] w_addr, input [31:0] w_data, output w_ready,
+     // C, K, M stay inside the datapath, between sample_store, canceller and combiner
+     ...);
+
+``w_ready`` is high in the cycles in which W owns the group of ``w_addr``; a word is written in a cycle with both high.
+The C, K and M ports are defined by the datapath's author, with the write-back exactly five cycles after its read.
+
+Canceller
+~~~~~~~~~
+
+.. code-block:: verilog
+
+   module canceller #(parameter LANES = 4) (
+     input clk, input rst_n,                  // gated clock, rst_dp_n
+     input start, input [10:0] pair0, input [1:0] slot,
+     output busy,                             // from start to the last write-back
+     output done,                             // pulse in the cycle of the last write-back
+     output [8:0] estimate_cycles,            // of the pass that ended, valid with done
+     output [8:0] cancel_cycles,
+     output rb_rd_en, output [7:0] rb_rd_addr,   // slot * 64 + word
+     input  [15:0] rb_rd_data,                // valid three cycles after rb_rd_en
+     ... store ports C and K ...);
+
+Combiner
+~~~~~~~~
+
+.. code-block:: verilog
+
+   module combiner #(parameter LANES = 4) (
+     input clk, input rst_n,                  // gated clock, rst_dp_n
+     input start, input [1:0] count,
+     input [10:0] pair0_0, input [10:0] pair0_1, input [10:0] pair0_2,
+     input [7:0] phase_0, input [7:0] phase_1, input [7:0] phase_2,
+     input [11:0] header,                     // [5:0] to tx_a_data, [11:6] to tx_b_data
+     input [7:0] llr_scale,
+     output busy,                             // from start to the last LLR written to the FIFO
+     output reads_done,                       // high from the last store read until the next start
+     output llr_valid, output [12:0] llr_data,   // {sob, b[5:0], a[5:0]}
+     input  llr_ready,
+     ... store port M ...);
+
+TX output
+~~~~~~~~~
+
+.. code-block:: verilog
+
+   module tx_output (
+     input clk_core, input rst_dp_n, input clk_txdiv, input rst_txdiv_n, input scan_en,
+     input llr_valid, input [12:0] llr_data, output llr_ready,
+     output tx_a_valid, output [5:0] tx_a_data, output tx_clk, output tx_b_sob, output [5:0] tx_b_data);
+
+The LLR FIFO has sixteen entries with Gray-coded pointers, read on TXCLK_DIV behind its clock gate.
+A burst is sent without gaps: the read side starts a burst only when its 513 symbols can follow at one a cycle, which the combiner guarantees by running ahead of TX and by the FIFO holding at least eight symbols before the header leaves.
+``tx_clk`` comes from ``clk_txdiv`` through a ``clock_mux`` with constant inputs (``clk0`` 1, ``clk1`` 0, ``sel`` the clock), so it is TXCLK_DIV inverted.
+
+DEC capture and return buffer
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``dec_capture`` holds the DEC pin flops, the frame checker, the nibble packer and the DCLK side of the four slot handshakes.
+``return_buffer`` wraps the two-port SRAM with an input and an output register on each port: a read with ``b_ren`` in cycle ``t`` gives data in cycle ``t+3``.
+The core side of the slot handshakes is in ``scheduler``.
+For each slot the core side holds the table index and epoch, stable while the slot is open, and toggles ``arm`` to open it and ``release`` to close it; the DEC side toggles ``done`` with its status when a frame completes in the slot, and ``release_ack`` once the slot is closed and no frame is being written to it.
