@@ -209,14 +209,16 @@ A structure that spans two clocks is reset in both, and its port accepts a trans
      - 1 us
    * - DEC path
      - ``CTRL.dec_reset``
-     - DEC capture and frame checker, the open state of every return-buffer slot on both sides
+     - DEC capture and frame checker, and every return-buffer slot that waits for a frame, on both sides
      - 1 us
    * - core datapath
      - ``CTRL.core_reset``
      - scheduler, canceller, combiner, store pipeline, LLR FIFO and TX output, every entry's state, every return-buffer slot on both sides and the DEC frame capture
      - 1 us
 
-The minimum lengths hold for every clock running at its nominal rate, and each covers at least four cycles of the slowest clock that the reset releases.
+Every reset takes effect without a clock, because it is asserted asynchronously in each domain that it reaches.
+The minimum lengths leave a wide margin over the cells' reset pulse width and over the four CORE_CLK cycles that a soft reset bit needs to reach every domain.
+A domain whose clock is stopped leaves reset at its first clock edges after the release, and the ports that it shares stay closed until then.
 A soft reset is asserted while its register bit is 1, so a write of 1 followed by a write of 0 gives a pulse of at least one SPI transfer (4 us at 10 MHz), which is longer than the minimum.
 
 What each reset does alone:
@@ -248,8 +250,9 @@ The RX writer stores symbols into two blocks of 4096 symbols.
 A block holds eight slots of 512 symbols.
 Symbol ``n`` of the store (0 to 8191, block 1 from 4096) is symbol ``n mod 512`` of slot ``(n / 512) mod 8`` of block ``n / 4096``.
 One block is filling while the other is processed.
+After a chip reset block 0 fills first, and block 1 is the (empty) processing block of epoch 0.
 When the writer has stored the last symbol of slot 7 of the filling block, the blocks swap: the filled block becomes the processing block, the epoch counter advances by one (modulo 16), and the writer continues with slot 0 of the other block.
-Every entry of the block that was processed and is not DONE is counted in ``CNT_UNDECODED`` and returns to IDLE at the swap.
+At the swap every entry of the block that was processed returns to IDLE, and those that were not DONE are counted in ``CNT_UNDECODED``.
 
 A stored sample is the received 6-bit value times four, an 8-bit two's complement number (so -128 to 124).
 
@@ -415,7 +418,7 @@ Where requests meet
    * - a DEC frame and a release of its slot
      - the frame is dropped; the slot is reused only after the DEC side confirms
    * - a block swap and unfinished work
-     - no pass that could not end is started; entries not DONE return to IDLE and count as undecoded
+     - no pass that could not end is started; every entry of the old block returns to IDLE, and those not DONE count as undecoded
 
 SPI
 ---
@@ -456,7 +459,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
    * - 0x02
      - ``STATUS``
      - RO
-     - 0
+     - 0x10
      - 3:0 epoch, 4 processing block, 7:5 filling slot, 8 writer aligned, 12:9 slots held, 16 combine busy, 17 cancel busy
    * - 0x03
      - ``IRQ_STATUS``
@@ -567,11 +570,12 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``MAX_CANCEL``
      - RO
      - 0
-     - longest cancellation in core cycles, from the first estimation read to the last write-back
+     - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read
 
 Table commands are carried out in the order received, one at a time.
 Bit 0 and bit 2 are ignored, with ``table_err`` set, when the entry is not IDLE; bit 2 also needs a replica count of 1 to 3 in the stored word.
 Bit 1 may be given at any time.
+Bits 0 and 2 given together write the word and then set the entry valid.
 The host should write the entry with bit 0, then set it valid with bit 2.
 
 Entry word
@@ -598,6 +602,6 @@ Replica slots count within the entry's own block.
 Throughput
 ----------
 
-At four lanes a replica is estimated in 128 core cycles and cancelled by core cycle 260 after its first estimation read, whatever bank group the pass starts in.
+At four lanes a replica is estimated in 128 core cycles (reads in cycles 0 to 127) and its last write-back lands in cycle 260, whatever bank group the pass starts in.
 A send takes 513 TXCLK cycles, 1026 core cycles, so a block period of 8192 core cycles carries at most seven sends; the decoder's latency and the cancellations reduce this, and the work that does not fit is counted as undecoded.
 The RX input never stalls, so ``RX_DROPPED`` stays 0 at any workload.

@@ -122,6 +122,7 @@ RX capture and writer
 
 The FIFO has eight entries with Gray-coded pointers.
 A sample with valid high that finds the FIFO full is lost and counted by ``overflow``.
+Either reset input clears the pointers of both sides, and the write side accepts samples only after the read side is out of reset.
 
 Sample store
 ~~~~~~~~~~~~
@@ -187,6 +188,7 @@ TX output
      output tx_a_valid, output [5:0] tx_a_data, output tx_clk, output tx_b_sob, output [5:0] tx_b_data);
 
 The LLR FIFO has sixteen entries with Gray-coded pointers, read on TXCLK_DIV behind its clock gate.
+Either reset input clears both sides in the same way, and symbols found at the head outside a burst (the tail of a burst cut by a reset) are dropped.
 A burst is sent without gaps: the read side starts a burst only when its 513 symbols can follow at one a cycle, which the combiner guarantees by running ahead of TX and by the FIFO holding at least eight symbols before the header leaves.
 ``tx_clk`` comes from ``clk_txdiv`` through a ``clock_mux`` with constant inputs (``clk0`` 1, ``clk1`` 0, ``sel`` the clock), so it is TXCLK_DIV inverted.
 

@@ -1,0 +1,261 @@
+Integration
+===========
+
+Pamir-SIC is a standalone chip with a full pad ring of the IHP SG13G2 I/O library.
+Each signal port has one pad cell, named ``u_pad_`` followed by the port name, and the core logic behind it.
+The pad order keeps the pinout of the part that the chip replaces, with the lanes grouped on their own sides so that each lane's pins, clock and capture or launch flops stay together.
+
+Pad order
+---------
+
+Positions count from the corner named in the heading of each table.
+Supply pads stand at the ends of each side, outside the lane groups.
+
+North, west to east
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+   * - 1
+     - ``core_clk``
+     - ``sg13g2_IOPadIn``
+   * - 2
+     - ``rst_n``
+     - ``sg13g2_IOPadIn``
+   * - 3
+     - ``spi_sck``
+     - ``sg13g2_IOPadIn``
+   * - 4
+     - ``spi_cs_n``
+     - ``sg13g2_IOPadIn``
+   * - 5
+     - ``spi_mosi``
+     - ``sg13g2_IOPadIn``
+   * - 6
+     - ``spi_miso``
+     - ``sg13g2_IOPadOut16mA``
+   * - 7
+     - ``irq``
+     - ``sg13g2_IOPadOut16mA``
+   * - 8
+     - ``test_mode``
+     - ``sg13g2_IOPadIn``
+   * - 9
+     - ``scan_en``
+     - ``sg13g2_IOPadIn``
+   * - 10
+     - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+   * - 11
+     - IOVSS
+     - ``sg13g2_IOPadIOVss``
+   * - 12
+     - VDD
+     - ``sg13g2_IOPadVdd``
+   * - 13
+     - VSS
+     - ``sg13g2_IOPadVss``
+
+West, north to south
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+   * - 1
+     - ``rx_clk``
+     - ``sg13g2_IOPadIn``
+   * - 2
+     - ``rx_i_valid``
+     - ``sg13g2_IOPadIn``
+   * - 3 to 8
+     - ``rx_i_data[5]`` to ``rx_i_data[0]``
+     - ``sg13g2_IOPadIn``
+   * - 9
+     - ``rx_q_sob``
+     - ``sg13g2_IOPadIn``
+   * - 10 to 15
+     - ``rx_q_data[5]`` to ``rx_q_data[0]``
+     - ``sg13g2_IOPadIn``
+   * - 16
+     - VDD
+     - ``sg13g2_IOPadVdd``
+   * - 17
+     - VSS
+     - ``sg13g2_IOPadVss``
+   * - 18
+     - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+   * - 19
+     - IOVSS
+     - ``sg13g2_IOPadIOVss``
+
+East, north to south
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+   * - 1
+     - VDD
+     - ``sg13g2_IOPadVdd``
+   * - 2
+     - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+   * - 3
+     - ``tx_a_valid``
+     - ``sg13g2_IOPadOut16mA``
+   * - 4 to 9
+     - ``tx_a_data[5]`` to ``tx_a_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 10
+     - ``tx_clk``
+     - ``sg13g2_IOPadOut16mA``
+   * - 11
+     - ``tx_b_sob``
+     - ``sg13g2_IOPadOut16mA``
+   * - 12 to 17
+     - ``tx_b_data[5]`` to ``tx_b_data[0]``
+     - ``sg13g2_IOPadOut16mA``
+   * - 18
+     - IOVSS
+     - ``sg13g2_IOPadIOVss``
+   * - 19
+     - VSS
+     - ``sg13g2_IOPadVss``
+
+South, west to east
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - position
+     - pad
+     - cell
+   * - 1
+     - VDD
+     - ``sg13g2_IOPadVdd``
+   * - 2
+     - IOVDD
+     - ``sg13g2_IOPadIOVdd``
+   * - 3, 4
+     - ``dec_data[1]``, ``dec_data[0]``
+     - ``sg13g2_IOPadIn``
+   * - 5
+     - ``dec_valid``
+     - ``sg13g2_IOPadIn``
+   * - 6
+     - ``dclk``
+     - ``sg13g2_IOPadIn``
+   * - 7
+     - ``dec_last``
+     - ``sg13g2_IOPadIn``
+   * - 8, 9
+     - ``dec_data[3]``, ``dec_data[2]``
+     - ``sg13g2_IOPadIn``
+   * - 10
+     - IOVSS
+     - ``sg13g2_IOPadIOVss``
+   * - 11
+     - VSS
+     - ``sg13g2_IOPadVss``
+
+``core_clk`` is the first pad after the NW corner and ``rx_clk`` the first below it, so both clocks enter at one corner.
+``tx_clk`` and ``dclk`` sit in the middle of their lanes to keep the clock-to-data distances of each lane short and even.
+The four corners hold ``sg13g2_Corner``, the gaps are closed with the ``sg13g2_Filler`` cells, and a 70 um bond pad is placed outside each pad cell.
+Each side has 1,655 um between its corner cells, and the longest (west and east, 19 pads) uses 1,520 um of it.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - use
+     - nominal
+     - sign-off corners
+     - pads
+   * - VDD, VSS
+     - core logic, SRAMs and the pad's core side
+     - 1.2 V
+     - 1.08 V slow, 1.32 V fast
+     - one pair on each side
+   * - IOVDD, IOVSS
+     - pad drivers and receivers
+     - 3.3 V
+     - 3.0 V slow, 3.6 V fast
+     - one pair on each side
+
+The pad cells join the four rings by abutment.
+The core grid is fed from the core ring, which connects to every VDD and VSS pad.
+Static IR drop is checked to 3% on each rail.
+Simultaneous switching of the sixteen TX outputs against the east side's single I/O pair is not analysed by the sign-off flow, so it must be checked with the board's own supply model.
+
+Board and pin conditions
+------------------------
+
+Every output drives an 8 pF board load, and timing is signed off against that load.
+The pin timing of each lane is given in Interface, Pin timing, and the per-lane budgets in Specification, Clocks and clocking.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - board condition
+   * - ``core_clk``
+     - 115.2 MHz in functional operation, 20 MHz in scan shift
+   * - ``rx_clk`` and RX lanes
+     - 57.6 MHz from the demodulator, data centre-aligned
+   * - ``dclk`` and DEC lane
+     - at most 62.5 MHz from the decoder
+   * - ``tx_clk`` and TX lanes
+     - forwarded to the decoder, data changes on the falling edge of ``tx_clk``
+   * - SPI
+     - at most 10 MHz, mode 0
+   * - ``test_mode``, ``scan_en``
+     - tied low on the board in functional operation
+   * - ``rst_n``
+     - held low for at least 100 ns with ``core_clk``, ``rx_clk`` and ``dclk`` running
+
+``tx_clk`` starts once ``rst_n`` is high and runs whenever ``core_clk`` runs, so the decoder sees a free-running forwarded clock.
+The RX inputs must be driven from the same ``rx_clk`` edge on every pin of both lanes, because the chip has no per-pin deskew.
+
+Hand-off views
+--------------
+
+The Makefile builds every view from a clean checkout into the build folder, and none of them is committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - content
+   * - GDS
+     - the full chip with seal ring and metal fill
+   * - LEF
+     - abstract of the chip with its pad pins
+   * - Liberty
+     - timing model of the chip pins at the slow and fast corners
+   * - netlist
+     - Verilog of the routed chip, pad cells included
+   * - SPEF
+     - extracted parasitics of the routed chip
+   * - SDC
+     - constraints for the functional and the scan shift modes
+   * - pad order
+     - the tables above, as used by the floorplan
+   * - lane report
+     - margin and skew of every lane at the slow and fast corners (RX I, RX Q, DEC spread, TX data-to-TXCLK skew)

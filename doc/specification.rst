@@ -1,0 +1,659 @@
+Specification
+=============
+
+Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 random-access return link.
+It sits on the hub's return-link card between the demodulator and the turbo-decoder FPGAs and keeps the pinout of the part it replaces.
+The chip stores the soft symbols of each random-access block, sends the combined replicas of every pending burst to the decoder, and subtracts every replica of each burst that the decoder returns.
+Cancelling a decoded burst uncovers the bursts that collided with it, which can then be combined and decoded in turn.
+
+The chip is one flat design on IHP SG13G2, named ``pamir`` for sign-off.
+The top module ``pamir_chip`` holds the pad ring and ``pamir_core``.
+The core has about 32,000 standard cells and ten SRAM macros and runs on CORE_CLK at 115.2 MHz (8.68 ns), twice the symbol rate.
+A flat run fits the machine at this size, and each lane budget runs from a pad through a single port flop, which a partition edge would cut in two.
+
+What is seen at the pins and in the registers is defined in the Interface chapter, and module boundaries in the Microarchitecture chapter.
+This chapter gives the design behind them.
+
+Function and data flow
+----------------------
+
+Soft symbols arrive on RX at 57.6 Msym/s as 6-bit I and Q values.
+The RX writer scales them to 8 bits and writes them into the filling block of the sample store.
+When the filling block is full the two blocks swap, and the block just filled is processed for one block period while the other fills.
+The host enters the bursts of the processing block into the replica table over SPI.
+For each pending burst the combiner reads its replicas, derotates and adds them, and sends two LLRs per symbol on TX.
+The decoder returns the re-encoded bits of each burst on DEC into the return buffer.
+The canceller then estimates a complex gain for every replica of the decoded burst and subtracts the reconstructed burst from the stored samples.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 64
+
+   * - unit
+     - clock
+     - function
+   * - ``rx_capture``
+     - RXCLK
+     - one capture flop per RX pin and the write side of an eight-entry async FIFO
+   * - ``rx_writer``
+     - CORE_CLK
+     - slot alignment, scaling by four, packing of two symbols a word, writes to the filling block
+   * - ``sample_store``
+     - CORE_CLK
+     - eight bank wrappers with their input and output registers and the rotating crossbar
+   * - ``replica_table``
+     - CORE_CLK
+     - the 64x64 SRAM for what the host writes, and flops for each entry's valid bit, state and slot
+   * - ``dec_capture``
+     - DCLK
+     - one capture flop per DEC pin, frame checker, nibble packer, return-buffer write port, DEC side of the slot handshakes
+   * - ``return_buffer``
+     - DCLK, CORE_CLK
+     - the two-port 256x16 SRAM, written on DCLK and read on CORE_CLK
+   * - ``canceller``
+     - CORE_CLK
+     - estimation and cancellation passes over one replica at a time
+   * - ``combiner``
+     - CORE_CLK
+     - derotation, replica sum, LLR scaling and saturation
+   * - ``tx_output``
+     - TXCLK_DIV
+     - read side of the LLR FIFO and the TX launch flops
+   * - ``scheduler``
+     - CORE_CLK
+     - block ownership and deadline, order of work, core side of the slot handshakes, interrupts
+   * - ``spi_slave``, ``spi_regs``
+     - SCK, CORE_CLK
+     - SPI mode 0 target and the register file, joined by a toggle handshake
+   * - ``clock_reset``
+     - all
+     - TXCLK divider, test clock muxes, reset synchronizers
+
+Every kit cell outside the pads sits behind a wrapper (``sram_512x32``, ``sram_64x64``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``).
+
+Sample store and crossbar
+-------------------------
+
+The store holds two blocks of eight 512-symbol slots, 8192 symbols in all.
+A 32-bit word holds two symbols, each as 8-bit I and Q.
+Symbol ``n`` lies in word ``n/2``, which is in bank ``(n/2) mod 8`` at row ``n/16``.
+Two consecutive words form a pair of four symbols, and the two banks of a pair form a bank group.
+Addresses wrap modulo 8192, so a replica that starts in slot 7 with a non-zero offset runs on into slot 0 of the other block.
+Every write is a whole word, and the bit masks of the macros are tied to ones.
+
+The crossbar is a fixed rotation.
+With ``LANES`` = 4 there are four groups of two banks, and requester ``r`` owns group ``(t + offset_r) mod 4`` in cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 14 36
+
+   * - requester
+     - use
+     - offset
+     - demand at four lanes
+   * - C
+     - estimation and cancellation reads
+     - 0
+     - one pair a cycle during a pass
+   * - M
+     - combine reads
+     - 1
+     - one pair a cycle, in bursts
+   * - W
+     - RX writer
+     - 2
+     - one word every four cycles
+   * - K
+     - cancellation write-back
+     - 3
+     - one pair a cycle, five cycles after its read
+
+No two requesters can meet on a bank, so the crossbar needs no arbiter.
+A pass does not wait for a particular group.
+It starts at whichever of the replica's first four pairs falls in the group it owns, reads one pair a cycle and wraps round the replica's 128 pairs, which are a whole number of rotations.
+The RX writer waits at most three cycles for the group of its next word, well inside the four cycles between words, and the RX FIFO absorbs the wait.
+
+The cancellation read-modify-write is fixed at the stages below.
+K's offset is C's minus five, modulo four, so the write-back goes through the group from which the word was read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - cycle
+     - stage
+   * - t
+     - C owns the group, read address into the bank input register
+   * - t+1
+     - SRAM captures the address
+   * - t+2
+     - SRAM read access, bank output register
+   * - t+3
+     - crossbar into the requester read register
+   * - t+4
+     - subtraction and saturation into the write register
+   * - t+5
+     - K owns the group, data into the bank input register
+   * - t+6
+     - SRAM write
+
+No stage can be added without breaking the offsets, so every timing fix on this path must be made within the stages.
+There is no bypass.
+A read of a word whose write-back is still in this pipeline returns the value before the write-back, and the scheduler orders passes so that no such read affects a result.
+
+Each SRAM output goes straight into a register beside the macro, and each SRAM input comes from a register beside the macro, because the slow-corner access time leaves no room for logic after a read.
+
+Canceller and combiner
+----------------------
+
+A burst is 512 QPSK symbols in eight segments of 64.
+The decoder returns its 1024 re-encoded bits, 64 words of the return buffer.
+
+Estimation reads the replica once and accumulates the correlation of each segment with the decoded symbols.
+Since the symbols are plus or minus one on each axis, the correlation needs only adders, and the gain is the rounded sum shifted right by seven.
+Cancellation reads the replica again straight after the estimation and writes back the sample less the gain times the symbol, saturated to 8 bits.
+The exact arithmetic is given in Interface, Arithmetic.
+
+The cancellation pass starts 16 pairs (one segment, the same bank group) after the estimation's first pair.
+The segment whose gain completes last is then the segment cancelled last.
+At four lanes the timeline of one replica, counted from the first estimation read, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - core cycle
+   * - first estimation read
+     - 0
+   * - last estimation read
+     - 127
+   * - first cancellation read
+     - 128
+   * - last cancellation read
+     - 255
+   * - last write-back
+     - 260
+
+This holds at every start phase of the rotation.
+The segment gain that is used earliest after it completes is used 97 cycles later, which leaves the gain pipeline free to take several stages.
+The next pass starts no earlier than the cycle after the last write-back, so its first read follows the last write.
+
+The combiner reads each replica of a pending burst (one to three) in 16-symbol chunks, four pairs at a time.
+Each sample is derotated by the replica's 8-bit phase with a quarter-wave sine table, four 8x10 multipliers per lane, and the replicas are added.
+The real and imaginary parts of the sum are scaled by ``LLR_SCALE``, rounded and saturated to 6 bits.
+At three replicas a chunk takes 12 store cycles, against the 32 core cycles that TX needs for 16 symbols.
+The combiner therefore runs ahead in bursts, and the sixteen-entry LLR FIFO paces it.
+
+Every TX burst starts with a header symbol that carries the table index, the return-buffer slot and the block epoch.
+The decoder echoes the header at the start of its DEC frame.
+``dec_capture`` checks the header when it arrives and checks again at ``dec_last``, so a frame whose slot was released in the meantime is dropped.
+The rules are listed in Interface, DEC frames.
+
+Scheduler and capacity
+----------------------
+
+A replica-table entry is one burst.
+The SRAM holds only what the host writes (replica count, slot, offset and phase of up to three replicas).
+The valid bit, state and return-buffer slot of each entry are flops with a reset, so no reset leaves control in an SRAM word.
+Entries 0 to 31 belong to block 0 and entries 32 to 63 to block 1.
+
+An entry moves through these states:
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - when
+   * - IDLE
+     - PENDING
+     - the host sets the entry valid
+   * - PENDING
+     - SENT
+     - its combine starts and takes a return-buffer slot
+   * - SENT
+     - DECODED
+     - a frame with status 1 is accepted
+   * - SENT
+     - PENDING
+     - a frame with status 0 is accepted, or a DEC reset
+   * - DECODED
+     - DONE
+     - its last replica is cancelled, which frees the slot
+   * - any but DONE
+     - IDLE
+     - the swap that ends the processing of its block
+   * - any
+     - IDLE
+     - a core or chip reset
+
+The order of work and the interlocks between a combine and a cancellation are given in Interface, Order of work.
+The slot handshake between the scheduler and ``dec_capture`` is a pair of toggles in each direction per slot.
+A released slot is reused only after the DEC side acknowledges the release, and the DEC side acknowledges only when no frame is being written into the slot.
+The slot protocol and the store pipeline are model-checked, and the models are described in Protocol models.
+
+Processing of a block ends at the swap.
+The scheduler starts no pass that cannot end before it, and every entry not DONE at the swap is counted as undecoded, so RX never stalls and ``RX_DROPPED`` stays 0 at any workload.
+
+The capacity is the number of bursts of one block that can be sent, decoded and cancelled within its block period of 8192 core cycles.
+Three limits apply:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 45 25
+
+   * - limit
+     - derivation
+     - bursts per block
+   * - TX
+     - a send is 513 TXCLK cycles (1026 core cycles), and a combine starts only while 1120 core cycles remain
+     - at most 7
+   * - decode and cancel
+     - the n-th send ends near ``1026 n``, the frame takes at least 480 core cycles at 62.5 MHz, then ``R`` cancellations of 272 cycles, all before 8192
+     - see below
+   * - host set-up
+     - one entry takes four or five 40-bit SPI writes, 16 to 20 us at 10 MHz, against a block period of 71.1 us
+     - about 3 to 4 on average
+
+With decoder latency ``D`` in core cycles from the last TX symbol to the first DEC nibble, the decode-and-cancel limit is the largest ``n`` with ``1026 n + D + 480 + 272 R <= 8192``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - replicas per burst R
+     - D = 0
+     - D = 1000
+   * - 1
+     - 7
+     - 6
+   * - 2
+     - 6
+     - 6
+   * - 3
+     - 6
+     - 5
+
+These figures assume that no cancellation waits for an overlapping combine.
+The host set-up limit is the tightest in sustained traffic at 10 MHz SPI.
+Entries of a block can be written during its filling period as well, so one block can carry more bursts than the average when the next carries fewer.
+
+Clocks and clocking
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 12 14 30
+
+   * - clock
+     - source
+     - period
+     - insertion limit
+     - notes
+   * - CORE_CLK
+     - ``core_clk`` pad, NW corner
+     - 8.68 ns
+     - 3.5 ns, skew 0.6 ns
+     - 50 ns in shift mode
+   * - TXCLK_DIV
+     - divider flop on CORE_CLK, then a clock buffer and the test mux
+     - 17.36 ns
+     - part of CORE_CLK
+     - clocks the TX launch flops and the LLR FIFO read side
+   * - TXCLK
+     - ``tx_clk``, TXCLK_DIV inverted
+     - 17.36 ns
+     -
+     - forwarded, data changes on its falling edge
+   * - RXCLK
+     - ``rx_clk`` pad, beside ``core_clk``
+     - 17.36 ns
+     - 3.0 ns, skew 0.5 ns
+     - asynchronous
+   * - DCLK
+     - ``dclk`` pad, south
+     - 16.0 ns or longer
+     - 3.0 ns, skew 0.5 ns
+     - asynchronous
+   * - SCK
+     - ``spi_sck`` pad, north
+     - 100 ns or longer
+     -
+     - asynchronous, stops between transfers
+
+RXCLK, DCLK and SCK reach the core only through the RX FIFO, the slot handshakes, the return buffer and the SPI handshake, each with ``sync_2ff`` on the crossing controls.
+Timing sign-off uses propagated clocks throughout, as set out in Ideal Versus Propagated Clocks, section What the review looks for.
+
+CORE_CLK tree
+~~~~~~~~~~~~~
+
+The pad is at the NW corner and the memory island is in the centre.
+A buffered trunk runs from the pad to a root in the spine, and the tree is balanced from there.
+Every channel opens onto the spine at the same distance from the root, so the eight banks and their registers are reached through matched branches.
+The west and east bands, the replica table and the return-buffer read port get their own branches from the same root.
+The RX writer lies near the pad but is still fed from the spine root, so that it gets no early clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - CORE_CLK insertion item
+     - slow corner
+   * - pad
+     - 0.3 ns
+   * - trunk to the spine
+     - 0.7 ns
+   * - balanced tree
+     - 1.2 ns
+   * - clock gate
+     - 0.25 ns
+   * - total, against 3.5 ns
+     - 2.45 ns
+
+The SRAM inputs need up to 0.91 ns of hold at the slow corner (1.05 ns on the 64x64, 0.85 ns on the two-port) and about 0.36 ns at the fast one.
+Clocking the macros that much early would break the 0.6 ns skew limit, and port A of the return buffer cannot use it at all because its registers are on DCLK.
+The SRAM clock pins are therefore balanced with their registers, and each register-to-macro net gets one or two ``sg13g2_dlygate4sd3_1``, about 700 nets in all.
+
+Useful skew may be used inside CORE_CLK where a path needs it (Clock Skew and Its Effect on Timing, section Useful Skew).
+It is never used on interface flops, because every interface pin meets exactly one flop and its lane budget counts the clock arrival at that flop.
+
+RX and DEC capture
+~~~~~~~~~~~~~~~~~~
+
+Each RX and DEC input meets one capture flop, placed within 100 um of its pad.
+Both inputs are hold-critical.
+The data and the clock pass through the same pad type, so the capture clock tree after the clock pad must be shorter than the minimum input delay, less the flop's hold time, the 0.05 ns hold uncertainty and about 0.25 ns for pad mismatch and derate (Clock Skew and Its Effect on Timing, section How Skew Changes the Hold Equation).
+This gives about 1.6 ns for RXCLK and 1.1 ns for DCLK.
+
+The RX pins run 1.1 mm down the west edge from the ``rx_clk`` pad, and the pins farthest south see the latest clock.
+The RXCLK branch to the thirteen capture flops is a buffered spine down the west band with matched taps, built apart from the FIFO branch.
+The ``dclk`` pad is in the middle of its lane, so its capture branch is short and symmetric.
+
+The per-lane figure is the spread, over the pins of a lane, of capture clock arrival minus data arrival.
+It must stay within 0.4 ns for each RX lane and for DEC, and within 1.0 ns over both RX lanes, at both corners.
+The budget allows 0.2 ns of capture-flop skew and 0.1 ns of pad-to-flop wire mismatch.
+
+TXCLK regeneration
+~~~~~~~~~~~~~~~~~~
+
+The fifteen TX launch flops are clocked by TXCLK_DIV, and ``tx_clk`` is TXCLK_DIV inverted.
+A data change leaves on a rising edge of TXCLK_DIV, which is a falling edge of ``tx_clk``, and the decoder samples 8.68 ns later on the rising edge.
+This meets 7.0 ns setup and 2.0 ns hold without a timing exception.
+
+``tx_clk`` is made from the same ungated TXCLK_DIV leaf that clocks the launch flops, after the test mux.
+It passes through a ``clock_mux`` with constant inputs and the clock on its select, whose select-to-output delay matches a flop's clock-to-output.
+All sixteen outputs use ``sg13g2_IOPadOut16mA``, and the branch to the launch flops and the mux is balanced from a root at the ``tx_clk`` pad.
+The TXCLK_DIV clock gate is on the LLR FIFO branch only, so ``tx_clk`` runs whenever CORE_CLK runs and ``rst_n`` is high.
+
+.. list-table::
+   :header-rows: 1
+
+   * - data-to-TXCLK skew item
+     - slow
+     - fast
+   * - mux against clock-to-output
+     - 0.1 ns
+     - 0.1 ns
+   * - leaf skew
+     - 0.2 ns
+     - 0.2 ns
+   * - pad rise and fall mismatch
+     - 0.2 ns
+     - 0.35 ns
+   * - total, against 0.8 ns
+     - 0.5 ns
+     - 0.65 ns
+
+Note that setup at the decoder is tighter than the skew limit.
+After uncertainty and about 0.4 ns of derate on both pad paths it leaves 0.78 ns for skew at the slow corner, against the 0.8 ns limit.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 52 20
+
+   * - path
+     - budget at the slow corner
+     - margin
+   * - SRAM read into its register
+     - 8.68 - 0.25 uncertainty - 6.8 access (6.47 ns at 20 fF, with 5% derate) - 0.3 setup and wire
+     - 1.33 ns
+   * - register into SRAM input, hold
+     - 0.91 ns (1.05 ns on the 64x64) covered by delay cells
+     - by repair
+   * - RX capture, setup
+     - 17.36 - 9.0 input delay - 0.5 uncertainty, for wire, pad mismatch and setup
+     - about 7 ns
+   * - RX capture, hold
+     - 2.0 input delay covers an RXCLK tree of up to 1.6 ns after its pad
+     - by tree length
+   * - DEC capture, setup
+     - 16.0 - 8.0 input delay - 0.5 uncertainty
+     - about 7 ns
+   * - DEC capture, hold
+     - 1.5 input delay covers a DCLK tree of up to 1.1 ns after its pad
+     - by tree length
+   * - TX setup at the decoder
+     - 8.68 - 7.0 - 0.5 uncertainty - 0.4 derate - 0.5 skew
+     - 0.28 ns
+   * - TX hold at the decoder
+     - 8.68 - 2.0 - 0.05 uncertainty - 0.65 skew
+     - about 6 ns
+   * - cancellation stages t+3 and t+4
+     - one cycle each for the crossbar read mux and for the subtraction with saturation
+     - not yet timed
+   * - SPI read
+     - one turnaround byte (800 ns at 10 MHz) against about 61 ns of core path
+     - about 0.8 us
+
+Each SRAM data output drives at most 64 fF.
+At about 0.17 fF/um this limits the wire to roughly 350 um, which is why the bank registers sit in the channel beside the pins.
+
+Resets
+------
+
+There is one chip reset (``rst_n``) and three soft resets in ``CTRL`` for the RX path, the DEC path and the core datapath.
+Their pin-visible behaviour and minimum lengths are given in Interface, Clocks, modes and resets.
+
+Each reset asserts asynchronously and releases after two edges of the clock of the domain it reaches, through a synchronizer in ``clock_reset``.
+SCK has no synchronizer, because its clock stops between transfers and a clocked release would swallow the first edges of a transfer.
+Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high, and the core side ignores requests during a chip reset.
+
+A structure that spans two clocks (RX FIFO, slot handshakes, LLR FIFO, SPI handshake) is reset in both domains through their own synchronizers.
+Its port accepts a transfer again only when both sides are out of reset, to avoid phantom entries, false full states and repeated slot toggles.
+The core soft reset reaches the DCLK side, so the slot state there is cleared with the core's.
+The valid bit, state and slot of every table entry are reset flops, so a core reset in mid-cancellation leaves no slot held.
+
+After an RX reset the writer is unaligned until the first ``rx_q_sob``, which is taken as slot ``RX_ALIGN.slot``.
+Replicas of the processing block that reach into the filling block become ineligible until the next swap, and the writer does not write while a pass that reads the filling block is in flight.
+
+Test
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clocks
+   * - functional
+     - 0
+     - 0
+     - as above
+   * - scan shift
+     - 1
+     - 1
+     - CORE_CLK at 20 MHz replaces RXCLK, DCLK, SCK and TXCLK_DIV
+
+The design is full scan.
+In shift mode every domain clock comes from CORE_CLK through a ``clock_mux``, the reset synchronizers and the SPI clear are bypassed, and every clock gate is held open by ``scan_en``.
+Only shift is specified, and capture patterns are outside the design.
+
+There are 12 chains.
+Chain ``k`` starts at the capture flop of RX data bit ``k`` and ends at the TX launch flop of TX data bit ``k``, with the pin assignment given in Interface, Ports.
+The capture flop takes the pin as its functional D, so no scan mux is placed on an interface path.
+The chains are balanced to about 330 flops each at the estimated flop count, which is about 17 us per load at 20 MHz.
+Sections on different clock trees are joined by lockup latches, because the trees keep their own insertion delays in shift mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock gate
+     - domain
+     - gates
+   * - canceller
+     - CORE_CLK
+     - ``canceller`` while no pass is in flight
+   * - combiner
+     - CORE_CLK
+     - ``combiner`` while no combine is in flight
+   * - RX
+     - RXCLK
+     - the RX FIFO storage, enabled for each write
+   * - DEC
+     - DCLK
+     - the frame logic, enabled for each valid nibble
+   * - SPI
+     - SCK
+     - the transfer logic, enabled while ``spi_cs_n`` is low
+   * - LLR FIFO
+     - TXCLK_DIV
+     - the LLR FIFO read side, never the launch flops or ``tx_clk``
+
+Floorplan
+---------
+
+Macros
+~~~~~~
+
+Sizes are taken from the kit's LEF views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - size (um)
+     - area (um2)
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 8
+     - 416.64 x 191.34
+     - 637,759
+   * - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 1
+     - 784.48 x 64.36
+     - 50,489
+   * - ``RM_IHPSG13_2P_256x16_c2_bm_bist``
+     - 1
+     - 419.95 x 136.97
+     - 57,521
+   * - total
+     - 10
+     -
+     - 745,769
+
+All signal pins of the three macros are on one long edge (the lower edge in R0).
+
+Cells
+~~~~~
+
+The cell area is estimated from the expected mix until the first synthesis replaces it.
+The flop count covers about 600 bank register bits, 310 FIFO bits, 320 entry state bits, 700 register and counter bits, and the datapath pipelines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - instances
+     - area each (um2)
+     - area (um2)
+   * - scan flops (``sg13g2_sdfrbpq_1``)
+     - 4,000
+     - 63.5
+     - 254,000
+   * - logic, average cell
+     - 27,000
+     - 12.0
+     - 324,000
+   * - hold delay cells (``sg13g2_dlygate4sd3_1``)
+     - 1,000
+     - 16.3
+     - 16,300
+   * - clock tree and repair buffers
+     - 400
+     - 20.0
+     - 8,000
+   * - total
+     - 32,400
+     -
+     - 602,300
+
+Core and die
+~~~~~~~~~~~~
+
+Utilization is counted as macro and cell area over core area.
+At 53% the core needs (745,769 + 602,300) / 0.53 = 2.54 mm2, a square of 1,595 um on a side.
+The side is set again from the first synthesis so that the utilization is 53%.
+
+From the core edge outwards the die holds a 30 um gap for the core ring (two 5 um rings on TopMetal1 and TopMetal2), the 180 um pad cells, the 70 um bond pads and a 70 um seal-ring margin.
+The die side is 1,595 + 2 x (30 + 180 + 70 + 70) = 2,295 um, about 2.3 mm.
+Between the corner cells each side has 2,295 - 2 x 320 = 1,655 um for pads, which holds the 19 pads of the west and east sides (1,520 um), so the die is core-limited.
+
+Memory island
+~~~~~~~~~~~~~
+
+The eight banks form an island in the centre of the core, in two columns of four with a 300 um logic spine between them.
+In each column the banks pair up across a 100 um channel with their pin edges facing (R0 above, MX below), and each channel opens onto the spine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - dimension
+     - derivation
+   * - channel
+     - 15 um halo + 70 um of rows (18 rows of 3.78 um) + 15 um halo = 100 um
+   * - pair
+     - 191.34 + 100 + 191.34 = 482.68 um
+   * - column
+     - 2 x 482.68 + 40 um between the pairs' outer edges = 1,005.36 um
+   * - island width with halos
+     - 40 + 2 x 416.64 + 300 + 40 = 1,213.28 um
+   * - island height with halos
+     - 40 + 1,005.36 + 40 = 1,085.36 um
+
+The halos are 15 um on pin edges and 40 um on every other edge, and two 40 um halos may overlap.
+Each channel has 28,300 um2 of rows for the registers of its two banks (about 150 flops, their muxes and hold delay cells), near 55% dense.
+With the island centred, 190 um remain on the west and east for the RX and TX bands and 255 um to the north and south.
+
+Other placement
+~~~~~~~~~~~~~~~
+
+The replica table lies along the north edge under the SPI pads, and the return buffer along the south edge beside the DEC pads, each with a 40 um halo on its inner edges.
+That leaves about 150 um of rows between the table and the island and about 78 um between the island and the return buffer.
+The crossbar and the canceller sit in the spine.
+The RX capture flops, FIFO and writer fill the west band, and the combiner output, LLR FIFO and TX launch flops the east band.
+Interface flops are placed by script within 100 um of their pads.
+Logic is kept out of the macros' shadow by soft blockages.
+
+Signals are routed on Metal1 to TopMetal1, and power uses TopMetal1 and TopMetal2 stripes over Metal1 follow-pins.
+Static IR drop must stay within 3% on each rail.
+The design is flat, so the whole 3% belongs to this level.
+
+The island is a starting point.
+It is judged at the first placement against a ring of macros along the core edges.
+
+Choice of LANES
+---------------
+
+``LANES`` is the number of samples a pass handles per core cycle.
+The store delivers 16 samples a cycle, shared by four requesters, so each requester can have at most four and ``LANES`` is 2 or 4.
+At 2 lanes a replica takes 256 cycles to estimate and about 520 to cancel.
+Six bursts of three replicas would then need about 9,500 cycles of cancellation, more than a block period, and the canceller would set the capacity.
+At 4 lanes the figures are 128 and 260, and the same work takes about 4,900 cycles.
+``LANES`` = 8 would need 24 samples a cycle for C, K and M alone, against the 16 that eight banks can give.
+``LANES`` is therefore 4.
+
+The first synthesis at four lanes gives [cell count at first synthesis] standard cells, against the estimate of 32,400.

@@ -1,0 +1,285 @@
+module spi_regs (
+  input             clk,
+  input             rst_n,
+
+  // spi_slave, SCK domain
+  input             rd_toggle,
+  input             wr_toggle,
+  input      [6:0]  addr,
+  input      [31:0] wr_data,
+  output reg [31:0] rd_data,
+
+  // control
+  output            soft_rx_reset,
+  output            soft_dec_reset,
+  output            soft_core_reset,
+  output            enable,
+  output     [2:0]  rx_align_slot,
+  output     [7:0]  llr_scale,
+  output reg        irq,
+
+  // replica table commands
+  output reg [2:0]  table_cmd,
+  output     [5:0]  table_addr,
+  output     [63:0] table_word,
+  input             table_rd_valid,
+  input      [63:0] table_rd_word,
+  input      [2:0]  entry_state,
+  input      [1:0]  entry_slot,
+
+  // status
+  input      [3:0]  epoch,
+  input             proc_block,
+  input      [2:0]  fill_slot,
+  input             writer_aligned,
+  input      [3:0]  slots_held,
+  input             combine_busy,
+  input             cancel_busy,
+
+  // events
+  input             ev_swap,
+  input             ev_decoded,
+  input             ev_undecoded,
+  input      [5:0]  undecoded_count,
+  input             ev_dec_drop,
+  input             ev_dec_failed,
+  input             ev_rx_overflow,
+  input             ev_rx_skip,
+  input             ev_rx_align,
+  input             ev_send,
+  input             ev_cancelled,
+  input      [8:0]  estimate_cycles,
+  input      [8:0]  cancel_cycles,
+  input             ev_table_err
+);
+
+  localparam [31:0] CHIP_ID = 32'h50534943;
+
+  // toggle handshake from the SCK side
+  wire [1:0] toggles;
+  reg        rd_seen;
+  reg        wr_seen;
+
+  sync_2ff #(.WIDTH(2)) u_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     ({wr_toggle, rd_toggle}),
+    .q     (toggles)
+  );
+
+  wire rd_request = toggles[0] ^ rd_seen;
+  wire wr_request = toggles[1] ^ wr_seen;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_seen <= 1'b0;
+      wr_seen <= 1'b0;
+    end else begin
+      rd_seen <= toggles[0];
+      wr_seen <= toggles[1];
+    end
+  end
+
+  // addr and wr_data are held by the SCK side from well before the toggle until the next command
+  wire write_ctrl   = wr_request && addr == 7'h01;
+  wire write_irqs   = wr_request && addr == 7'h03;
+  wire write_irqen  = wr_request && addr == 7'h04;
+  wire write_align  = wr_request && addr == 7'h05;
+  wire write_scale  = wr_request && addr == 7'h06;
+  wire write_scr    = wr_request && addr == 7'h07;
+  wire write_taddr  = wr_request && addr == 7'h08;
+  wire write_tlo    = wr_request && addr == 7'h09;
+  wire write_thi    = wr_request && addr == 7'h0A;
+  wire write_tcmd   = wr_request && addr == 7'h0B;
+
+  // read-write registers
+  reg [3:0]  ctrl;
+  reg [7:0]  irq_enable;
+  reg [2:0]  align_slot;
+  reg [7:0]  scale;
+  reg [31:0] scratch;
+  reg [5:0]  taddr;
+  reg [31:0] table_lo;
+  reg [31:0] table_hi;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctrl <= 4'd0;
+      irq_enable <= 8'd0;
+      align_slot <= 3'd0;
+      scale <= 8'd16;
+      scratch <= 32'd0;
+      taddr <= 6'd0;
+    end else begin
+      if (write_ctrl) begin
+        ctrl <= {wr_data[8], wr_data[2:0]};
+      end
+      if (write_irqen) begin
+        irq_enable <= wr_data[7:0];
+      end
+      if (write_align) begin
+        align_slot <= wr_data[2:0];
+      end
+      if (write_scale) begin
+        scale <= wr_data[7:0];
+      end
+      if (write_scr) begin
+        scratch <= wr_data;
+      end
+      if (write_taddr) begin
+        taddr <= wr_data[5:0];
+      end
+    end
+  end
+
+  assign soft_rx_reset = ctrl[0];
+  assign soft_dec_reset = ctrl[1];
+  assign soft_core_reset = ctrl[2];
+  assign enable = ctrl[3];
+  assign rx_align_slot = align_slot;
+  assign llr_scale = scale;
+
+  // table word, written by the host or by a table read
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_lo <= 32'd0;
+      table_hi <= 32'd0;
+    end else if (table_rd_valid) begin
+      table_lo <= table_rd_word[31:0];
+      table_hi <= table_rd_word[63:32];
+    end else begin
+      if (write_tlo) begin
+        table_lo <= wr_data;
+      end
+      if (write_thi) begin
+        table_hi <= wr_data;
+      end
+    end
+  end
+
+  assign table_addr = taddr;
+  assign table_word = {table_hi, table_lo};
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_cmd <= 3'd0;
+    end else if (write_tcmd) begin
+      table_cmd <= wr_data[2:0];
+    end else begin
+      table_cmd <= 3'd0;
+    end
+  end
+
+  // interrupt status, an event in the same cycle as its clear wins
+  wire [7:0] irq_events = {ev_rx_skip, ev_table_err, ev_rx_overflow, ev_rx_align,
+                           ev_dec_drop, ev_undecoded, ev_decoded, ev_swap};
+  reg  [7:0] irq_status;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq_status <= 8'd0;
+    end else if (write_irqs) begin
+      irq_status <= (irq_status & ~wr_data[7:0]) | irq_events;
+    end else begin
+      irq_status <= irq_status | irq_events;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= |(irq_status & irq_enable);
+    end
+  end
+
+  // counters
+  wire [15:0] cnt_decoded;
+  wire [15:0] cnt_undecoded;
+  wire [15:0] cnt_dec_dropped;
+  wire [15:0] cnt_dec_failed;
+  wire [15:0] cnt_rx_dropped;
+  wire [15:0] cnt_rx_skipped;
+  wire [15:0] cnt_rx_align;
+  wire [15:0] cnt_sends;
+  wire [15:0] cnt_cancelled;
+  wire [15:0] cnt_swaps;
+
+  sat_counter u_cnt_decoded     (.clk(clk), .rst_n(rst_n), .step(ev_decoded),     .count(cnt_decoded));
+  sat_counter #(.STEP_WIDTH(6)) u_cnt_undecoded (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .step  (ev_undecoded ? undecoded_count : 6'd0),
+    .count (cnt_undecoded)
+  );
+  sat_counter u_cnt_dec_dropped (.clk(clk), .rst_n(rst_n), .step(ev_dec_drop),    .count(cnt_dec_dropped));
+  sat_counter u_cnt_dec_failed  (.clk(clk), .rst_n(rst_n), .step(ev_dec_failed),  .count(cnt_dec_failed));
+  sat_counter u_cnt_rx_dropped  (.clk(clk), .rst_n(rst_n), .step(ev_rx_overflow), .count(cnt_rx_dropped));
+  sat_counter u_cnt_rx_skipped  (.clk(clk), .rst_n(rst_n), .step(ev_rx_skip),     .count(cnt_rx_skipped));
+  sat_counter u_cnt_rx_align    (.clk(clk), .rst_n(rst_n), .step(ev_rx_align),    .count(cnt_rx_align));
+  sat_counter u_cnt_sends       (.clk(clk), .rst_n(rst_n), .step(ev_send),        .count(cnt_sends));
+  sat_counter u_cnt_cancelled   (.clk(clk), .rst_n(rst_n), .step(ev_cancelled),   .count(cnt_cancelled));
+  sat_counter u_cnt_swaps       (.clk(clk), .rst_n(rst_n), .step(ev_swap),        .count(cnt_swaps));
+
+  // longest passes
+  reg [8:0] max_estimate;
+  reg [8:0] max_cancel;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      max_estimate <= 9'd0;
+      max_cancel <= 9'd0;
+    end else if (ev_cancelled) begin
+      if (estimate_cycles > max_estimate) begin
+        max_estimate <= estimate_cycles;
+      end
+      if (cancel_cycles > max_cancel) begin
+        max_cancel <= cancel_cycles;
+      end
+    end
+  end
+
+  // read value, taken when the command byte arrives
+  wire [31:0] status = {14'd0, cancel_busy, combine_busy, 3'd0, slots_held, writer_aligned,
+                        fill_slot, proc_block, epoch};
+  reg  [31:0] read_value;
+
+  always @(*) begin
+    case (addr)
+      7'h00:   read_value = CHIP_ID;
+      7'h01:   read_value = {23'd0, ctrl[3], 5'd0, ctrl[2:0]};
+      7'h02:   read_value = status;
+      7'h03:   read_value = {24'd0, irq_status};
+      7'h04:   read_value = {24'd0, irq_enable};
+      7'h05:   read_value = {29'd0, align_slot};
+      7'h06:   read_value = {24'd0, scale};
+      7'h07:   read_value = scratch;
+      7'h08:   read_value = {26'd0, taddr};
+      7'h09:   read_value = table_lo;
+      7'h0A:   read_value = table_hi;
+      7'h0C:   read_value = {26'd0, entry_slot, 1'b0, entry_state};
+      7'h10:   read_value = {16'd0, cnt_decoded};
+      7'h11:   read_value = {16'd0, cnt_undecoded};
+      7'h12:   read_value = {16'd0, cnt_dec_dropped};
+      7'h13:   read_value = {16'd0, cnt_dec_failed};
+      7'h14:   read_value = {16'd0, cnt_rx_dropped};
+      7'h15:   read_value = {16'd0, cnt_rx_skipped};
+      7'h16:   read_value = {16'd0, cnt_rx_align};
+      7'h17:   read_value = {16'd0, cnt_sends};
+      7'h18:   read_value = {16'd0, cnt_cancelled};
+      7'h19:   read_value = {16'd0, cnt_swaps};
+      7'h1A:   read_value = {23'd0, max_estimate};
+      7'h1B:   read_value = {23'd0, max_cancel};
+      default: read_value = 32'd0;
+    endcase
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rd_data <= 32'd0;
+    end else if (rd_request) begin
+      rd_data <= read_value;
+    end
+  end
+
+endmodule
