@@ -336,6 +336,7 @@ A frame that straddles a block swap therefore fails rule 3 or 4 and is dropped, 
 An accepted frame with status 1 moves its entry to DECODED; with status 0 the entry returns to PENDING, is counted in ``CNT_DEC_FAILED``, and is not sent again until at least one replica of another burst has been cancelled.
 
 A released slot is not reused until the DEC side has confirmed the release, and the DEC side confirms only when no frame is being written into that slot.
+The epoch counts modulo 16, so the decoder must return each frame within 15 block periods (about 1.07 ms); an older frame can alias to a burst of the current epoch.
 
 Arithmetic
 ----------
@@ -390,6 +391,7 @@ In each cycle it considers, in this order:
 Only one cancellation (one replica) and one combine are in flight at a time.
 A cancellation does not start while a combine in flight has a replica whose symbol range overlaps the replica to be cancelled and has not made its last read, and a combine does not start while a cancellation in flight overlaps any of its replicas.
 Neither starts unless it can end before the swap: at full RX rate a cancellation needs 272 core cycles and a combine 1120, so a cancellation starts only while at least 136 symbols remain to be written to the filling block, and a combine only while at least 560 remain.
+The writer can drain a backlog faster than the symbol rate, so these margins count the symbols still to be received at the pins, with every sample held in the RX FIFO or the writer counted as received.
 An entry is DONE when its last replica has been cancelled, and its slot is then free.
 
 Where requests meet

@@ -64,6 +64,10 @@ Wrappers hold every kit cell outside the pads, each as instance ``u_cell`` (``u_
 SRAM wrappers tie every bit mask to ones, ``A_DLY`` and ``B_DLY`` to 1 and every BIST input to 0.
 
 The parameter ``LANES`` (2 or 4, default 4) is passed from ``pamir_core`` to ``sample_store``, ``canceller`` and ``combiner``.
+``pamir_core`` also holds ``u_cancel_gate`` and ``u_comb_gate`` (``clock_gate``), whose enables come from ``scheduler``.
+Each gate is open from the cycle of ``start`` until seven cycles after the pass ends, so that ``done`` and ``busy`` fall under a running clock.
+``sample_store`` is reset by ``rst_core_n``, not by ``rst_dp_n``, because the RX writer goes on writing through a core reset.
+Its read pipeline empties by itself once the canceller and the combiner are held in reset.
 
 Shared wrappers
 ---------------
@@ -124,6 +128,11 @@ The FIFO has eight entries with Gray-coded pointers.
 A sample with valid high that finds the FIFO full is lost and counted by ``overflow``.
 Either reset input clears the pointers of both sides, and the write side accepts samples only after the read side is out of reset.
 
+``rx_writer`` takes each sample into an input register and queues up to two words for port W.
+For each of the 16 slots it counts the 4-symbol pairs written without a gap from the start of the slot since the slot's block began to fill, and ``scheduler`` judges eligibility from these counts.
+The swap guard counts the nine symbols that the FIFO and the input register can hold as already received, so a start that passes the guard ends before the swap whatever the FIFO holds.
+After an RX reset the writer resumes writing at the first pair boundary after the last pass on the filling block has ended.
+
 Sample store
 ~~~~~~~~~~~~
 
@@ -142,6 +151,8 @@ A rotation counter ``t`` (modulo ``16/LANES``) runs from reset; requester ``r`` 
 
 ``w_ready`` is high in the cycles in which W owns the group of ``w_addr``; a word is written in a cycle with both high.
 The C, K and M ports are defined by the datapath's author, with the write-back exactly five cycles after its read.
+They are ``c_valid``, ``c_row[8:0]`` and ``c_rdata`` for C, ``k_valid``, ``k_row[8:0]`` and ``k_wdata`` for K, and ``m_valid``, ``m_row[8:0]`` and ``m_rdata`` for M, where the row selects a word in each bank of the group that the requester owns in that cycle and the data buses are ``16*LANES`` bits wide with sample ``j`` of the unit in bits ``16j+15`` to ``16j``.
+Read data is in the requester read register (``c_rdata``, ``m_rdata``) four cycles after the request, and ``c_group_next`` and ``m_group_next`` give the group that C and M will own in the next cycle, so that a requester can drive its port from registers.
 
 Canceller
 ~~~~~~~~~
@@ -158,6 +169,9 @@ Canceller
      output rb_rd_en, output [7:0] rb_rd_addr,   // slot * 64 + word
      input  [15:0] rb_rd_data,                // valid three cycles after rb_rd_en
      ... store ports C and K ...);
+
+The first read is in the cycle after ``start``, and bit ``k`` of return-buffer word ``w`` of the slot is re-encoded bit ``16w+k`` of the burst.
+At two lanes ``cancel_cycles`` (516) saturates at 511.
 
 Combiner
 ~~~~~~~~
@@ -176,6 +190,8 @@ Combiner
      output llr_valid, output [12:0] llr_data,   // {sob, b[5:0], a[5:0]}
      input  llr_ready,
      ... store port M ...);
+
+The header is offered on ``llr_data`` in the cycle after ``start``, and the first LLR pair 15 cycles after ``start`` with one replica and 23 with three, at four lanes.
 
 TX output
 ~~~~~~~~~
@@ -199,3 +215,35 @@ DEC capture and return buffer
 ``return_buffer`` wraps the two-port SRAM with an input and an output register on each port: a read with ``b_ren`` in cycle ``t`` gives data in cycle ``t+3``.
 The core side of the slot handshakes is in ``scheduler``.
 For each slot the core side holds the table index and epoch, stable while the slot is open, and toggles ``arm`` to open it and ``release`` to close it; the DEC side toggles ``done`` with its status when a frame completes in the slot, and ``release_ack`` once the slot is closed and no frame is being written to it.
+A second toggle of one slot in one direction follows the first by at least three cycles of the receiving clock, so arm always arrives before release and done before release_ack.
+The core keeps a slot's index and epoch until ``release_ack``, not only while the slot is open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - from
+     - function
+   * - ``arm_toggle[3:0]``
+     - ``scheduler``
+     - opens slot ``s`` when bit ``s`` changes
+   * - ``release_toggle[3:0]``
+     - ``scheduler``
+     - closes slot ``s`` when bit ``s`` changes
+   * - ``slot_index[23:0]``, ``slot_epoch[15:0]``
+     - ``scheduler``
+     - table index (bits ``6s+5`` to ``6s``) and epoch (bits ``4s+3`` to ``4s``) of slot ``s``
+   * - ``done_toggle[3:0]``, ``done_status[3:0]``
+     - ``dec_capture``
+     - a frame has completed in slot ``s``, with its decode status
+   * - ``ack_toggle[3:0]``
+     - ``dec_capture``
+     - release of slot ``s`` confirmed
+   * - ``drop_toggle``
+     - ``dec_capture``
+     - changes once for each frame that the DCLK side drops
+
+Each side takes the other's toggles through a ``sync_2ff``.
+On the core side the toggles and their synchronizer are reset by ``rst_dp_n`` and ``rst_dec_core_n`` together, because the DCLK side is reset by both.
+``done`` changes two DCLK cycles after ``dec_last``, when the last word is in the macro, and a release of that slot is confirmed no earlier than two cycles later.
+A release that arrives during a frame whose header passed stops the frame's writes, and the confirmation waits for ``dec_last``, at which the frame is dropped.

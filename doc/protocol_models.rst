@@ -69,7 +69,7 @@ Properties
    * - a free core slot with no toggle in flight has a closed DCLK side, and a slot being released always has its release or release_ack in flight or deferred
      - invariants
    * - every slot is free again from every reachable state
-     - liveness
+     - liveness, also run with resets disabled because a reset frees every slot by itself
    * - no state without a way forward
      - stuttering deadlock detection
 
@@ -100,7 +100,7 @@ Counterexamples
      - trace
      - directed test
    * - toggles of one slot reordered (``ORDERED`` false)
-     - A burst is sent and the block swaps at once. The DCLK side sees release before arm, acknowledges it, and then opens the slot that the core side has already freed. The next arm of that slot finds it open.
+     - A burst is sent and the block swaps at once. The DCLK side sees release before arm and acknowledges it, so the core side frees the slot while the first arm is still in flight. Either the DCLK side then opens a slot that the core side has freed, or the core side arms the slot again and the two arm toggles cancel. Which of the two a run reports depends on the order in which its threads explore.
      - Send a burst in the last cycles before a swap, so that release follows arm within one DCLK period, at the fastest and slowest DCLK. The slot must be closed on both sides afterwards (``STATUS`` slots held returns to 0) and the next burst on that slot must be decoded normally.
    * - release_ack sent while a frame is being written (``DEFER_ACK`` false)
      - A frame header passes, the block swaps, the DCLK side acknowledges the release at once and the core side frees the slot. The frame then ends and completes a slot that no longer belongs to its burst.
@@ -139,7 +139,7 @@ The scheduler may start any replica of the processing block that meets these rul
 * no cancellation starts while a combine that overlaps it has not made its last read;
 * no combine starts while an overlapping cancellation is in flight, from its start to its last write-back;
 * only one cancellation and one combine are in flight;
-* enough words remain to be received before the swap (5 for a cancellation, 4 for a combine, at one word every four cycles).
+* enough words remain to be received before the swap, counted at one word every four cycles (4 words for a cancellation of 13 cycles, 3 for a combine of at most 10).
 
 After an RX reset the writer discards words until a start of burst, aligns to ``RX_ALIGN.slot``, and keeps counting without writing while a pass that reads the filling block is in flight.
 
@@ -188,7 +188,7 @@ Properties
 Decisions
 ~~~~~~~~~
 
-#. The swap guard counts words still to be received, that is the writer's position plus the words waiting in the RX FIFO. Counted on words written, it lets a pass start that the writer overtakes when it drains the FIFO.
+#. The swap guard counts words still to be received, that is the writer's position plus the words waiting in the RX FIFO. Counted on words written, it lets a pass start that the writer overtakes when it drains the FIFO. Counted on words received, the guard needs no margin beyond the pass length at the full RX rate. In the design this means the 136 and 560 symbols of Interface, section "Order of work", must be symbols still to be received at the RX pins, not still to be written.
 #. The cancellation reads its pairs in the same order for the estimation and for the cancellation. Starting the cancellation one segment later, as the design does, keeps each pair in the same bank group, so it changes nothing here.
 #. A start is decided on the state at the end of a cycle, and the pass makes its first read in the next cycle, in whatever group it owns then.
 #. A new cancellation waits until the write-back pipeline is empty.
@@ -205,7 +205,7 @@ Counterexamples
    * - variant
      - trace
      - directed test
-   * - swap guard on words written
+   * - swap guard on words written (found while the model was written)
      - A combine starts with 3 words left, one of them already in the RX FIFO. The writer drains the FIFO in two cycles, the block swaps 7 cycles after the start, and the combine's next read hits a pair of the block that has just become the filling block.
      - Hold the RX FIFO partly full (writer delayed by the rotation) and start a combine and a cancellation at exactly the guard, at full RX rate. No pass may end after the swap, and ``MAX_CANCEL`` must stay within 260.
    * - interlocks removed (``INTERLOCKS`` false)
@@ -230,3 +230,37 @@ Results
      - rules fired
      - time
      - result
+   * - ``slot_handshake``
+     - 1,061,784
+     - 9,465,700
+     - 31 s
+     - no error
+   * - ``slot_handshake``, resets disabled
+     - 921,500
+     - 6,385,134
+     - 23 s
+     - no error, liveness proved
+   * - ``store_pipeline``
+     - 13,245,450
+     - 40,257,712
+     - 193 s
+     - no error
+   * - ``slot_handshake``, ``ORDERED`` false
+     - 328
+     - 795
+     - 0 s
+     - refuted: toggle sent twice before it was seen
+   * - ``slot_handshake``, ``DEFER_ACK`` false
+     - 1,775
+     - 6,416
+     - 0 s
+     - refuted: slot completed by a frame for another entry
+   * - ``store_pipeline``, ``INTERLOCKS`` false
+     - 321,871
+     - 750,161
+     - 3 s
+     - refuted: combine mixed samples before and after a cancellation
+
+The figures are from one run of ``model/murphi/run.sh`` on two threads, which took 4 min 47 s in all.
+The variant of the handshake model with ``MAX_LATE`` 2 was run by hand and refuted within a second (slot completed by a frame for another entry).
+The guard counterexample came from an earlier form of ``store_pipeline`` that counted words written, and no variant in ``run.sh`` repeats it.

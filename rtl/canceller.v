@@ -168,22 +168,61 @@ module canceller #(
   wire [REL_BITS-1:0] rel6 = tag_rel[5*REL_BITS +: REL_BITS];
   wire [REL_BITS-1:0] rel7 = tag_rel[6*REL_BITS +: REL_BITS];
 
-  // stage 3: symbol signs and the segment gain
+  // stage 2: gain of the segment
   reg  [8*9-1:0]      gain_i;
   reg  [8*9-1:0]      gain_q;
-  reg  [2*LANES-1:0]  signs;
   reg  [9:0]          gain_sum;
   reg  [9:0]          gain_diff;
+  reg  [8:0]          gain_i2;
+  reg  [8:0]          gain_q2;
 
-  wire [2:0]          segment3 = tag_rel[2*REL_BITS+SEGMENT_SHIFT +: 3];
-  wire [SUB_BITS-1:0] sub3 = tag_rel[2*REL_BITS +: SUB_BITS];
-  wire [8:0]          gain_i3 = gain_i[9*segment3 +: 9];
-  wire [8:0]          gain_q3 = gain_q[9*segment3 +: 9];
+  wire [2:0]          segment2 = tag_rel[REL_BITS+SEGMENT_SHIFT +: 3];
+
+  integer segment;
+  always @(*) begin
+    gain_i2 = 9'd0;
+    gain_q2 = 9'd0;
+    for (segment = 0; segment < 8; segment = segment + 1) begin
+      if (segment2 == segment[2:0]) begin
+        gain_i2 = gain_i2 | gain_i[9*segment +: 9];
+        gain_q2 = gain_q2 | gain_q[9*segment +: 9];
+      end
+    end
+  end
 
   always @(posedge clk) begin
-    signs <= rb_rd_data[2*LANES*sub3 +: 2*LANES];
-    gain_sum <= {gain_i3[8], gain_i3} + {gain_q3[8], gain_q3};
-    gain_diff <= {gain_i3[8], gain_i3} - {gain_q3[8], gain_q3};
+    gain_sum <= {gain_i2[8], gain_i2} + {gain_q2[8], gain_q2};
+    gain_diff <= {gain_i2[8], gain_i2} - {gain_q2[8], gain_q2};
+  end
+
+  // stage 3: symbol signs and the signed corrections
+  reg  [2*LANES-1:0]  signs;
+  reg  [LANES*11-1:0] correction_i;
+  reg  [LANES*11-1:0] correction_q;
+
+  wire [SUB_BITS-1:0] sub3 = tag_rel[2*REL_BITS +: SUB_BITS];
+  wire [2*LANES-1:0]  signs3 = rb_rd_data[2*LANES*sub3 +: 2*LANES];
+  wire [10:0]         sum3 = {gain_sum[9], gain_sum};
+  wire [10:0]         diff3 = {gain_diff[9], gain_diff};
+
+  genvar lane;
+  generate
+    for (lane = 0; lane < LANES; lane = lane + 1) begin : g_correction
+      wire        a_negative = signs3[2*lane];
+      wire        b_negative = signs3[2*lane+1];
+      wire        same = a_negative == b_negative;
+      wire [10:0] term_i = same ? diff3 : sum3;
+      wire [10:0] term_q = same ? sum3 : diff3;
+
+      always @(posedge clk) begin
+        correction_i[11*lane +: 11] <= a_negative ? term_i : -term_i;
+        correction_q[11*lane +: 11] <= b_negative ? term_q : -term_q;
+      end
+    end
+  endgenerate
+
+  always @(posedge clk) begin
+    signs <= signs3;
   end
 
   // stage 4: correlation terms and cancelled samples
@@ -194,7 +233,6 @@ module canceller #(
   wire [LANES*10-1:0] term_q4;
   wire [WIDTH-1:0]    write_data4;
 
-  genvar lane;
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_lane
       wire [7:0]  sample_i = c_rdata[16*lane +: 8];
@@ -211,13 +249,8 @@ module canceller #(
       assign term_i4[10*lane +: 10] = a_i + b_q;
       assign term_q4[10*lane +: 10] = a_q - b_i;
 
-      wire        same = a_negative == b_negative;
-      wire [10:0] correction_i = same ? {gain_diff[9], gain_diff} : {gain_sum[9], gain_sum};
-      wire [10:0] correction_q = same ? {gain_sum[9], gain_sum} : {gain_diff[9], gain_diff};
-      wire [10:0] long_i = {wide_i[9], wide_i};
-      wire [10:0] long_q = {wide_q[9], wide_q};
-      wire [10:0] new_i = a_negative ? long_i + correction_i : long_i - correction_i;
-      wire [10:0] new_q = b_negative ? long_q + correction_q : long_q - correction_q;
+      wire [10:0] new_i = {{3{sample_i[7]}}, sample_i} + correction_i[11*lane +: 11];
+      wire [10:0] new_q = {{3{sample_q[7]}}, sample_q} + correction_q[11*lane +: 11];
 
       assign write_data4[16*lane +: 16] = {saturate(new_q), saturate(new_i)};
     end
@@ -301,16 +334,23 @@ module canceller #(
   wire [8:0]  rounded_q = accumulator_q[15:7] + {8'd0, accumulator_q[6]};
 
   always @(posedge clk) begin
-    if (estimate7 && close7) begin
-      if (hold7) begin
-        partial_i <= accumulator_i;
-        partial_q <= accumulator_q;
-      end else begin
-        gain_i[9*segment7 +: 9] <= rounded_i;
-        gain_q[9*segment7 +: 9] <= rounded_q;
-      end
+    if (estimate7 && close7 && hold7) begin
+      partial_i <= accumulator_i;
+      partial_q <= accumulator_q;
     end
   end
+
+  genvar entry;
+  generate
+    for (entry = 0; entry < 8; entry = entry + 1) begin : g_gain
+      always @(posedge clk) begin
+        if (estimate7 && close7 && !hold7 && segment7 == entry) begin
+          gain_i[9*entry +: 9] <= rounded_i;
+          gain_q[9*entry +: 9] <= rounded_q;
+        end
+      end
+    end
+  endgenerate
 
   // outputs
   assign busy = start | running;

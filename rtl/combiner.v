@@ -31,6 +31,11 @@ module combiner #(
   localparam GROUP_BITS = (LANES == 2) ? 3 : 2;
   localparam UNIT_BITS = 9 + GROUP_BITS;
 
+  // at two lanes three replicas take 24 of the 32 cycles that TX spends on a
+  // chunk, so the next chunk accumulates into a second bank while one drains
+  localparam BANKS = (LANES == 2) ? 2 : 1;
+  localparam SLOTS = BANKS * GROUPS;
+
   localparam [31:0] LAST_STEP_VALUE = GROUPS - 1;
   localparam [GROUP_BITS-1:0] LAST_STEP = LAST_STEP_VALUE[GROUP_BITS-1:0];
 
@@ -45,36 +50,56 @@ module combiner #(
     end
   endgenerate
 
-  reg                   running;
-  reg  [1:0]            count_q;
+  reg                    running;
+  reg  [1:0]             count_q;
   reg  [3*UNIT_BITS-1:0] base;
-  reg  [23:0]           phase;
-  reg  [7:0]            scale;
+  reg  [23:0]            phase;
+  reg  [7:0]             scale;
 
   // read sequencer
-  reg                   m_valid_q;
-  reg  [8:0]            m_row_q;
-  reg  [4:0]            chunk;
-  reg  [1:0]            replica;
-  reg  [GROUP_BITS-1:0] step;
-  reg  [GROUP_BITS-1:0] position;
-  reg                   settling;
-  reg                   overlapping;
-  reg                   reads_done_q;
+  reg                    m_valid_q;
+  reg  [8:0]             m_row_q;
+  reg  [4:0]             chunk;
+  reg  [1:0]             replica;
+  reg  [GROUP_BITS-1:0]  step;
+  reg  [GROUP_BITS-1:0]  position;
+  reg                    waiting;
+  reg  [BANKS-1:0]       held;
+  reg                    reads_done_q;
 
-  reg                   draining;
-  reg  [3:0]            drain_index;
-  reg                   drain_start;
+  reg                    draining;
+  reg  [3:0]             drain_index;
+  reg  [BANKS-1:0]       drain_bank;
+  reg  [BANKS-1:0]       next_bank;
+  reg                    drain_start;
 
   wire end_of_replica = step == LAST_STEP;
   wire last_replica = replica + 1'b1 == count_q || replica == 2'd2;
   wire end_of_chunk = m_valid_q & end_of_replica & last_replica;
 
-  // the next chunk may overwrite the accumulators once the drain is far enough
-  // ahead that its first write, six cycles after the read, meets a drained symbol
-  wire resume = overlapping & draining & drain_index[3];
-  wire launch = start | resume;
-  wire next_valid = launch | (m_valid_q & ~end_of_chunk);
+  // a bank is released when its drain reaches symbol 8, because the first
+  // write of the next chunk into it lands six cycles after the read and can
+  // then meet only drained symbols
+  wire [BANKS-1:0] bank_of_chunk;
+  wire [BANKS-1:0] bank_of_next;
+  wire [BANKS-1:0] bank_after_drain;
+
+  generate
+    if (BANKS == 2) begin : g_two_banks
+      assign bank_of_chunk = chunk[0] ? 2'b10 : 2'b01;
+      assign bank_of_next = chunk[0] ? 2'b01 : 2'b10;
+      assign bank_after_drain = {next_bank[0], next_bank[1]};
+    end else begin : g_one_bank
+      assign bank_of_chunk = 1'b1;
+      assign bank_of_next = 1'b1;
+      assign bank_after_drain = 1'b1;
+    end
+  endgenerate
+
+  wire [BANKS-1:0] release_bank = (draining && drain_index == 4'd8) ? drain_bank : {BANKS{1'b0}};
+  wire             resume = waiting && (bank_of_next & (held & ~release_bank)) == {BANKS{1'b0}};
+  wire             launch = start | resume;
+  wire             next_valid = launch | (m_valid_q & ~end_of_chunk);
 
   wire [1:0]            next_replica = launch ? 2'd0 : end_of_replica ? replica + 1'b1 : replica;
   wire [GROUP_BITS-1:0] next_step = (launch | end_of_replica) ? {GROUP_BITS{1'b0}} : step + 1'b1;
@@ -87,8 +112,8 @@ module combiner #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_valid_q <= 1'b0;
-      settling <= 1'b0;
-      overlapping <= 1'b0;
+      waiting <= 1'b0;
+      held <= {BANKS{1'b0}};
       reads_done_q <= 1'b1;
     end else begin
       m_valid_q <= next_valid;
@@ -99,14 +124,16 @@ module combiner #(
         reads_done_q <= 1'b1;
 
       if (end_of_chunk && chunk != 5'd31)
-        settling <= 1'b1;
-      else if (drain_start)
-        settling <= 1'b0;
-
-      if (settling && drain_start)
-        overlapping <= 1'b1;
+        waiting <= 1'b1;
       else if (resume)
-        overlapping <= 1'b0;
+        waiting <= 1'b0;
+
+      if (start)
+        held <= {{(BANKS-1){1'b0}}, 1'b1};
+      else if (resume)
+        held <= (held & ~release_bank) | bank_of_next;
+      else
+        held <= held & ~release_bank;
     end
   end
 
@@ -128,11 +155,12 @@ module combiner #(
   end
 
   // stage tags, stage k sits k cycles after its read
-  reg [6:1]            tag_valid;
-  reg [6:1]            tag_first;
-  reg [6:1]            tag_last;
-  reg [3*2-1:0]        tag_replica;
-  reg [6*GROUP_BITS-1:0] tag_position;
+  reg [6:1]              tag_valid;
+  reg [6:1]              tag_first;
+  reg [6:1]              tag_last;
+  reg [3*2-1:0]          tag_replica;
+  reg [5*GROUP_BITS-1:0] tag_position;
+  reg [6*BANKS-1:0]      tag_bank;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -146,7 +174,8 @@ module combiner #(
     tag_first <= {tag_first[5:1], replica == 2'd0};
     tag_last <= {tag_last[5:1], end_of_replica & last_replica};
     tag_replica <= {tag_replica[3:0], replica};
-    tag_position <= {tag_position[5*GROUP_BITS-1:0], position};
+    tag_position <= {tag_position[4*GROUP_BITS-1:0], position};
+    tag_bank <= {tag_bank[5*BANKS-1:0], bank_of_chunk};
   end
 
   // stage 3: rotation of the replica
@@ -203,21 +232,46 @@ module combiner #(
     end
   endgenerate
 
-  // stage 6: chunk accumulators, symbol s of the chunk at position s / LANES
-  reg  [16*20-1:0]      sum_i;
-  reg  [16*20-1:0]      sum_q;
-  reg                   chunk_ready;
+  // stage 6: chunk accumulators, symbol s of bank b in slot b * GROUPS + s / LANES
+  reg  [BANKS*16*20-1:0] sum_i;
+  reg  [BANKS*16*20-1:0] sum_q;
+  reg  [BANKS-1:0]       chunk_ready;
+  reg  [SLOTS-1:0]       write_slot;
 
-  wire                  write6 = tag_valid[6];
-  wire                  first6 = tag_first[6];
-  wire [GROUP_BITS-1:0] position6 = tag_position[5*GROUP_BITS +: GROUP_BITS];
-  wire [LANES*20-1:0]   update_i;
-  wire [LANES*20-1:0]   update_q;
+  wire                   first6 = tag_first[6];
+  wire [GROUP_BITS-1:0]  position5 = tag_position[4*GROUP_BITS +: GROUP_BITS];
+  wire [BANKS-1:0]       bank5 = tag_bank[4*BANKS +: BANKS];
+  wire [BANKS-1:0]       bank6 = tag_bank[5*BANKS +: BANKS];
+
+  // the accumulator enables fan out to every bit, so they are decoded a stage early
+  integer slot;
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_slot <= {SLOTS{1'b0}};
+    end else begin
+      for (slot = 0; slot < SLOTS; slot = slot + 1)
+        write_slot[slot] <= tag_valid[5] && bank5[slot / GROUPS] && position5 == slot[GROUP_BITS-1:0];
+    end
+  end
+
+  wire [LANES*20-1:0] update_i;
+  wire [LANES*20-1:0] update_q;
 
   generate
     for (lane = 0; lane < LANES; lane = lane + 1) begin : g_update
-      wire [19:0] old_i = sum_i[20*(LANES*position6 + lane) +: 20];
-      wire [19:0] old_q = sum_q[20*(LANES*position6 + lane) +: 20];
+      reg  [19:0] old_i;
+      reg  [19:0] old_q;
+      integer     column;
+
+      always @(*) begin
+        old_i = 20'd0;
+        old_q = 20'd0;
+        for (column = 0; column < SLOTS; column = column + 1) begin
+          old_i = old_i | ({20{write_slot[column]}} & sum_i[20*(LANES*column + lane) +: 20]);
+          old_q = old_q | ({20{write_slot[column]}} & sum_q[20*(LANES*column + lane) +: 20]);
+        end
+      end
+
       wire [17:0] add_i = rotated_i[18*lane +: 18];
       wire [17:0] add_q = rotated_q[18*lane +: 18];
 
@@ -228,12 +282,9 @@ module combiner #(
 
   genvar symbol;
   generate
-    for (symbol = 0; symbol < 16; symbol = symbol + 1) begin : g_symbol
-      localparam [31:0] SLOT_VALUE = symbol / LANES;
-      localparam [GROUP_BITS-1:0] SLOT = SLOT_VALUE[GROUP_BITS-1:0];
-
+    for (symbol = 0; symbol < BANKS * 16; symbol = symbol + 1) begin : g_symbol
       always @(posedge clk) begin
-        if (write6 && position6 == SLOT) begin
+        if (write_slot[symbol / LANES]) begin
           sum_i[20*symbol +: 20] <= update_i[20*(symbol % LANES) +: 20];
           sum_q[20*symbol +: 20] <= update_q[20*(symbol % LANES) +: 20];
         end
@@ -249,23 +300,30 @@ module combiner #(
   reg  [28:15] scaled_i;
   reg  [28:15] scaled_q;
 
-  wire chunk_done6 = write6 & tag_last[6];
+  wire [BANKS-1:0] chunk_done6 = (tag_valid[6] && tag_last[6]) ? bank6 : {BANKS{1'b0}};
 
   always @(*) begin
-    drain_start = chunk_ready && reserved == 5'd0;
+    drain_start = (chunk_ready & next_bank) != {BANKS{1'b0}} && reserved == 5'd0;
   end
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      chunk_ready <= 1'b0;
+      chunk_ready <= {BANKS{1'b0}};
       draining <= 1'b0;
       drain_index <= 4'd0;
       drain_valid <= 2'd0;
+      drain_bank <= {{(BANKS-1){1'b0}}, 1'b1};
+      next_bank <= {{(BANKS-1){1'b0}}, 1'b1};
     end else begin
-      if (chunk_done6)
-        chunk_ready <= 1'b1;
+      chunk_ready <= (chunk_ready & ~(drain_start ? next_bank : {BANKS{1'b0}})) | chunk_done6;
+
+      if (start)
+        next_bank <= {{(BANKS-1){1'b0}}, 1'b1};
       else if (drain_start)
-        chunk_ready <= 1'b0;
+        next_bank <= bank_after_drain;
+
+      if (drain_start)
+        drain_bank <= next_bank;
 
       if (drain_start)
         draining <= 1'b1;
@@ -279,9 +337,25 @@ module combiner #(
     end
   end
 
+  reg [19:0] next_drain_i;
+  reg [19:0] next_drain_q;
+  integer    entry;
+
+  always @(*) begin
+    next_drain_i = 20'd0;
+    next_drain_q = 20'd0;
+    for (entry = 0; entry < BANKS * 16; entry = entry + 1) begin
+      if (drain_bank[entry / 16] && drain_index == entry[3:0]) begin
+        next_drain_i = next_drain_i | sum_i[20*entry +: 20];
+        next_drain_q = next_drain_q | sum_q[20*entry +: 20];
+      end
+    end
+  end
+
   wire signed [19:0] held_i = drain_i;
   wire signed [19:0] held_q = drain_q;
   wire signed [8:0]  factor = {1'b0, scale};
+
   // bits below 15 only feed the rounding carry, which bit 15 already gives
   /* verilator lint_off UNUSEDSIGNAL */
   wire signed [28:0] product_i = held_i * factor;
@@ -289,8 +363,8 @@ module combiner #(
   /* verilator lint_on UNUSEDSIGNAL */
 
   always @(posedge clk) begin
-    drain_i <= sum_i[20*drain_index +: 20];
-    drain_q <= sum_q[20*drain_index +: 20];
+    drain_i <= next_drain_i;
+    drain_q <= next_drain_q;
     scaled_i <= product_i[28:15];
     scaled_q <= product_q[28:15];
   end
@@ -315,14 +389,29 @@ module combiner #(
   reg  [4:0]       write_pointer;
   reg  [4:0]       read_pointer;
 
-  wire queue_write = start | drain_valid[1];
+  wire        queue_write = start | drain_valid[1];
   wire [12:0] queue_entry = start ? {1'b1, header} : {1'b0, saturate(rounded_q), saturate(rounded_i)};
-  wire queue_empty = write_pointer == read_pointer;
-  wire pop = !queue_empty && llr_ready;
+  wire        queue_empty = write_pointer == read_pointer;
+  wire        pop = !queue_empty && llr_ready;
 
-  always @(posedge clk) begin
-    if (queue_write)
-      queue[13*write_pointer[3:0] +: 13] <= queue_entry;
+  genvar place;
+  generate
+    for (place = 0; place < 16; place = place + 1) begin : g_queue
+      always @(posedge clk) begin
+        if (queue_write && write_pointer[3:0] == place)
+          queue[13*place +: 13] <= queue_entry;
+      end
+    end
+  endgenerate
+
+  reg [12:0] queue_head;
+
+  always @(*) begin
+    queue_head = 13'd0;
+    for (entry = 0; entry < 16; entry = entry + 1) begin
+      if (read_pointer[3:0] == entry[3:0])
+        queue_head = queue_head | queue[13*entry +: 13];
+    end
   end
 
   // a drain starts only into an empty queue, so it never waits on llr_ready
@@ -347,7 +436,7 @@ module combiner #(
     end
   end
 
-  wire finish = reads_done_q && tag_valid == 6'd0 && !chunk_ready && reserved == 5'd0;
+  wire finish = reads_done_q && tag_valid == 6'd0 && chunk_ready == {BANKS{1'b0}} && reserved == 5'd0;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -363,7 +452,7 @@ module combiner #(
   assign busy = start | running;
   assign reads_done = reads_done_q & ~start;
   assign llr_valid = !queue_empty;
-  assign llr_data = queue[13*read_pointer[3:0] +: 13];
+  assign llr_data = queue_head;
   assign m_valid = m_valid_q;
   assign m_row = m_row_q;
 

@@ -3,12 +3,12 @@ module dec_capture (
   input             rst_dec_n,
   input             scan_en,
 
-  // DEC pins
+  // dec pins
   input      [3:0]  dec_data,
   input             dec_valid,
   input             dec_last,
 
-  // slot handshakes, core side, index and epoch stable while a slot is open
+  // slot handshakes with the core
   input      [3:0]  arm_toggle,
   input      [3:0]  release_toggle,
   input      [23:0] slot_index,
@@ -18,7 +18,7 @@ module dec_capture (
   output reg [3:0]  ack_toggle,
   output reg        drop_toggle,
 
-  // return buffer port A
+  // return buffer port a
   output reg        rb_wr_en,
   output reg [7:0]  rb_wr_addr,
   output reg [15:0] rb_wr_data
@@ -107,7 +107,9 @@ module dec_capture (
                   && header[5:0] == armed_index
                   && header[11:8] == armed_epoch;
 
-  // frame state
+  // frame state; a frame whose header passed keeps its slot claimed until dec_last, even
+  // after a release has made it fail, so that the release is not confirmed under it
+  reg       frame_claim;
   reg       frame_good;
   reg [1:0] frame_slot;
   reg       frame_status;
@@ -117,12 +119,15 @@ module dec_capture (
 
   always @(posedge clk_dec or negedge rst_dec_n) begin
     if (!rst_dec_n) begin
+      frame_claim <= 1'b0;
       frame_good <= 1'b0;
       frame_slot <= 2'd0;
       frame_status <= 1'b0;
     end else if (frame_end) begin
+      frame_claim <= 1'b0;
       frame_good <= 1'b0;
     end else if (header_step) begin
+      frame_claim <= header_good;
       frame_good <= header_good;
       frame_slot <= header_slot;
       frame_status <= header[12];
@@ -145,19 +150,24 @@ module dec_capture (
     end
   end
 
-  // an accepted frame reports done two cycles later, once its last word is in the macro
+  // an accepted frame reports done two cycles later, once its last word is in the macro, and
+  // holds a release of its slot for one cycle more so that done and release_ack reach the core
+  // at least two DCLK cycles apart
   reg       accept_1;
   reg       accept_2;
+  reg       accept_3;
   reg [1:0] accept_slot;
 
   always @(posedge clk_dec or negedge rst_dec_n) begin
     if (!rst_dec_n) begin
       accept_1 <= 1'b0;
       accept_2 <= 1'b0;
+      accept_3 <= 1'b0;
       accept_slot <= 2'd0;
     end else begin
       accept_1 <= frame_accept;
       accept_2 <= accept_1;
+      accept_3 <= accept_2;
       if (frame_accept) begin
         accept_slot <= frame_slot;
       end
@@ -180,14 +190,14 @@ module dec_capture (
     end
   end
 
-  // slot open and release; the release is confirmed once no frame writes into the slot
+  // a release is confirmed once no frame writes into the slot
   reg [3:0] release_wait;
 
   genvar s;
   generate
     for (s = 0; s < 4; s = s + 1) begin : g_slot
-      wire writing = (frame_good && frame_slot == s)
-                  || ((accept_1 || accept_2) && accept_slot == s);
+      wire writing = (frame_claim && frame_slot == s)
+                  || ((accept_1 || accept_2 || accept_3) && accept_slot == s);
 
       always @(posedge clk_dec or negedge rst_dec_n) begin
         if (!rst_dec_n) begin

@@ -72,12 +72,11 @@ module pamir_core #(
     .rst_sck_n       (rst_sck_n)
   );
 
-  // The core side of the slot handshakes is cleared by a core or a DEC reset, because the
-  // DEC side is cleared by both.
+  // the core side of the slot handshakes is cleared by a core or a dec reset because the dec side is cleared by both
   wire rst_slot_n = rst_dp_n & rst_dec_core_n;
   wire dec_reset;
 
-  // RX path
+  // rx path
   wire        fifo_valid;
   wire [12:0] fifo_data;
   wire        fifo_pop;
@@ -127,7 +126,6 @@ module pamir_core #(
     .w_addr           (w_addr),
     .w_data           (w_data),
     .w_ready          (w_ready),
-    .rst_dp_n         (rst_dp_n),
     .align_slot       (rx_align_slot),
     .fill_reader_busy (fill_reader_busy),
     .swap             (swap),
@@ -155,9 +153,11 @@ module pamir_core #(
   wire [WIDTH-1:0]      m_rdata;
   wire [GROUP_BITS-1:0] m_group_next;
 
+  // the store runs through a core reset because the rx path writes on, and its read pipeline
+  // empties by itself once the canceller and combiner are held in reset
   sample_store #(.LANES(LANES)) u_store (
     .clk          (clk_core),
-    .rst_n        (rst_dp_n),
+    .rst_n        (rst_core_n),
     .w_valid      (w_valid),
     .w_addr       (w_addr),
     .w_data       (w_data),
@@ -232,7 +232,7 @@ module pamir_core #(
     .table_err      (ev_table_err)
   );
 
-  // DEC path and return buffer
+  // dec path and return buffer
   wire [3:0]  arm_toggle;
   wire [3:0]  release_toggle;
   wire [23:0] slot_index;
@@ -371,7 +371,7 @@ module pamir_core #(
     .m_group_next (m_group_next)
   );
 
-  // TX path
+  // tx path
   tx_output u_tx_output (
     .clk_core    (clk_core),
     .rst_dp_n    (rst_dp_n),
@@ -476,7 +476,7 @@ module pamir_core #(
     .cancel_active          (cancel_active)
   );
 
-  // SPI
+  // spi
   wire        spi_rd_toggle;
   wire        spi_wr_toggle;
   wire [6:0]  spi_addr;
@@ -485,6 +485,7 @@ module pamir_core #(
 
   spi_slave u_spi_slave (
     .clk_sck   (clk_sck),
+    .rst_n     (rst_n),
     .rst_sck_n (rst_sck_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),

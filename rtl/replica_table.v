@@ -42,15 +42,14 @@ module replica_table (
   localparam [2:0] DECODED = 3'd3;
   localparam [2:0] DONE    = 3'd4;
 
-  // host command sequence: write, then read, then set valid
+  // host commands run as write, read, set valid
   reg        pend_write;
   reg        pend_read;
   reg        pend_valid;
   reg [1:0]  wait_count;
   reg        wait_read;
   reg        wait_valid;
-  wire [2:0] host_state = state_flat[3*table_addr +: 3];
-  wire       host_idle = host_state == IDLE;
+  reg        host_idle;
   wire       host_busy = wait_read | wait_valid;
   wire       host_write = pend_write & host_idle & ~sched_rd;
   wire       host_read = ~pend_write & ~host_busy & (pend_read | (pend_valid & host_idle)) & ~sched_rd;
@@ -150,7 +149,7 @@ module replica_table (
     rd_word <= mem_dout;
   end
 
-  // entry state, slot and hold flops; a core reset returns every entry to IDLE
+  // entry state, slot and hold
   genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
@@ -195,14 +194,18 @@ module replica_table (
     end
   endgenerate
 
-  // ENTRY register view
+  // state of the addressed entry, for the commands and the ENTRY register
+  wire [2:0] host_state = state_flat[3*table_addr +: 3];
+
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
+      host_idle <= 1'b1;
       entry_state <= IDLE;
       entry_slot <= 2'd0;
     end else begin
+      host_idle <= host_state == IDLE;
       entry_state <= host_state;
-      entry_slot <= slot_flat[2*table_addr +: 2];
+      entry_slot <= (host_state == SENT || host_state == DECODED) ? slot_flat[2*table_addr +: 2] : 2'd0;
     end
   end
 

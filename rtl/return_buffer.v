@@ -18,7 +18,7 @@ module return_buffer (
   reg [7:0]  b_addr;
   wire [15:0] b_dout;
 
-  // port A input register, DCLK
+  // port a input register
   always @(posedge clk_dec or negedge rst_dec_n) begin
     if (!rst_dec_n) begin
       a_men <= 1'b0;
@@ -31,7 +31,7 @@ module return_buffer (
     end
   end
 
-  // port B input register, CORE_CLK
+  // port b input register
   always @(posedge clk_core or negedge rst_dp_n) begin
     if (!rst_dp_n) begin
       b_men <= 1'b0;
@@ -55,7 +55,7 @@ module return_buffer (
     .b_dout (b_dout)
   );
 
-  // the macro output goes straight into this register, which the 1.3 ns read budget needs
+  // the macro output goes straight into this register to meet the 1.3 ns read budget
   always @(posedge clk_core) begin
     rd_data <= b_dout;
   end

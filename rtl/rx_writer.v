@@ -3,18 +3,17 @@ module rx_writer (
   input              rst_core_n,
   input              rst_rx_core_n,
 
-  // RX FIFO
+  // rx fifo
   input              fifo_valid,
   input      [12:0]  fifo_data,
   output             fifo_pop,
 
-  // store port W
+  // store port w
   output             w_valid,
   output     [11:0]  w_addr,
   output     [31:0]  w_data,
   input              w_ready,
 
-  input              rst_dp_n,
   input      [2:0]   align_slot,
   input              fill_reader_busy,
 
@@ -32,24 +31,13 @@ module rx_writer (
   output reg         ev_rx_align
 );
 
-  // the store takes no write while it is held in a core reset
-  reg store_up;
-
-  always @(posedge clk or negedge rst_dp_n) begin
-    if (!rst_dp_n) begin
-      store_up <= 1'b0;
-    end else begin
-      store_up <= 1'b1;
-    end
-  end
-
   // position of the next symbol
   reg        pos_block;
   reg [2:0]  pos_slot;
   reg [8:0]  pos_sym;
   reg        writing;
 
-  // input register, which keeps the FIFO's read logic out of the writer's own paths
+  // input register keeps the fifo read logic out of the writer paths
   reg        in_valid;
   reg [12:0] in_data;
   wire       take;
@@ -76,76 +64,62 @@ module rx_writer (
   wire [2:0] cur_slot = aligned ? pos_slot : align_slot;
   wire [8:0] cur_sym = aligned ? pos_sym : 9'd0;
 
-  // after an RX reset nothing is written while a pass still reads the filling block, and
-  // nothing while the store is held in a core reset; writing resumes on a pair boundary
-  wire write_this = placed && store_up && (writing || (!fill_reader_busy && cur_sym[1:0] == 2'd0));
+  // nothing is written while a pass still reads the filling block after an rx reset
+  // writing resumes on a pair boundary to keep the written part of each slot a prefix
+  wire write_this = placed && (writing || (!fill_reader_busy && cur_sym[1:0] == 2'd0));
 
-  // word queue toward the store
-  reg        q_valid0;
-  reg        q_valid1;
-  reg [11:0] q_addr0;
-  reg [11:0] q_addr1;
-  reg [31:0] q_data0;
-  reg [31:0] q_data1;
+  // a store write only moves the head of this two-word queue
+  reg [1:0]  q_valid;
+  reg        q_head;
+  reg        q_tail;
+  reg [11:0] q_addr [0:1];
+  reg [31:0] q_data [0:1];
   reg [15:0] even_half;
 
-  wire stall = q_valid1 && write_this && cur_sym[0];
+  wire stall = (&q_valid) && write_this && cur_sym[0];
   assign take = in_valid && !stall;
   wire push = take && write_this && cur_sym[0];
-  wire write_fire = q_valid0 && store_up && w_ready;
+  wire head_valid = q_valid[q_head];
+  wire write_fire = head_valid && w_ready;
+  wire [11:0] head_addr = q_addr[q_head];
   wire [11:0] new_addr = {cur_block, cur_slot, cur_sym[8:1]};
   wire [31:0] new_data = {sample_q, sample_i, even_half};
 
-  assign w_valid = q_valid0 && store_up;
-  assign w_addr = q_addr0;
-  assign w_data = q_data0;
+  assign w_valid = head_valid;
+  assign w_addr = head_addr;
+  assign w_data = q_data[q_head];
 
   always @(posedge clk or negedge rst_rx_core_n) begin
     if (!rst_rx_core_n) begin
-      q_valid0 <= 1'b0;
-      q_valid1 <= 1'b0;
-      q_addr0 <= 12'd0;
-      q_addr1 <= 12'd0;
-      q_data0 <= 32'd0;
-      q_data1 <= 32'd0;
+      q_valid <= 2'b00;
+      q_head <= 1'b0;
+      q_tail <= 1'b0;
+      q_addr[0] <= 12'd0;
+      q_addr[1] <= 12'd0;
+      q_data[0] <= 32'd0;
+      q_data[1] <= 32'd0;
       even_half <= 16'd0;
     end else begin
       if (take && write_this && !cur_sym[0]) begin
         even_half <= {sample_q, sample_i};
       end
 
+      if (push) begin
+        q_addr[q_tail] <= new_addr;
+        q_data[q_tail] <= new_data;
+        q_valid[q_tail] <= 1'b1;
+        q_tail <= ~q_tail;
+      end
+
       if (write_fire) begin
-        if (q_valid1) begin
-          q_addr0 <= q_addr1;
-          q_data0 <= q_data1;
-          q_valid1 <= push;
-          if (push) begin
-            q_addr1 <= new_addr;
-            q_data1 <= new_data;
-          end
-        end else begin
-          q_valid0 <= push;
-          if (push) begin
-            q_addr0 <= new_addr;
-            q_data0 <= new_data;
-          end
-        end
-      end else if (push) begin
-        if (q_valid0) begin
-          q_valid1 <= 1'b1;
-          q_addr1 <= new_addr;
-          q_data1 <= new_data;
-        end else begin
-          q_valid0 <= 1'b1;
-          q_addr0 <= new_addr;
-          q_data0 <= new_data;
-        end
+        q_valid[q_head] <= 1'b0;
+        q_head <= ~q_head;
       end
     end
   end
 
-  // block ends when its last word is written, or passes if the writer is discarding;
-  // the written word is acted on a cycle later to keep w_ready off the record update
+  // the block ends when its last word is written, or when the writer passes it while discarding
+  // the written word is handled a cycle later to keep w_ready off the prefix update
   wire block_end = cur_slot == 3'd7 && cur_sym == 9'd511;
   reg        written;
   reg [11:0] written_addr;
@@ -156,7 +130,7 @@ module rx_writer (
       written_addr <= 12'd0;
     end else begin
       written <= write_fire;
-      written_addr <= q_addr0;
+      written_addr <= head_addr;
     end
   end
 
@@ -194,17 +168,13 @@ module rx_writer (
         end
       end
 
-      if (!store_up) begin
-        writing <= 1'b0;
-      end
-
       if (swap_now) begin
         tail_ok <= 1'b1;
       end
     end
   end
 
-  // blocks and epoch are kept through an RX reset
+  // blocks and epoch are kept through an rx reset
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       swap <= 1'b0;
@@ -219,18 +189,19 @@ module rx_writer (
     end
   end
 
-  // symbols left to write before the swap, a lower bound while unaligned
-  wire [11:0] position = {pos_slot, pos_sym};
+  // symbols still to arrive before the swap, taken from the aligned slot while unaligned
+  // up to nine symbols can wait in the fifo and the input register and be drained faster than
+  // the symbol rate, so they are counted as arrived
+  wire [11:0] position = aligned ? {pos_slot, pos_sym} : {align_slot, 9'd0};
+  wire [12:0] unread = 13'd4096 - {1'b0, position};
 
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
-      remaining <= 13'd4096;
-    end else if (!aligned) begin
-      remaining <= {(4'd8 - {1'b0, align_slot}), 9'd0};
-    end else if (pos_block != fill_block) begin
+      remaining <= 13'd0;
+    end else if (aligned && pos_block != fill_block) begin
       remaining <= 13'd0;
     end else begin
-      remaining <= 13'd4096 - {1'b0, position};
+      remaining <= (unread > 13'd9) ? unread - 13'd9 : 13'd0;
     end
   end
 

@@ -6,7 +6,7 @@ module scheduler (
   output reg         dec_reset,
   input              enable,
 
-  // block position from the RX writer
+  // block position from the rx writer
   input              swap,
   input              fill_block,
   input      [3:0]   epoch,
@@ -58,7 +58,7 @@ module scheduler (
   input              comb_reads_done,
   output             comb_clk_en,
 
-  // return-buffer slot handshakes
+  // return buffer slot handshakes
   output reg [3:0]   arm_toggle,
   output reg [3:0]   release_toggle,
   output     [23:0]  slot_index,
@@ -95,8 +95,9 @@ module scheduler (
   localparam [2:0] S_IDLE   = 3'd0;
   localparam [2:0] S_WAIT   = 3'd1;
   localparam [2:0] S_CHECK  = 3'd2;
-  localparam [2:0] S_DECIDE = 3'd3;
-  localparam [2:0] S_SETTLE = 3'd4;
+  localparam [2:0] S_CLASH  = 3'd3;
+  localparam [2:0] S_DECIDE = 3'd4;
+  localparam [2:0] S_SETTLE = 3'd5;
 
   // two replicas of 128 pairs overlap when their starts are closer than 128 pairs, modulo 2048
   function overlap;
@@ -122,7 +123,7 @@ module scheduler (
 
   wire proc_block = ~fill_block;
 
-  // DEC reset seen as a level
+  // dec reset as a level
   always @(posedge clk or negedge rst_dec_core_n) begin
     if (!rst_dec_core_n) begin
       dec_reset <= 1'b1;
@@ -146,7 +147,7 @@ module scheduler (
     end
   endgenerate
 
-  // DEC side toggles
+  // dec side toggles
   wire [8:0] dec_toggles;
   reg  [3:0] done_seen;
   reg  [3:0] ack_seen;
@@ -175,8 +176,8 @@ module scheduler (
   wire [3:0] ack_event = dec_toggles[7:4] ^ ack_seen;
   wire       drop_event = dec_toggles[8] ^ drop_seen;
 
-  // a completed frame still needs its entry SENT in that slot and the epoch current; the check
-  // is registered and a swap or DEC reset in the cycle after it still drops the frame
+  // a completed frame still needs its entry SENT in that slot and the epoch current
+  // the check is registered, and a swap or dec reset in the following cycle still drops the frame
   reg [3:0] done_ok;
   reg [3:0] done_hit;
   reg [3:0] done_check;
@@ -217,8 +218,8 @@ module scheduler (
 
   wire cancel_finish = cancel_done && slot_state[cancel_slot] == HELD && slot_entry[cancel_slot] == cancel_entry;
 
-  // candidates, registered a cycle ahead of their use and checked again at the start;
-  // held slots always name different entries, so the lowest one wins every comparison
+  // candidates are registered a cycle early and checked again at the start
+  // held slots never share an entry, which lets each slot compare itself with the other three at once
   reg [3:0] held_lowest;
   integer x;
   integer y;
@@ -283,7 +284,7 @@ module scheduler (
     end
   end
 
-  // lowest sendable PENDING entry at or above the scan cursor, two stages
+  // lowest sendable entry from the cursor
   reg  [4:0]  cursor;
   integer b;
   reg  [31:0] sendable;
@@ -344,14 +345,16 @@ module scheduler (
   reg         cand_last;
   reg         eligible;
   reg         entry_ready;
+  reg         cancel_go;
+  reg         comb_go;
   reg         clash;
 
   wire can_cancel = enable && !cancel_run && cancel_cand_valid && cancel_room;
   wire can_combine = enable && comb_phase == 2'd0 && free_valid && comb_room && comb_cand_valid && !dec_reset;
 
-  wire cancel_go = seq == S_DECIDE && eval_cancel && !swap && can_cancel && !clash
+  wire cancel_ready = seq == S_DECIDE && eval_cancel && !swap && can_cancel && !clash
                 && cancel_cand == eval_slot && slot_state[eval_slot] == HELD;
-  wire comb_go = seq == S_DECIDE && !eval_cancel && !swap && can_combine && eligible && !clash
+  wire comb_ready = seq == S_DECIDE && !eval_cancel && !swap && can_combine && eligible && !clash
               && slot_state[free_slot] == FREE && entry_ready;
 
   // fields of the entry word just read
@@ -416,6 +419,8 @@ module scheduler (
       cand_last <= 1'b0;
       eligible <= 1'b0;
       entry_ready <= 1'b0;
+      cancel_go <= 1'b0;
+      comb_go <= 1'b0;
       clash <= 1'b0;
       eval_pair[0] <= 11'd0;
       eval_pair[1] <= 11'd0;
@@ -425,6 +430,8 @@ module scheduler (
       eval_phase[2] <= 8'd0;
     end else begin
       sched_rd <= 1'b0;
+      cancel_go <= cancel_ready;
+      comb_go <= comb_ready;
 
       case (seq)
         S_IDLE: begin
@@ -478,11 +485,15 @@ module scheduler (
                    && (!eval_used[0] || (eval_full[0] && eval_tail[0] && (!eval_wrap[0] || tail_ok)))
                    && (!eval_used[1] || (eval_full[1] && eval_tail[1] && (!eval_wrap[1] || tail_ok)))
                    && (!eval_used[2] || (eval_full[2] && eval_tail[2] && (!eval_wrap[2] || tail_ok)));
+          seq <= S_CLASH;
+        end
+
+        S_CLASH: begin
           if (eval_cancel) begin
             clash <= comb_reading && (
-                        overlap(eval_pair[rep], comb_pair0_0)
-                     || (comb_count >= 2'd2 && overlap(eval_pair[rep], comb_pair0_1))
-                     || (comb_count == 2'd3 && overlap(eval_pair[rep], comb_pair0_2)));
+                        overlap(cand_pair, comb_pair0_0)
+                     || (comb_count >= 2'd2 && overlap(cand_pair, comb_pair0_1))
+                     || (comb_count == 2'd3 && overlap(cand_pair, comb_pair0_2)));
           end else begin
             clash <= cancel_run && (
                         overlap(eval_pair[0], cancel_pair0)
@@ -492,7 +503,7 @@ module scheduler (
           seq <= S_DECIDE;
         end
 
-        // an ineligible entry moves the scan on, anything else restarts it from the lowest index
+        // an ineligible entry moves the cursor past it and any other outcome restarts the scan at the lowest index
         S_DECIDE: begin
           if (!eval_cancel && !eligible && eval_entry != 5'd31) begin
             cursor <= eval_entry + 5'd1;
@@ -624,7 +635,7 @@ module scheduler (
   assign combine_active = comb_phase != 2'd0;
   assign cancel_active = cancel_run;
 
-  // slot states, one change per slot and cycle
+  // slot states
   integer s;
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -706,8 +717,9 @@ module scheduler (
     end
   end
 
-  // toggles to the DEC side, cleared with it
+  // toggles to the dec side
   integer t;
+
   always @(posedge clk or negedge rst_slot_n) begin
     if (!rst_slot_n) begin
       arm_toggle <= 4'd0;
@@ -737,7 +749,7 @@ module scheduler (
     end
   end
 
-  // undecoded entries of the block just processed, counted after the swap
+  // undecoded entries at the swap
   reg [31:0] left_mask;
   reg        left_pending;
   reg [5:0]  left_count;
@@ -777,8 +789,8 @@ module scheduler (
     end
   end
 
-  // the table clear follows a cycle later to keep the 64 entries off the swap net; nothing
-  // changes an entry of the block just processed in between
+  // the table is cleared a cycle after the swap to keep its 64 entries off the swap net, and nothing
+  // changes those entries in between
   reg clear_pending;
   reg clear_block;
 

@@ -2,7 +2,7 @@ module spi_regs (
   input             clk,
   input             rst_n,
 
-  // spi_slave, SCK domain
+  // spi_slave, sck domain
   input             rd_toggle,
   input             wr_toggle,
   input      [6:0]  addr,
@@ -55,7 +55,7 @@ module spi_regs (
 
   localparam [31:0] CHIP_ID = 32'h50534943;
 
-  // toggle handshake from the SCK side
+  // toggle handshake from the sck side
   wire [1:0] toggles;
   reg        rd_seen;
   reg        wr_seen;
@@ -80,7 +80,7 @@ module spi_regs (
     end
   end
 
-  // addr and wr_data are held by the SCK side from well before the toggle until the next command
+  // addr and wr_data are held by the sck side from well before the toggle until the next command
   wire write_ctrl   = wr_request && addr == 7'h01;
   wire write_irqs   = wr_request && addr == 7'h03;
   wire write_irqen  = wr_request && addr == 7'h04;

@@ -605,11 +605,14 @@ module pamir_tb;
             fail($sformatf("register 0x%02h moved by %0d, expected %0d", a[6:0], value - vars[b[3:0]], c));
         end
         8'h23: begin
+          // the delays are copied when the process starts, because the next step rewrites b and c
           fork
+            automatic real reset_delay = b * 1.0;
+            automatic real reset_width = c * 1.0;
             begin
-              #(b * 1.0);
+              #(reset_delay);
               rst_n = 1'b0;
-              #(c * 1.0);
+              #(reset_width);
               rst_n = 1'b1;
             end
           join_none

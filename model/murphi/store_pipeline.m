@@ -1,4 +1,4 @@
--- sample store, crossbar rotation and scheduler interlocks, one rule per core cycle
+-- sample store pipeline
 
 const
   GROUPS: 4;
@@ -30,8 +30,8 @@ const
   WORD_CYCLES: 4;
 
   -- words still to arrive for the filling block, counted before the RX FIFO, for a pass to start
-  CANCEL_GUARD: 5;
-  COMBINE_GUARD: 4;
+  CANCEL_GUARD: 4;
+  COMBINE_GUARD: 3;
 
   INTERLOCKS: true;
 
