@@ -432,6 +432,7 @@ Its first byte is a command: bit 7 is 1 for a read and 0 for a write, bits 6 to 
 * A write sends four data bytes after the command. The register is written when the 40th bit has been received; a shorter transfer writes nothing.
 * A read is followed by one turnaround byte, during which ``spi_miso`` is 0, and then four data bytes. The value is that of the register at the end of the command byte.
 * Bits after the 40th of a write, or the 48th of a read, are ignored.
+* A transfer in which ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end. A transfer may start as soon as ``rst_n`` has risen.
 
 Registers
 ---------

@@ -485,7 +485,6 @@ module pamir_core #(
 
   spi_slave u_spi_slave (
     .clk_sck   (clk_sck),
-    .rst_n     (rst_n),
     .rst_sck_n (rst_sck_n),
     .test_mode (test_mode),
     .scan_en   (scan_en),
@@ -502,6 +501,7 @@ module pamir_core #(
   spi_regs u_spi_regs (
     .clk             (clk_core),
     .rst_n           (rst_core_n),
+    .spi_cs_n        (spi_cs_n),
     .rd_toggle       (spi_rd_toggle),
     .wr_toggle       (spi_wr_toggle),
     .addr            (spi_addr),

@@ -3,6 +3,7 @@ module spi_regs (
   input             rst_n,
 
   // spi_slave, sck domain
+  input             spi_cs_n,
   input             rd_toggle,
   input             wr_toggle,
   input      [6:0]  addr,
@@ -57,8 +58,10 @@ module spi_regs (
 
   // toggle handshake from the sck side
   wire [1:0] toggles;
+  wire       deselected;
   reg        rd_seen;
   reg        wr_seen;
+  reg        idle_seen;
 
   sync_2ff #(.WIDTH(2)) u_sync (
     .clk   (clk),
@@ -67,8 +70,25 @@ module spi_regs (
     .q     (toggles)
   );
 
-  wire rd_request = toggles[0] ^ rd_seen;
-  wire wr_request = toggles[1] ^ wr_seen;
+  // spi_cs_n is followed through the chip reset, so this synchronizer has no reset
+  sync_2ff #(.WIDTH(1)) u_sync_select (
+    .clk   (clk),
+    .rst_n (1'b1),
+    .d     (spi_cs_n),
+    .q     (deselected)
+  );
+
+  // a transfer cut by the chip reset is dropped: requests count only if spi_cs_n was high at the release or has been since
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      idle_seen <= deselected;
+    end else if (deselected) begin
+      idle_seen <= 1'b1;
+    end
+  end
+
+  wire rd_request = idle_seen && (toggles[0] ^ rd_seen);
+  wire wr_request = idle_seen && (toggles[1] ^ wr_seen);
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1,6 +1,5 @@
 module spi_slave (
   input             clk_sck,
-  input             rst_n,
   input             rst_sck_n,
   input             test_mode,
   input             scan_en,
@@ -27,21 +26,9 @@ module spi_slave (
     .gclk    (gclk)
   );
 
-  // a transfer counts only if spi_cs_n fell after rst_n rose, so one cut by the chip reset is ignored to its end
-  // the pin reset is used because the synchronized one ends two core cycles late, when the first transfer may have begun
-  reg selected;
-
-  always @(negedge spi_cs_n or negedge rst_n) begin
-    if (!rst_n) begin
-      selected <= 1'b0;
-    end else begin
-      selected <= 1'b1;
-    end
-  end
-
   // sck stops between transfers, which is why spi_cs_n clears the transfer state instead of a synchronized reset
   // scan shift bypasses that clear
-  wire clear_n = rst_sck_n & (test_mode | (~spi_cs_n & selected));
+  wire clear_n = rst_sck_n & (test_mode | ~spi_cs_n);
 
   // bit counter and shift register
   always @(posedge gclk or negedge clear_n) begin
