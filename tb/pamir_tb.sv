@@ -13,11 +13,13 @@ module pamir_tb;
   localparam real DCLK_PERIOD_NS = 16.0;
   localparam real DCLK_PHASE_NS = 5.3;
   localparam real SCK_HALF_NS = 50.0;
+  localparam real SHIFT_PERIOD_NS = 50.0;
   localparam real WATCHDOG_NS = 4000000.0;
 
   string test;
   string cases;
   real core_period;
+  real func_period;
   reg verbose = 1'b0;
 
   reg core_clk = 1'b0;
@@ -34,6 +36,8 @@ module pamir_tb;
   reg [3:0] dec_data = 4'd0;
   reg dec_valid = 1'b0;
   reg dec_last = 1'b0;
+  reg test_mode = 1'b0;
+  reg scan_en = 1'b0;
 
   wire spi_miso;
   wire irq;
@@ -51,8 +55,8 @@ module pamir_tb;
     .spi_mosi   (spi_mosi),
     .spi_miso   (spi_miso),
     .irq        (irq),
-    .test_mode  (1'b0),
-    .scan_en    (1'b0),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
     .rx_clk     (rx_clk),
     .rx_i_valid (rx_i_valid),
     .rx_i_data  (rx_i_data),
@@ -81,6 +85,7 @@ module pamir_tb;
       test = "workload";
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 8.68;
+    func_period = core_period;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
@@ -206,11 +211,19 @@ module pamir_tb;
     irq_enable_time = $realtime;
   end
 
+  // scan shift scrambles every flop, so the pin checks are held off until a chip reset in functional mode
+  reg scan_quiet = 1'b0;
+
+  always @(posedge rst_n) begin
+    if (!test_mode)
+      scan_quiet = 1'b0;
+  end
+
   // pins with fixed values
   always @(posedge core_clk) begin
-    if (spi_cs_n && $realtime - cs_rise_time > 20.0 && spi_miso !== 1'b0)
+    if (!scan_quiet && spi_cs_n && $realtime - cs_rise_time > 20.0 && spi_miso !== 1'b0)
       fail("spi_miso is not low while spi_cs_n is high");
-    if (irq_enable_shadow == 32'd0 && $realtime - irq_enable_time > 1000.0 && irq !== 1'b0)
+    if (!scan_quiet && irq_enable_shadow == 32'd0 && $realtime - irq_enable_time > 1000.0 && irq !== 1'b0)
       fail("irq is high with IRQ_ENABLE at 0");
   end
 
@@ -226,7 +239,7 @@ module pamir_tb;
   always @(posedge rst_n) rst_rise_time = $realtime;
 
   always @(posedge tx_clk) begin
-    if (rst_n && $realtime - rst_rise_time > 200.0 && tx_clk_rise > rst_rise_time + 100.0) begin
+    if (rst_n && !scan_quiet && $realtime - rst_rise_time > 200.0 && tx_clk_rise > rst_rise_time + 100.0) begin
       if ($realtime - tx_clk_rise > 2.0 * core_period + 0.01 || $realtime - tx_clk_rise < 2.0 * core_period - 0.01)
         fail($sformatf("tx_clk period %0.3f ns", $realtime - tx_clk_rise));
     end
@@ -238,8 +251,25 @@ module pamir_tb;
       core_since_tx_clk <= 0;
     else
       core_since_tx_clk <= core_since_tx_clk + 1;
-    if (rst_n && $realtime - rst_rise_time > 200.0 && core_since_tx_clk > 4)
+    if (rst_n && !scan_quiet && $realtime - rst_rise_time > 200.0 && core_since_tx_clk > 4)
       fail("tx_clk has stopped");
+  end
+
+  // in scan shift TXCLK_DIV is CORE_CLK, so tx_clk is CORE_CLK inverted
+  always @(posedge core_clk) begin
+    if (test_mode && scan_en && rst_n) begin
+      #(core_period / 4.0);
+      if (test_mode && rst_n && tx_clk !== 1'b0)
+        fail("tx_clk is not CORE_CLK inverted in scan shift");
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (test_mode && scan_en && rst_n) begin
+      #(core_period / 4.0);
+      if (test_mode && rst_n && tx_clk !== 1'b1)
+        fail("tx_clk is not CORE_CLK inverted in scan shift");
+    end
   end
 
   // decoder: TX capture and checks
@@ -331,7 +361,7 @@ module pamir_tb;
   endtask
 
   always @(posedge tx_clk) begin
-    if (!rst_n) begin
+    if (!rst_n || scan_quiet) begin
       in_burst = 1'b0;
     end else if (tx_a_valid === 1'b1) begin
       if (tx_b_sob === 1'b1) begin
@@ -616,6 +646,18 @@ module pamir_tb;
               rst_n = 1'b1;
             end
           join_none
+        end
+        8'h24: begin
+          if (b[0]) begin
+            if (in_burst || tx_a_valid !== 1'b0)
+              fail("TX is not idle at the start of scan shift");
+            scan_quiet = 1'b1;
+            core_period = SHIFT_PERIOD_NS;
+          end else begin
+            core_period = func_period;
+          end
+          test_mode = b[0];
+          scan_en = b[0];
         end
         default: fail($sformatf("unknown step 0x%02h at line %0d of the script", code, pc));
       endcase

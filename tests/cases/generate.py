@@ -82,6 +82,7 @@ OP_TX_IDLE = 0x1E
 OP_DEC_FLUSH = 0x1F
 OP_POLL_DELTA = 0x22
 OP_RST_DELAYED = 0x23
+OP_SHIFT = 0x24
 
 FIGURES = {"estimate_cycles": 0, "cancel_cycles": 1, "rx_dropped": 2}
 
@@ -142,6 +143,7 @@ class Run:
         self.position = 0
         self.scale = 16
         self.headers = 0
+        self.frames = 0
         self.vars = 0
         self.noise = 1.0
         self.epoch_base = 0
@@ -265,7 +267,10 @@ class Run:
         self.events.append(("combine", record))
         if not optional:
             self.headers += 1
+        if not no_frame:
+            self.frames += 2 if fault == FAULT_DUPLICATE else 1
         record["header_number"] = self.headers
+        record["frame_number"] = self.frames
         return record
 
     def cancel(self, burst, replicas=None):
@@ -273,6 +278,8 @@ class Run:
 
     def dec_raw(self, header, burst, nibbles=260, gaps=False):
         self.op(OP_DEC_RAW, header & 0xFFFF, burst.number * 64, nibbles, int(gaps))
+        self.frames += 1
+        return self.frames
 
     # model
 
@@ -892,13 +899,25 @@ def reset_rx():
 def reset_dec():
     run = Run("reset_dec", 9)
     base = first_block_entries(1)
+    other = first_block_entries(2)
     burst = run.burst(base, 1, [(6, 0, 45, 4.0), (7, 0, 99, 3.0)])
+    # second pass over block 0, with overlapping replicas
+    retry = run.burst(base + 2, 3, [(2, 32, 180, 4.0)])
+    low = run.burst(base + 5, 3, [(2, 0, 21, 4.5)])
+    high = run.burst(base + 8, 3, [(2, 64, 140, 4.0), (3, 100, 66, 3.5)])
+    # every slot held at once, entries rising with the slot and then falling
+    rising = [run.burst(b.index, 5, [r[:3] + (3.5,) for r in b.replicas]) for b in (retry, low)]
+    rising += [run.burst(base + 13, 5, [(5, 17, 230, 4.0)]), run.burst(base + 24, 5, [(6, 90, 12, 4.0)])]
+    falling = [run.burst(other + k, 6, [(2 * n, 3 * n + 1, 50 * n + 9, 4.0)])
+               for n, k in enumerate((29, 18, 11, 5))]
 
     start(run, scale=32, align=6)
     run.write_entry(burst)
     run.wr(TABLE_CMD, 4)
+    for later in [retry, low, high] + rising[2:] + falling:
+        run.write_entry(later)
     run.position = 6 * pm.SLOT_SYMBOLS
-    run.rx_symbols(2 * pm.SLOT_SYMBOLS + 3000)
+    run.rx_symbols(7 * pm.BLOCK_SYMBOLS + 200 - run.position)
     run.op(OP_RX_PLAY, 0, 0, len(run.rx))
 
     # DEC reset near nibble 128 of the frame
@@ -912,11 +931,85 @@ def reset_dec():
     run.send(burst)
     run.cancel(burst)
     run.poll(CNT_CANCELLED, 2, timeout_us=60)
-    run.op(OP_CHECK_SENDS, 0, 2)
     run.range(CNT_DEC_DROPPED, 0, 1)
     run.rd(CNT_DECODED, 1)
     run.rd(CNT_SENDS, 2)
     run.rd(STATUS, 0, 0xF << 9)
+
+    # a failed entry waits for a cancellation, so entry 8 is sent before entry 2 again, in the slot that
+    # entry 2 has just freed
+    run.wait_rx(swap_index(run, 2) + 16)
+    for later in (retry, low, high):
+        run.set_valid(later)
+    run.send(retry, slot=0, status=0)
+    run.send(low, slot=1, hold=2, gaps=True)
+    last = run.send(high, slot=0, hold=2, gaps=True)
+    dropped = run.save(CNT_DEC_DROPPED)
+    run.op(OP_WAIT_HDR, 0, last["header_number"], 0, 60)
+
+    # with the scheduler stopped, both entries are decoded before either is cancelled
+    run.wr(CTRL, 0)
+    run.op(OP_RELEASE, 2)
+    run.op(OP_WAIT_FRAMES, 0, last["frame_number"], 0, 60)
+
+    # a repeated frame for slot 0 carries other bits and must not reach the return buffer
+    repeated = run.dec_raw(pm.dec_header(high.index, 0, 3, True), retry, gaps=True)
+    run.wr(TABLE_ADDR, high.index)
+    run.rd(ENTRY, pm.STATE_DECODED, 0x37)
+    run.op(OP_WAIT_FRAMES, 0, repeated, 0, 60)
+
+    # the lower entry is cancelled first, and the retry reads the result
+    run.wr(CTRL, CTRL_ENABLE)
+    run.cancel(low)
+    run.cancel(high)
+    run.send(retry, slot=1, no_frame=True, deadline=swap_index(run, 4) - 560 + 64)
+    run.poll(CNT_CANCELLED, 5, timeout_us=60)
+    run.op(OP_POLL_DELTA, CNT_DEC_DROPPED, dropped, 1, 20)
+    run.wait_rx(swap_index(run, 4) + 50)
+    run.rd(CNT_DEC_FAILED, 1)
+    run.rd(CNT_DECODED, 3)
+    run.rd(CNT_UNDECODED, 1)
+    run.rd(CNT_SENDS, 6)
+
+    # four decoded entries wait for the scheduler, and each pass takes the lowest entry
+    for later in rising:
+        run.set_valid(later)
+    for slot, later in enumerate(rising):
+        last = run.send(later, slot=slot, hold=3, gaps=slot % 2 == 1)
+    run.op(OP_WAIT_HDR, 0, last["header_number"], 0, 100)
+    run.wr(CTRL, 0)
+    run.op(OP_RELEASE, 3)
+    run.op(OP_WAIT_FRAMES, 0, last["frame_number"], 0, 60)
+    run.wr(CTRL, CTRL_ENABLE)
+    run.rd(STATUS, 0xF << 9 | 1 << 17, 0xF << 9 | 3 << 16)
+    for later in rising:
+        run.cancel(later)
+    run.set_valid(falling[0])
+    run.poll(CNT_CANCELLED, 9, timeout_us=30)
+
+    # the same with the entries falling, each set valid while the one before is sent
+    run.wr(TABLE_ADDR, falling[1].index)
+    for slot, later in enumerate(falling):
+        last = run.send(later, slot=slot, hold=4, gaps=slot % 2 == 0)
+        run.op(OP_WAIT_HDR, 0, last["header_number"], 0, 100)
+        if slot < 3:
+            run.wr(TABLE_CMD, 4)
+        if slot < 2:
+            run.wr(TABLE_ADDR, falling[slot + 2].index)
+    run.wr(CTRL, 0)
+    run.op(OP_RELEASE, 4)
+    run.op(OP_WAIT_FRAMES, 0, last["frame_number"], 0, 60)
+    run.wr(CTRL, CTRL_ENABLE)
+    run.rd(STATUS, 0xF << 9 | 1 << 17, 0xF << 9 | 3 << 16)
+    for later in reversed(falling):
+        run.cancel(later)
+    run.poll(CNT_CANCELLED, 13, timeout_us=30)
+    run.wait_rx(swap_index(run, 7) + 50)
+    run.op(OP_CHECK_SENDS, 0, 14)
+    run.rd(CNT_DECODED, 11)
+    run.rd(CNT_UNDECODED, 1)
+    run.rd(CNT_SENDS, 14)
+    run.rd(STATUS, 0, 0xF << 9 | 3 << 16)
     return run
 
 
@@ -951,6 +1044,17 @@ def reset_chip():
     run.wr(SCRATCH, 0x12345678)
     run.rd(SCRATCH, 0)
     run.rd(ID, 0x50534943)
+
+    # scan shift at 20 MHz, with a chip reset that acts without its synchronizers
+    run.op(OP_SHIFT, 0, 1)
+    run.wait_ns(2000)
+    run.reset_chip(200)
+    run.wait_ns(2000)
+    run.op(OP_SHIFT, 0, 0)
+    run.reset_chip(100)
+    run.rd(ID, 0x50534943)
+    run.rd(SCRATCH, 0)
+    run.rd(STATUS, filled_in(1) << 4, 0x1FFFF)
 
     # the chip starts again from the first fill
     run.restart(align=7)
