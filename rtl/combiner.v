@@ -236,21 +236,28 @@ module combiner #(
   reg  [BANKS*16*20-1:0] sum_i;
   reg  [BANKS*16*20-1:0] sum_q;
   reg  [BANKS-1:0]       chunk_ready;
-  reg  [SLOTS-1:0]       write_slot;
+  reg  [LANES*SLOTS-1:0] write_slot;
 
   wire                   first6 = tag_first[6];
   wire [GROUP_BITS-1:0]  position5 = tag_position[4*GROUP_BITS +: GROUP_BITS];
   wire [BANKS-1:0]       bank5 = tag_bank[4*BANKS +: BANKS];
   wire [BANKS-1:0]       bank6 = tag_bank[5*BANKS +: BANKS];
 
-  // the accumulator enables fan out to every bit, so they are decoded a stage early
+  // the accumulator enables fan out to every bit, so they are decoded a stage
+  // early and kept once for each lane
+  reg [LANES*SLOTS-1:0] slot_decode;
+
   integer slot;
+  always @(*) begin
+    for (slot = 0; slot < LANES * SLOTS; slot = slot + 1)
+      slot_decode[slot] = tag_valid[5] && bank5[(slot % SLOTS) / GROUPS] && position5 == slot[GROUP_BITS-1:0];
+  end
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_slot <= {SLOTS{1'b0}};
+      write_slot <= {(LANES*SLOTS){1'b0}};
     end else begin
-      for (slot = 0; slot < SLOTS; slot = slot + 1)
-        write_slot[slot] <= tag_valid[5] && bank5[slot / GROUPS] && position5 == slot[GROUP_BITS-1:0];
+      write_slot <= slot_decode;
     end
   end
 
@@ -267,8 +274,8 @@ module combiner #(
         old_i = 20'd0;
         old_q = 20'd0;
         for (column = 0; column < SLOTS; column = column + 1) begin
-          old_i = old_i | ({20{write_slot[column]}} & sum_i[20*(LANES*column + lane) +: 20]);
-          old_q = old_q | ({20{write_slot[column]}} & sum_q[20*(LANES*column + lane) +: 20]);
+          old_i = old_i | ({20{write_slot[SLOTS*lane + column]}} & sum_i[20*(LANES*column + lane) +: 20]);
+          old_q = old_q | ({20{write_slot[SLOTS*lane + column]}} & sum_q[20*(LANES*column + lane) +: 20]);
         end
       end
 
@@ -284,7 +291,7 @@ module combiner #(
   generate
     for (symbol = 0; symbol < BANKS * 16; symbol = symbol + 1) begin : g_symbol
       always @(posedge clk) begin
-        if (write_slot[symbol / LANES]) begin
+        if (write_slot[SLOTS*(symbol % LANES) + symbol / LANES]) begin
           sum_i[20*symbol +: 20] <= update_i[20*(symbol % LANES) +: 20];
           sum_q[20*symbol +: 20] <= update_q[20*(symbol % LANES) +: 20];
         end
