@@ -112,9 +112,11 @@ module pamir_tb;
   end
 
   // the demodulator's clock runs slightly slow and out of phase
+  real rx_period = RX_PERIOD_NS;
+
   initial begin
     #(RX_PHASE_NS);
-    forever #(RX_PERIOD_NS / 2.0) rx_clk = ~rx_clk;
+    forever #(rx_period / 2.0) rx_clk = ~rx_clk;
   end
 
   initial begin
@@ -135,12 +137,15 @@ module pamir_tb;
   integer rx_index = 0;
   integer rx_end = 0;
   integer rx_played = 0;
+  integer rx_sent = 0;
   real rx_delay;
 
+  // the input delay window shrinks with a faster rx_clk, so the data still settles before the next edge
   always @(posedge rx_clk) begin
-    rx_delay = 2.1 + ($urandom % 68) / 10.0;
+    rx_delay = (2.1 + ($urandom % 68) / 10.0) * (rx_period / RX_PERIOD_NS);
     #(rx_delay);
     if (rx_playing && rx_index < rx_end && rx_mem[rx_index][13]) begin
+      rx_sent = rx_sent + 1;
       rx_i_valid = 1'b1;
       rx_q_sob = rx_mem[rx_index][12];
       rx_q_data = rx_mem[rx_index][11:6];
@@ -584,7 +589,8 @@ module pamir_tb;
         8'h0F: begin
           if (bursts_done + bursts_cut != b)
             fail($sformatf("%0d bursts seen, expected %0d", bursts_done + bursts_cut, b));
-          for (k = 0; k < SENDS_DEPTH; k = k + 1)
+          // a nonzero c limits the check to the sends planned so far
+          for (k = 0; k < (c != 0 ? c : SENDS_DEPTH); k = k + 1)
             if (sends[k][10] && !sends[k][65] && !send_used[k])
               fail($sformatf("entry %0d was never sent", sends[k][5:0]));
         end
@@ -658,6 +664,27 @@ module pamir_tb;
           end
           test_mode = b[0];
           scan_en = b[0];
+        end
+        8'h25: rx_period = b * 0.001;
+        8'h26: vars[b[3:0]] = rx_sent;
+        8'h27: begin
+          // the rest of the stream is skipped once irq rises, and counts as played
+          limit = $realtime + d * 1000.0;
+          rx_index = b;
+          rx_end = b + c;
+          rx_playing = 1'b1;
+          while (irq !== 1'b1) begin
+            @(posedge core_clk);
+            wait_until_ns(limit, "irq during the RX stream");
+          end
+          rx_played = rx_played + rx_end - rx_index;
+          rx_end = rx_index;
+        end
+        8'h28: begin
+          if (vars[a[3:0]] - vars[b[3:0]] - vars[c[3:0]] != d)
+            fail($sformatf("%0d RX samples sent and %0d dropped, so %0d stored, expected %0d",
+                           vars[a[3:0]] - vars[b[3:0]], vars[c[3:0]],
+                           vars[a[3:0]] - vars[b[3:0]] - vars[c[3:0]], d));
         end
         default: fail($sformatf("unknown step 0x%02h at line %0d of the script", code, pc));
       endcase

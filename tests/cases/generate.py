@@ -83,6 +83,10 @@ OP_DEC_FLUSH = 0x1F
 OP_POLL_DELTA = 0x22
 OP_RST_DELAYED = 0x23
 OP_SHIFT = 0x24
+OP_RX_PERIOD = 0x25
+OP_RX_COUNT = 0x26
+OP_RX_UNTIL_IRQ = 0x27
+OP_CHECK_BALANCE = 0x28
 
 FIGURES = {"estimate_cycles": 0, "cancel_cycles": 1, "rx_dropped": 2}
 
@@ -177,6 +181,12 @@ class Run:
         var = self.vars
         self.vars += 1
         self.op(OP_SPI_SAVE, address, var)
+        return var
+
+    def count_rx(self):
+        var = self.vars
+        self.vars += 1
+        self.op(OP_RX_COUNT, 0, var)
         return var
 
     def wait_ns(self, ns):
@@ -1203,9 +1213,72 @@ def rx_align():
     run.send(realigned)
     run.cancel(realigned)
     run.poll(CNT_CANCELLED, 3, timeout_us=60)
-    run.op(OP_CHECK_SENDS, 0, 3)
+    run.op(OP_CHECK_SENDS, 0, 3, len(run.sends))
     run.rd(CNT_RX_ALIGN_ERR, 2)
     run.rd(RX_DROPPED, 0)
+
+    # rx_clk at 9 ns outruns the writer, so the RX FIFO overflows
+    # the samples carry no pulses, so the writer counts a missing one at slots 4 to 7
+    run.wait_rx(len(run.rx))
+    fill_end = pm.BLOCK_SYMBOLS * 3
+    to_swap = fill_end - run.position
+    fast = 400
+    slow_gap = 40
+    run.wr(IRQ_STATUS, 0xFF)
+    run.wr(IRQ_ENABLE, IRQ_SWAP)
+    skipped_before = run.save(RX_SKIPPED)
+    sent_before = run.count_rx()
+    first = len(run.rx)
+    run.rx_unstored(fast)
+    run.op(OP_RX_PERIOD, 0, 9000)
+    run.op(OP_RX_PLAY, 0, first, fast)
+    run.wait_rx(first + fast)
+    run.op(OP_RX_PERIOD, 0, 17370)
+
+    # nominal rate to near the swap, then one sample at a time until irq shows the swap
+    first = len(run.rx)
+    run.rx_unstored(to_swap - fast - 150)
+    run.op(OP_RX_PLAY, 0, first, len(run.rx) - first)
+    run.wait_rx(len(run.rx))
+    first = len(run.rx)
+    for _ in range(150 + fast):
+        run.rx_unstored(1)
+        run.rx_idle(slow_gap)
+    run.op(OP_RX_UNTIL_IRQ, 0, first, len(run.rx) - first, 400)
+    sent_after = run.count_rx()
+    dropped = run.save(RX_DROPPED)
+    run.op(OP_CHECK_BALANCE, sent_after, sent_before, dropped, to_swap)
+    run.range(RX_DROPPED, 1, fast)
+    run.rd(CNT_RX_ALIGN_ERR, 6)
+    run.op(OP_POLL_DELTA, RX_SKIPPED, skipped_before, 0, 10)
+    run.rd(STATUS, 3 | filled_in(2) << 4 | 1 << 8, 0x1FF)
+    overflow_bits = IRQ_SWAP | IRQ_RX_OVERFLOW | IRQ_RX_ALIGN
+    run.rd(IRQ_STATUS, overflow_bits, overflow_bits | IRQ_RX_SKIP)
+
+    # RX reset after the overflow, and a burst in the slots aligned after it
+    late = run.burst(first_block_entries(4) + 1, 4, [(4, 20, 77, 4.0)])
+    skipped = run.save(RX_SKIPPED)
+    run.wr(IRQ_STATUS, 0xFF)
+    run.wr(IRQ_ENABLE, 0)
+    run.wr(RX_ALIGN, 2)
+    run.wr(CTRL, CTRL_ENABLE | CTRL_RX_RESET)
+    run.wr(CTRL, CTRL_ENABLE)
+    run.rd(STATUS, 3 | filled_in(2) << 4, 0x1FF)
+    run.write_entry(late)
+    run.wr(TABLE_CMD, 4)
+    first = len(run.rx)
+    run.rx_unstored(50)
+    run.position = fill_end + 2 * pm.SLOT_SYMBOLS
+    run.rx_symbols(6 * pm.SLOT_SYMBOLS + 300)
+    run.op(OP_RX_PLAY, 0, first, len(run.rx) - first)
+    run.send(late)
+    run.cancel(late)
+    run.poll(CNT_CANCELLED, 4, timeout_us=120)
+    run.op(OP_POLL_DELTA, RX_SKIPPED, skipped, 50, 10)
+    run.op(OP_CHECK_SENDS, 0, 4)
+    run.rd(STATUS, 4 | filled_in(3) << 4 | 1 << 8, 0x1FF)
+    run.rd(CNT_RX_ALIGN_ERR, 6)
+    run.op(OP_POLL_DELTA, RX_DROPPED, dropped, 0, 10)
     return run
 
 
