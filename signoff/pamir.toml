@@ -40,3 +40,9 @@ sdc = ["constraints/pamir_shift.sdc"]
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
+
+# Every output drives the 8 pF board load, above the output pad's own Liberty
+# limit and within its delay tables.
+[[timing.macro_pin]]
+name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tx_a_valid/pad", "u_pad_tx_a_data_0/pad", "u_pad_tx_a_data_1/pad", "u_pad_tx_a_data_2/pad", "u_pad_tx_a_data_3/pad", "u_pad_tx_a_data_4/pad", "u_pad_tx_a_data_5/pad", "u_pad_tx_clk/pad", "u_pad_tx_b_sob/pad", "u_pad_tx_b_data_0/pad", "u_pad_tx_b_data_1/pad", "u_pad_tx_b_data_2/pad", "u_pad_tx_b_data_3/pad", "u_pad_tx_b_data_4/pad", "u_pad_tx_b_data_5/pad"]
+reason = "8 pF board load on every output, within the pad's delay tables"

@@ -1,0 +1,114 @@
+PROJECT_ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+export FLOW_BUILD := build/flow
+THREADS := 8
+
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/pamir/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(PROJECT_ROOT)/flow/config.mk \
+  WORK_HOME=$(PROJECT_ROOT)/$(FLOW_BUILD)/orfs \
+  PROJECT_ROOT=$(PROJECT_ROOT) NUM_CORES=$(THREADS)
+OPENROAD := openroad -no_init -threads $(THREADS) -exit
+
+RTL := $(sort $(wildcard rtl/*.v))
+SDC := $(sort $(wildcard constraints/*.sdc))
+FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
+
+.PHONY: synth floorplan pdn place report-place check-floorplan check-floorplan-fault \
+  early ci-flow ci function reset-xcheck model FORCE
+
+synth: $(ORFS_RESULTS)/1_synth.odb
+floorplan: $(FLOW_BUILD)/3_scan.odb
+pdn: $(FLOW_BUILD)/4_pdn.odb
+place: $(FLOW_BUILD)/5_3_checks.log
+
+# content keys
+# A stage runs again only when the content of its inputs changes. Each key is
+# the checksum of its scripts and of the key of the stage before it, and it is
+# rewritten only when that checksum changes.
+define stage_key
+$(FLOW_BUILD)/$(1).key: $(2) FORCE
+	@mkdir -p $(FLOW_BUILD)
+	@cat $(2) | md5sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+define openroad_stage
+	$(OPENROAD) $(1) > $(FLOW_BUILD)/$(2).log 2>&1 || { tail -30 $(FLOW_BUILD)/$(2).log; exit 1; }
+endef
+
+$(eval $(call stage_key,1_synth,$(RTL) flow/io_cells.v flow/config.mk $(SDC)))
+$(eval $(call stage_key,2_1_floorplan,$(ORFS_RESULTS)/1_2_yosys.v flow/floorplan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,2_2_macros,$(FLOW_BUILD)/2_1_floorplan.key flow/macros.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,3_scan,$(FLOW_BUILD)/2_2_macros.key flow/scan.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,4_pdn,$(FLOW_BUILD)/3_scan.key flow/pdn.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,5_place,$(FLOW_BUILD)/4_pdn.key flow/place.tcl $(FLOW_COMMON)))
+
+# synthesis
+$(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_synth.odb &: $(FLOW_BUILD)/1_synth.key
+	rm -rf $(FLOW_BUILD)/orfs
+	TMPDIR=/tmp $(ORFS) synth > $(FLOW_BUILD)/1_synth.log 2>&1 || { tail -30 $(FLOW_BUILD)/1_synth.log; exit 1; }
+
+# floorplan, macros and scan flops
+$(FLOW_BUILD)/2_1_floorplan.odb: $(FLOW_BUILD)/2_1_floorplan.key $(ORFS_RESULTS)/1_synth.odb
+	$(call openroad_stage,flow/floorplan.tcl,2_1_floorplan)
+
+$(FLOW_BUILD)/2_2_macros.odb: $(FLOW_BUILD)/2_2_macros.key $(FLOW_BUILD)/2_1_floorplan.odb
+	$(call openroad_stage,flow/macros.tcl,2_2_macros)
+
+$(FLOW_BUILD)/3_scan.odb: $(FLOW_BUILD)/3_scan.key $(FLOW_BUILD)/2_2_macros.odb
+	$(call openroad_stage,flow/scan.tcl,3_scan)
+
+# power grid
+$(FLOW_BUILD)/4_pdn.odb: $(FLOW_BUILD)/4_pdn.key $(FLOW_BUILD)/3_scan.odb
+	$(call openroad_stage,flow/pdn.tcl,4_pdn)
+
+# global placement, repair and legalization, then the flow's own checks
+$(FLOW_BUILD)/5_2_place.odb: $(FLOW_BUILD)/5_place.key $(FLOW_BUILD)/4_pdn.odb
+	$(call openroad_stage,flow/place.tcl,5_place)
+
+$(FLOW_BUILD)/5_3_checks.log: $(FLOW_BUILD)/5_2_place.odb flow/checks.tcl
+	MODE=func $(call openroad_stage,flow/checks.tcl,5_3_checks_func)
+	MODE=shift $(call openroad_stage,flow/checks.tcl,5_3_checks_shift)
+	cat $(FLOW_BUILD)/5_3_checks_func.log $(FLOW_BUILD)/5_3_checks_shift.log > $@
+
+report-place: $(FLOW_BUILD)/5_2_place.odb
+	$(call openroad_stage,flow/report_place.tcl,5_4_report)
+	@grep -E "^(worst slack|tns)" $(FLOW_BUILD)/5_4_report.log
+
+# floorplan and scan targets on the placed design
+check-floorplan: $(FLOW_BUILD)/5_2_place.odb
+	ODB=$(FLOW_BUILD)/5_2_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must reject a placed design with a flipped bank and a stray
+# interface flop.
+check-floorplan-fault: $(FLOW_BUILD)/5_2_place.odb
+	$(OPENROAD) tests/cases/floorplan_fault.tcl > $(FLOW_BUILD)/floorplan_fault.log 2>&1
+	@if ODB=$(FLOW_BUILD)/floorplan_fault.odb $(OPENROAD) scripts/check_floorplan.tcl \
+	    > $(FLOW_BUILD)/check_floorplan_fault.log 2>&1; then \
+	  echo "check_floorplan passed a damaged design"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_BUILD)/check_floorplan_fault.log; \
+	fi
+
+early: $(FLOW_BUILD)/5_2_place.odb
+	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
+
+ci-flow: place early check-floorplan check-floorplan-fault
+
+# function: bench, coverage and mutants on the RTL
+function:
+	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
+
+# four-state reset simulation
+reset-xcheck:
+	scripts/reset_xcheck.sh
+
+# protocol models, outside CI
+model:
+	model/murphi/run.sh
+
+ci: function reset-xcheck ci-flow
+
+-include flow/backend.mk

@@ -1,0 +1,62 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set input $build_dir/7_2_route.odb
+if {[info exists ::env(ROUTE_ODB)]} {
+  set input $::env(ROUTE_ODB)
+}
+read_db $input
+set block [ord::get_db_block]
+set def $build_dir/8_pamir.def
+write_def $def
+
+# technology for the stream
+# The .lyt names its LEFs relative to the DEF folder, so it is written into
+# the build folder next to the DEF. From anywhere else the vias drop out with
+# only a warning.
+set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
+  $platform_dir/lef/sg13g2_io.lef]
+set layouts [list $platform_dir/gds/sg13g2_stdcell.gds $platform_dir/gds/sg13g2_io.gds]
+foreach sram [list $bank_master $table_master $return_master] {
+  lappend lefs $sram_dir/lef/$sram.lef
+  lappend layouts $sram_dir/gds/$sram.gds
+}
+set tech $build_dir/klayout.lyt
+exec python3 $::env(FLOW_HOME)/util/generate_klayout_tech.py \
+  --template $platform_dir/sg13g2.lyt \
+  --output $tech \
+  --lef-files {*}$lefs \
+  --reference-dir $build_dir \
+  --map-files $platform_dir/sg13g2.map >@ stdout 2>@ stderr
+
+# seal ring
+# The ring spans the whole die. The pad ring stands far enough inside the
+# die edge to leave it room.
+set ::env(PDK) ihp-sg13g2
+set ::env(KLAYOUT_PATH) $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+set kit_scripts $::env(KLAYOUT_PATH)/tech/scripts
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set seal $build_dir/8_sealring.gds
+exec timeout 600 klayout -n sg13g2 -zz -r $kit_scripts/sealring.py \
+  -rd width=$die_width -rd height=$die_height -rd output=$seal >@ stdout 2>@ stderr
+
+# stream without fill
+set unfilled $build_dir/8_pamir_unfilled.gds
+exec timeout 1800 klayout -zz \
+  -rd design_name=[$block getName] \
+  -rd in_def=$def \
+  -rd in_files=[join $layouts " "] \
+  -rd seal_file=$seal \
+  -rd out_file=$unfilled \
+  -rd tech_file=$tech \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
+# metal fill
+# Activ and GatPoly fill is left out. On a die of this size that step runs
+# for the better part of an hour, so its density is checked separately.
+exec timeout 3600 klayout -n sg13g2 -zz -r $kit_scripts/filler.py \
+  -rd output_file=$build_dir/8_pamir.gds.tmp -rd no_activ $unfilled >@ stdout 2>@ stderr
+file rename -force $build_dir/8_pamir.gds.tmp $build_dir/8_pamir.gds

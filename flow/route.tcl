@@ -1,0 +1,134 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+set input $build_dir/6_3_cts_shift.odb
+if {[info exists ::env(CTS_ODB)]} {
+  set input $::env(CTS_ODB)
+}
+
+read_libraries slow
+read_db $input
+set ::clock_tree_built 1
+read_sdc constraints/pamir_func.sdc
+source $platform_dir/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use [get_lib_cells */sg13g2_IOPad*]
+
+# antenna diodes at the SRAMs
+# The SRAM abstracts carry no antenna values, so a long net into a macro
+# input, or from a macro output into a gate, passes check_antennas and fails
+# in the layout. Each such pin gets its own diode before routing.
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
+proc add_diode {net x y} {
+  global block diode_master diodes
+  set diode [odb::dbInst_create $block $diode_master "sram_diode_$diodes"]
+  $diode setLocation $x $y
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  incr diodes
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "R0"} {
+    set y [expr {[$box yMin] - [ord::microns_to_dbu [expr {$halo_pin + 4.0}]]}]
+  } else {
+    set y [expr {[$box yMax] + [ord::microns_to_dbu $halo_pin]}]
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+      continue
+    }
+    if {[$iterm getIoType] eq "INPUT"} {
+      lassign [$iterm getAvgXY] found x pin_y
+      add_diode $net $x $y
+      continue
+    }
+    foreach sink [$net getITerms] {
+      if {[$sink getIoType] eq "INPUT" && ![[[$sink getInst] getMaster] isBlock]} {
+        lassign [[$sink getInst] getLocation] x sink_y
+        add_diode $net $x $sink_y
+      }
+    }
+  }
+}
+puts "SRAM antenna diodes: $diodes"
+global_connect
+detailed_placement
+check_placement
+
+# global route
+# Metal1 is left mostly to pin access, and Metal2 and Metal3 are derated
+# most because the detailed router spends its time there.
+set_routing_layers -signal [join $signal_layers -] -clock Metal3-[lindex $signal_layers end]
+set_global_routing_layer_adjustment Metal1 0.9
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
+global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+save_stage 7_1_groute
+
+# Detailed routing starts only from a clean global route. Overflow stops
+# global_route itself. The setup floor allows for the irq output, which the
+# clock latency holds about 0.65 ns short in the present constraints.
+set setup_floor -1.0
+if {[info exists ::env(SETUP_FLOOR)]} {
+  set setup_floor $::env(SETUP_FLOOR)
+}
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts "global route: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
+if {$setup_slack < $setup_floor || $hold_slack < -0.05} {
+  error "timing at global route too far from closure for detailed routing"
+}
+
+# antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement
+
+# filler cells
+# Fill goes in before detailed routing. Decap cells are left out, because
+# they break the Metal1 spacing rule in this kit.
+filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+global_connect
+
+# detailed route
+set_thread_count 8
+detailed_route \
+  -bottom_routing_layer [lindex $signal_layers 0] \
+  -top_routing_layer [lindex $signal_layers end] \
+  -output_drc $build_dir/7_2_route_drc.rpt \
+  -save_guide_updates \
+  -verbose 1
+save_stage 7_2_route
+
+check_antennas -report_file $build_dir/7_2_antenna.rpt
+set markers 0
+if {[file exists $build_dir/7_2_route_drc.rpt]} {
+  set report [open $build_dir/7_2_route_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
+  }
+  close $report
+}
+puts "detailed route: $markers DRC markers"
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_design_area
+if {$markers > 0} {
+  error "$markers DRC markers after detailed routing"
+}

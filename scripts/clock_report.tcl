@@ -1,0 +1,147 @@
+source flow/settings.tcl
+source flow/common.tcl
+
+# limits in ns, insertion then skew
+# A tighter limit can be given in CLOCK_LIMITS as "CLOCK insertion skew",
+# several separated by semicolons.
+set limits [dict create \
+  CORE_CLK {3.5 0.6} \
+  RXCLK {3.0 0.5} \
+  DCLK {3.0 0.5}]
+if {[info exists ::env(CLOCK_LIMITS)]} {
+  foreach entry [split $::env(CLOCK_LIMITS) ";"] {
+    if {[llength $entry] != 3} {
+      error "bad CLOCK_LIMITS entry: $entry"
+    }
+    lassign $entry name insertion skew
+    dict set limits $name [list $insertion $skew]
+  }
+}
+
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+
+read_libraries $corner
+read_db $::env(ODB)
+set ::clock_tree_built 1
+read_sdc constraints/pamir_$mode.sdc
+source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+set failures 0
+
+# clock pins of macros
+# SRAMs are not registers to the timer, so their clock pins are found by
+# the clocks that reach them.
+set macro_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+    if {[llength [get_property $pin clocks]] > 0} {
+      lappend macro_pins $pin
+    }
+  }
+}
+
+puts [format "%-10s %6s %9s %9s %9s %7s" clock sinks "min (ns)" "max (ns)" "skew (ns)" result]
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+
+# sinks by the clock that reaches them
+# Case analysis is honoured here, which all_registers -clock does not do,
+# so a test clock mux does not put one flop in two domains.
+set sinks [dict create]
+foreach pin [concat [all_registers -clock_pins] $macro_pins] {
+  set reaching [get_property $pin clocks]
+  if {[llength $reaching] != 1} {
+    puts "FAIL [llength $reaching] clocks at [get_full_name $pin]"
+    incr failures
+    continue
+  }
+  dict lappend sinks [get_name [lindex $reaching 0]] $pin
+}
+
+foreach clock [lsort $clock_names] {
+  if {![dict exists $sinks $clock]} {
+    continue
+  }
+  set pins [dict get $sinks $clock]
+  if {[llength $pins] == 0} {
+    continue
+  }
+
+  set earliest ""
+  set latest ""
+  set first ""
+  set last ""
+  foreach pin $pins {
+    # A flop on the falling edge sees the clock through an inverter, so its
+    # rising arrival counts from the falling edge. The earlier of the two
+    # transitions is the network delay either way.
+    set rise [get_property $pin arrival_max_rise]
+    set fall [get_property $pin arrival_max_fall]
+    set arrival [expr {min($rise, $fall)}]
+    if {![string is double -strict $arrival]} {
+      puts "FAIL $clock: no arrival at [get_full_name $pin]"
+      incr failures
+      continue
+    }
+    if {$earliest eq "" || $arrival < $earliest} {
+      set earliest $arrival
+      set first [get_full_name $pin]
+    }
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
+      set last [get_full_name $pin]
+    }
+  }
+  if {$latest eq ""} {
+    continue
+  }
+  set skew [expr {$latest - $earliest}]
+
+  set result "-"
+  if {[dict exists $limits $clock]} {
+    lassign [dict get $limits $clock] max_insertion max_skew
+    set result pass
+    if {$latest > $max_insertion} {
+      puts "FAIL $clock: insertion $latest ns at $last, limit $max_insertion ns"
+      set result fail
+      incr failures
+    }
+    if {$skew > $max_skew} {
+      puts "FAIL $clock: skew [format %.3f $skew] ns from $first to $last, limit $max_skew ns"
+      set result fail
+      incr failures
+    }
+  }
+  puts [format "%-10s %6d %9.3f %9.3f %9.3f %7s" $clock [llength $pins] $earliest $latest $skew $result]
+}
+
+# every limited clock must have been measured
+foreach clock [dict keys $limits] {
+  if {[llength [get_clocks -quiet $clock]] == 0} {
+    puts "FAIL $clock: no such clock"
+    incr failures
+  }
+}
+
+if {$failures > 0} {
+  puts "clock_report: $failures failures at the $corner corner"
+  exit 1
+}
+puts "clock_report: all limits met at the $corner corner"
