@@ -3,6 +3,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export FLOW_BUILD := build/flow
 THREADS := 8
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/pamir/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
@@ -16,7 +17,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
 
 .PHONY: synth floorplan pdn place report-place check-floorplan check-floorplan-fault \
-  early ci-flow ci function reset-xcheck model FORCE
+  early ci-flow ci function reset-xcheck model picture FORCE
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_BUILD)/3_scan.odb
@@ -112,3 +113,9 @@ model:
 ci: function reset-xcheck ci-flow
 
 -include flow/backend.mk
+
+# layout picture for the README, from the placed database
+picture: $(FLOW_BUILD)/5_2_place.odb scripts/layout_picture.py
+	mkdir -p build/picture
+	ODB=$(FLOW_BUILD)/5_2_place.odb DEF=build/picture/placed.def $(OPENROAD) scripts/write_def.tcl > build/picture/def.log 2>&1
+	$(PYTHON_EXE) scripts/layout_picture.py build/picture/placed.def doc/images/placed.png 480

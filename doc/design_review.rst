@@ -7,7 +7,7 @@ Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
 
 The last column gives the state of the covering test or run.
-A row stays planned until its test or run has been carried out and has passed.
+A row names its state at the commit given, and a run that is still to come is marked as not run.
 
 .. list-table::
    :header-rows: 1
@@ -24,88 +24,88 @@ A row stays planned until its test or run has been carried out and has passed.
      - high
      - Each TX burst opens with a header symbol (table index, return-buffer slot, block epoch) that the decoder echoes. A frame that names no outstanding burst of the current epoch is dropped and counted.
      - bench ``dec_frames``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-2
      - A slot-7 replica with a non-zero offset ran off the end of its block, or read its tail from the filling block before it had been written. A rule kept per slot let a combine of slot 4 read words that a slot-3 cancellation was still rewriting.
      - high
      - Store addresses wrap over both blocks. A replica with its tail in the filling block is eligible only once the tail is written. Ordering rules are kept over symbol ranges.
      - bench ``wrap``, Murphi model of the store pipeline
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-3
      - A pass that waited up to three cycles for its first bank group needed up to 131 cycles to estimate, and estimation with cancellation reached 263 cycles against 260.
      - high
      - A pass starts in whichever group it owns and wraps round the replica. Cancellation follows estimation directly, one segment later, giving 128 and 260 cycles at every start phase.
      - bench ``wrap`` and ``workload`` (``estimate_cycles``, ``cancel_cycles``)
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-4
      - Entry state and return-buffer slot were kept in the SRAM, which no reset clears. After power-up the scheduler acted on random states, the four-state simulation went unknown, and a core reset during a cancellation lost a return-buffer slot for good.
      - high
      - The valid bit, state and slot of all 64 entries are flops with a reset. The SRAM holds only what the host writes.
      - four-state reset simulation, bench ``reset_core``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-5
      - A soft reset of one side of the RX FIFO, a slot handshake, the LLR FIFO or the SPI handshake left the other side's pointers or toggles as they were. This gave phantom entries, false full states or a burst cancelled twice.
      - high
      - Every two-clock structure is reset in both domains through their own synchronizers, and its port reopens only when both sides are out of reset.
      - bench ``reset_min``, ``reset_rx``, ``reset_dec``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-6
      - With a clocked reset release in the SCK domain, the first two SCK edges of the first transfer after a reset were lost and the transfer was shifted by two bits.
      - medium
      - SCK has no reset synchronizer. The bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high.
      - bench ``reset_chip``, ``reset_min``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-7
      - The TX data path had a test mux, a clock gate, a buffer and a clock-to-output delay that ``tx_clk`` did not have. This gave 1.1 to 1.2 ns of skew at the slow corner against 0.8 ns, and almost no setup margin at the decoder once derate was counted.
      - medium
      - ``tx_clk`` is regenerated from the ungated leaf of the launch flops through a constant-input mux matched to clock-to-output. All sixteen outputs use one pad cell, and pad mismatch and derate are in the TX budget.
      - per-lane report at slow and fast, signoff timing
-     - planned
+     - not run: needs the clock tree and extracted parasitics
    * - DR-8
      - Seven bursts of three replicas each left the last cancellation 235 cycles past the block period, so the work could not keep to the ping-pong window and the input would have to stall.
      - high
      - Processing of a block ends at the swap. No pass starts that cannot end before it, late frames are dropped by epoch, bursts left over are counted as undecoded, and the capacity is stated.
      - bench ``overload``, ``workload``, ``swap``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-9
      - Clocking the SRAMs 0.64 to 0.78 ns early to meet their input hold of 0.9 to 1.05 ns would break the 0.6 ns CORE_CLK skew limit. Port A of the return buffer, on DCLK, could not be clocked early at all.
      - medium
      - SRAM clock pins are balanced with their registers, and the register-to-macro nets get hold delay cells.
      - clock skew script, signoff hold at slow and fast
-     - planned
+     - not run: needs the clock tree
    * - DR-10
      - Two 40 um halos in a 60 um channel left no rows, so the bank registers moved into the spine. Each SRAM data output then drove about 476 um of wire (82 fF), over the macro's 64 fF limit.
      - medium
      - Channels are 100 um wide with 15 um halos on the pin edges, which leaves 70 um of rows. The bit masks are tied off.
      - placement run (register-to-pin distances, A_DOUT load)
-     - planned
+     - placement run: longest A_DOUT net 39.9 um with no buffer, farthest SRAM register 95.7 um; A_DOUT load not yet extracted
    * - DR-11
      - An SPI read could not return its data in time, because the core path took about 61 ns against the 50 ns before the first data edge.
      - low
      - Every read carries one turnaround byte between the address and the data.
      - bench ``spi_map``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-12
      - A DEC frame that straddled a block swap passed the header check before the swap, and was then credited to a new burst that had reused its return-buffer slot.
      - high
      - Index, epoch and slot release are checked again at ``dec_last``. A released slot is reused only after the DEC side confirms the release.
      - bench ``dec_frames`` (straddling frame), Murphi model of the slot protocol
-     - planned
+     - passes; the bench drops the straddling frame, and reuse of its slot during the frame is checked by the Murphi model only
    * - DR-13
      - Taking ``rx_q_sob`` as the start of a block lost the slot numbering. Pulses on consecutive slots restarted the block, and after an RX reset the writer took slot 4 as slot 0 and rotated every block that followed.
      - high
      - The pulse marks a slot boundary only. The slot number of the first pulse after a reset comes from ``RX_ALIGN``, and misplaced or missing pulses are counted.
      - bench ``rx_align``
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-14
      - After an RX reset the writer could overwrite the tail of a slot-7 replica while it was being combined or cancelled.
      - high
      - After an RX reset every replica that reaches into the filling block is ineligible until the swap, and the writer waits until the passes on the filling block have ended.
      - bench ``reset_rx``, Murphi model of the store pipeline
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
    * - DR-15
      - A cancellation could start while an overlapping combine was half-way through its reads, so the LLRs depended on timing.
      - medium
      - The interlock is symmetric. A cancellation waits for the last read of an overlapping combine in flight, as a combine waits for an overlapping cancellation.
      - bench ``wrap``, Murphi model of the store pipeline
-     - planned
+     - passes (bench and protocol models at commit 4e0624d)
