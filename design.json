@@ -27,17 +27,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "rx_clk", "period_ns": 17.36, "target_ns": 17.36},
-    {"port": "dclk", "period_ns": 16.0, "target_ns": 16.0},
-    {"port": "spi_sck", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "core_clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "rx_clk",
+      "period_ns": 17.36,
+      "target_ns": 17.36
+    },
+    {
+      "port": "dclk",
+      "period_ns": 16.0,
+      "target_ns": 16.0
+    },
+    {
+      "port": "spi_sck",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "pamir_tb",
-    "files": ["tb/pamir_tb.sv"],
+    "files": [
+      "tb/pamir_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "timescale": "1ns/1ps",
     "seconds": 5,
     "plusargs": [
@@ -63,7 +87,16 @@
     "RM_IHPSG13_2P_256x16_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/pamir_func.sdc",
+      "constraints/pamir_shift.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
