@@ -57,9 +57,6 @@ if {$pass eq "tree"} {
   $mux setPlacementStatus PLACED
   detailed_placement
 
-  # clock trees
-  # Liberty limits every net to a fanout of 8, clock nets too, so the leaf
-  # clusters are held to 8 sinks.
   repair_clock_inverters
 
   # tx_clk regenerator off the tree
@@ -89,6 +86,10 @@ if {$pass eq "tree"} {
     }
   }
 
+  # clock trees
+  # Liberty limits every net to a fanout of 8, clock nets too, so the leaf
+  # clusters are held to 8 sinks. The clock nets get no non-default rule,
+  # because repair_timing after the tree can stop with ODB-0445 on one.
   clock_tree_synthesis \
     -sink_clustering_enable \
     -sink_clustering_size 8 \
@@ -114,6 +115,25 @@ if {$pass eq "tree"} {
   $select_pin connect $leaf
   puts "tx_clk regenerator on [$leaf getName], [expr {[llength [$leaf getITerms]] - 1}] sinks"
 
+  # combiner clock gate on the trunk
+  # The combiner branch holds 1,501 flops, and its own tree is about 0.4 ns
+  # deeper than the canceller's. Its gate is moved up to the trunk buffer
+  # after the pad, so that the branch ends with the ungated registers.
+  set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+  set trunk ""
+  foreach iterm [$pad_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set trunk [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  if {$trunk eq ""} {
+    error "no buffer after the core_clk pad"
+  }
+  set gate_pin [[$block findInst {u_core\/u_comb_gate\/u_cell}] findITerm CLK]
+  $gate_pin disconnect
+  $gate_pin connect $trunk
+
+  # nearest register leaf for each SRAM
   foreach {iterm root} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set leaf ""
@@ -135,7 +155,6 @@ if {$pass eq "tree"} {
       if {$branch} {
         continue
       }
-      lassign [[[lindex [$net getITerms] 0] getInst] getLocation] driver_x driver_y
       foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal]} {
           lassign [[$candidate getInst] getLocation] driver_x driver_y

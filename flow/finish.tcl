@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-set input $build_dir/7_2_route.odb
+set input $build_dir/7_3_route.odb
 if {[info exists ::env(ROUTE_ODB)]} {
   set input $::env(ROUTE_ODB)
 }
@@ -15,8 +15,9 @@ write_def $def
 # the build folder next to the DEF. From anywhere else the vias drop out with
 # only a warning.
 set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
-  $platform_dir/lef/sg13g2_io.lef]
-set layouts [list $platform_dir/gds/sg13g2_stdcell.gds $platform_dir/gds/sg13g2_io.gds]
+  $platform_dir/lef/sg13g2_io.lef $platform_dir/lef/bondpad_70x70.lef]
+set layouts [list $platform_dir/gds/sg13g2_stdcell.gds $platform_dir/gds/sg13g2_io.gds \
+  $platform_dir/gds/bondpad_70x70.gds]
 foreach sram [list $bank_master $table_master $return_master] {
   lappend lefs $sram_dir/lef/$sram.lef
   lappend layouts $sram_dir/gds/$sram.gds
@@ -43,6 +44,8 @@ exec timeout 600 klayout -n sg13g2 -zz -r $kit_scripts/sealring.py \
   -rd width=$die_width -rd height=$die_height -rd output=$seal >@ stdout 2>@ stderr
 
 # stream without fill
+# The SRAM bit-cell kit cells are empty in the SRAM layouts by design.
+set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
 set unfilled $build_dir/8_pamir_unfilled.gds
 exec timeout 1800 klayout -zz \
   -rd design_name=[$block getName] \
@@ -58,5 +61,5 @@ exec timeout 1800 klayout -zz \
 # Activ and GatPoly fill is left out. On a die of this size that step runs
 # for the better part of an hour, so its density is checked separately.
 exec timeout 3600 klayout -n sg13g2 -zz -r $kit_scripts/filler.py \
-  -rd output_file=$build_dir/8_pamir.gds.tmp -rd no_activ $unfilled >@ stdout 2>@ stderr
-file rename -force $build_dir/8_pamir.gds.tmp $build_dir/8_pamir.gds
+  -rd output_file=$build_dir/8_pamir_filling.gds -rd no_activ $unfilled >@ stdout 2>@ stderr
+file rename -force $build_dir/8_pamir_filling.gds $build_dir/8_pamir.gds

@@ -79,19 +79,23 @@ save_stage 7_1_groute
 
 # Detailed routing starts only from a clean global route. Overflow stops
 # global_route itself. The setup floor allows for the irq output, which the
-# clock latency holds about 0.65 ns short in the present constraints.
-set setup_floor -1.0
+# clock latency holds about 0.65 ns short in the present constraints, and
+# for the 0.4 to 0.6 ns that global-route estimates read worse than
+# extracted wires.
+set setup_floor -1.2
 if {[info exists ::env(SETUP_FLOOR)]} {
   set setup_floor $::env(SETUP_FLOOR)
 }
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts "global route: setup [format %.3f $setup_slack] ns, hold [format %.3f $hold_slack] ns"
 if {$setup_slack < $setup_floor || $hold_slack < -0.05} {
   error "timing at global route too far from closure for detailed routing"
 }
 
 # antennas
+# Each round reruns the antenna check on every net, about ten minutes here,
+# so the result is saved before detailed routing.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
 check_placement
 
@@ -100,21 +104,21 @@ check_placement
 # they break the Metal1 spacing rule in this kit.
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
+save_stage 7_2_antennas
 
 # detailed route
+# The layers come from set_routing_layers above.
 set_thread_count 8
 detailed_route \
-  -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers end] \
-  -output_drc $build_dir/7_2_route_drc.rpt \
+  -output_drc $build_dir/7_3_route_drc.rpt \
   -save_guide_updates \
   -verbose 1
-save_stage 7_2_route
+save_stage 7_3_route
 
-check_antennas -report_file $build_dir/7_2_antenna.rpt
+check_antennas -report_file $build_dir/7_3_antenna.rpt
 set markers 0
-if {[file exists $build_dir/7_2_route_drc.rpt]} {
-  set report [open $build_dir/7_2_route_drc.rpt]
+if {[file exists $build_dir/7_3_route_drc.rpt]} {
+  set report [open $build_dir/7_3_route_drc.rpt]
   foreach line [split [read $report] "\n"] {
     if {[string match "violation type:*" $line]} {
       incr markers

@@ -2,10 +2,12 @@ Runs
 ====
 
 Each row is a run that decided something. Figures are at the slow corner with
-5% derates (10% on the pads) and ideal clocks apart from TXCLK_DIV and TXCLK.
-Hold is timed only once the clock tree exists, and no run has reached detailed
-routing, so there are no DRC figures yet. Utilization counts cells and SRAMs
-over the core.
+5% derates (10% on the pads). Up to placement the clocks are ideal apart from
+TXCLK_DIV and TXCLK, and hold is timed only once the clock tree exists. The
+routed run was made stage by stage from the placed database, not yet by
+``make route`` end to end, and its DRC figure is the router's own checker; the
+kit's decks and ``signoff`` have not been run on it. Utilization counts cells
+and SRAMs over the core.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +92,54 @@ over the core.
      - not routed
      - not run
      - 50.5%
+   * - :doc:`cts_tx_clock`, select on the tree
+     - clock tree and hold repair, slow corner
+     - -1.09
+     - -1.09
+     - -1.05
+     - not routed
+     - not run
+     - 54%
+   * - :doc:`cts_tx_clock`, select on a launch leaf
+     - clock tree and hold repair, slow corner
+     - -0.65
+     - -0.65
+     - +0.10
+     - not routed
+     - not run
+     - 54%
+   * - :doc:`cts_sram_clocks`, SRAM pins on leaves
+     - clock tree and hold repair, three passes
+     - -0.64
+     - -0.64
+     - +0.10
+     - not routed
+     - not run
+     - 54%
+   * - :doc:`cts_sram_clocks`, combiner gate on the trunk
+     - clock tree and hold repair, three passes
+     - -0.70
+     - -0.70
+     - +0.10
+     - not routed
+     - not run
+     - 54%
+   * - :doc:`route_first`, global route
+     - global route and antenna repair
+     - -1.03
+     - -7.25
+     - +0.20
+     - 0
+     - not run
+     - 54%
+   * - :doc:`route_first`, detailed route
+     - detailed route (231 antenna nets open), GDS
+     - +0.23
+     - 0
+     - +0.02 (fast -0.01)
+     - 0
+     - 0
+     - 54%
 
 .. toctree::
    :hidden:
@@ -101,3 +151,6 @@ over the core.
    island_ring
    sram_registers
    check_floorplan_fault
+   cts_tx_clock
+   cts_sram_clocks
+   route_first

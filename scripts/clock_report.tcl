@@ -14,6 +14,12 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
       error "bad CLOCK_LIMITS entry: $entry"
     }
     lassign $entry name insertion skew
+    if {[dict exists $limits $name]} {
+      lassign [dict get $limits $name] spec_insertion spec_skew
+      if {$insertion > $spec_insertion || $skew > $spec_skew} {
+        error "CLOCK_LIMITS may only tighten the limits of $name"
+      }
+    }
     dict set limits $name [list $insertion $skew]
   }
 }
@@ -22,15 +28,10 @@ set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-set mode func
-if {[info exists ::env(MODE)]} {
-  set mode $::env(MODE)
-}
-
 read_libraries $corner
 read_db $::env(ODB)
 set ::clock_tree_built 1
-read_sdc constraints/pamir_$mode.sdc
+read_sdc constraints/pamir_func.sdc
 source $platform_dir/setRC.tcl
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
@@ -55,12 +56,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-puts [format "%-10s %6s %9s %9s %9s %7s" clock sinks "min (ns)" "max (ns)" "skew (ns)" result]
-set clock_names {}
-foreach clock [all_clocks] {
-  lappend clock_names [get_name $clock]
-}
-
 # sinks by the clock that reaches them
 # Case analysis is honoured here, which all_registers -clock does not do,
 # so a test clock mux does not put one flop in two domains.
@@ -75,14 +70,16 @@ foreach pin [concat [all_registers -clock_pins] $macro_pins] {
   dict lappend sinks [get_name [lindex $reaching 0]] $pin
 }
 
+set clock_names {}
+foreach clock [all_clocks] {
+  lappend clock_names [get_name $clock]
+}
+puts [format "%-10s %6s %9s %9s %9s %7s" clock sinks "min (ns)" "max (ns)" "skew (ns)" result]
 foreach clock [lsort $clock_names] {
   if {![dict exists $sinks $clock]} {
     continue
   }
   set pins [dict get $sinks $clock]
-  if {[llength $pins] == 0} {
-    continue
-  }
 
   set earliest ""
   set latest ""
@@ -94,12 +91,12 @@ foreach clock [lsort $clock_names] {
     # transitions is the network delay either way.
     set rise [get_property $pin arrival_max_rise]
     set fall [get_property $pin arrival_max_fall]
-    set arrival [expr {min($rise, $fall)}]
-    if {![string is double -strict $arrival]} {
+    if {![string is double -strict $rise] || ![string is double -strict $fall]} {
       puts "FAIL $clock: no arrival at [get_full_name $pin]"
       incr failures
       continue
     }
+    set arrival [expr {min($rise, $fall)}]
     if {$earliest eq "" || $arrival < $earliest} {
       set earliest $arrival
       set first [get_full_name $pin]
@@ -134,8 +131,8 @@ foreach clock [lsort $clock_names] {
 
 # every limited clock must have been measured
 foreach clock [dict keys $limits] {
-  if {[llength [get_clocks -quiet $clock]] == 0} {
-    puts "FAIL $clock: no such clock"
+  if {![dict exists $sinks $clock]} {
+    puts "FAIL $clock: no clock pins found"
     incr failures
   }
 }
