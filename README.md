@@ -6,7 +6,7 @@ It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad r
 
 <img src="doc/images/placed.png" width="360" alt="placed layout: memory island of eight banks with the logic spine, replica table north, return buffer south, pad ring">
 
-The design is placed but not yet signed off. The RTL, testbench, constraints and the flow through global placement are complete; clock tree, routing, GDS and the full `signoff` run are still open.
+The design is not signed off. The RTL, testbench, constraints and the flow through global placement are complete and run in CI. A first trial through the clock tree, routing, seal ring, fill and GDS has been made stage by stage (see [first route](runs/route_first.rst)); `make signoff` and the full `signoff` run are still to come.
 
 ## Targets and results
 
@@ -30,14 +30,16 @@ Figures come from the runs at commit `4e0624d` (RTL and flow) unless a row says 
 | constraints, early | `signoff --early` | PARTIAL, 4 of 4 checks pass | [early sign-off](runs/early_constraints.rst) |
 | global route overflow | 0 | 0 (before the SRAM registers were placed by script) | [island against ring](runs/island_ring.rst) |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
-| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | not built yet | |
+| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | CORE_CLK 3.07 and 0.70 ns slow (open), 1.84 and 0.54 fast; RXCLK 2.29 and 0.38; DCLK 1.96 and 0.18 | `make clock-report` on the routed trial, commit `31ed96c` |
+| setup and hold after routing | no negative slack | WNS +0.23 ns slow, +0.77 fast; hold +0.02 slow, -0.01 fast (open) | [first route](runs/route_first.rst), router parasitics, commit `31ed96c` |
+| routing | no overflow, no DRC marker | overflow 0, 0 router violations, 231 antenna nets (open) | [first route](runs/route_first.rst) |
 | per-lane spread and TX skew | 0.4, 1.0 and 0.8 ns at slow and fast | not measured yet | |
-| hold, routing, DRC, LVS, IR drop, EM | clean, 3% per rail | not run yet | |
+| DRC, LVS, IR drop, EM, `signoff` | clean, 3% per rail | not run yet | |
 
 ## Open items
 
 - Scan chains are replaced but not stitched; the twelve chains from RX capture to TX launch, their lockup latches and the shift simulation are still to be built.
-- Clock tree, routing, antenna repair, fill, seal ring and GDS, and so every layout, deck and timing check of `signoff`, are not run yet.
+- The routed trial misses the CORE_CLK skew limit (0.70 ns against 0.6), leaves 231 antenna nets and two fast-corner hold misses of 10 ps; the kit's DRC and LVS decks and every layout and timing check of `signoff` have not been run on it. These rows stand in `signoff/pending`.
 - Mutants: 24 of 30 are caught in the all-modules draw (26 needed). Two survivors act only in test mode with the logic running in shift, one needs a rounding tie on a saturated sample, and three change nothing that an output shows. The row stands in `signoff/pending`.
 - The insertion-delay, skew, per-lane and current-density scripts are not written yet.
 
@@ -68,5 +70,5 @@ The test command is `make ci`, which `.ci/run` calls:
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, and its run on a damaged copy, which must fail
 
-Other targets: `make synth`, `floorplan`, `pdn`, `place`, `report-place`, `model`, `picture`.
+Other targets: `make synth`, `floorplan`, `pdn`, `place`, `report-place`, `cts`, `route`, `gds`, `clock-report`, `model`, `picture`.
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
