@@ -96,7 +96,7 @@ check-floorplan-fault: $(FLOW_BUILD)/5_2_place.odb
 early: $(FLOW_BUILD)/5_2_place.odb
 	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
 
-ci-flow: place early check-floorplan check-floorplan-fault
+ci-flow: place early check-floorplan check-floorplan-fault check-chains-placed scan-shift-placed chains-fault
 
 # function: bench, coverage and mutants on the RTL
 function:

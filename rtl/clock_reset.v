@@ -86,11 +86,13 @@ module clock_reset (
 
   // reset sources
   // Each source is rst_n gated by flop outputs of the register file, so it
-  // can only fall while rst_n is high and never glitches.
-  wire rx_source_n = rst_n & ~soft_rx_reset;
-  wire dec_core_source_n = rst_n & ~soft_dec_reset;
-  wire dec_source_n = rst_n & ~soft_dec_reset & ~soft_core_reset;
-  wire dp_source_n = rst_n & ~soft_core_reset;
+  // can only fall while rst_n is high and never glitches. In test mode the
+  // soft resets are ignored, because their flops carry scan data in shift.
+  wire soft_enable = ~test_mode;
+  wire rx_source_n = rst_n & ~(soft_rx_reset & soft_enable);
+  wire dec_core_source_n = rst_n & ~(soft_dec_reset & soft_enable);
+  wire dec_source_n = rst_n & ~((soft_dec_reset | soft_core_reset) & soft_enable);
+  wire dp_source_n = rst_n & ~(soft_core_reset & soft_enable);
 
   // RX path
   sync_2ff u_rx_core_reset_sync (
