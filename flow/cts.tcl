@@ -13,7 +13,7 @@ switch $pass {
   tree {
     set corner slow
     set mode func
-    set input $build_dir/5_2_place.odb
+    set input $build_dir/5_5_chains.odb
     set output 6_1_cts
   }
   fast {
@@ -34,6 +34,309 @@ switch $pass {
 }
 if {[info exists ::env(PLACED_ODB)] && $pass eq "tree"} {
   set input $::env(PLACED_ODB)
+}
+
+# clock network queries
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# nets below a clock net through buffers only
+proc buffered_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set next [output_net [$iterm getInst]]
+    if {$next ne ""} {
+      lappend nets {*}[buffered_nets $next]
+    }
+  }
+  return $nets
+}
+
+# clock arrival at each register and SRAM clock pin of one clock
+proc sink_arrivals {clock_name} {
+  set block [ord::get_db_block]
+  set pins [all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==input"] {
+        if {[llength [get_property $pin clocks]] > 0} {
+          lappend pins $pin
+        }
+      }
+    }
+  }
+  set found [dict create]
+  foreach pin $pins {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock_name} {
+      continue
+    }
+    set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
+    dict set found [sta::sta_to_db_pin $pin] $arrival
+  }
+  return $found
+}
+
+# earliest and latest sink below a clock net, through buffers and gates
+proc span {net} {
+  if {[dict exists $::spans $net]} {
+    return [dict get $::spans $net]
+  }
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[dict exists $::arrivals $iterm]} {
+      set times [list [dict get $::arrivals $iterm] [dict get $::arrivals $iterm]]
+    } else {
+      if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      set next [output_net [$iterm getInst]]
+      if {$next eq ""} {
+        continue
+      }
+      set times [span $next]
+      if {[lindex $times 0] eq ""} {
+        continue
+      }
+    }
+    lassign $times early late
+    if {$low eq "" || $early < $low} {
+      set low $early
+    }
+    if {$high eq "" || $late > $high} {
+      set high $late
+    }
+  }
+  dict set ::spans $net [list $low $high]
+  return [list $low $high]
+}
+
+# one buffer on the highest nets whose sinks are all early
+proc lift {net floor ceiling step prefix} {
+  lassign [span $net] low high
+  if {$low eq "" || $low >= $floor} {
+    return
+  }
+  set driver [net_driver $net]
+  if {$driver ne "" && [string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] && $high + $step <= $ceiling - 0.03} {
+    lassign [[$driver getInst] getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell [[[$driver getInst] getMaster] getName] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $prefix
+    incr ::lifted
+    return
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set next [output_net [$iterm getInst]]
+    if {$next ne ""} {
+      lift $next $floor $ceiling $step $prefix
+    }
+  }
+}
+
+proc find_cell {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      return $inst
+    }
+  }
+  error "no instance matches $pattern"
+}
+
+proc balance_clock {clock_name root window} {
+  set step 0.15
+  set ceiling ""
+  for {set round 1} {$round <= 12} {incr round} {
+    set ::arrivals [sink_arrivals $clock_name]
+    set ::spans [dict create]
+    lassign [span $root] low high
+    if {$ceiling eq ""} {
+      set ceiling $high
+    }
+    puts [format "%s round %d: sinks from %.3f to %.3f ns" $clock_name $round $low $high]
+    set ::lifted 0
+    lift $root [expr {$ceiling - $window}] $ceiling $step skew_${clock_name}_$round
+    puts "$clock_name round $round: $::lifted nets lifted"
+    if {$::lifted == 0} {
+      break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+# nets of one clock branch, through buffers but not past a clock gate
+proc branch_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set next [output_net [$iterm getInst]]
+    if {$next ne ""} {
+      lappend nets {*}[branch_nets $next]
+    }
+  }
+  return $nets
+}
+
+proc net_arrival {net} {
+  set driver [net_driver $net]
+  return [get_property [get_pins [pin_name $driver]] arrival_max_rise]
+}
+
+proc distance_um {iterm_a iterm_b} {
+  lassign [$iterm_a getAvgXY] found ax ay
+  lassign [$iterm_b getAvgXY] found bx by
+  return [ord::dbu_to_microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+# leaf buffers far from their driver move to a nearer inner net of the same
+# branch, one that drives only buffers and switches no later
+proc rehang_leaves {root limit} {
+  set nets {}
+  set inner {}
+  foreach net [branch_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    lappend nets $net
+    set buffers_only 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        set buffers_only 0
+      }
+    }
+    if {$buffers_only} {
+      lappend inner $net
+    }
+  }
+  set moved 0
+  foreach net $nets {
+    set driver [net_driver $net]
+    set arrival [net_arrival $net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || ![string match sg13g2_buf* [[[$load getInst] getMaster] getName]]} {
+        continue
+      }
+      set distance [distance_um $driver $load]
+      if {$distance <= $limit} {
+        continue
+      }
+      set best ""
+      set best_distance [expr {$distance / 2.0}]
+      set below [branch_nets [output_net [$load getInst]]]
+      foreach other $inner {
+        if {$other eq $net || [llength [$other getITerms]] > 8 || [lsearch -exact $below $other] >= 0} {
+          continue
+        }
+        set other_driver [net_driver $other]
+        set other_arrival [net_arrival $other]
+        if {$other_arrival > $arrival + 0.05 || $other_arrival < $arrival - 0.35} {
+          continue
+        }
+        set other_distance [distance_um $other_driver $load]
+        if {$other_distance < $best_distance} {
+          set best $other
+          set best_distance $other_distance
+        }
+      }
+      if {$best ne ""} {
+        $load disconnect
+        $load connect $best
+        incr moved
+        puts "[[$load getInst] getName] from [$net getName] ([format %.0f $distance] um) to [$best getName] ([format %.0f $best_distance] um)"
+      }
+    }
+  }
+  return $moved
+}
+
+# twins of a clock buffer that drives too many sinks
+proc split_clock_fanout {limit} {
+  set block [ord::get_db_block]
+  set twins 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] <= $limit} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      puts "clock net [$net getName] drives [llength $loads] sinks and has no buffer to twin"
+      continue
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set sorted {}
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found x y
+      lappend sorted [list $x $y $iterm]
+    }
+    set sorted [lsort -integer -index 0 $sorted]
+    set groups [expr {([llength $sorted] + $limit - 1) / $limit}]
+    set size [expr {([llength $sorted] + $groups - 1) / $groups}]
+    for {set group 1} {$group < $groups} {incr group} {
+      set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set name "[$buffer getName]_twin$group"
+      set twin [odb::dbInst_create $block [$buffer getMaster] $name]
+      set twin_net [odb::dbNet_create $block "[$net getName]_twin$group"]
+      $twin_net setSigType CLOCK
+      [$twin findITerm A] connect $input_net
+      [$twin findITerm X] connect $twin_net
+      set sum_x 0
+      set sum_y 0
+      foreach member $members {
+        lassign $member x y iterm
+        $iterm disconnect
+        $iterm connect $twin_net
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $twin setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $twin setPlacementStatus PLACED
+      incr twins
+    }
+  }
+  global_connect
+  puts "clock buffer twins: $twins"
 }
 
 read_libraries $corner
@@ -86,6 +389,22 @@ if {$pass eq "tree"} {
     }
   }
 
+  # test clock muxes off the tree
+  # Each domain's test mux takes core_clk in shift. Left on the tree, its
+  # input would be balanced like a register and the domain tree would come
+  # on top of the full CORE_CLK latency, so the inputs are cut here and
+  # joined to the trunk after the tree is built.
+  set pad_net [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+  set test_mux_pins {}
+  foreach iterm [$pad_net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_mux2* [[$inst getMaster] getName]] && [string match {*u_clock_reset*_mux*} [$inst getName]]} {
+      lappend test_mux_pins $iterm
+      $iterm disconnect
+    }
+  }
+  puts "test mux clock inputs off the tree: [llength $test_mux_pins]"
+
   # clock trees
   # Liberty limits every net to a fanout of 8, clock nets too, so the leaf
   # clusters are held to 8 sinks. The clock nets get no non-default rule,
@@ -134,6 +453,10 @@ if {$pass eq "tree"} {
   $gate_pin connect $trunk
 
   # nearest register leaf for each SRAM
+  # Each SRAM clock pin gets a twin of the nearest leaf buffer, on that
+  # buffer's input net, so that it is clocked with the registers beside it
+  # while the leaf keeps its own slew.
+  set sram_twins 0
   foreach {iterm root} $sram_clocks {
     lassign [$iterm getAvgXY] found x y
     set leaf ""
@@ -155,11 +478,14 @@ if {$pass eq "tree"} {
       if {$branch} {
         continue
       }
-      foreach candidate [$net getITerms] {
-        if {[$candidate isOutputSignal]} {
-          lassign [[$candidate getInst] getLocation] driver_x driver_y
-        }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        continue
       }
+      if {[llength [[[[$driver getInst] findITerm A] getNet] getITerms]] > 8} {
+        continue
+      }
+      lassign [[$driver getInst] getLocation] driver_x driver_y
       set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
       if {$leaf eq "" || $distance < $best} {
         set leaf $net
@@ -169,13 +495,95 @@ if {$pass eq "tree"} {
     if {$leaf eq ""} {
       error "no leaf of $root with room for [[$iterm getInst] getName]"
     }
-    $iterm connect $leaf
-    puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] on [$leaf getName], [ord::dbu_to_microns $best] um"
+    set buffer [[net_driver $leaf] getInst]
+    incr sram_twins
+    set twin [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_sram$sram_twins"]
+    set twin_net [odb::dbNet_create $block "[$leaf getName]_sram$sram_twins"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$buffer findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    $iterm connect $twin_net
+    lassign [$buffer getLocation] buffer_x buffer_y
+    $twin setLocation $buffer_x $buffer_y
+    $twin setPlacementStatus PLACED
+    puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] beside [$leaf getName], [ord::dbu_to_microns $best] um"
   }
+  global_connect
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
-  report_clock_skew
+
+  # test mux inputs on the trunk
+  # Each input goes to the buffered CORE_CLK net whose driver gives the
+  # earliest arrival after 1 ns for each millimetre of new wire. The pad
+  # net itself is left alone, since its load sets the whole tree's latency.
+  set trunk_nets [buffered_nets $pad_net]
+  foreach iterm $test_mux_pins {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_cost 0
+    foreach net $trunk_nets {
+      if {[llength [$net getITerms]] > 7} {
+        continue
+      }
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set distance [ord::dbu_to_microns [expr {abs($driver_x - $x) + abs($driver_y - $y)}]]
+      set arrival [get_property [get_pins [pin_name $driver]] arrival_max_rise]
+      set cost [expr {$arrival + 1.0e-3 * $distance}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    $iterm connect $best
+    puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] on [$best getName]"
+  }
+  estimate_parasitics -placement
+
+  # clock fanout
+  # The builder leaves some small gated branches on one buffer with more than
+  # eight sinks. Their sinks are shared out over twins of that buffer on the
+  # same input net, so that the branch keeps its depth.
+  split_clock_fanout 8
   detailed_placement
+  estimate_parasitics -placement
+
+  # long leaf wires
+  # The tree builder hangs some leaf buffers on a tap across the die, up to a
+  # millimetre away. Each buffer more than 300 um from its driver is moved to
+  # the nearest net of the same branch whose driver switches no later, and
+  # never across a clock gate.
+  set gate_outputs {}
+  foreach inst [$block getInsts] {
+    if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+      set gate_net [output_net $inst]
+      if {$gate_net ne ""} {
+        lappend gate_outputs $gate_net
+      }
+    }
+  }
+  set moved 0
+  foreach root [concat [list $pad_net] $gate_outputs] {
+    incr moved [rehang_leaves $root 300.0]
+  }
+  puts "leaf buffers moved nearer: $moved"
+  estimate_parasitics -placement
+
+  # skew by clock
+  # The tree builder leaves the sinks near each root early and those at the
+  # far end of long leaf wires or behind a clock gate late. Every clock net
+  # whose sinks are all early gets one more buffer of its driver's size, from
+  # the root down, until the sinks lie within the window below the latest
+  # one. The windows leave room for routed wires under the skew limits.
+  set rx_root [[[find_cell {*u_rx_mux*}] findITerm X] getNet]
+  set dec_root [[[find_cell {*u_dec_mux*}] findITerm X] getNet]
+  foreach {clock_name root window} [list CORE_CLK $pad_net 0.40 RXCLK $rx_root 0.30 DCLK $dec_root 0.30] {
+    balance_clock $clock_name $root $window
+  }
+  report_clock_skew
 }
 
 # constraints with the tree

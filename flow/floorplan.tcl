@@ -143,4 +143,27 @@ connect_by_abutment
 place_bondpad -bond bondpad_70x70 u_pad_* -offset [list 5.0 -70.0]
 remove_io_rows
 
+# signal ports on TopMetal1
+# place_bondpad draws each port on TopMetal2, the pad's top layer, which is
+# kept for the supplies. The bond pad holds the whole metal stack, so signal
+# ports are drawn on its TopMetal1 instead.
+set port_layer [[ord::get_db_tech] findLayer TopMetal1]
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set shapes {}
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    odb::dbBPin_destroy $bpin
+    set bpin [odb::dbBPin_create $bterm]
+    foreach shape $shapes {
+      odb::dbBox_create $bpin $port_layer {*}$shape
+    }
+    $bpin setPlacementStatus FIRM
+  }
+}
+
 save_stage 2_1_floorplan

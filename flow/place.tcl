@@ -154,6 +154,12 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM registers placed: $registers"
 
+# tie cells
+# Synthesis leaves one tie cell for each constant, which drives thousands of
+# reset and SRAM pins across the die. Each group of nearby pins gets its own.
+repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tielo/L_LO
+repair_tie_fanout -separation 5 -max_fanout 8 sg13g2_tiehi/L_HI
+
 # global placement
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 save_stage 5_1_global_place
