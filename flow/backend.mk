@@ -1,15 +1,22 @@
-.PHONY: cts route gds clock-report clock-report-fault
+.PHONY: chains cts route sta gds clock-report clock-report-fault
 
+chains: $(FLOW_BUILD)/5_5_chains.odb
 cts: $(FLOW_BUILD)/6_3_cts_shift.odb
 route: $(FLOW_BUILD)/7_3_route.odb
+sta: $(FLOW_BUILD)/7_4_sta.log
 gds: $(FLOW_BUILD)/8_pamir.gds
 
-$(eval $(call stage_key,6_cts,$(FLOW_BUILD)/5_place.key flow/cts.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,5_5_chains,$(FLOW_BUILD)/5_place.key flow/chains.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,6_cts,$(FLOW_BUILD)/5_5_chains.key flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,7_route,$(FLOW_BUILD)/6_cts.key flow/route.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_route.key flow/finish.tcl $(FLOW_COMMON)))
 
+# scan chains by location
+$(FLOW_BUILD)/5_5_chains.odb: $(FLOW_BUILD)/5_5_chains.key $(FLOW_BUILD)/5_2_place.odb
+	$(call openroad_stage,flow/chains.tcl,5_5_chains)
+
 # clock tree, then hold at the fast corner in each mode
-$(FLOW_BUILD)/6_3_cts_shift.odb: $(FLOW_BUILD)/6_cts.key $(FLOW_BUILD)/5_2_place.odb
+$(FLOW_BUILD)/6_3_cts_shift.odb: $(FLOW_BUILD)/6_cts.key $(FLOW_BUILD)/5_5_chains.odb
 	CTS_PASS=tree $(call openroad_stage,flow/cts.tcl,6_1_cts)
 	CTS_PASS=fast $(call openroad_stage,flow/cts.tcl,6_2_cts_fast)
 	CTS_PASS=shift $(call openroad_stage,flow/cts.tcl,6_3_cts_shift)
@@ -18,8 +25,18 @@ $(FLOW_BUILD)/6_3_cts_shift.odb: $(FLOW_BUILD)/6_cts.key $(FLOW_BUILD)/5_2_place
 $(FLOW_BUILD)/7_3_route.odb: $(FLOW_BUILD)/7_route.key $(FLOW_BUILD)/6_3_cts_shift.odb
 	$(call openroad_stage,flow/route.tcl,7_route)
 
-# seal ring, metal fill and the stream
-$(FLOW_BUILD)/8_pamir.gds: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_3_route.odb
+# timing of the routed database, one corner and mode a session
+$(FLOW_BUILD)/7_4_sta.log: $(FLOW_BUILD)/7_3_route.odb flow/sta.tcl
+	rm -f $(FLOW_BUILD)/7_3_route.spef
+	STA_MODE=func STA_CORNER=slow $(call openroad_stage,flow/sta.tcl,7_4_sta_func_slow)
+	STA_MODE=func STA_CORNER=fast $(call openroad_stage,flow/sta.tcl,7_4_sta_func_fast)
+	STA_MODE=shift STA_CORNER=slow $(call openroad_stage,flow/sta.tcl,7_4_sta_shift_slow)
+	STA_MODE=shift STA_CORNER=fast $(call openroad_stage,flow/sta.tcl,7_4_sta_shift_fast)
+	grep -h "^func\|^shift" $(FLOW_BUILD)/7_4_sta_*.log > $@
+	cat $@
+
+# final database, seal ring, metal fill and the stream
+$(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_3_route.odb
 	$(call openroad_stage,flow/finish.tcl,8_finish)
 
 # insertion delay and skew per clock at both corners
@@ -35,3 +52,105 @@ clock-report-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 	fi
 	@grep "FAIL RXCLK" $(FLOW_BUILD)/clock_report_fault.log || \
 	  { echo "clock_report failed for another reason"; tail -5 $(FLOW_BUILD)/clock_report_fault.log; exit 1; }
+
+# sign-off
+# signoff judges the final database and GDS. The project's own reports then
+# read its extracted parasitics and supply currents. Every own report runs
+# even after another has failed, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/pamir
+SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
+FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
+OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density
+
+.PHONY: signoff signoff-run signoff-own $(OWN_REPORTS)
+
+signoff: signoff-run
+	@failed=""; \
+	for report in $(OWN_REPORTS) reset-xcheck; do \
+	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
+	  tail -3 build/signoff/$$report.log; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
+
+signoff-run: $(FLOW_BUILD)/8_pamir.gds
+	mkdir -p build/signoff
+	signoff run signoff/pamir.toml -j $(THREADS) 2>&1 | tee build/signoff/pamir.log
+
+clock-report-final:
+	CORNER=slow ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl
+	CORNER=fast ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OPENROAD) scripts/clock_report.tcl
+
+lane-report:
+	CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/lane_report.tcl
+	CORNER=fast MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OPENROAD) scripts/lane_report.tcl
+
+utilization:
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
+
+check-chains:
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_chains.tcl
+
+scan-shift:
+	ODB=$(FINAL_ODB) SCAN_SHIFT_DIR=$(FLOW_BUILD)/scan_shift_final scripts/scan_shift.sh
+
+# chains on the placed design, for CI
+.PHONY: check-chains-placed scan-shift-placed chains-fault
+
+check-chains-placed: $(FLOW_BUILD)/5_5_chains.odb
+	ODB=$(FLOW_BUILD)/5_5_chains.odb $(OPENROAD) scripts/check_chains.tcl > $(FLOW_BUILD)/check_chains.log 2>&1 || \
+	  { grep FAIL $(FLOW_BUILD)/check_chains.log; exit 1; }
+	@grep "^chain" $(FLOW_BUILD)/check_chains.log
+
+scan-shift-placed: $(FLOW_BUILD)/5_5_chains.odb
+	ODB=$(FLOW_BUILD)/5_5_chains.odb SCAN_SHIFT_DIR=$(FLOW_BUILD)/scan_shift scripts/scan_shift.sh
+
+# Both checks must reject a chain database with swapped chain ends, a
+# bypassed lockup, a split synchronizer and a cut scan enable.
+chains-fault: check-chains-placed
+	$(OPENROAD) tests/cases/chain_fault.tcl > $(FLOW_BUILD)/chain_fault.log 2>&1
+	@if ODB=$(FLOW_BUILD)/chain_fault.odb $(OPENROAD) scripts/check_chains.tcl \
+	    > $(FLOW_BUILD)/check_chains_fault.log 2>&1; then \
+	  echo "check_chains passed a damaged design"; exit 1; \
+	else \
+	  grep FAIL $(FLOW_BUILD)/check_chains_fault.log; \
+	fi
+	@lengths=$$(sed -n 's/^chain *[0-9]*:.* \([0-9]*\) rising edge.*/\1/p' $(FLOW_BUILD)/check_chains.log | tr '\n' ' '); \
+	if CHAIN_LENGTHS="$$lengths" ODB=$(FLOW_BUILD)/chain_fault.odb SCAN_SHIFT_DIR=$(FLOW_BUILD)/scan_shift_fault \
+	    scripts/scan_shift.sh > $(FLOW_BUILD)/scan_shift_fault.log 2>&1; then \
+	  echo "scan_shift passed a damaged design"; exit 1; \
+	else \
+	  grep -E "^(chain .*bits checked|FAIL)" $(FLOW_BUILD)/scan_shift_fault.log; \
+	fi
+
+current-density:
+	$(PYTHON_EXE) scripts/current_density.py $(SIGNOFF_OUT)
+
+# fault tests
+# Each own report must fail on a bad input: a tightened limit or a damaged
+# copy of its input.
+OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
+
+.PHONY: own-faults $(OWN_FAULTS)
+
+own-faults: clock-report-fault $(OWN_FAULTS)
+
+lane-report-fault:
+	@if LANE_LIMITS="tx 0.0" CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	    $(OPENROAD) scripts/lane_report.tcl > $(FLOW_BUILD)/lane_report_fault.log 2>&1; then \
+	  echo "lane_report passed a TX skew limit of 0 ns"; exit 1; fi
+	@grep "FAIL tx" $(FLOW_BUILD)/lane_report_fault.log || \
+	  { echo "lane_report failed for another reason"; tail -5 $(FLOW_BUILD)/lane_report_fault.log; exit 1; }
+
+utilization-fault:
+	@if UTILIZATION_LIMITS="0 0" ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl \
+	    > $(FLOW_BUILD)/utilization_fault.log 2>&1; then \
+	  echo "utilization passed with no tolerance"; exit 1; fi
+	@grep "FAIL utilization" $(FLOW_BUILD)/utilization_fault.log || \
+	  { echo "utilization failed for another reason"; tail -5 $(FLOW_BUILD)/utilization_fault.log; exit 1; }
+
+current-density-fault:
+	@if $(PYTHON_EXE) scripts/current_density.py $(SIGNOFF_OUT) --limit-scale 0.01 \
+	    > $(FLOW_BUILD)/current_density_fault.log 2>&1; then \
+	  echo "current_density passed at 1% of the limits"; exit 1; fi
+	@grep "over the limit" $(FLOW_BUILD)/current_density_fault.log || \
+	  { echo "current_density failed for another reason"; tail -5 $(FLOW_BUILD)/current_density_fault.log; exit 1; }

@@ -7,6 +7,7 @@ if {[info exists ::env(ROUTE_ODB)]} {
 }
 read_db $input
 set block [ord::get_db_block]
+write_db $build_dir/8_pamir.odb
 set def $build_dir/8_pamir.def
 write_def $def
 

@@ -71,18 +71,33 @@ set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
 
+# repair on global-route parasitics
+# Slew and capacitance are repaired on the routed lengths, then setup. Only
+# the nets that the repairs touch are routed again.
+estimate_parasitics -global_routing
+report_worst_slack -max
+global_route -start_incremental
+repair_design
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/7_1_congestion_repair.rpt
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/7_1_congestion_repair.rpt
+check_placement
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 save_stage 7_1_groute
 
 # Detailed routing starts only from a clean global route. Overflow stops
-# global_route itself. The setup floor allows for the irq output, which the
-# clock latency holds about 0.65 ns short in the present constraints, and
-# for the 0.4 to 0.6 ns that global-route estimates read worse than
-# extracted wires.
-set setup_floor -1.2
+# global_route itself. The setup floor allows for the 0.4 to 0.6 ns that
+# global-route estimates read worse than extracted wires.
+set setup_floor -0.5
 if {[info exists ::env(SETUP_FLOOR)]} {
   set setup_floor $::env(SETUP_FLOOR)
 }
@@ -95,8 +110,9 @@ if {$setup_slack < $setup_floor || $hold_slack < -0.05} {
 
 # antennas
 # Each round reruns the antenna check on every net, about ten minutes here,
-# so the result is saved before detailed routing.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# so the rounds are capped at three, which left a few tens of nets on the
+# first routes, and the result is saved before detailed routing.
+repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 30
 check_placement
 
 # filler cells
@@ -113,9 +129,27 @@ detailed_route \
   -output_drc $build_dir/7_3_route_drc.rpt \
   -save_guide_updates \
   -verbose 1
-save_stage 7_3_route
 
-check_antennas -report_file $build_dir/7_3_antenna.rpt
+# antennas after routing
+# Wires that the detailed router moved can break the rule again. Fillers are
+# taken out so that the diodes find room, and each repair is routed again.
+set rounds 0
+while {[check_antennas -report_file $build_dir/7_3_antenna.rpt] > 0 && $rounds < 3} {
+  remove_fillers
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+  detailed_placement
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement
+  detailed_route \
+    -output_drc $build_dir/7_3_route_drc.rpt \
+    -save_guide_updates \
+    -verbose 1
+  incr rounds
+}
+set antenna_nets [check_antennas -report_file $build_dir/7_3_antenna.rpt]
+puts "antenna repair after routing: $rounds rounds, $antenna_nets nets left"
+save_stage 7_3_route
 set markers 0
 if {[file exists $build_dir/7_3_route_drc.rpt]} {
   set report [open $build_dir/7_3_route_drc.rpt]

@@ -40,9 +40,82 @@ sdc = ["constraints/pamir_shift.sdc"]
 
 [files]
 synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
+odb = "build/flow/8_pamir.odb"
+gds = "build/flow/8_pamir.gds"
 
 # Every output drives the 8 pF board load, above the output pad's own Liberty
 # limit and within its delay tables.
 [[timing.macro_pin]]
 name = ["u_pad_spi_miso/pad", "u_pad_irq/pad", "u_pad_tx_a_valid/pad", "u_pad_tx_a_data_0/pad", "u_pad_tx_a_data_1/pad", "u_pad_tx_a_data_2/pad", "u_pad_tx_a_data_3/pad", "u_pad_tx_a_data_4/pad", "u_pad_tx_a_data_5/pad", "u_pad_tx_clk/pad", "u_pad_tx_b_sob/pad", "u_pad_tx_b_data_0/pad", "u_pad_tx_b_data_1/pad", "u_pad_tx_b_data_2/pad", "u_pad_tx_b_data_3/pad", "u_pad_tx_b_data_4/pad", "u_pad_tx_b_data_5/pad"]
 reason = "8 pF board load on every output, within the pad's delay tables"
+
+# scan
+# Chains are stitched after placement through the scan flops' SCD and SCE
+# pins, with scan_en held low in functional mode.
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to another"
+
+# clock-domain crossings
+# In shift every reset synchronizer is bypassed and the tester holds rst_n
+# inactive, so the raw reset reaches the registers directly.
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_n"]
+reason = "test mode bypasses the reset synchronizers; rst_n is held inactive during shift"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n", "u_core.u_clock_reset.u_rx_core_reset_sync.sync_q2", "u_core.u_clock_reset.u_rx_reset_sync.sync_q2", "u_core.u_rx_capture.u_read_reset_sync.sync_q2", "u_core.u_spi_regs.ctrl"]
+reason = "chip and soft resets are asserted asynchronously and released through a reset synchronizer in each receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_spi_regs.u_sync_select.sync_q1"]
+reason = "spi_cs_n is followed in CORE_CLK through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_dec_capture.ack_toggle", "u_core.u_dec_capture.done_toggle", "u_core.u_dec_capture.drop_toggle", "u_core.u_rx_capture.lost_gray", "u_core.u_rx_capture.read_gray", "u_core.u_rx_capture.write_bin[3]", "u_core.u_rx_capture.write_gray", "u_core.u_scheduler.arm_toggle", "u_core.u_scheduler.release_toggle", "u_core.u_spi_slave.rd_toggle", "u_core.u_spi_slave.wr_toggle"]
+reason = "handshake toggles and Gray-coded FIFO pointers, each into a two-flop synchronizer; synthesis merges the top bit of the RX write pointer with its Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_rx_capture.storage"]
+to = ["u_core.u_rx_writer.in_data"]
+reason = "RX FIFO words are read only below the synchronized Gray write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_dec_capture.done_status"]
+reason = "the slot status is held from the done toggle until the core acknowledges it"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_scheduler.slot_entry", "u_core.u_scheduler.slot_ep"]
+reason = "table index and epoch are held from the arm toggle until the release is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.addr", "u_core.u_spi_slave.wr_data"]
+reason = "address and write data are held from the request toggle until the next transfer"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.rd_data"]
+to = ["u_core.u_spi_slave.spi_miso"]
+reason = "read data is loaded within the turnaround byte, at least eight SCK periods before the first bit is shifted out"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_clock_reset.u_core_reset_sync.sync_q2"]
+reason = "the core reset clears the SPI target asynchronously; a transfer under way at its release is ignored to its end, so a register upset by the release is never used"
