@@ -60,7 +60,7 @@ clock-report-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 SIGNOFF_OUT := build/signoff/pamir
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
-OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density
+OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views
 
 .PHONY: signoff signoff-run signoff-own $(OWN_REPORTS)
 
@@ -132,7 +132,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 .PHONY: own-faults $(OWN_FAULTS)
 
-own-faults: clock-report-fault $(OWN_FAULTS)
+own-faults: clock-report-fault $(OWN_FAULTS) views-fault
 
 lane-report-fault:
 	@if LANE_LIMITS="tx 0.0" CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
@@ -154,3 +154,45 @@ current-density-fault:
 	  echo "current_density passed at 1% of the limits"; exit 1; fi
 	@grep "over the limit" $(FLOW_BUILD)/current_density_fault.log || \
 	  { echo "current_density failed for another reason"; tail -5 $(FLOW_BUILD)/current_density_fault.log; exit 1; }
+
+# hand-off views
+# One session for each corner and mode, the shift mode for its constraints
+# only. The views are read back before the target is complete.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/pamir_chip,.lef .v _pg.v .gds _func.sdc _shift.sdc \
+  _slow.lib _fast.lib _slow.spef _fast.spef)
+
+.PHONY: views views-fault
+
+views: $(VIEWS)/check.log
+
+$(VIEW_FILES) &: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb \
+    $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef flow/views.tcl $(FLOW_COMMON)
+	VIEW_CORNER=slow VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  $(call openroad_stage,flow/views.tcl,9_views_func_slow)
+	VIEW_CORNER=fast VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	  $(call openroad_stage,flow/views.tcl,9_views_func_fast)
+	VIEW_CORNER=slow VIEW_MODE=shift SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	  $(call openroad_stage,flow/views.tcl,9_views_shift_slow)
+
+$(VIEWS)/check.log: $(VIEW_FILES) scripts/check_views.tcl
+	VIEW_MODE=func $(call openroad_stage,scripts/check_views.tcl,9_views_check_func)
+	VIEW_MODE=shift $(call openroad_stage,scripts/check_views.tcl,9_views_check_shift)
+	grep -h "^PASS\|^FAIL" $(FLOW_BUILD)/9_views_check_func.log $(FLOW_BUILD)/9_views_check_shift.log > $@
+
+# The parasitics come from signoff, which empties its folder on every run.
+$(SIGNOFF_SPEF)/%.spef:
+	@echo "$@ is missing: run make signoff-run first"; exit 1
+
+# The check must reject a timing model that is cut short.
+views-fault: $(VIEWS)/check.log
+	rm -rf build/views_test
+	mkdir -p build/views_test
+	ln -s $(addprefix $(CURDIR)/,$(VIEW_FILES)) build/views_test/
+	rm build/views_test/pamir_chip_slow.lib
+	head -c 10000 $(VIEWS)/pamir_chip_slow.lib > build/views_test/pamir_chip_slow.lib
+	@if VIEW_DIR=build/views_test VIEW_MODE=func $(OPENROAD) scripts/check_views.tcl \
+	    > $(FLOW_BUILD)/views_fault.log 2>&1; then \
+	  echo "check_views passed a truncated timing model"; exit 1; fi
+	@grep "FAIL pamir_chip_slow.lib" $(FLOW_BUILD)/views_fault.log || \
+	  { echo "check_views failed for another reason"; tail -5 $(FLOW_BUILD)/views_fault.log; exit 1; }
