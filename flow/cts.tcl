@@ -348,18 +348,9 @@ set_dont_use [get_lib_cells */sg13g2_IOPad*]
 if {$pass eq "tree"} {
   read_sdc constraints/pamir_$mode.sdc
 
-  # dclk test mux at its pad
-  # The placer pulls the mux towards the core_clk tree in the middle of the
-  # core. It is moved in front of the dclk pad, so that the DEC capture
-  # flops keep their short clock path and the hold margin on the lane.
-  set mux [$block findInst {u_core\/u_clock_reset\/u_dec_mux\/u_cell}]
-  set pad_pin [[$block findInst u_pad_dclk] findITerm p2c]
-  lassign [$pad_pin getAvgXY] found x y
-  set core [$block getCoreArea]
-  $mux setLocation $x [expr {[$core yMin] + [ord::microns_to_dbu 8.0]}]
-  $mux setPlacementStatus PLACED
-  detailed_placement
-
+  # The tree builder sets each test clock mux at the middle of its sinks. A
+  # mux held at its pad gave RXCLK and DCLK 0.4 ns more insertion, so the
+  # muxes are left free.
   repair_clock_inverters
 
   # tx_clk regenerator off the tree
