@@ -72,7 +72,9 @@ set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
 
 # repair on global-route parasitics
-# Slew and capacitance are repaired on the routed lengths, then setup. Only
+# Slew and capacitance are repaired on the routed lengths, then setup, then
+# hold at this corner, which the setup repair and the routed clock wires
+# can push below zero (-0.10 ns into a synchronizer on the first run). Only
 # the nets that the repairs touch are routed again.
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -83,6 +85,7 @@ global_route -end_incremental -congestion_report_file $build_dir/7_1_congestion_
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/7_1_congestion_repair.rpt
 check_placement
