@@ -140,6 +140,30 @@ and SRAMs over the core.
      - 0
      - 0
      - 54%
+   * - :doc:`signoff_trial`
+     - sign-off of the routed trial
+     - -0.68
+     - not read
+     - met
+     - 0
+     - density only (6 rules)
+     - 54%
+   * - :doc:`scan_chains`
+     - scan stitching and shift simulation
+     - +0.14
+     - 0
+     - not timed
+     - not routed
+     - not run
+     - 54%
+   * - :doc:`clock_balance`
+     - clock tree, placed trial
+     - +0.15
+     - 0
+     - +0.11
+     - not routed
+     - not run
+     - 54%
 
 .. toctree::
    :hidden:
@@ -154,3 +178,6 @@ and SRAMs over the core.
    cts_tx_clock
    cts_sram_clocks
    route_first
+   signoff_trial
+   scan_chains
+   clock_balance
