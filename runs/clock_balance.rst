@@ -49,11 +49,11 @@ every sink, and to the trunk buffer 0.3 ns.
      - 0.70
      - 0.38
      - 0.18
-   * - lifting only
+   * - lifting CORE_CLK only, on the stock tree
      - 2.67 to 3.07
      - 0.40
-     - 0.50
-     - 0.17
+     - not changed
+     - not changed
    * - leaf moves, twins and lifting (placed trial)
      - 2.62 to 3.04
      - 0.42
