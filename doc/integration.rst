@@ -259,3 +259,34 @@ The Makefile builds every view from a clean checkout into the build folder, and 
      - the tables above, as used by the floorplan
    * - lane report
      - margin and skew of every lane at the slow and fast corners (RX I, RX Q, DEC spread, TX data-to-TXCLK skew)
+
+``make views`` writes them from the final database and the parasitics of the last sign-off run, one corner a session, and reads each back.
+The Liberty model has no arcs for the TX data outputs, because their launch clock TXCLK_DIV is generated inside the chip and the model ties arcs only to clocks on ports.
+TX timing at the decoder is given by the lane report and by the SDC of the functional mode.
+
+Lane margins and skew
+---------------------
+
+The lane report (``make lane-report``) reads the routed database in functional mode with the parasitics of one corner, and each corner in its own session.
+Every RX and DEC pin reaches exactly one flop.
+The margin of a pin is the arrival of the capture clock at the flop's clock pin minus the arrival of the data at its D pin, both counted from the clock edge at the chip's clock pin, so the input delay and the pad are included.
+The late margin pairs the latest data with the earliest clock, as the setup check does, and the early margin the earliest data with the latest clock, as the hold check does.
+The spread of a lane is the larger of its late and early spreads, and the spread across the RX lanes is taken the same way over the pins of both.
+
+The offset of a TX pin is the data arrival at its port minus the arrival of the falling edge of ``tx_clk`` at its port, both launched by the same TXCLK_DIV edge.
+Offsets are taken for rising and falling data, late data against the late clock and early against early, so the common clock path cancels.
+The TX skew is the spread of all offsets together with zero, so data that leave uniformly late or early also count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+   * - spread of lane ``rx_i``, ``rx_q`` and ``dec``
+     - 0.4 ns
+   * - spread across both RX lanes
+     - 1.0 ns
+   * - TX skew
+     - 0.8 ns
+
+The report fails when a pin reaches no flop or several, when a path or an arrival is missing, or when a figure exceeds its limit.
