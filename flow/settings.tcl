@@ -7,11 +7,12 @@ set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 
 # floorplan
-# Core area grows after synthesis by scan flops (10%) and by the clock tree
-# and timing repair (about 18%), so the synthesized cell area is scaled
-# before the core is sized.
+# Core area grows after synthesis by scan flops, the scan-enable tree, tie
+# cells, the clock tree and hold and timing repair, so the synthesized cell
+# area is scaled before the core is sized. The first full run grew it by
+# 47% up to the clock tree's hold passes.
 set core_utilization 53.0
-set cell_growth 1.30
+set cell_growth 1.48
 set pad_row_offset 140.0
 set pad_depth 180.0
 set ring_space 35.0
