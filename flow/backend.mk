@@ -72,9 +72,12 @@ signoff: signoff-run
 	done; \
 	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
+SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_BUILD)/8_pamir.gds
 	mkdir -p build/signoff
-	signoff run signoff/pamir.toml -j $(THREADS) 2>&1 | tee build/signoff/pamir.log
+	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/pamir.log
 
 clock-report-final:
 	CORNER=slow ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl
