@@ -64,20 +64,24 @@ OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shif
 
 .PHONY: signoff signoff-run signoff-own $(OWN_REPORTS)
 
-signoff: signoff-run
+signoff: $(FLOW_BUILD)/8_pamir.gds
+	@mkdir -p build/signoff
 	@failed=""; \
+	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1 || failed=" signoff"; \
+	tail -1 build/signoff/pamir.log; \
 	for report in $(OWN_REPORTS) reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
 	  tail -3 build/signoff/$$report.log; \
 	done; \
-	if [ -n "$$failed" ]; then echo "own reports failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
 signoff-run: $(FLOW_BUILD)/8_pamir.gds
 	mkdir -p build/signoff
-	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/pamir.log
+	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1; \
+	  status=$$?; tail -1 build/signoff/pamir.log; exit $$status
 
 clock-report-final:
 	CORNER=slow ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl
