@@ -62,9 +62,9 @@ SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views
 
-.PHONY: signoff signoff-run signoff-own $(OWN_REPORTS)
+.PHONY: signoff signoff-run $(OWN_REPORTS)
 
-signoff: $(FLOW_BUILD)/8_pamir.gds
+signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_4_sta.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1 || failed=" signoff"; \
