@@ -94,9 +94,7 @@ proc sink_arrivals {clock_name} {
       continue
     }
     set arrival [expr {min([get_property $pin arrival_max_rise], [get_property $pin arrival_max_fall])}]
-    set iterm [sta::sta_to_db_pin $pin]
-    dict set found $iterm $arrival
-    dict set ::sink_pins $iterm $pin
+    dict set found [sta::sta_to_db_pin $pin] $arrival
   }
   return $found
 }
@@ -139,8 +137,7 @@ proc span {net} {
   return [list $low $high]
 }
 
-# one buffer on the highest nets whose sinks are all early, or on the early
-# sinks of a leaf alone
+# one buffer on the highest nets whose sinks are all early
 proc lift {net floor ceiling step prefix} {
   lassign [span $net] low high
   if {$low eq "" || $low >= $floor} {
@@ -154,24 +151,6 @@ proc lift {net floor ceiling step prefix} {
     incr ::lifted
     return
   }
-
-  # early sinks on a net that also feeds late ones get a buffer of their own
-  set early {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [dict exists $::arrivals $iterm]} {
-      set arrival [dict get $::arrivals $iterm]
-      if {$arrival < $floor && $arrival + $step <= $ceiling - 0.03} {
-        lappend early [dict get $::sink_pins $iterm]
-        lassign [[$iterm getInst] getLocation] x y
-      }
-    }
-  }
-  if {[llength $early] > 0 && $driver ne ""} {
-    insert_buffer -load_pins $early -buffer_cell sg13g2_buf_4 \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${prefix}_pins
-    incr ::lifted
-  }
-
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [[[$iterm getInst] getMaster] getName]]} {
       continue
