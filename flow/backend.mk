@@ -1,15 +1,17 @@
-.PHONY: chains cts route sta gds clock-report clock-report-fault
+.PHONY: chains cts route eco sta gds clock-report clock-report-fault
 
 chains: $(FLOW_BUILD)/5_5_chains.odb
 cts: $(FLOW_BUILD)/6_3_cts_shift.odb
 route: $(FLOW_BUILD)/7_3_route.odb
-sta: $(FLOW_BUILD)/7_4_sta.log
+eco: $(FLOW_BUILD)/7_6_eco.odb
+sta: $(FLOW_BUILD)/7_7_sta.log
 gds: $(FLOW_BUILD)/8_pamir.gds
 
 $(eval $(call stage_key,5_5_chains,$(FLOW_BUILD)/5_place.key flow/chains.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,6_cts,$(FLOW_BUILD)/5_5_chains.key flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,7_route,$(FLOW_BUILD)/6_cts.key flow/route.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_route.key flow/finish.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,7_eco,$(FLOW_BUILD)/7_route.key flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_eco.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
 
 # scan chains by location
 $(FLOW_BUILD)/5_5_chains.odb: $(FLOW_BUILD)/5_5_chains.key $(FLOW_BUILD)/5_2_place.odb
@@ -25,18 +27,28 @@ $(FLOW_BUILD)/6_3_cts_shift.odb: $(FLOW_BUILD)/6_cts.key $(FLOW_BUILD)/5_5_chain
 $(FLOW_BUILD)/7_3_route.odb: $(FLOW_BUILD)/7_route.key $(FLOW_BUILD)/6_3_cts_shift.odb
 	$(call openroad_stage,flow/route.tcl,7_route)
 
-# timing of the routed database, one corner and mode a session
-$(FLOW_BUILD)/7_4_sta.log: $(FLOW_BUILD)/7_3_route.odb flow/sta.tcl
-	rm -f $(FLOW_BUILD)/7_3_route.spef
-	STA_MODE=func STA_CORNER=slow $(call openroad_stage,flow/sta.tcl,7_4_sta_func_slow)
-	STA_MODE=func STA_CORNER=fast $(call openroad_stage,flow/sta.tcl,7_4_sta_func_fast)
-	STA_MODE=shift STA_CORNER=slow $(call openroad_stage,flow/sta.tcl,7_4_sta_shift_slow)
-	STA_MODE=shift STA_CORNER=fast $(call openroad_stage,flow/sta.tcl,7_4_sta_shift_fast)
-	grep -h "^func\|^shift" $(FLOW_BUILD)/7_4_sta_*.log > $@
+# hold repair on the routed database, one mode and corner a session
+$(FLOW_BUILD)/7_6_eco.odb: $(FLOW_BUILD)/7_eco.key $(FLOW_BUILD)/7_3_route.odb
+	rm -f $(FLOW_BUILD)/7_3_route.spef $(FLOW_BUILD)/7_5_eco_*.spef
+	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_3_route.odb $(call openroad_stage,flow/sta.tcl,7_4_sta_route)
+	ECO_PASS=shift_slow $(call openroad_stage,flow/eco.tcl,7_5_eco_shift_slow)
+	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_5_eco_shift_slow.odb $(call openroad_stage,flow/sta.tcl,7_5_sta_shift_slow)
+	ECO_PASS=func_fast $(call openroad_stage,flow/eco.tcl,7_5_eco_func_fast)
+	STA_MODE=shift STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_5_eco_func_fast.odb $(call openroad_stage,flow/sta.tcl,7_5_sta_func_fast)
+	ECO_PASS=shift_fast $(call openroad_stage,flow/eco.tcl,7_6_eco)
+
+# timing of the final database, one corner and mode a session
+$(FLOW_BUILD)/7_7_sta.log: $(FLOW_BUILD)/7_6_eco.odb flow/sta.tcl
+	rm -f $(FLOW_BUILD)/7_6_eco.spef
+	STA_MODE=func STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_slow)
+	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_fast)
+	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_slow)
+	STA_MODE=shift STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_fast)
+	grep -h "^func\|^shift" $(FLOW_BUILD)/7_7_sta_*.log > $@
 	cat $@
 
 # final database, seal ring, metal fill and the stream
-$(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_3_route.odb
+$(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_6_eco.odb
 	$(call openroad_stage,flow/finish.tcl,8_finish)
 
 # insertion delay and skew per clock at both corners
@@ -64,7 +76,7 @@ OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shif
 
 .PHONY: signoff signoff-run $(OWN_REPORTS)
 
-signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_4_sta.log
+signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1 || failed=" signoff"; \

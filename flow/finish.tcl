@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-set input $build_dir/7_3_route.odb
+set input $build_dir/7_6_eco.odb
 if {[info exists ::env(ROUTE_ODB)]} {
   set input $::env(ROUTE_ODB)
 }
@@ -58,9 +58,9 @@ exec timeout 1800 klayout -zz \
   -rd layer_map= \
   -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
 
-# metal fill
-# Activ and GatPoly fill is left out. On a die of this size that step runs
-# for the better part of an hour, so its density is checked separately.
-exec timeout 3600 klayout -n sg13g2 -zz -r $kit_scripts/filler.py \
-  -rd output_file=$build_dir/8_pamir_filling.gds -rd no_activ $unfilled >@ stdout 2>@ stderr
+# fill
+# scripts/fill.py places the Activ, GatPoly and metal fill in place of the
+# kit's filler.py, whose Activ fill alone runs for most of an hour here.
+exec timeout 1200 klayout -b -r scripts/fill.py \
+  -rd input=$unfilled -rd output=$build_dir/8_pamir_filling.gds -rd threads=4 >@ stdout 2>@ stderr
 file rename -force $build_dir/8_pamir_filling.gds $build_dir/8_pamir.gds
