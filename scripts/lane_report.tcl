@@ -108,8 +108,15 @@ proc input_margin {port_name clock_name} {
   set port [get_ports $port_name]
   set result {}
   foreach delay {max min} {
-    set ends [find_timing_paths -from $port -path_delay $delay \
-      -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint]
+    # The capture flop of an RX data bit also starts a scan chain, so its
+    # scan input sits on the same pin net and is not counted.
+    set ends {}
+    foreach end [find_timing_paths -from $port -path_delay $delay \
+      -group_path_count 50 -endpoint_path_count 1 -unique_paths_to_endpoint] {
+      if {![string match */SCD [get_full_name [get_property $end endpoint]]]} {
+        lappend ends $end
+      }
+    }
     if {[llength $ends] != 1} {
       fail "$port_name meets [llength $ends] endpoints in $delay paths, not one flop"
       return {}
