@@ -333,6 +333,15 @@ Every channel opens onto the spine at the same distance from the root, so the ei
 The west and east bands, the replica table and the return-buffer read port get their own branches from the same root.
 The RX writer lies near the pad but is still fed from the spine root, so that it gets no early clock.
 
+The tree builder places the trunk and the balanced tree, and the clock tree stage then corrects them in four steps.
+A leaf buffer more than 300 um from its driver is moved to the nearest inner net of the same branch that switches no later, never across a clock gate.
+Each SRAM clock pin is driven by a twin of the nearest leaf buffer, on that buffer's input net, so the macro is clocked with its registers without loading their leaf.
+A clock buffer with more than eight sinks gets twins on its own input net.
+Finally every clock net whose sinks all arrive early gets one more buffer of its driver's size, from the root down, until the sinks of CORE_CLK lie within 0.40 ns of the latest and those of RXCLK and DCLK within 0.30 ns.
+The insertion that this leaves is above the budget below, about 3.3 ns at the slow corner (Runs, Clock balance), because the latest sinks are the ones on the longest leaf wires.
+
+The test clock muxes take ``core_clk`` from the trunk, not from a leaf, so that in shift mode each domain tree starts near the mean CORE_CLK arrival.
+
 .. list-table::
    :header-rows: 1
 
@@ -494,8 +503,10 @@ Only shift is specified, and capture patterns are outside the design.
 There are 12 chains.
 Chain ``k`` starts at the capture flop of RX data bit ``k`` and ends at the TX launch flop of TX data bit ``k``, with the pin assignment given in Interface, Ports.
 The capture flop takes the pin as its functional D, so no scan mux is placed on an interface path.
-The chains are balanced to about 330 flops each at the estimated flop count, which is about 17 us per load at 20 MHz.
+The 5,184 flops give 432 flops a chain, about 22 us per load at 20 MHz.
 Sections on different clock trees are joined by lockup latches, because the trees keep their own insertion delays in shift mode.
+Each synchronizer's two stages stay next to each other on a chain, first stage then second.
+The soft resets of the register file are ignored in test mode, because their flops carry scan data in shift.
 
 .. list-table::
    :header-rows: 1

@@ -164,6 +164,22 @@ and SRAMs over the core.
      - not routed
      - not run
      - 54%
+   * - :doc:`full_first`
+     - routed, 1,656 um core
+     - +0.17
+     - 0
+     - -0.26 (shift, slow)
+     - 0
+     - 0
+     - 57%
+   * - :doc:`full_second`
+     - routed and hold ECO, 1,709 um core
+     - -0.03
+     - -0.03
+     - +0.05
+     - 0
+     - 0
+     - 53%
 
 .. toctree::
    :hidden:
@@ -181,3 +197,5 @@ and SRAMs over the core.
    signoff_trial
    scan_chains
    clock_balance
+   full_first
+   full_second
