@@ -72,23 +72,16 @@ set tx_outputs [get_ports {tx_a_valid tx_a_data[*] tx_b_sob tx_b_data[*]}]
 set_output_delay -clock TXCLK -max 7.0 $tx_outputs
 set_output_delay -clock TXCLK -min -2.0 $tx_outputs
 
-# SPI and interrupt budgets
-# These ports have no forwarded clock, so their budgets count from the mean
-# clock arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
-set sck_reference [at_mean_arrival SCK]
-set core_reference [at_mean_arrival CORE_CLK]
-
-# SPI, 20% of the SCK period
+# SPI, 20% of the SCK period, from the edge at the pin
 # spi_miso changes on the falling edge of spi_sck.
-set_input_delay {*}$sck_reference -max 20.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay {*}$sck_reference -min 0.0 [get_ports {spi_cs_n spi_mosi}]
-set_output_delay {*}$sck_reference -max 20.0 [get_ports spi_miso]
-set_output_delay {*}$sck_reference -min 0.0 [get_ports spi_miso]
+set_input_delay -clock SCK -max 20.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock SCK -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+set_output_delay -clock SCK -max 20.0 [get_ports spi_miso]
+set_output_delay -clock SCK -min 0.0 [get_ports spi_miso]
 
-# interrupt, 20% of the CORE_CLK period
-set_output_delay {*}$core_reference -max 1.736 [get_ports irq]
-set_output_delay {*}$core_reference -min 0.0 [get_ports irq]
+# interrupt, 20% of the CORE_CLK period, from the edge at the pin
+set_output_delay -clock CORE_CLK -max 1.736 [get_ports irq]
+set_output_delay -clock CORE_CLK -min 0.0 [get_ports irq]
 
 # chip reset
 # rst_n is asynchronous and only reaches the reset synchronizers, so it is

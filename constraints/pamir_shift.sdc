@@ -40,17 +40,18 @@ set scan_outputs [get_ports {tx_a_data[*] tx_b_data[*]}]
 set_output_delay -clock CORE_CLK -max 20.0 $scan_outputs
 set_output_delay -clock CORE_CLK -min 0.0 $scan_outputs
 
-# other inputs and outputs, 20% of the period
-# They have no forwarded clock, so their budgets count from the mean clock
-# arrival at the registers once the tree is built.
-source /opt/signoff/sdc.tcl
-set core_reference [at_mean_arrival CORE_CLK]
+# other inputs and outputs, 20% of the period, from the edge at the pin
 set other_inputs [get_ports {rx_i_valid rx_q_sob dec_data[*] dec_valid dec_last spi_cs_n spi_mosi}]
-set_input_delay {*}$core_reference -max 10.0 $other_inputs
-set_input_delay {*}$core_reference -min 0.0 $other_inputs
+set_input_delay -clock CORE_CLK -max 10.0 $other_inputs
+set_input_delay -clock CORE_CLK -min 0.0 $other_inputs
 set other_outputs [get_ports {tx_a_valid tx_b_sob spi_miso irq}]
-set_output_delay {*}$core_reference -max 10.0 $other_outputs
-set_output_delay {*}$core_reference -min 0.0 $other_outputs
+set_output_delay -clock CORE_CLK -max 10.0 $other_outputs
+set_output_delay -clock CORE_CLK -min 0.0 $other_outputs
+# In shift every flop that these inputs reach takes its scan input, because
+# scan_en holds SCE high, so their D pins capture nothing. Without this the
+# shift hold repair puts a chain of delay cells on rx_i_valid, rx_q_sob and
+# the DEC pins, which breaks the functional lane spreads.
+set_false_path -hold -from $other_inputs
 
 # chip reset
 # rst_n reaches the reset pins directly in test mode. It is held steady
