@@ -47,11 +47,6 @@ set_input_delay -clock CORE_CLK -min 0.0 $other_inputs
 set other_outputs [get_ports {tx_a_valid tx_b_sob spi_miso irq}]
 set_output_delay -clock CORE_CLK -max 10.0 $other_outputs
 set_output_delay -clock CORE_CLK -min 0.0 $other_outputs
-# In shift every flop that these inputs reach takes its scan input, because
-# scan_en holds SCE high, so their D pins capture nothing. Without this the
-# shift hold repair puts a chain of delay cells on rx_i_valid, rx_q_sob and
-# the DEC pins, which breaks the functional lane spreads.
-set_false_path -hold -from $other_inputs
 
 # chip reset
 # rst_n reaches the reset pins directly in test mode. It is held steady
