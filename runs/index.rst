@@ -180,6 +180,14 @@ and SRAMs over the core.
      - 0
      - 0
      - 53%
+   * - :doc:`rtl_freeze`
+     - RTL freeze and outline
+     - as :doc:`full_second`
+     - as :doc:`full_second`
+     - as :doc:`full_second`
+     - 0
+     - 0
+     - 53%
 
 .. toctree::
    :hidden:
@@ -199,3 +207,4 @@ and SRAMs over the core.
    clock_balance
    full_first
    full_second
+   rtl_freeze
