@@ -60,7 +60,7 @@ A row names its state at the commit given, and a run that is still to come is ma
      - medium
      - ``tx_clk`` is regenerated from the ungated leaf of the launch flops through a constant-input mux matched to clock-to-output. All sixteen outputs use one pad cell, and pad mismatch and derate are in the TX budget.
      - per-lane report at slow and fast, signoff timing
-     - not run: needs the clock tree and extracted parasitics
+     - passes on the second full run: TX data-to-TXCLK skew 0.371 ns slow and 0.394 ns fast, and every TX output meets the decoder's setup and hold at every corner in signoff (its one output miss is ``irq``)
    * - DR-8
      - Seven bursts of three replicas each left the last cancellation 235 cycles past the block period, so the work could not keep to the ping-pong window and the input would have to stall.
      - high
@@ -72,13 +72,13 @@ A row names its state at the commit given, and a run that is still to come is ma
      - medium
      - SRAM clock pins are balanced with their registers, and the register-to-macro nets get hold delay cells.
      - clock skew script, signoff hold at slow and fast
-     - not run: needs the clock tree
+     - partly met on the second full run: no SRAM input misses hold at any corner after the hold ECO, but CORE_CLK skew is 0.627 ns at the slow corner against 0.6 (0.320 ns fast), listed in ``signoff/pending``
    * - DR-10
      - Two 40 um halos in a 60 um channel left no rows, so the bank registers moved into the spine. Each SRAM data output then drove about 476 um of wire (82 fF), over the macro's 64 fF limit.
      - medium
      - Channels are 100 um wide with 15 um halos on the pin edges, which leaves 70 um of rows. The bit masks are tied off.
      - placement run (register-to-pin distances, A_DOUT load)
-     - placement run: longest A_DOUT net 39.9 um with no buffer, farthest SRAM register 95.7 um; A_DOUT load not yet extracted
+     - placement run: longest A_DOUT net 39.9 um with no buffer, farthest SRAM register 95.7 um; on the second full run no SRAM output is among the capacitance violators of signoff's electrical check at the slow corner
    * - DR-11
      - An SPI read could not return its data in time, because the core path took about 61 ns against the 50 ns before the first data edge.
      - low
