@@ -112,3 +112,13 @@ The own reports, run by hand on sign-off's parasitics while DRC ran:
    * - current density
      - worst 0.40 of the DC limit (VSS, Metal1 pin stub)
      -
+
+``make signoff`` then ran every own report on the final database and
+failed on ``signoff`` and ``clock-report-final`` only: the lane report,
+utilization, the chain check, the scan shift simulation (12 chains of 432
+flops, 688 bits each, no mismatch), current density, the hand-off views
+with their read-back and the four-state reset simulation passed.
+``make own-faults`` then ran each own report on a bad input, and every one
+failed as it must (RXCLK held to 1.0 and 0.1 ns, TX skew to 0 ns,
+utilization to no tolerance, current limits at 1%, a truncated timing
+model).

@@ -24,7 +24,7 @@ Figures come from the second full run ([second full run](runs/full_second.rst)) 
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
 | size | about 32,000 cells | 36,650 logic cells at first synthesis (ABC buffers apart) | [first synthesis](runs/synth_first.rst) |
 | core utilization | 53%, square | 53% after routing; core 1,708.56 um square, die 2,419 um | [second full run](runs/full_second.rst) |
-| scan | 12 chains, lockups, shift through every chain | 12 chains of 432 flops, 27 lockup latches, every bit out in order | `make check-chains-placed scan-shift-placed` (CI), [scan chains](runs/scan_chains.rst) |
+| scan | 12 chains, lockups, shift through every chain | 12 chains of 432 flops, 27 lockup latches, every bit out in order on the placed and the final netlist | `make check-chains scan-shift` in `make signoff`, and on the placed design in CI; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; `signoff` routing and antenna pass | [second full run](runs/full_second.rst) |
 | LVS, IR drop | clean; 3% per rail | LVS passes (25 items); IR passes | `signoff` lvs, ir |
 | setup and hold | no negative slack in either mode at any corner | setup -0.238 ns (18 endpoints), `irq` output -2.577 ns, hold -1.142 ns on SPI inputs and -1.951 ns on shift side inputs (open) | `signoff --only` timing on the same database with the committed constraints |
@@ -37,7 +37,7 @@ Figures come from the second full run ([second full run](runs/full_second.rst)) 
 | DRC | kit deck, no waiver | passes, density included (747 Pad.fR markers inside the kit's pad cells are not counted by `signoff`) | `signoff` drc |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
 
-Figures of the own reports come from the sign-off run's parasitics on the second full run's database, run by hand while `make signoff` was still in its DRC step; `make signoff` runs the same reports after `signoff`. Items that fail are in `signoff/pending` with their figures.
+Figures of the own reports come from the sign-off run's parasitics on the second full run's database; `make signoff` ran the same reports after `signoff` and failed on `signoff` and the CORE_CLK skew only, and `make own-faults` saw each report fail on a bad input. Items that fail are in `signoff/pending` with their figures.
 
 ## RTL freeze
 
