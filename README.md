@@ -4,7 +4,7 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,000 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/placed.png" width="360" alt="placed layout: memory island of eight banks with the logic spine, replica table north, return buffer south, pad ring">
+<img src="doc/images/placed.png" width="360" alt="placed layout of the second full run: memory island of eight banks with the logic spine, replica table north, return buffer south, pad ring">
 
 The design is not signed off. `make signoff` has been run end to end from a clean clone (second full run, flow at commit 0c80f47, sign-off at c5ea1f1): the routed, filled and sealed GDS passes DRC, LVS, routing, antenna, IR drop, equivalence, RTL comparison, crossings and the bench on the final netlist, 23 checks in all, and fails on setup, hold, slew and clock-pin slew items that stand in `signoff/pending` (verdict SIGNOFF FAIL). RTL freeze is declared below.
 
@@ -23,7 +23,7 @@ Figures come from the second full run ([second full run](runs/full_second.rst)) 
 | mutants caught, control logic | 14 of 20 | passes | `signoff` mutants |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
 | size | about 32,000 cells | 36,650 logic cells at first synthesis (ABC buffers apart) | [first synthesis](runs/synth_first.rst) |
-| core utilization | 53%, square | 53% after routing; core 1,708.56 um square, die 2,419 um | [second full run](runs/full_second.rst) |
+| core utilization | 53%, square | 53% after routing (52.97% by `scripts/utilization.tcl`); core 1,708.80 x 1,708.56 um, die 2,419 um | [second full run](runs/full_second.rst) |
 | scan | 12 chains, lockups, shift through every chain | 12 chains of 432 flops, 27 lockup latches, every bit out in order on the placed and the final netlist | `make check-chains scan-shift` in `make signoff`, and on the placed design in CI; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; `signoff` routing and antenna pass | [second full run](runs/full_second.rst) |
 | LVS, IR drop | clean; 3% per rail | LVS passes (25 items); IR passes | `signoff` lvs, ir |
@@ -48,7 +48,7 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 - Setup misses by up to 0.238 ns on 18 combiner and scheduler endpoints at the slow corner with sign-off's maximum RC, which OpenROAD's nominal extraction read as met; the flow repairs setup only on global-route parasitics.
 - `irq` misses its 20% budget against the pin edge by 2.577 ns: clock insertion and the output pad into 8 pF leave no room, and useful skew is not allowed on an interface flop.
 - The database was built with SPI, `irq` and shift side-port budgets counted from the mean clock arrival. The limits ask for the pin edge, and the constraints were changed after the run (commit 0c80f47 built it; the sdc check failed on the old budgets and passes on the new ones). Against the pin edge, four SPI input paths miss hold by up to 1.142 ns, and in shift `rx_i_valid`, `rx_q_sob` and the DEC pins miss hold by up to 1.951 ns. Delay cells that repair the shift paths also widen the functional lane spreads, so those lanes need equal delay on every pin or an earlier shift clock at their capture flops. The flow has not been rerun with the new constraints.
-- CORE_CLK skew is 0.627 ns at the slow corner against 0.6; one canceller register 1.3 mm from its clock gate sets the latest sink.
+- CORE_CLK skew is 0.627 ns at the slow corner against 0.6. The clock tree stage left 0.54 ns with placement parasitics, held there by a canceller register on a leaf that could not be lifted, and routing added the rest.
 - 38 pins break their slew limit and 5 their capacitance limit at the slow corner, and 15 clock pins exceed 150 ps at typical; slew and capacitance are not repaired after detailed routing.
 - Mutants: 24 of 30 caught in the all-modules draw (26 needed). Two survivors act only in test mode, one needs a rounding tie on a saturated sample, and three change nothing that an output shows.
 - The Liberty view has no arcs for the TX data outputs (their launch clock is generated inside the chip); TX timing is in the lane report and the functional SDC.
