@@ -73,15 +73,22 @@ set_output_delay -clock TXCLK -max 7.0 $tx_outputs
 set_output_delay -clock TXCLK -min -2.0 $tx_outputs
 
 # SPI, 20% of the SCK period, from the edge at the pin
-# spi_miso changes on the falling edge of spi_sck.
-set_input_delay -clock SCK -max 20.0 [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock SCK -min 0.0 [get_ports {spi_cs_n spi_mosi}]
+# The host runs SPI mode 0: it changes spi_cs_n and spi_mosi on the falling
+# edge of spi_sck, and the target samples them on the rising edge, so the
+# inputs count from the falling edge. spi_miso changes on the falling edge
+# and the host samples it on the rising one.
+set_input_delay -clock SCK -clock_fall -max 20.0 [get_ports {spi_cs_n spi_mosi}]
+set_input_delay -clock SCK -clock_fall -min 0.0 [get_ports {spi_cs_n spi_mosi}]
 set_output_delay -clock SCK -max 20.0 [get_ports spi_miso]
 set_output_delay -clock SCK -min 0.0 [get_ports spi_miso]
 
-# interrupt, 20% of the CORE_CLK period, from the edge at the pin
-set_output_delay -clock CORE_CLK -max 1.736 [get_ports irq]
-set_output_delay -clock CORE_CLK -min 0.0 [get_ports irq]
+# interrupt, 20% of the CORE_CLK period, from the mean clock arrival
+# irq is a level that the host samples through its own synchronizer, so it
+# is bounded from the registers' clock like a crossing.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival CORE_CLK]
+set_output_delay {*}$core_reference -max 1.736 [get_ports irq]
+set_output_delay {*}$core_reference -min 0.0 [get_ports irq]
 
 # chip reset
 # rst_n is asynchronous and only reaches the reset synchronizers, so it is

@@ -32,21 +32,28 @@ set_timing_derate -late 1.05
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sg13g2_IOPad*]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sg13g2_IOPad*]
 
-# scan in and out
-set scan_inputs [get_ports {rx_i_data[*] rx_q_data[*]}]
-set_input_delay -clock CORE_CLK -max 20.0 $scan_inputs
-set_input_delay -clock CORE_CLK -min 5.0 $scan_inputs
+# tester inputs, 5 to 20 ns after the core_clk edge at the pin
+# The tester drives the scan inputs and the held side inputs alike.
+set tester_inputs [get_ports {rx_i_valid rx_i_data[*] rx_q_sob rx_q_data[*] dec_data[*] dec_valid dec_last spi_cs_n spi_mosi}]
+set_input_delay -clock CORE_CLK -max 20.0 $tester_inputs
+set_input_delay -clock CORE_CLK -min 5.0 $tester_inputs
+
+# scan out
 set scan_outputs [get_ports {tx_a_data[*] tx_b_data[*]}]
 set_output_delay -clock CORE_CLK -max 20.0 $scan_outputs
 set_output_delay -clock CORE_CLK -min 0.0 $scan_outputs
 
-# other inputs and outputs, 20% of the period, from the edge at the pin
-set other_inputs [get_ports {rx_i_valid rx_q_sob dec_data[*] dec_valid dec_last spi_cs_n spi_mosi}]
-set_input_delay -clock CORE_CLK -max 10.0 $other_inputs
-set_input_delay -clock CORE_CLK -min 0.0 $other_inputs
-set other_outputs [get_ports {tx_a_valid tx_b_sob spi_miso irq}]
+# other outputs, 20% of the period, from the edge at the pin
+set other_outputs [get_ports {tx_a_valid tx_b_sob spi_miso}]
 set_output_delay -clock CORE_CLK -max 10.0 $other_outputs
 set_output_delay -clock CORE_CLK -min 0.0 $other_outputs
+
+# interrupt, 20% of the period, from the mean clock arrival
+# irq is sampled by the host through its own synchronizer.
+source /opt/signoff/sdc.tcl
+set core_reference [at_mean_arrival CORE_CLK]
+set_output_delay {*}$core_reference -max 10.0 [get_ports irq]
+set_output_delay {*}$core_reference -min 0.0 [get_ports irq]
 
 # chip reset
 # rst_n reaches the reset pins directly in test mode. It is held steady

@@ -146,6 +146,10 @@ RX and DEC inputs are sampled on the rising edge of their own clock at the pin.
 The RX inputs change between 2.0 ns and 9.0 ns after a rising edge of ``rx_clk``, and the DEC inputs between 1.5 ns and 8.0 ns after a rising edge of ``dclk``.
 TX outputs change on the falling edge of ``tx_clk``, and the decoder samples them on the rising edge, with 7.0 ns of setup and 2.0 ns of hold.
 The board load on every output is 8 pF.
+The host runs SPI in mode 0 and changes ``spi_cs_n`` and ``spi_mosi`` within 20 ns after a falling edge of ``spi_sck``, and the target samples them on the next rising edge.
+``spi_cs_n`` therefore falls at least half an SCK period before the first rising edge of a transfer, and rises no earlier than the falling edge that follows its last rising edge.
+``spi_miso`` changes after a falling edge of ``spi_sck`` and is valid 20 ns before the next rising edge, where the host samples it.
+``irq`` is a level that the host samples through its own synchronizer, so it has no pin timing to a clock edge. It changes within 1.736 ns (20% of the CORE_CLK period) of the mean arrival of CORE_CLK at the registers.
 
 Clocks, modes and resets
 ------------------------

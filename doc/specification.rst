@@ -455,6 +455,12 @@ Timing budgets
    * - SPI read
      - one turnaround byte (800 ns at 10 MHz) against about 61 ns of core path
      - about 0.8 us
+   * - SPI inputs, setup and hold
+     - launched by the host on the falling edge of ``spi_sck``, 20 ns at most, and sampled on the rising edge
+     - about 30 ns and 50 ns
+   * - ``irq`` output
+     - 1.736 ns (20% of the period) from the mean CORE_CLK arrival at the registers, into 8 pF
+     - by placement beside the pad
 
 Each SRAM data output drives at most 64 fF.
 At about 0.17 fF/um this limits the wire to roughly 350 um, which is why the bank registers sit in the channel beside the pins.
@@ -499,6 +505,10 @@ Test
 The design is full scan.
 In shift mode every domain clock comes from CORE_CLK through a ``clock_mux``, the reset synchronizers and the SPI clear are bypassed, and every clock gate is held open by ``scan_en``.
 Only shift is specified, and capture patterns are outside the design.
+
+In shift the tester drives every data input (``rx_i_*``, ``rx_q_*``, ``dec_*``, ``spi_cs_n`` and ``spi_mosi``) between 5.0 ns and 20.0 ns after the rising edge of ``core_clk`` at its pin, and samples the scan outputs on ``tx_a_data`` and ``tx_b_data`` with 20.0 ns of setup and no hold.
+The side inputs are held steady during a load, and the same window lets their pins keep the functional lane timing without delay cells.
+The other outputs are given 20% of the 50 ns period, and ``irq`` counts it from the mean clock arrival as in functional mode.
 
 There are 12 chains.
 Chain ``k`` starts at the capture flop of RX data bit ``k`` and ends at the TX launch flop of TX data bit ``k``, with the pin assignment given in Interface, Ports.

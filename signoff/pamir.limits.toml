@@ -97,9 +97,11 @@ modes = ["func"]
 output_ns = [-2.0, 7.0]
 against = "pin"
 
-# scan chains enter on the RX data pins and leave on the TX data pins
+# scan shift: the tester drives every data input, scan inputs on the RX
+# data pins and the held side inputs alike, 5 to 20 ns after the core_clk
+# edge at its pin
 [[timing.port]]
-name = ["rx_i_data*", "rx_q_data*"]
+name = ["rx_i_*", "rx_q_*", "dec_*", "spi_cs_n", "spi_mosi"]
 modes = ["shift"]
 input_ns = [5.0, 20.0]
 against = "pin"
@@ -109,6 +111,15 @@ name = ["tx_a_data*", "tx_b_data*"]
 modes = ["shift"]
 output_ns = [0.0, 20.0]
 against = "pin"
+
+# irq is a level output that the host samples asynchronously through its own
+# synchronizer, so it is bounded from the registers' clock like a crossing,
+# not from the core_clk pin
+[[timing.port]]
+name = ["irq"]
+modes = ["func", "shift"]
+output_pct = [0.0, 20.0]
+against = "mean"
 
 # SPI and any other timed port, as shares of its clock's period
 [[timing.port]]
@@ -129,3 +140,9 @@ max = 260
 [[goal]]
 figure = "bench_rx_dropped"
 max = 0
+
+# outline at RTL freeze: the square core that 53% utilization gave, in its
+# pad ring (2,419 um die)
+[[goal]]
+figure = "die_area_um2"
+max = 5852000
