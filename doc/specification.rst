@@ -652,7 +652,8 @@ With the island centred, 190 um remain on the west and east for the RX and TX ba
 Other placement
 ~~~~~~~~~~~~~~~
 
-The replica table lies along the north edge under the SPI pads, and the return buffer along the south edge beside the DEC pads, each with a 40 um halo on its inner edges.
+The replica table lies along the north edge just east of the SPI and interrupt pads, and the return buffer along the south edge beside the DEC pads, each with a 40 um halo on its inner edges.
+The flops in front of the SPI and interrupt pads then reach the SPI logic directly, since a net cannot cross an SRAM below Metal5 and went round the table's end when it lay under the pads.
 That leaves about 150 um of rows between the table and the island and about 78 um between the island and the return buffer.
 The crossbar and the canceller sit in the spine.
 The RX capture flops, FIFO and writer fill the west band, and the combiner output, LLR FIFO and TX launch flops the east band.

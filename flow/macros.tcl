@@ -81,17 +81,18 @@ foreach group {0 1 2 3} {
 }
 
 # replica table
-# It lies under the SPI pads, set down from the north edge to leave rows for
-# the SPI and interrupt flops in front of their pads.
+# It lies along the north edge just east of the SPI and interrupt pads.
+# Under the pads it cut the flops in front of them off from the SPI logic
+# below it, and their nets went round its west end (up to 900 um of wire
+# and a 3.3 ns transition).
 lassign [master_size $table_master] table_width table_height
 set table [lindex [instances_of $table_master 1] 0]
-set spi_x {}
-foreach pad [get_cells u_pad_spi_*] {
+set host_east 0.0
+foreach pad [get_cells {u_pad_spi_* u_pad_irq}] {
   set box [[[ord::get_db_block] findInst [get_full_name $pad]] getBBox]
-  lappend spi_x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set host_east [expr {max($host_east, [um [$box xMax]])}]
 }
-set spi_centre [expr {([tcl::mathfunc::min {*}$spi_x] + [tcl::mathfunc::max {*}$spi_x]) / 2.0}]
-set table_x [expr {min(max($spi_centre - $table_width / 2.0, $core_left + $edge_band), $core_right - $edge_band - $table_width)}]
+set table_x [expr {min(max($host_east + $halo_other, $core_left + $edge_band), $core_right - $edge_band - $table_width)}]
 place_sram $table $table_x [expr {$core_top - $edge_macro_inset - $table_height}] R0
 
 # return buffer
