@@ -65,8 +65,8 @@ class Store:
         self.i[address] = pack_rx(sample_i6)
         self.q[address] = pack_rx(sample_q6)
 
-    def estimate(self, start, a, b):
-        gains = []
+    def sums(self, start, a, b):
+        sums = []
         for segment in range(BURST_SYMBOLS // SEGMENT_SYMBOLS):
             acc_i = 0
             acc_q = 0
@@ -74,12 +74,16 @@ class Store:
                 n = (start + j) % STORE_SYMBOLS
                 acc_i += self.i[n] * a[j] + self.q[n] * b[j]
                 acc_q += self.q[n] * a[j] - self.i[n] * b[j]
-            gains.append(((acc_i + 64) >> 7, (acc_q + 64) >> 7))
-        return gains
+            sums.append((acc_i, acc_q))
+        return sums
 
-    def cancel(self, start, a, b):
+    def estimate(self, start, a, b):
+        return [((acc_i + 64) >> 7, (acc_q + 64) >> 7) for acc_i, acc_q in self.sums(start, a, b)]
+
+    def cancel(self, start, a, b, gains=None):
         # every segment gain is taken before the first write-back
-        gains = self.estimate(start, a, b)
+        if gains is None:
+            gains = self.estimate(start, a, b)
         for j in range(BURST_SYMBOLS):
             n = (start + j) % STORE_SYMBOLS
             gain_i, gain_q = gains[j // SEGMENT_SYMBOLS]

@@ -80,6 +80,9 @@ module pamir_tb;
   reg [11:0] llr_mem [0:LLR_DEPTH-1];
   reg [15:0] bits_mem [0:BITS_DEPTH-1];
 
+  string case_suffixes [0:4] = '{".script", ".rx", ".sends", ".llr", ".bits"};
+  integer case_file;
+
   initial begin
     if (!$value$plusargs("test=%s", test))
       test = "workload";
@@ -89,6 +92,14 @@ module pamir_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("cases=%s", cases))
       cases = "tests/cases";
+    foreach (case_suffixes[k]) begin
+      case_file = $fopen({cases, "/", test, case_suffixes[k]}, "r");
+      if (case_file == 0) begin
+        $display("BENCH FAIL %s: no case file %s/%s%s", test, cases, test, case_suffixes[k]);
+        $finish;
+      end
+      $fclose(case_file);
+    end
     $readmemh({cases, "/", test, ".script"}, script);
     $readmemh({cases, "/", test, ".rx"}, rx_mem);
     $readmemh({cases, "/", test, ".sends"}, sends);
@@ -106,9 +117,16 @@ module pamir_tb;
   endtask
 
   // clocks
+  // a stopped core_clk always rests low
+  reg core_run = 1'b1;
+
   initial begin
     #1;
-    forever #(core_period / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(core_period / 2.0);
+      if (core_run || core_clk)
+        core_clk = ~core_clk;
+    end
   end
 
   // the demodulator's clock runs slightly slow and out of phase
@@ -237,22 +255,25 @@ module pamir_tb;
       fail("TX is active during chip reset");
   end
 
-  // TXCLK keeps running at half the core rate
+  // TXCLK keeps running at half the core rate, or at the core rate in test mode
   real rst_rise_time = 0.0;
   real tx_clk_rise = 0.0;
+  real clock_change_time = 0.0;
   integer core_since_tx_clk = 0;
   always @(posedge rst_n) rst_rise_time = $realtime;
 
   always @(posedge tx_clk) begin
-    if (rst_n && !scan_quiet && $realtime - rst_rise_time > 200.0 && tx_clk_rise > rst_rise_time + 100.0) begin
-      if ($realtime - tx_clk_rise > 2.0 * core_period + 0.01 || $realtime - tx_clk_rise < 2.0 * core_period - 0.01)
+    if (rst_n && !scan_quiet && $realtime - rst_rise_time > 200.0 && tx_clk_rise > rst_rise_time + 100.0 &&
+        tx_clk_rise > clock_change_time + 100.0) begin
+      if ($realtime - tx_clk_rise > (test_mode ? 1.0 : 2.0) * core_period + 0.01 ||
+          $realtime - tx_clk_rise < (test_mode ? 1.0 : 2.0) * core_period - 0.01)
         fail($sformatf("tx_clk period %0.3f ns", $realtime - tx_clk_rise));
     end
     tx_clk_rise = $realtime;
   end
 
   always @(posedge core_clk) begin
-    if (tx_clk)
+    if (tx_clk || test_mode)
       core_since_tx_clk <= 0;
     else
       core_since_tx_clk <= core_since_tx_clk + 1;
@@ -260,20 +281,20 @@ module pamir_tb;
       fail("tx_clk has stopped");
   end
 
-  // in scan shift TXCLK_DIV is CORE_CLK, so tx_clk is CORE_CLK inverted
+  // in test mode TXCLK_DIV is CORE_CLK, so tx_clk is CORE_CLK inverted
   always @(posedge core_clk) begin
-    if (test_mode && scan_en && rst_n) begin
+    if (test_mode && rst_n) begin
       #(core_period / 4.0);
       if (test_mode && rst_n && tx_clk !== 1'b0)
-        fail("tx_clk is not CORE_CLK inverted in scan shift");
+        fail("tx_clk is not CORE_CLK inverted in test mode");
     end
   end
 
   always @(negedge core_clk) begin
-    if (test_mode && scan_en && rst_n) begin
+    if (test_mode && rst_n) begin
       #(core_period / 4.0);
       if (test_mode && rst_n && tx_clk !== 1'b1)
-        fail("tx_clk is not CORE_CLK inverted in scan shift");
+        fail("tx_clk is not CORE_CLK inverted in test mode");
     end
   end
 
@@ -305,6 +326,7 @@ module pamir_tb;
   reg released [0:255];
   integer frames_sent = 0;
   integer frame_nibble = 0;
+  integer pause_nibble = -1;
   reg frame_active = 1'b0;
 
   integer n;
@@ -472,9 +494,11 @@ module pamir_tb;
       if (job >= 0) begin
         frame_active = 1'b1;
         for (k = 0; k < job_nibbles[job % JOBS]; k = k + 1) begin
+          frame_nibble = k;
+          while (k == pause_nibble)
+            dec_drive(1'b0, 4'd0, 1'b0);
           while (job_gaps[job % JOBS] && $urandom % 8 == 0)
             dec_drive(1'b0, 4'd0, 1'b0);
-          frame_nibble = k;
           dec_drive(1'b1, frame_nibble_of(job, k), k == job_nibbles[job % JOBS] - 1);
         end
         frame_active = 1'b0;
@@ -664,6 +688,7 @@ module pamir_tb;
           end
           test_mode = b[0];
           scan_en = b[0];
+          clock_change_time = $realtime;
         end
         8'h25: rx_period = b * 0.001;
         8'h26: vars[b[3:0]] = rx_sent;
@@ -685,6 +710,34 @@ module pamir_tb;
             fail($sformatf("%0d RX samples sent and %0d dropped, so %0d stored, expected %0d",
                            vars[a[3:0]] - vars[b[3:0]], vars[c[3:0]],
                            vars[a[3:0]] - vars[b[3:0]] - vars[c[3:0]], d));
+        end
+        8'h29: begin
+          // the mode changes just after a falling edge, so the next rising edge is the first in the new mode
+          if (core_run)
+            @(negedge core_clk);
+          test_mode = b[0];
+          scan_en = b[1];
+          core_period = b[0] ? SHIFT_PERIOD_NS : func_period;
+          clock_change_time = $realtime;
+          if (b[2]) begin
+            for (k = 0; k < 40; k = k + 1) begin
+              spi_mosi = (k < 8) ? c[7 - k] : d[39 - k];
+              @(negedge core_clk);
+            end
+            spi_mosi = 1'b0;
+          end
+        end
+        8'h2A: begin
+          core_run = b[0];
+          clock_change_time = $realtime;
+          if (!b[0])
+            wait (core_clk == 1'b0);
+        end
+        8'h2B: pause_nibble = b;
+        8'h2C: begin
+          spi_read(a[6:0], 0, value);
+          if (value - vars[b[3:0]] < c || value - vars[b[3:0]] > d)
+            fail($sformatf("register 0x%02h moved by %0d, outside %0d to %0d", a[6:0], value - vars[b[3:0]], c, d));
         end
         default: fail($sformatf("unknown step 0x%02h at line %0d of the script", code, pc));
       endcase

@@ -87,8 +87,17 @@ OP_RX_PERIOD = 0x25
 OP_RX_COUNT = 0x26
 OP_RX_UNTIL_IRQ = 0x27
 OP_CHECK_BALANCE = 0x28
+OP_TEST = 0x29
+OP_CLOCK = 0x2A
+OP_DEC_PAUSE = 0x2B
+OP_DELTA_RANGE = 0x2C
 
 FIGURES = {"estimate_cycles": 0, "cancel_cycles": 1, "rx_dropped": 2}
+
+# OP_TEST flags
+TEST_MODE = 1 << 0
+TEST_SCAN_EN = 1 << 1
+TEST_MOSI = 1 << 2
 
 # decoder faults
 FAULT_NONE = 0
@@ -247,9 +256,9 @@ class Run:
             if self.position in missing_sob:
                 pulse = False
             self.rx.append(1 << 13 | int(pulse) << 12 | (sample_q & 63) << 6 | (sample_i & 63))
+            # an unstored symbol still moves the writer on, but no later pass may read it
             self.rx_positions.append(self.position if stored else None)
-            if stored:
-                self.position += 1
+            self.position += 1
 
     def rx_idle(self, count):
         for _ in range(count):
@@ -293,8 +302,10 @@ class Run:
 
     # model
 
-    def evaluate(self):
+    def evaluate(self, tweak=None):
+        # tweak is (burst number, replica, segment, change of gQ) for a store in which one gain is off by one
         store = pm.Store()
+        self.sums = {}
         writes = [(position, entry) for entry, position in zip(self.rx, self.rx_positions) if position is not None]
         written = 0
 
@@ -318,7 +329,12 @@ class Run:
                 write_until(burst.epoch)
                 for m, start in enumerate(burst.starts):
                     if which is None or m in which:
-                        store.cancel(start, burst.a, burst.b)
+                        self.sums[burst.number, m] = store.sums(start, burst.a, burst.b)
+                        gains = store.estimate(start, burst.a, burst.b)
+                        if tweak is not None and tweak[:2] == (burst.number, m):
+                            gain_i, gain_q = gains[tweak[2]]
+                            gains[tweak[2]] = (gain_i, gain_q + tweak[3])
+                        store.cancel(start, burst.a, burst.b, gains)
         self.store = store
 
     # files
@@ -635,6 +651,10 @@ def wrap():
     far = run.burst(base + 2, 1, [(7, 127, 200, 4.0)])
     middle = run.burst(base + 3, 1, [(7, 64, 90, 3.5)])
     later = [run.burst(other + k, 2, [(2 * k, k, 40 * k + 7, 4.2)]) for k in range(4)]
+    # a strong burst over a weaker one clips at the pins, so the weaker one's cancellation saturates
+    weak = run.burst(other + 8, 2, [(1, 0, 0, 8.0), (3, 0, 64, 8.0), (5, 0, 128, 8.0)])
+    strong = run.burst(other + 9, 2, [(1, 16, 0, 35.0), (3, 33, 0, 35.0), (5, 51, 0, 35.0)])
+    probe = run.burst(other + 10, 2, [(1, 16, 0, 0.0), (3, 33, 0, 0.0), (5, 51, 0, 0.0)])
 
     start(run, scale=48, align=7)
     for burst in [near, far, middle] + later:
@@ -643,6 +663,7 @@ def wrap():
     run.set_valid(far)
     run.position = 7 * pm.SLOT_SYMBOLS
     run.rx_symbols(pm.SLOT_SYMBOLS + pm.BLOCK_SYMBOLS + 2600)
+    tie_tune(run, weak, strong)
     run.op(OP_RX_PLAY, 0, 0, len(run.rx))
 
     # combine before cancellation: the far replica is read before the near one is cancelled
@@ -669,12 +690,90 @@ def wrap():
         run.send(burst, latency=3 * k + 1, wait_headers=run.headers + 2 if k < 3 else 0)
         run.cancel(burst)
     run.poll(CNT_CANCELLED, 7, timeout_us=80)
-    run.op(OP_CHECK_SENDS, 0, len(run.sends))
+    run.op(OP_CHECK_SENDS, 0, len(run.sends), len(run.sends))
     run.rd(MAX_ESTIMATE, 128)
     run.range(MAX_CANCEL, 129, 260)
     run.rd(CNT_UNDECODED, 0)
     run.rd(CNT_DEC_DROPPED, 0)
+
+    # Rounding ties on saturated samples. The strong burst's first segments lie on the weak burst's cancelled
+    # samples, and their offsets fall in three different bank groups, so at least one of the three passes
+    # starts past its first pair and splits segment 0.
+    run.wait_rx(len(run.rx))
+    for burst in (weak, strong, probe):
+        run.write_entry(burst)
+    run.wr(TABLE_ADDR, weak.index)
+    run.wr(TABLE_CMD, 4)
+    run.send(weak, slot=0)
+    run.cancel(weak)
+    run.wr(TABLE_ADDR, strong.index)
+    run.poll(CNT_CANCELLED, 10, timeout_us=60)
+    run.wr(TABLE_CMD, 4)
+    run.send(strong, slot=0)
+    run.cancel(strong)
+    run.wr(TABLE_ADDR, probe.index)
+    run.poll(CNT_CANCELLED, 13, timeout_us=60)
+    run.wr(LLR_SCALE, 128)
+    run.wr(TABLE_CMD, 4)
+    last = run.send(probe, slot=0, no_frame=True)
+    run.op(OP_WAIT_SENT, 0, last["header_number"], 0, 60)
+    run.op(OP_CHECK_SENDS, 0, len(run.sends))
+    run.rd(MAX_ESTIMATE, 128)
+    run.range(MAX_CANCEL, 129, 260)
+    check_ties(run, strong, probe)
     return run
+
+
+def tie_tune(run, weak, strong):
+    # Change samples under the strong burst's first segment until its quadrature sum is an odd multiple of 64.
+    # Pair 0 must carry an odd share of it and pairs 1 and 2 an even one, so the part after the split is odd
+    # whichever of the first three pairs the pass starts on.
+    index_of = {position: k for k, position in enumerate(run.rx_positions) if position is not None}
+
+    def sample(position):
+        entry = run.rx[index_of[position]]
+        return pm.pack_rx(pm.to_signed(entry, 6)), pm.pack_rx(pm.to_signed(entry >> 6, 6))
+
+    for m in range(3):
+        head = strong.positions[m]
+        base = weak.positions[m]
+        segments = sorted({(p - base) // pm.SEGMENT_SYMBOLS for p in range(head, head + pm.SEGMENT_SYMBOLS)})
+        for _ in range(20000):
+            gains = {}
+            for segment in segments:
+                acc_i = acc_q = 0
+                for j in range(segment * pm.SEGMENT_SYMBOLS, (segment + 1) * pm.SEGMENT_SYMBOLS):
+                    sample_i, sample_q = sample(base + j)
+                    acc_i += sample_i * weak.a[j] + sample_q * weak.b[j]
+                    acc_q += sample_q * weak.a[j] - sample_i * weak.b[j]
+                gains[segment] = ((acc_i + 64) >> 7, (acc_q + 64) >> 7)
+            pairs = [0] * (pm.SEGMENT_SYMBOLS // 4)
+            for t in range(pm.SEGMENT_SYMBOLS):
+                j = head + t - base
+                gain_i, gain_q = gains[j // pm.SEGMENT_SYMBOLS]
+                sample_i, sample_q = sample(head + t)
+                new_i = pm.sat8(sample_i - (gain_i * weak.a[j] - gain_q * weak.b[j]))
+                new_q = pm.sat8(sample_q - (gain_i * weak.b[j] + gain_q * weak.a[j]))
+                pairs[t // 4] += new_q * strong.a[t] - new_i * strong.b[t]
+            if sum(pairs) % 128 == 64 and pairs[0] % 2 == 1 and pairs[1] % 2 == 0 and pairs[2] % 2 == 0:
+                break
+            t = run.random.randrange(pm.SEGMENT_SYMBOLS)
+            entry = run.rx[index_of[head + t]]
+            run.rx[index_of[head + t]] = entry & ~0xFFF | run.random.randrange(4096)
+        else:
+            raise AssertionError(f"no rounding tie found for replica {m} of entry {strong.index}")
+
+
+def check_ties(run, strong, probe):
+    # the model must confirm each tie, and a gain one lower must change the probe's LLRs
+    run.evaluate()
+    expected = [record["llr"] for record in run.sends if record["burst"] is probe][0]
+    for m in range(3):
+        acc_q = run.sums[strong.number, m][0][1]
+        assert acc_q % 128 == 64, f"replica {m} of entry {strong.index} has no tie ({acc_q})"
+        run.evaluate(tweak=(strong.number, m, 0, -1))
+        changed = [record["llr"] for record in run.sends if record["burst"] is probe][0]
+        assert changed != expected, f"a tie on replica {m} of entry {strong.index} does not reach the LLRs"
 
 
 def swap():
@@ -729,13 +828,18 @@ def dec_frames():
     base = first_block_entries(1)
     bursts = [run.burst(base + k, 1, [(3 + k, 0, 37 * k + 5, 4.0)]) for k in range(5)]
     failed, good, short, reserved, straddle = bursts
+    paused = run.burst(first_block_entries(2) + 6, 2, [(4, 9, 77, 4.0)])
+    fresh = [run.burst(base + 10 + k, 3, [(2 * k, 5 * k + 1, 31 * k + 3, 4.0)]) for k in range(4)]
+    probe = run.burst(base + 20, 3, [(6, 16, 140, 0.0)])
 
     start(run, scale=32, align=3)
     for burst in bursts:
         run.write_entry(burst)
         run.wr(TABLE_CMD, 4)
+    for burst in [paused] + fresh + [probe]:
+        run.write_entry(burst)
     run.position = 3 * pm.SLOT_SYMBOLS
-    run.rx_symbols(5 * pm.SLOT_SYMBOLS + pm.BLOCK_SYMBOLS + 400)
+    run.rx_symbols(3 * pm.BLOCK_SYMBOLS + 200 - run.position)
     run.op(OP_RX_PLAY, 0, 0, len(run.rx))
 
     run.send(failed, status=0)
@@ -764,13 +868,48 @@ def dec_frames():
     run.dec_raw(pm.dec_header(short.index, 0, 1, True), short)
     run.op(OP_WAIT_FRAMES, 0, 11, 0, 60)
     run.wait_ns(500)
-    run.op(OP_CHECK_SENDS, 0, 6)
+    run.op(OP_CHECK_SENDS, 0, 6, 6)
     run.rd(CNT_DEC_DROPPED, 8)
     run.rd(CNT_DEC_FAILED, 1)
     run.rd(CNT_DECODED, 2)
     run.rd(CNT_UNDECODED, 3)
     run.rd(CNT_SENDS, 6)
     run.rd(IRQ_STATUS, IRQ_DEC_DROP, IRQ_DEC_DROP)
+
+    # A frame stops half-way across the next swap while the new block wants every slot. Its slot must stay
+    # out of use until the frame has ended, and the RX stream stops after the swap so that no deadline applies.
+    run.set_valid(paused)
+    run.send(paused, slot=0, hold=2)
+    run.op(OP_DEC_PAUSE, 0, 130)
+    run.wait_rx(swap_index(run, 3) - 100)
+    run.op(OP_RELEASE, 2)
+    run.op(OP_WAIT_NIBBLES, 0, 130, 0, 60)
+    run.wait_rx(swap_index(run, 3) + 50)
+    dropped = run.save(CNT_DEC_DROPPED)
+    waiting = fresh[3]
+    for slot, burst in enumerate(fresh[:3], 1):
+        run.set_valid(burst)
+        run.send(burst, slot=slot, wait_headers=run.headers + 4 - slot)
+        run.cancel(burst)
+    run.set_valid(waiting)
+    run.op(OP_WAIT_HDR, 0, run.headers, 0, 60)
+    run.wait_ns(12000)
+    run.rd(CNT_SENDS, 10)
+    run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+    run.op(OP_POLL_DELTA, CNT_DEC_DROPPED, dropped, 0, 1)
+    run.op(OP_DEC_PAUSE, 0, -1)
+    run.send(waiting, slot=0)
+    run.cancel(waiting)
+    run.op(OP_POLL_DELTA, CNT_DEC_DROPPED, dropped, 1, 20)
+    run.wr(TABLE_ADDR, probe.index)
+    run.poll(CNT_CANCELLED, 6, timeout_us=80)
+    run.wr(TABLE_CMD, 4)
+    last = run.send(probe, no_frame=True)
+    run.op(OP_WAIT_SENT, 0, last["header_number"], 0, 60)
+    run.op(OP_CHECK_SENDS, 0, 12)
+    run.rd(CNT_DECODED, 6)
+    run.rd(CNT_UNDECODED, 4)
+    run.rd(CNT_SENDS, 12)
     return run
 
 
@@ -867,16 +1006,25 @@ def reset_rx():
     plain = run.burst(base, 1, [(6, 0, 70, 4.0)])
     tail = run.burst(base + 1, 1, [(7, 127, 140, 4.0)])
     realigned = run.burst(other, 2, [(7, 0, 210, 4.0)])
+    # a head of 416 symbols keeps the combine reading well past the RX reset
+    reaching = run.burst(base + 3, 3, [(7, 24, 45, 4.0)])
+    after = run.burst(other + 5, 4, [(2, 10, 180, 4.0)])
 
     start(run, scale=32, align=6)
     for burst in (plain, tail):
         run.write_entry(burst)
         run.wr(TABLE_CMD, 4)
-    run.write_entry(realigned)
+    for burst in (realigned, reaching, after):
+        run.write_entry(burst)
     run.position = 6 * pm.SLOT_SYMBOLS
     run.rx_symbols(2 * pm.SLOT_SYMBOLS + pm.SLOT_SYMBOLS)
     run.position = pm.BLOCK_SYMBOLS + 7 * pm.SLOT_SYMBOLS
-    run.rx_symbols(pm.SLOT_SYMBOLS + 2500)
+    run.rx_symbols(3 * pm.BLOCK_SYMBOLS + 116 - run.position)
+    run.rx_unstored(284)
+    # realigned to slot 0 while the combine still reads it, so the first symbols may never be written
+    run.position = 3 * pm.BLOCK_SYMBOLS
+    run.rx_symbols(256, stored=False)
+    run.rx_symbols(4 * pm.BLOCK_SYMBOLS + 100 - run.position)
     run.op(OP_RX_PLAY, 0, 0, len(run.rx))
     run.wait_rx(300)
     run.wr(RX_ALIGN, 7)
@@ -899,10 +1047,38 @@ def reset_rx():
     run.send(realigned)
     run.cancel(realigned)
     run.poll(CNT_CANCELLED, 1, timeout_us=60)
-    run.op(OP_CHECK_SENDS, 0, 2)
+    run.op(OP_CHECK_SENDS, 0, 2, 2)
     run.rd(CNT_RX_ALIGN_ERR, 0)
     run.rd(RX_DROPPED, 0)
     run.rd(CNT_SENDS, 2)
+
+    # RX reset while a combine reads its tail from the filling block. The combine starts once the tail is written,
+    # 96 symbols after the swap, the reset follows about 20 symbols later, and the pulse that realigns the writer
+    # to slot 0 comes 400 symbols after the swap, while the combine has about 90 symbols of its head still to read.
+    run.wr(RX_ALIGN, 0)
+    run.set_valid(reaching)
+    undecoded = run.save(CNT_UNDECODED)
+    skipped = run.save(RX_SKIPPED)
+    run.wait_rx(swap_index(run, 3) - 117)
+    run.wr(CTRL, CTRL_ENABLE | CTRL_RX_RESET)
+    run.wr(CTRL, CTRL_ENABLE)
+    run.send(reaching, no_frame=True)
+    run.op(OP_WAIT_SENT, 0, run.headers, 0, 30)
+    run.op(OP_DELTA_RANGE, RX_SKIPPED, skipped, 150, 450)
+    run.rd(STATUS, 3 | filled_in(2) << 4 | 1 << 8, 0x11F)
+    run.set_valid(after)
+    run.rd(CNT_CANCELLED, 1)
+
+    # the slots after the reset are numbered right
+    run.wait_rx(swap_index(run, 4) + 20)
+    run.op(OP_POLL_DELTA, CNT_UNDECODED, undecoded, 1, 10)
+    run.send(after)
+    run.cancel(after)
+    run.poll(CNT_CANCELLED, 2, timeout_us=60)
+    run.op(OP_CHECK_SENDS, 0, 4)
+    run.rd(CNT_RX_ALIGN_ERR, 0)
+    run.rd(RX_DROPPED, 0)
+    run.rd(CNT_SENDS, 4)
     return run
 
 
@@ -1082,6 +1258,47 @@ def reset_chip():
     run.op(OP_CHECK_SENDS, 0, 2)
     run.rd(CNT_SENDS, 1)
     run.rd(CNT_DECODED, 1)
+
+    # leave the RX FIFO pointers away from zero and the writer aligned
+    played = len(run.rx)
+    run.wait_rx(played)
+    run.rx_unstored(37)
+    run.op(OP_RX_PLAY, 0, played, len(run.rx) - played)
+    run.wait_rx(len(run.rx))
+    run.wait_ns(500)
+    run.rd(STATUS, 1 << 8, 1 << 8)
+    run.wr(SCRATCH, 0x5A5A0FF0)
+
+    # test mode without shift: SCK is CORE_CLK, and with spi_cs_n high the SPI gate stops a write on spi_mosi
+    run.op(OP_TEST, 0, TEST_MODE | TEST_MOSI, SCRATCH, 0xC3C3A5A5)
+    run.wait_ns(1000)
+    run.op(OP_TEST, 0, 0)
+    run.wait_ns(500)
+    run.rd(SCRATCH, 0x5A5A0FF0)
+
+    # The SCK side is not reset in test mode, so after the reset below the core can take the last SPI command
+    # again. A write of the reset value keeps that harmless.
+    run.wr(SCRATCH, 0)
+
+    # chip reset in scan shift with core_clk stopped, then idle clocks without shift before functional mode
+    run.op(OP_TEST, 0, TEST_MODE)
+    run.wait_ns(1000)
+    run.op(OP_CLOCK, 0, 0)
+    run.op(OP_TEST, 0, TEST_MODE | TEST_SCAN_EN)
+    run.wait_ns(100)
+    run.reset_chip(200)
+    run.wait_ns(100)
+    run.op(OP_TEST, 0, TEST_MODE)
+    run.op(OP_CLOCK, 0, 1)
+    run.wait_ns(2000)
+    run.op(OP_TEST, 0, 0)
+    run.wait_ns(500)
+    run.rd(ID, 0x50534943)
+    run.rd(STATUS, filled_in(1) << 4, 0x1FFFF)
+    for address, value in ((CTRL, 0), (SCRATCH, 0), (LLR_SCALE, 16), (RX_ALIGN, 0), (IRQ_STATUS, 0), (RX_SKIPPED, 0),
+                           (RX_DROPPED, 0), (CNT_RX_ALIGN_ERR, 0), (CNT_SENDS, 0), (CNT_DECODED, 0),
+                           (CNT_CANCELLED, 0), (CNT_SWAPS, 0), (MAX_ESTIMATE, 0), (MAX_CANCEL, 0)):
+        run.rd(address, value)
     return run
 
 
