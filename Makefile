@@ -114,6 +114,11 @@ ci: function reset-xcheck ci-flow
 
 -include flow/backend.mk
 
+# directed cases that the frozen RTL fails, listed as misses, outside CI
+.PHONY: bench-misses
+bench-misses:
+	scripts/bench_case.sh build/bench_misses late_cancel
+
 # layout picture for the README, from the placed database
 picture: $(FLOW_BUILD)/5_2_place.odb scripts/layout_picture.py
 	mkdir -p build/picture

@@ -275,6 +275,14 @@ class Run:
     def rx_index_of(self, position):
         return self.rx_positions.index(position)
 
+    def rewrite(self, first):
+        # Samples from rx entry first onwards overwrite symbols that an earlier pass has read, so the model stores
+        # them at this point in the order of work and not by position.
+        samples = [(position, entry) for position, entry in zip(self.rx_positions[first:], self.rx[first:])
+                   if position is not None]
+        self.rx_positions[first:] = [None] * (len(self.rx) - first)
+        self.events.append(("write", samples))
+
     # sends and the model's order of work
 
     def send(self, burst, slot=None, status=1, latency=0, wait_headers=0, hold=None, fault=FAULT_NONE,
@@ -324,6 +332,9 @@ class Run:
                 write_until(burst.epoch)
                 replicas = [(start, phase) for start, (_, _, phase, _) in zip(burst.starts, burst.replicas)]
                 record["llr"] = store.combine(replicas, record["scale"])
+            elif event[0] == "write":
+                for position, entry in event[1]:
+                    store.write_rx(store_address(position), pm.to_signed(entry, 6), pm.to_signed(entry >> 6, 6))
             else:
                 burst, which = event[1], event[2]
                 write_until(burst.epoch)
@@ -1499,8 +1510,55 @@ def rx_align():
     return run
 
 
+def late_cancel():
+    run = Run("late_cancel", 21)
+    base = first_block_entries(1)
+    other = first_block_entries(2)
+    # a head of 112 symbols in slot 7 and a tail of 400 in slot 0 of the filling block
+    reaching = run.burst(base + 3, 1, [(7, 100, 45, 4.0)])
+    below = run.burst(other + 2, 2, [(0, 0, 80, 4.0)])
+
+    start(run, scale=32, align=6)
+    run.write_entry(reaching)
+    run.write_entry(below)
+    run.set_valid(reaching)
+    run.position = 6 * pm.SLOT_SYMBOLS
+    run.rx_symbols(2 * pm.SLOT_SYMBOLS + 1000)
+    run.rx_unstored(900)
+    realigned = len(run.rx)
+    run.position = pm.BLOCK_SYMBOLS
+    run.rx_symbols(pm.BLOCK_SYMBOLS + 200)
+    run.op(OP_RX_PLAY, 0, 0, len(run.rx))
+
+    # the combine reads the tail once it is written, and its frame is held back
+    run.send(reaching, hold=1)
+    run.rewrite(realigned)
+    run.op(OP_WAIT_SENT, 0, 1, 0, 60)
+
+    # RX reset with no pass in flight, so the writer does not wait and rewrites the tail from slot 0
+    run.wr(RX_ALIGN, 0)
+    run.wr(CTRL, CTRL_ENABLE | CTRL_RX_RESET)
+    run.wr(CTRL, CTRL_ENABLE)
+    run.wait_rx(realigned + 600)
+
+    # The frame returns after the rewrite. The replica stays ineligible until the swap, so the entry is not
+    # cancelled and the next block's burst in slot 0 is combined from the samples as received.
+    run.op(OP_RELEASE, 1)
+    run.op(OP_WAIT_FRAMES, 0, 1, 0, 60)
+    run.wait_ns(5000)
+    run.rd(CNT_DECODED, 1)
+    run.set_valid(below)
+    run.send(below, no_frame=True)
+    run.wait_rx(len(run.rx))
+    run.op(OP_WAIT_SENT, 0, 2, 0, 100)
+    run.op(OP_CHECK_SENDS, 0, 2)
+    run.rd(CNT_CANCELLED, 0)
+    run.rd(CNT_UNDECODED, 1)
+    return run
+
+
 RUNS = [workload, reset_rx, reset_dec, reset_core, reset_chip, reset_min, dec_frames, swap, spi_map, wrap, rx_align,
-        overload]
+        overload, late_cancel]
 
 
 def main():
