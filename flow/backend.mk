@@ -1,4 +1,4 @@
-.PHONY: chains cts route eco sta gds clock-report clock-report-fault
+.PHONY: chains cts route eco sta gds clock-report clock-report-fault clock-slew-fault
 
 chains: $(FLOW_BUILD)/5_5_chains.odb
 cts: $(FLOW_BUILD)/6_3_cts_shift.odb
@@ -9,8 +9,8 @@ gds: $(FLOW_BUILD)/8_pamir.gds
 
 $(eval $(call stage_key,5_5_chains,$(FLOW_BUILD)/5_place.key flow/chains.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,6_cts,$(FLOW_BUILD)/5_5_chains.key flow/cts.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,7_route,$(FLOW_BUILD)/6_cts.key flow/route.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,7_eco,$(FLOW_BUILD)/7_route.key flow/eco.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,7_route,$(FLOW_BUILD)/6_cts.key flow/route.tcl flow/clock_ndr.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,7_eco,$(FLOW_BUILD)/7_route.key flow/eco.tcl flow/sta.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_eco.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
 
 # scan chains by location
@@ -27,19 +27,28 @@ $(FLOW_BUILD)/6_3_cts_shift.odb: $(FLOW_BUILD)/6_cts.key $(FLOW_BUILD)/5_5_chain
 $(FLOW_BUILD)/7_3_route.odb: $(FLOW_BUILD)/7_route.key $(FLOW_BUILD)/6_3_cts_shift.odb
 	$(call openroad_stage,flow/route.tcl,7_route)
 
-# hold repair on the routed database, one mode and corner a session
-$(FLOW_BUILD)/7_6_eco.odb: $(FLOW_BUILD)/7_eco.key $(FLOW_BUILD)/7_3_route.odb
-	rm -f $(FLOW_BUILD)/7_3_route.spef $(FLOW_BUILD)/7_5_eco_*.spef
-	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_3_route.odb $(call openroad_stage,flow/sta.tcl,7_4_sta_route)
-	ECO_PASS=shift_slow $(call openroad_stage,flow/eco.tcl,7_5_eco_shift_slow)
-	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_5_eco_shift_slow.odb $(call openroad_stage,flow/sta.tcl,7_5_sta_shift_slow)
-	ECO_PASS=func_fast $(call openroad_stage,flow/eco.tcl,7_5_eco_func_fast)
-	STA_MODE=shift STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_5_eco_func_fast.odb $(call openroad_stage,flow/sta.tcl,7_5_sta_func_fast)
-	ECO_PASS=shift_fast $(call openroad_stage,flow/eco.tcl,7_6_eco)
+# repair on the routed database, one mode and corner a session
+# Each pass extracts the database that it starts from in a session of its
+# own. Setup, slew and capacitance are repaired at the slow corner with
+# maximum RC first, then hold in each mode and corner, and the slow pass is
+# repeated to take up what the hold buffers moved.
+define eco_pass
+	STA_MODE=$(3) STA_CORNER=$(4) ROUTE_ODB=$(FLOW_BUILD)/$(1).odb $(call openroad_stage,flow/sta.tcl,$(1)_sta)
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_REPAIR="$(5)" ECO_ANTENNA_ROUNDS=$(6) \
+	  $(call openroad_stage,flow/eco.tcl,$(2))
+endef
+
+$(FLOW_BUILD)/7_6_eco.odb: $(FLOW_BUILD)/7_eco.key $(FLOW_BUILD)/7_3_route.odb flow/sta.tcl
+	rm -f $(FLOW_BUILD)/7_3_route*.spef $(FLOW_BUILD)/7_5_eco_*.spef
+	$(call eco_pass,7_3_route,7_5_eco_setup,func,slow,design setup hold,0)
+	$(call eco_pass,7_5_eco_setup,7_5_eco_shift_slow,shift,slow,hold,0)
+	$(call eco_pass,7_5_eco_shift_slow,7_5_eco_func_fast,func,fast,hold,0)
+	$(call eco_pass,7_5_eco_func_fast,7_5_eco_shift_fast,shift,fast,hold,0)
+	$(call eco_pass,7_5_eco_shift_fast,7_6_eco,func,slow,design setup hold,3)
 
 # timing of the final database, one corner and mode a session
 $(FLOW_BUILD)/7_7_sta.log: $(FLOW_BUILD)/7_6_eco.odb flow/sta.tcl
-	rm -f $(FLOW_BUILD)/7_6_eco.spef
+	rm -f $(FLOW_BUILD)/7_6_eco*.spef
 	STA_MODE=func STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_slow)
 	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_fast)
 	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_slow)
@@ -64,6 +73,15 @@ clock-report-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 	fi
 	@grep "FAIL RXCLK" $(FLOW_BUILD)/clock_report_fault.log || \
 	  { echo "clock_report failed for another reason"; tail -5 $(FLOW_BUILD)/clock_report_fault.log; exit 1; }
+
+# The typical-corner report must reject clock pins held to 40 ps of slew.
+clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
+	@if CLOCK_SLEW=40 CORNER=typ ODB=$(FLOW_BUILD)/6_3_cts_shift.odb \
+	    $(OPENROAD) scripts/clock_report.tcl > $(FLOW_BUILD)/clock_slew_fault.log 2>&1; then \
+	  echo "clock_report passed a clock-pin slew limit of 40 ps"; exit 1; \
+	fi
+	@grep "FAIL slew" $(FLOW_BUILD)/clock_slew_fault.log || \
+	  { echo "clock_report failed for another reason"; tail -5 $(FLOW_BUILD)/clock_slew_fault.log; exit 1; }
 
 # sign-off
 # signoff judges the final database and GDS. The project's own reports then
@@ -98,6 +116,7 @@ signoff-run: $(FLOW_BUILD)/8_pamir.gds
 clock-report-final:
 	CORNER=slow ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/clock_report.tcl
 	CORNER=fast ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OPENROAD) scripts/clock_report.tcl
+	CORNER=typ ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef $(OPENROAD) scripts/clock_report.tcl
 
 lane-report:
 	CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/lane_report.tcl
@@ -151,7 +170,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 .PHONY: own-faults $(OWN_FAULTS)
 
-own-faults: clock-report-fault $(OWN_FAULTS) views-fault
+own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault
 
 lane-report-fault:
 	@if LANE_LIMITS="tx 0.0" CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
@@ -215,3 +234,11 @@ views-fault: $(VIEWS)/check.log
 	  echo "check_views passed a truncated timing model"; exit 1; fi
 	@grep "FAIL pamir_chip_slow.lib" $(FLOW_BUILD)/views_fault.log || \
 	  { echo "check_views failed for another reason"; tail -5 $(FLOW_BUILD)/views_fault.log; exit 1; }
+
+.PHONY: picture-routed
+
+# layout picture of the routed chip and its clock nets, for the README
+picture-routed: $(FLOW_BUILD)/8_pamir.odb scripts/routed_picture.tcl
+	mkdir -p build/picture
+	QT_QPA_PLATFORM=offscreen ODB=$(FLOW_BUILD)/8_pamir.odb PNG=doc/images/routed.png \
+	  $(OPENROAD) -gui scripts/routed_picture.tcl > build/picture/routed.log 2>&1 || { tail -20 build/picture/routed.log; exit 1; }

@@ -4,7 +4,8 @@ source flow/common.tcl
 # The tree is built in the first pass, at the slow corner in functional
 # mode. Later passes repair hold at one corner and mode each, because a
 # session with two corners gives the divided clock the slow latency at the
-# fast corner too.
+# fast corner too. The check pass only runs the leaf checks on the tree in
+# CTS_ODB.
 set pass tree
 if {[info exists ::env(CTS_PASS)]} {
   set pass $::env(CTS_PASS)
@@ -27,6 +28,10 @@ switch $pass {
     set mode shift
     set input $build_dir/6_2_cts_fast.odb
     set output 6_3_cts_shift
+  }
+  check {
+    set corner slow
+    set input $::env(CTS_ODB)
   }
   default {
     error "unknown CTS_PASS $pass"
@@ -337,6 +342,335 @@ proc split_clock_fanout {limit} {
   }
   global_connect
   puts "clock buffer twins: $twins"
+  return $twins
+}
+
+# loads on a clock net
+# A load is a tree cell (buffer, inverter, clock gate or test mux) when it
+# drives a net of its own. An inverter with a floating output is a dummy load
+# that the builder adds for balance. Pads are left out.
+proc load_kind {iterm} {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_IOPad* $master]} {
+    return pad
+  }
+  set tree [regexp {^sg13g2_(buf|inv|slgcp|lgcp)} $master]
+  if {[string match sg13g2_mux2* $master] && [string match {*u_clock_reset*_mux*} [$inst getName]]} {
+    set tree 1
+  }
+  if {!$tree} {
+    return sink
+  }
+  foreach output [$inst getITerms] {
+    if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+      return buffer
+    }
+  }
+  return dummy
+}
+
+proc net_loads {net kind} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [load_kind $iterm] eq $kind} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc fanout {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+
+# half-perimeter of a net and its longest driver-to-sink distance, in um
+proc leaf_extent {net {extra ""}} {
+  lassign [pin_xy [net_driver $net]] driver_x driver_y
+  set xs [list $driver_x]
+  set ys [list $driver_y]
+  set far 0
+  foreach iterm [concat [net_loads $net sink] $extra] {
+    lassign [pin_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  set hpwl [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [ord::dbu_to_microns $hpwl] [ord::dbu_to_microns $far]]
+}
+
+# net at the top of a branch, above which the driver is no buffer
+proc branch_root {net} {
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set input [[[$driver getInst] findITerm A] getNet]
+    if {$input eq "NULL"} {
+      return $net
+    }
+    set net $input
+  }
+}
+
+# sinks split in halves across the longer side until each group has at
+# most eight sinks within the given half-perimeter
+proc split_group {members span} {
+  set xs {}
+  set ys {}
+  foreach member $members {
+    lappend xs [lindex $member 0]
+    lappend ys [lindex $member 1]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $members] == 1 || ([llength $members] <= 8 && [ord::dbu_to_microns [expr {$width + $height}]] <= $span)} {
+    return [list $members]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $members]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_group [lrange $sorted 0 [expr {$half - 1}]] $span] \
+    [split_group [lrange $sorted $half end] $span]]
+}
+
+proc centroid {members} {
+  set sum_x 0
+  set sum_y 0
+  foreach member $members {
+    incr sum_x [lindex $member 0]
+    incr sum_y [lindex $member 1]
+  }
+  return [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+}
+
+# a new leaf buffer on a clock net, at the centroid of the sinks it takes
+proc add_leaf_buffer {master input members} {
+  set block [ord::get_db_block]
+  incr ::leaf_buffers
+  set buffer [odb::dbInst_create $block $master "clkleaf_$::leaf_buffers"]
+  set output [odb::dbNet_create $block "clknet_leaf_repair_$::leaf_buffers"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  foreach member $members {
+    set iterm [lindex $member 2]
+    $iterm disconnect
+    $iterm connect $output
+  }
+  lassign [centroid $members] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc sink_members {iterms} {
+  set members {}
+  foreach iterm $iterms {
+    lassign [pin_xy $iterm] x y
+    lappend members [list $x $y $iterm]
+  }
+  return $members
+}
+
+proc pin_arrival {iterm} {
+  return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
+}
+
+# sinks off the branch nets
+# A sink on a net that also drives clock buffers switches a buffer level
+# early and sees the slew of the whole branch wire. It joins the nearest
+# leaf of the same branch that has room, lies within the leaf bound and
+# switches within 0.1 ns of the leaf buffers on its own net. Sinks that find
+# no such leaf get leaf buffers of their own on the branch net.
+proc clear_branch_nets {far_limit span} {
+  set block [ord::get_db_block]
+  set moved 0
+  set leaves_of [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
+      continue
+    }
+    set buffers [net_loads $net buffer]
+    set sinks [net_loads $net sink]
+    if {[llength $buffers] == 0 || [llength $sinks] == 0} {
+      continue
+    }
+    set root [branch_root $net]
+    if {![dict exists $leaves_of $root]} {
+      set leaves {}
+      foreach candidate [branch_nets $root] {
+        if {[llength [net_loads $candidate buffer]] == 0 && [string match sg13g2_buf* [[[[net_driver $candidate] getInst] getMaster] getName]]} {
+          lappend leaves $candidate
+        }
+      }
+      dict set leaves_of $root $leaves
+    }
+    set target 0.0
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    foreach buffer $buffers {
+      foreach iterm [[$buffer getInst] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set target [expr {$target + [pin_arrival $iterm]}]
+        }
+      }
+      if {[string match sg13g2_buf* [[[$buffer getInst] getMaster] getName]]} {
+        set master [[$buffer getInst] getMaster]
+      }
+    }
+    set target [expr {$target / [llength $buffers]}]
+    set left {}
+    foreach sink $sinks {
+      lassign [pin_xy $sink] x y
+      set best ""
+      set best_distance $far_limit
+      foreach leaf [dict get $leaves_of $root] {
+        if {[fanout $leaf] >= 8} {
+          continue
+        }
+        set driver [net_driver $leaf]
+        lassign [pin_xy $driver] driver_x driver_y
+        set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+        if {$distance > $best_distance || abs([pin_arrival $driver] - $target) > 0.1} {
+          continue
+        }
+        if {[lindex [leaf_extent $leaf $sink] 0] > $span} {
+          continue
+        }
+        set best $leaf
+        set best_distance $distance
+      }
+      if {$best eq ""} {
+        lappend left $sink
+        continue
+      }
+      puts "[pin_name $sink] from branch [$net getName] to leaf [$best getName], [format %.0f $best_distance] um"
+      $sink disconnect
+      $sink connect $best
+      incr moved
+    }
+    if {[llength $left] > 0} {
+      foreach group [split_group [sink_members $left] $span] {
+        set buffer [add_leaf_buffer $master $net $group]
+        puts "[llength $group] sinks from branch [$net getName] to new leaf buffer [$buffer getName]"
+      }
+    }
+  }
+  puts "sinks moved from branch nets to leaves: $moved"
+}
+
+# long leaf nets
+# A leaf whose sinks lie beyond the bound is split into groups, each driven
+# by a twin of the leaf buffer at the centroid of its sinks, on the input net
+# of the leaf buffer, so that the long wire becomes a branch wire into one
+# buffer pin. The dummy loads of a split leaf are removed.
+proc split_long_leaves {far_limit hpwl_limit span} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
+      continue
+    }
+    if {[llength [net_loads $net buffer]] > 0 || [llength [net_loads $net sink]] == 0} {
+      continue
+    }
+    lassign [leaf_extent $net] hpwl far
+    if {$hpwl <= $hpwl_limit && $far <= $far_limit} {
+      continue
+    }
+    set driver [[net_driver $net] getInst]
+    set groups [split_group [sink_members [net_loads $net sink]] $span]
+    if {[string match sg13g2_buf* [[$driver getMaster] getName]]} {
+      foreach dummy [net_loads $net dummy] {
+        odb::dbInst_destroy [$dummy getInst]
+      }
+      set input [[$driver findITerm A] getNet]
+      lassign [centroid [lindex $groups 0]] x y
+      $driver setLocation $x $y
+      set groups [lrange $groups 1 end]
+      set master [$driver getMaster]
+    } else {
+      set input $net
+      set master [[ord::get_db] findMaster sg13g2_buf_16]
+    }
+    foreach group $groups {
+      add_leaf_buffer $master $input $group
+    }
+    puts [format "leaf %s split, %.0f um half-perimeter, %.0f um to the farthest sink" [$net getName] $hpwl $far]
+    incr split
+  }
+  puts "long leaves split: $split"
+}
+
+# clock buffers whose loads have all moved away, from the leaves up
+proc remove_idle_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set found 1
+  while {$found} {
+    set found 0
+    foreach inst [$block getInsts] {
+      set net [output_net $inst]
+      if {$net eq "" || [fanout $net] > 0 || ![string match sg13g2_buf* [[$inst getMaster] getName]]} {
+        continue
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr removed
+      set found 1
+    }
+  }
+  puts "idle clock buffers removed: $removed"
+}
+
+# leaf structure
+# Every sink must sit on a leaf net, and every leaf stays within the bound
+# and every clock net within the fanout limit of 8.
+proc check_leaves {far_limit hpwl_limit} {
+  set block [ord::get_db_block]
+  set faults 0
+  set longest 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [net_driver $net] eq ""} {
+      continue
+    }
+    set sinks [net_loads $net sink]
+    if {[fanout $net] > 8} {
+      puts "FAIL clock net [$net getName] drives [fanout $net] pins"
+      incr faults
+    }
+    if {[llength $sinks] == 0} {
+      continue
+    }
+    if {[llength [net_loads $net buffer]] > 0} {
+      foreach sink $sinks {
+        puts "FAIL sink [pin_name $sink] on branch net [$net getName]"
+        incr faults
+      }
+      continue
+    }
+    lassign [leaf_extent $net] hpwl far
+    set longest [expr {max($longest, $hpwl)}]
+    if {$hpwl > $hpwl_limit || $far > $far_limit} {
+      puts [format "FAIL leaf %s: %.0f um half-perimeter, %.0f um to the farthest sink" [$net getName] $hpwl $far]
+      incr faults
+    }
+  }
+  puts [format "clock leaves: longest half-perimeter %.0f um, %d faults" $longest $faults]
+  return $faults
 }
 
 read_libraries $corner
@@ -344,6 +678,26 @@ read_db $input
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
+
+# leaf bound in um
+# The clock wire estimate of 2.49 ohm and 0.145 fF per um gives a leaf wire
+# of length L an Elmore delay of 0.18 fs times L squared, 4 ps at 150 um and
+# 180 ps at the 1 mm of the worst leaf the builder left. Sinks of a new leaf
+# are grouped within a half-perimeter of 120 um, and after legalization a
+# leaf may reach 150 um from its buffer and 200 um in half-perimeter. Eight
+# sinks so placed on an sg13g2_buf_16 stay well under the clock-pin slew
+# limit of 150 ps, which holds at the typical corner.
+set leaf_span 120.0
+set leaf_far 150.0
+set leaf_hpwl 200.0
+if {$pass eq "check"} {
+  if {[check_leaves $leaf_far $leaf_hpwl] > 0} {
+    puts "clock tree check failed on $input"
+    exit 1
+  }
+  puts "clock tree check passed on $input"
+  exit 0
+}
 
 if {$pass eq "tree"} {
   read_sdc constraints/pamir_$mode.sdc
@@ -534,11 +888,60 @@ if {$pass eq "tree"} {
   }
   estimate_parasitics -placement
 
+  # leaf nets
+  # The builder hangs some sinks on branch nets and leaves some leaf buffers
+  # far from their sinks, up to 1.3 mm on the DCLK tree. Both are put right
+  # first, since the new leaf buffers add load to the nets above them.
+  set ::leaf_buffers 0
+  clear_branch_nets $leaf_far $leaf_span
+  split_long_leaves $leaf_far $leaf_hpwl $leaf_span
+  global_connect
+  puts "leaf buffers added: $::leaf_buffers"
+
+  # TX launch leaves by lane
+  # The launch flops line 1.1 mm of the east edge. Once their long leaves are
+  # split, the two lanes hang on branches of different length, which put lane
+  # B 0.26 ns behind lane A and the regenerator. The leaf buffers of each lane
+  # move to a net of their own, driven from the middle of the lane, and both
+  # lane nets hang on the net that fed the branches they replace. The
+  # regenerator select goes with lane A, whose leaf it shares.
+  set select_branch [[[[net_driver [$select_pin getNet]] getInst] findITerm A] getNet]
+  set launch_root [[[[net_driver $select_branch] getInst] findITerm A] getNet]
+  set launch_master [[[net_driver $select_branch] getInst] getMaster]
+  set lane_drivers [dict create a [list [[net_driver [$select_pin getNet]] getInst]] b {}]
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_core\\/u_tx_output\\/launch_([ab])_} [$inst getName] -> lane]} {
+      dict lappend lane_drivers $lane [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+    }
+  }
+  set taken {}
+  foreach lane {a b} {
+    set members {}
+    foreach driver [lsort -unique [dict get $lane_drivers $lane]] {
+      if {[lsearch -exact $taken $driver] >= 0} {
+        continue
+      }
+      lappend taken $driver
+      lassign [pin_xy [$driver findITerm A]] x y
+      lappend members [list $x $y [$driver findITerm A]]
+    }
+    set spine [add_leaf_buffer $launch_master $launch_root $members]
+    puts "TX lane $lane: [llength $members] leaf buffers on [$spine getName]"
+  }
+  remove_idle_buffers
+  estimate_parasitics -placement
+
   # clock fanout
   # The builder leaves some small gated branches on one buffer with more than
-  # eight sinks. Their sinks are shared out over twins of that buffer on the
-  # same input net, so that the branch keeps its depth.
-  split_clock_fanout 8
+  # eight sinks, and the new leaf buffers overload some branch nets. Their
+  # loads are shared out over twins of the driver on the same input net, so
+  # that the branch keeps its depth. Twins load the net above in turn, so
+  # the step repeats until no net is over the limit.
+  for {set round 1} {$round <= 4} {incr round} {
+    if {[split_clock_fanout 8] == 0} {
+      break
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
 
@@ -546,7 +949,8 @@ if {$pass eq "tree"} {
   # The tree builder hangs some leaf buffers on a tap across the die, up to a
   # millimetre away. Each buffer more than 300 um from its driver is moved to
   # the nearest net of the same branch whose driver switches no later, and
-  # never across a clock gate.
+  # never across a clock gate. The ungated RXCLK and DCLK trees start at
+  # their test muxes.
   set gate_outputs {}
   foreach inst [$block getInsts] {
     if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
@@ -556,11 +960,14 @@ if {$pass eq "tree"} {
       }
     }
   }
+  set rx_root [[[find_cell {*u_rx_mux*}] findITerm X] getNet]
+  set dec_root [[[find_cell {*u_dec_mux*}] findITerm X] getNet]
   set moved 0
-  foreach root [concat [list $pad_net] $gate_outputs] {
+  foreach root [concat [list $pad_net $rx_root $dec_root] $gate_outputs] {
     incr moved [rehang_leaves $root 300.0]
   }
   puts "leaf buffers moved nearer: $moved"
+  remove_idle_buffers
   estimate_parasitics -placement
 
   # skew by clock
@@ -569,8 +976,6 @@ if {$pass eq "tree"} {
   # whose sinks are all early gets one more buffer of its driver's size, from
   # the root down, until the sinks lie within the window below the latest
   # one. The windows leave room for routed wires under the skew limits.
-  set rx_root [[[find_cell {*u_rx_mux*}] findITerm X] getNet]
-  set dec_root [[[find_cell {*u_dec_mux*}] findITerm X] getNet]
   foreach {clock_name root window} [list CORE_CLK $pad_net 0.40 RXCLK $rx_root 0.30 DCLK $dec_root 0.30] {
     balance_clock $clock_name $root $window
   }
@@ -591,6 +996,12 @@ if {$pass eq "tree"} {
   repair_timing -setup -setup_margin 0.1 -repair_tns 100
 }
 repair_timing -hold -hold_margin 0.1
+
+# A round can stop with RSZ-0064 on a few endpoints where the read mux of
+# the LLR FIFO feeds the TX launch flops, and a further round mends them.
+for {set round 2} {$round <= 3 && [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0.0} {incr round} {
+  repair_timing -hold -hold_margin 0.1
+}
 detailed_placement
 check_placement
 estimate_parasitics -placement
@@ -599,4 +1010,7 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+if {[check_leaves $leaf_far $leaf_hpwl] > 0} {
+  error "clock leaves out of bounds"
+}
 save_stage $output

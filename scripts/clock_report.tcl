@@ -24,11 +24,32 @@ if {[info exists ::env(CLOCK_LIMITS)]} {
   }
 }
 
+# Clock-pin slew is limited at the typical corner only, which the flow's
+# library list does not carry, so its views are read here.
+set slew_limit 150.0
+if {[info exists ::env(CLOCK_SLEW)]} {
+  if {![string is double -strict $::env(CLOCK_SLEW)] || $::env(CLOCK_SLEW) > $slew_limit} {
+    error "CLOCK_SLEW may only tighten the clock-pin slew limit of $slew_limit ps"
+  }
+  set slew_limit $::env(CLOCK_SLEW)
+}
+
 set corner slow
 if {[info exists ::env(CORNER)]} {
   set corner $::env(CORNER)
 }
-read_libraries $corner
+if {$corner eq "typ"} {
+  define_corners typ
+  read_liberty -corner typ $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+  read_liberty -corner typ $platform_dir/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+  foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+    read_liberty -corner typ $sram_dir/lib/${sram}_typ_1p20V_25C.lib
+  }
+} elseif {$corner in {slow fast}} {
+  read_libraries $corner
+} else {
+  error "CORNER must be slow, typ or fast, not $corner"
+}
 read_db $::env(ODB)
 set ::clock_tree_built 1
 read_sdc constraints/pamir_func.sdc
@@ -127,6 +148,35 @@ foreach clock [lsort $clock_names] {
     }
   }
   puts [format "%-10s %6d %9.3f %9.3f %9.3f %7s" $clock [llength $pins] $earliest $latest $skew $result]
+}
+
+# clock-pin slew
+set worst_slew ""
+set worst_pin ""
+set over 0
+set pin_count 0
+foreach clock [dict keys $sinks] {
+  foreach pin [dict get $sinks $clock] {
+    set slew [expr {1000.0 * max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    incr pin_count
+    if {$worst_slew eq "" || $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+    if {$corner eq "typ" && $slew > $slew_limit} {
+      puts [format "FAIL slew %.1f ps at %s, limit %.0f ps" $slew [get_full_name $pin] $slew_limit]
+      incr over
+    }
+  }
+}
+if {$worst_slew eq ""} {
+  puts "FAIL slew: no clock pins found"
+  incr failures
+} elseif {$corner eq "typ"} {
+  puts [format "clock-pin slew: worst %.1f ps at %s, %d of %d pins over %.0f ps" $worst_slew $worst_pin $over $pin_count $slew_limit]
+  incr failures $over
+} else {
+  puts [format "clock-pin slew: worst %.1f ps at %s over %d pins, not limited at this corner" $worst_slew $worst_pin $pin_count]
 }
 
 # every limited clock must have been measured
