@@ -1,60 +1,78 @@
 source flow/settings.tcl
 source flow/common.tcl
 
-# Hold repair on the routed database, one mode and corner a session. The
-# clock tree stage repairs hold at the fast corner only, so shift paths that
-# cross between domain trees can still miss at the slow corner, and routed
-# wires move the rest by a few tens of picoseconds. Parasitics are
-# extracted from the routed wires, new buffers are legalized beside their
-# nets, and only the nets that changed are routed again.
-set pass $::env(ECO_PASS)
-switch $pass {
-  shift_slow {
-    set input $build_dir/7_3_route.odb
-    set output 7_5_eco_shift_slow
-  }
-  func_fast {
-    set input $build_dir/7_5_eco_shift_slow.odb
-    set output 7_5_eco_func_fast
-  }
-  shift_fast {
-    set input $build_dir/7_5_eco_func_fast.odb
-    set output 7_6_eco
-  }
-  default {
-    error "unknown ECO_PASS $pass"
-  }
-}
-lassign [split $pass _] mode corners
+# Repair on the routed database, one mode and corner a session, on the
+# parasitics that sign-off uses: the slow corner with maximum RC for setup,
+# slew and capacitance, and each corner and mode for hold. New and resized
+# cells are legalized beside their nets and only the nets that changed are
+# routed again.
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set mode $::env(ECO_MODE)
+set corner $::env(ECO_CORNER)
+set repairs $::env(ECO_REPAIR)
 
-read_libraries $corners
-read_db $input
+read_libraries $corner
+read_db $build_dir/$input.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/pamir_$mode.sdc
 set_dont_use [get_lib_cells */sg13g2_IOPad*]
+source $platform_dir/setRC.tcl
+
 # Parasitics come from a session of their own (flow/sta.tcl), because
 # extraction drops the router's patches from the database it reads.
-read_spef [file rootname $input].spef
+read_spef $build_dir/${input}_$corner.spef
+report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# cells, places and sizes before the repair
+# cells, places and sizes, and the pins of every net, before the repair
+remove_fillers
 proc footprint {inst} {
   return [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
 }
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [footprint $inst]
 }
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
 
-# Cells that were placed stay locked while the new buffers are legalized,
-# so that no routed neighbour moves or flips.
-remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0.05
+
+# repairs
+# The margins keep sign-off's figures clear of run-to-run noise: setup of at
+# least 0.05 ns at slow with maximum RC, and hold of at least 0.02 ns over
+# the hold uncertainty at every corner.
+if {"design" in $repairs} {
+  repair_design -slew_margin 10 -cap_margin 10
+}
+if {"setup" in $repairs} {
+  repair_timing -setup -setup_margin 0.08 -repair_tns 100
+}
+if {"hold" in $repairs} {
+  repair_timing -hold -hold_margin 0.05
+}
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Cells that were placed stay locked while new and resized cells are
+# legalized, so that no routed neighbour moves or flips.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -64,55 +82,89 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# nets of new and moved cells lose their wires
-set touched 0
+# Nets whose pins changed, or that reach a new, resized or moved cell, lose
+# their wires. Buffer removal and pin swaps change a net without changing
+# its cells.
+set changed 0
+set moved_cells [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [dict get $before $name] eq [footprint $inst]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr touched
-    }
+  incr changed
+  dict set moved_cells $name 1
+}
+set removed 0
+dict for {name footprint} $before {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
   }
 }
-puts "eco: $touched nets to route again"
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set reroute [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  if {!$reroute} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_cells [[$iterm getInst] getName]]} {
+        set reroute 1
+        break
+      }
+    }
+  }
+  set wire [$net getWire]
+  if {$reroute && $wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr touched
+  }
+}
+puts "eco $output: $changed cells new or changed, $removed removed, $touched nets to route again"
 global_route -end_incremental
 filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 global_connect
 check_placement
 
-detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
-
+# A pass that changed nothing keeps its routes. Antennas are repaired in
+# the last pass only, because each round routes the whole die again and
+# later passes reroute the same nets.
+set antenna_rounds 3
+if {[info exists ::env(ECO_ANTENNA_ROUNDS)]} {
+  set antenna_rounds $::env(ECO_ANTENNA_ROUNDS)
+}
+set routed 0
+if {$changed > 0 || $removed > 0 || $touched > 0} {
+  detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
+  set routed 1
+}
 set rounds 0
-while {[check_antennas] > 0 && $rounds < 3} {
+while {$rounds < $antenna_rounds && [check_antennas] > 0} {
   remove_fillers
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
   detailed_placement
   filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
   global_connect
   detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
+  set routed 1
   incr rounds
 }
 set antenna_nets [check_antennas]
 set markers 0
-set report [open $build_dir/${output}_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
+if {$routed} {
+  set report [open $build_dir/${output}_drc.rpt]
+  foreach line [split [read $report] "\n"] {
+    if {[string match "violation type:*" $line]} {
+      incr markers
+    }
   }
+  close $report
 }
-close $report
-puts "eco $pass: $markers DRC markers, $antenna_nets antenna nets"
+puts "eco $output: $markers DRC markers, $antenna_nets antenna nets after $rounds antenna rounds"
 save_stage $output
 
-if {$markers > 0 || $antenna_nets > 0} {
-  error "eco $pass left $markers DRC markers and $antenna_nets antenna nets"
+if {$markers > 0 || ($antenna_rounds > 0 && $antenna_nets > 0)} {
+  error "eco $output left $markers DRC markers and $antenna_nets antenna nets"
 }
