@@ -5,6 +5,7 @@ The architecture was reviewed against the requirements before design work began,
 Every finding below has a failing case that was shown, and the fix is in the Specification and Interface chapters.
 Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
+Rows DR-16 to DR-20 come from the closure of the second full run's sign-off and from the directed cases written for it.
 
 The last column gives the state of the covering test or run.
 A row names its state at the commit given, and a run that is still to come is marked as not run.
@@ -89,8 +90,8 @@ A row names its state at the commit given, and a run that is still to come is ma
      - A DEC frame that straddled a block swap passed the header check before the swap, and was then credited to a new burst that had reused its return-buffer slot.
      - high
      - Index, epoch and slot release are checked again at ``dec_last``. A released slot is reused only after the DEC side confirms the release.
-     - bench ``dec_frames`` (straddling frame), Murphi model of the slot protocol
-     - passes; the bench drops the straddling frame, and reuse of its slot during the frame is checked by the Murphi model only
+     - bench ``dec_frames`` (straddling and paused frames), Murphi model of the slot protocol
+     - passes (bench at commit e9181bc). A frame whose header passed before the swap pauses in mid-frame while the next block wants every slot. The first three bursts take slots 1 to 3, the fourth waits until the frame has ended and been dropped, and is then sent in slot 0, decoded and cancelled with its own bits, which a later combine over its replica checks.
    * - DR-13
      - Taking ``rx_q_sob`` as the start of a block lost the slot numbering. Pulses on consecutive slots restarted the block, and after an RX reset the writer took slot 4 as slot 0 and rotated every block that followed.
      - high
@@ -101,11 +102,41 @@ A row names its state at the commit given, and a run that is still to come is ma
      - After an RX reset the writer could overwrite the tail of a slot-7 replica while it was being combined or cancelled.
      - high
      - After an RX reset every replica that reaches into the filling block is ineligible until the swap, and the writer waits until the passes on the filling block have ended.
-     - bench ``reset_rx``, Murphi model of the store pipeline
-     - passes (bench and protocol models at commit 4e0624d)
+     - bench ``reset_rx``, Murphi model of the store pipeline, case ``late_cancel``
+     - partly met. The writer's wait passes (bench at commit e9181bc): an RX reset comes during a combine that reads its tail from the filling block, the writer is realigned to that slot while the combine still has about 90 symbols to read, and the LLRs match the tail as written before the reset. A decoded replica that reaches into the filling block is still cancelled after an RX reset, which DR-20 records.
    * - DR-15
      - A cancellation could start while an overlapping combine was half-way through its reads, so the LLRs depended on timing.
      - medium
      - The interlock is symmetric. A cancellation waits for the last read of an overlapping combine in flight, as a combine waits for an overlapping cancellation.
      - bench ``wrap``, Murphi model of the store pipeline
      - passes (bench and protocol models at commit 4e0624d)
+   * - DR-16
+     - The SPI inputs were timed from the rising edge of ``spi_sck`` with a 0 ns minimum, so hold repair saw 1.142 ns of miss on a path that the host launches half a period earlier.
+     - medium
+     - The host launches ``spi_cs_n`` and ``spi_mosi`` on the falling edge in mode 0, and the constraints count them from it. Interface, Pin timing gives the launch edges and the chip-select set-up and hold.
+     - ``signoff`` slack, hold items in func
+     - SPI input hold +48.86 ns (``spi_mosi``) and +0.42 ns (``spi_cs_n`` removal at the ``spi_miso`` flop) on the second full run's database, commit b55ef66; the full run is in Runs, Closure
+   * - DR-17
+     - The flow repaired setup on its nominal extraction, which read -0.028 ns where sign-off's maximum RC read -0.238 ns on 18 endpoints.
+     - high
+     - The routed database is extracted with sign-off's rules and capacitance scale, and the ECO repairs setup, slew and capacitance at slow with maximum RC and hold at every corner and mode on those parasitics.
+     - ``signoff`` slack and electrical, Runs, Closure
+     - the flow's extraction reads -0.238 ns on the second full run's routed database, as sign-off did; the full run is in Runs, Closure
+   * - DR-18
+     - The tree builder hung registers directly on branch nets up to 1.2 mm long, and left leaf buffers up to 1.3 mm from their sinks, so 15 clock pins saw up to 399.6 ps of slew at typical against 150 ps.
+     - high
+     - Registers sit on leaf nets only, and every leaf is held within 150 um of its buffer and 200 um of half-perimeter. The clock tree stage fails on a register left on a branch net.
+     - ``signoff`` clocks, ``scripts/clock_report.tcl`` at typical, Runs, Closure
+     - worst clock-pin slew 53.6 ps at typical with placement parasitics on the second full run's placed database, commit ea9e1aa; the full run is in Runs, Closure
+   * - DR-19
+     - The replica table lay under the SPI pads, so the nets between the flops in front of those pads and the SPI logic below it went round the table's west end. The ``spi_miso`` D net carried 150 fF and a 3.34 ns transition.
+     - medium
+     - The table lies east of the SPI and interrupt pads.
+     - ``signoff`` electrical, Runs, Closure
+     - not run on the routed design yet
+   * - DR-20
+     - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
+     - high
+     - A cancellation must also require its replica to be eligible, and an ineligible decoded entry must not hold up the other work of the block. This changes the frozen RTL and is not made.
+     - case ``late_cancel`` (``make bench-misses``), outside the sign-off bench
+     - open: fails on the frozen RTL at commit 227f054 (LLRs of entry 34, symbol 0). A scratch copy whose cancellation start also requires eligibility passes it and all twelve sign-off runs, but stops every combine of the block until the swap, so the fix needs a second change

@@ -333,14 +333,19 @@ Every channel opens onto the spine at the same distance from the root, so the ei
 The west and east bands, the replica table and the return-buffer read port get their own branches from the same root.
 The RX writer lies near the pad but is still fed from the spine root, so that it gets no early clock.
 
-The tree builder places the trunk and the balanced tree, and the clock tree stage then corrects them in four steps.
-A leaf buffer more than 300 um from its driver is moved to the nearest inner net of the same branch that switches no later, never across a clock gate.
+The tree builder places the trunk and the balanced tree, and the clock tree stage then corrects them in the following steps.
+Every register that the builder hung on a branch net (a net that also drives clock buffers) joins a leaf of the same branch with room, within 150 um and switching within 0.1 ns of the branch's buffers, or gets a leaf buffer of its own at the centroid of such sinks. A register on a branch net switches a buffer level early and sees the slew of the whole branch wire.
+A leaf whose sinks lie more than 150 um from its buffer, or spread over more than 200 um of half-perimeter, is split into groups of at most eight sinks within 120 um, each driven by a twin of the leaf buffer at the group's centroid. The clock wire estimate of 2.49 ohm and 0.145 fF per um gives such a leaf about 4 ps of wire delay, against 180 ps for the 1 mm leaves that the builder left.
+The leaf buffers of each TX lane hang on a net of their own, driven from the middle of the lane, so that both lanes and the regenerator see the same branch depth.
+A leaf buffer more than 300 um from its driver is moved to the nearest inner net of the same branch that switches no later, never across a clock gate, and buffers left without loads are removed.
 Each SRAM clock pin is driven by a twin of the nearest leaf buffer, on that buffer's input net, so the macro is clocked with its registers without loading their leaf.
 A clock buffer with more than eight sinks gets twins on its own input net.
 Finally every clock net whose sinks all arrive early gets one more buffer of its driver's size, from the root down, until the sinks of CORE_CLK lie within 0.40 ns of the latest and those of RXCLK and DCLK within 0.30 ns.
 The insertion that this leaves is above the budget below, about 3.3 ns at the slow corner (Runs, Clock balance), because the latest sinks are the ones on the longest leaf wires.
 
 The test clock muxes take ``core_clk`` from the trunk, not from a leaf, so that in shift mode each domain tree starts near the mean CORE_CLK arrival.
+The stage fails if a register is left on a branch net, a leaf is out of these bounds or a clock net drives more than eight pins.
+Clock nets other than the pad nets are routed with double width and double spacing on Metal3 to Metal5 (rule ``CLOCK_WIDE``), so that coupling and the spread between nominal and maximum RC stay small on the tree. TopMetal1 keeps its default rule, since its wires are 1.64 um wide already. The rule is applied at the start of routing, because timing repair in the clock tree stage stopped with ODB-0445 on a net that carried one.
 
 .. list-table::
    :header-rows: 1
@@ -517,6 +522,8 @@ The 5,184 flops give 432 flops a chain, about 22 us per load at 20 MHz.
 Sections on different clock trees are joined by lockup latches, because the trees keep their own insertion delays in shift mode.
 Each synchronizer's two stages stay next to each other on a chain, first stage then second.
 The soft resets of the register file are ignored in test mode, because their flops carry scan data in shift.
+With ``test_mode`` high and ``scan_en`` low the functional logic runs with CORE_CLK on every domain and every reset taken from ``rst_n``.
+The SCK side of the SPI target is not reset in test mode, so after a chip reset in test mode the core can take the last SPI command again. A chip reset in functional mode must follow test.
 
 .. list-table::
    :header-rows: 1
