@@ -115,25 +115,25 @@ A row names its state at the commit given, and a run that is still to come is ma
      - medium
      - The host launches ``spi_cs_n`` and ``spi_mosi`` on the falling edge in mode 0, and the constraints count them from it. Interface, Pin timing gives the launch edges and the chip-select set-up and hold.
      - ``signoff`` slack, hold items in func
-     - SPI input hold +48.86 ns (``spi_mosi``) and +0.42 ns (``spi_cs_n`` removal at the ``spi_miso`` flop) on the second full run's database, commit b55ef66; the full run is in Runs, Closure
+     - SPI input hold +48.86 ns (``spi_mosi``) and +0.42 ns (``spi_cs_n`` removal at the ``spi_miso`` flop) on the second full run's database, commit b55ef66; every hold item passes in the first closure run's sign-off (Runs, Closure)
    * - DR-17
      - The flow repaired setup on its nominal extraction, which read -0.028 ns where sign-off's maximum RC read -0.238 ns on 18 endpoints.
      - high
      - The routed database is extracted with sign-off's rules and capacitance scale, and the ECO repairs setup, slew and capacitance at slow with maximum RC and hold at every corner and mode on those parasitics.
      - ``signoff`` slack and electrical, Runs, Closure
-     - the flow's extraction reads -0.238 ns on the second full run's routed database, as sign-off did; the full run is in Runs, Closure
+     - the flow's extraction reads -0.238 ns on the second full run's routed database, as sign-off did. In the first closure run every setup, hold, slew and capacitance item passes, with setup +0.131 ns, and the flow's extraction read it within 4 ps (Runs, Closure)
    * - DR-18
      - The tree builder hung registers directly on branch nets up to 1.2 mm long, and left leaf buffers up to 1.3 mm from their sinks, so 15 clock pins saw up to 399.6 ps of slew at typical against 150 ps.
      - high
      - Registers sit on leaf nets only, and every leaf is held within 150 um of its buffer and 200 um of half-perimeter. The clock tree stage fails on a register left on a branch net.
      - ``signoff`` clocks, ``scripts/clock_report.tcl`` at typical, Runs, Closure
-     - worst clock-pin slew 53.6 ps at typical with placement parasitics on the second full run's placed database, commit ea9e1aa; the full run is in Runs, Closure
+     - worst clock-pin slew 53.6 ps at typical with placement parasitics on the second full run's placed database, commit ea9e1aa. Open: no run with the leaf-net step has reached sign-off, and the first closure run, whose tree predates it, had 18 pins up to 199.44 ps
    * - DR-19
      - The replica table lay under the SPI pads, so the nets between the flops in front of those pads and the SPI logic below it went round the table's west end. The ``spi_miso`` D net carried 150 fF and a 3.34 ns transition.
      - medium
      - The table lies east of the SPI and interrupt pads.
      - ``signoff`` electrical, Runs, Closure
-     - not run on the routed design yet
+     - passes: every electrical item passes in the first closure run's sign-off (Runs, Closure)
    * - DR-20
      - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
      - high

@@ -188,6 +188,22 @@ and SRAMs over the core.
      - 0
      - 0
      - 53%
+   * - :doc:`closure`, first run
+     - routed, ECO on sign-off's parasitics, sign-off
+     - +0.131
+     - 0
+     - +0.038
+     - 0
+     - 0
+     - 52.6%
+   * - :doc:`closure`, second run
+     - routed with the leaf-net tree, ECO stopped (DRT-0206)
+     - +0.140 (routed)
+     - 0
+     - +0.012 (routed)
+     - 0
+     - 0
+     - 52%
 
 .. toctree::
    :hidden:
@@ -208,3 +224,4 @@ and SRAMs over the core.
    full_first
    full_second
    rtl_freeze
+   closure

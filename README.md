@@ -4,13 +4,15 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,000 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/placed.png" width="360" alt="placed layout of the second full run: memory island of eight banks with the logic spine, replica table north, return buffer south, pad ring">
+<img src="doc/images/routed.png" width="450" alt="routed layout of the first closure run with every clock net drawn over the placed cells">
 
-The design is not signed off. `make signoff` has been run end to end from a clean clone (second full run, flow at commit 0c80f47, sign-off at c5ea1f1): the routed, filled and sealed GDS passes DRC, LVS, routing, antenna, IR drop, equivalence, RTL comparison, crossings and the bench on the final netlist, 23 checks in all, and fails on setup, hold, slew and clock-pin slew items that stand in `signoff/pending` (verdict SIGNOFF FAIL). RTL freeze is declared below.
+Routed layout of the first closure run ([closure runs](runs/closure.rst)) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
+
+The design is not signed off. The first closure run (flow of commit b832973 with the ECO stage of c22ba27, see [closure runs](runs/closure.rst)) was taken to a routed, filled and sealed GDS and through `make signoff`: 24 checks pass, every setup, hold, slew and capacitance item among them (setup +0.131 ns, hold +0.038 ns), with DRC, LVS, IR, routing, antenna, sdc, crossings and gatesim. Its verdict was SIGNOFF FAIL on clock-pin slew (its tree predates the leaf-net step), on mutants (its bench predates commit e9181bc) and on the figure record; its DCLK insertion also misses by 0.039 ns. The committed flow differs from that run in the clock tree stage, whose leaf-net step has not yet been run to sign-off (the second closure run stopped in the ECO with the clock routing rule, now off by default).
 
 ## Targets and results
 
-Figures come from the second full run ([second full run](runs/full_second.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
+Figures come from the first closure run ([closure runs](runs/closure.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -18,26 +20,26 @@ Figures come from the second full run ([second full run](runs/full_second.rst)) 
 | estimation to last write-back | at most 260 | 260 | bench `workload`, `FIGURE cancel_cycles` |
 | RX samples lost | 0 | 0 | bench `workload`, `FIGURE rx_dropped` |
 | testbench runs | all pass | 12 of 12 on RTL; on the synthesized and final netlists from three random starts and all ones | `signoff` bench, gatesim |
-| line and branch coverage | 90% | passes (3 of 3 items) | `signoff` coverage, also in CI |
-| mutants caught, all modules | 26 of 30 | 24 of 30 (open) | `signoff` mutants |
-| mutants caught, control logic | 14 of 20 | passes | `signoff` mutants |
+| line and branch coverage | 90% | 98.7% lines, 97.1% branches | `signoff --only coverage` at commit e9181bc, also in CI |
+| mutants caught, all modules | 26 of 30 | 27 of 30 | `signoff --only mutants` at commit e9181bc, also in CI (24 of 30 in the closure run's older bench) |
+| mutants caught, control logic | 14 of 20 | 19 of 20 | same |
+| directed cases outside the bench | pass | `late_cancel` fails on the frozen RTL (listed miss, DR-20) | `make bench-misses` |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
 | size | about 32,000 cells | 36,650 logic cells at first synthesis (ABC buffers apart) | [first synthesis](runs/synth_first.rst) |
-| core utilization | 53%, square | 53% after routing (52.97% by `scripts/utilization.tcl`); core 1,708.80 x 1,708.56 um, die 2,419 um | [second full run](runs/full_second.rst) |
-| scan | 12 chains, lockups, shift through every chain | 12 chains of 432 flops, 27 lockup latches, every bit out in order on the placed and the final netlist | `make check-chains scan-shift` in `make signoff`, and on the placed design in CI; [scan chains](runs/scan_chains.rst) |
-| routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; `signoff` routing and antenna pass | [second full run](runs/full_second.rst) |
+| core utilization | 53%, square | 52.61% by `scripts/utilization.tcl`; core 1,708.80 x 1,708.56 um, die 2,419 um | closure run |
+| scan | 12 chains, lockups, shift through every chain | 12 chains of 432 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift` in `make signoff`; [scan chains](runs/scan_chains.rst) |
+| routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; `signoff` routing and antenna pass | closure run |
 | LVS, IR drop | clean; 3% per rail | LVS passes (25 items); IR passes | `signoff` lvs, ir |
-| setup and hold | no negative slack in either mode at any corner | setup -0.238 ns (18 endpoints), `irq` output -2.577 ns, hold -1.142 ns on SPI inputs and -1.951 ns on shift side inputs (open) | `signoff --only` timing on the same database with the committed constraints |
-| power | reported | 53.7 mW on the bench workload at 8.68 ns | `signoff` power |
-| slew, capacitance | Liberty and SDC limits | 38 pins over slew, 5 over 300 fF at the slow corner (open) | `signoff` electrical |
-| clock-pin slew | 150 ps at typical | 399.6 ps at 15 of 5,211 pins (open) | `signoff` clocks |
-| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | CORE_CLK 2.98 ns and 0.627 ns slow (open), 1.41 and 0.32 fast; RXCLK 1.80 and 0.22; DCLK 2.71 and 0.16 | `scripts/clock_report.tcl` on the final database with sign-off's parasitics |
-| per-lane spread and TX skew | 0.4 ns per lane, 1.0 across RX, TX 0.8 ns, slow and fast | RX I 0.012, RX Q 0.013, DEC 0.048, across RX 0.013, TX 0.371 ns slow; 0.008, 0.009, 0.014, 0.011 and 0.394 ns fast | `scripts/lane_report.tcl`, same parasitics |
-| DC current density | technology LEF limits on the supply nets | worst 0.40 of the limit (Metal1 pin stub), 0.26 on TopMetal2 at the pads; pads' own current left out by `signoff` | `scripts/current_density.py` on sign-off's supply currents |
-| DRC | kit deck, no waiver | passes, density included (747 Pad.fR markers inside the kit's pad cells are not counted by `signoff`) | `signoff` drc |
+| setup and hold | no negative slack in either mode at any corner | setup +0.131 ns (slow, `tx_a_valid` to TXCLK), hold +0.038 ns (fast); every item passes | `signoff` slack; [excerpt](runs/excerpts/worst_paths_closure_first.txt) |
+| power | reported | 53.0 mW on the bench workload at 8.68 ns | `signoff` power |
+| slew, capacitance | Liberty and SDC limits | every item passes | `signoff` electrical |
+| clock-pin slew | 150 ps at typical | 199.44 ps at 18 of 5,211 pins (open); the committed tree stage gave 53.6 ps with placement parasitics, not yet routed to sign-off | `signoff` clocks |
+| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | CORE_CLK 2.688 and 0.447 ns, RXCLK 1.768 and 0.220 ns, DCLK 3.039 (open) and 0.227 ns, slow | `scripts/clock_report.tcl`; [excerpt](runs/excerpts/clocks_lanes_closure_first.txt) |
+| per-lane spread and TX skew | 0.4 ns per lane, 1.0 across RX, TX 0.8 ns, slow and fast | RX I 0.009, RX Q 0.006, DEC 0.069, across RX 0.014, TX 0.435 ns slow; TX 0.440 ns fast, every lane passes | `scripts/lane_report.tcl`; same excerpt |
+| DC current density | technology LEF limits on the supply nets | every segment and via within its limit | `scripts/current_density.py` on sign-off's supply currents |
+| DRC | kit deck, no waiver | passes, density included | `signoff` drc |
+| die area | at most 5,852,000 um2 | 5,851,561 um2 | `signoff` goals |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
-
-Figures of the own reports come from the sign-off run's parasitics on the second full run's database; `make signoff` ran the same reports after `signoff` and failed on `signoff` and the CORE_CLK skew only, and `make own-faults` saw each report fail on a bad input. Items that fail are in `signoff/pending` with their figures.
 
 ## RTL freeze
 
@@ -45,12 +47,12 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 
 ## Open items
 
-- Setup misses by up to 0.238 ns on 18 combiner and scheduler endpoints at the slow corner with sign-off's maximum RC, which OpenROAD's nominal extraction read as met; the flow repairs setup only on global-route parasitics.
-- `irq` misses its 20% budget against the pin edge by 2.577 ns: clock insertion and the output pad into 8 pF leave no room, and useful skew is not allowed on an interface flop.
-- The database was built with SPI, `irq` and shift side-port budgets counted from the mean clock arrival. The limits ask for the pin edge, and the constraints were changed after the run (commit 0c80f47 built it; the sdc check failed on the old budgets and passes on the new ones). Against the pin edge, four SPI input paths miss hold by up to 1.142 ns, and in shift `rx_i_valid`, `rx_q_sob` and the DEC pins miss hold by up to 1.951 ns. Delay cells that repair the shift paths also widen the functional lane spreads, so those lanes need equal delay on every pin or an earlier shift clock at their capture flops. The flow has not been rerun with the new constraints.
-- CORE_CLK skew is 0.627 ns at the slow corner against 0.6. The clock tree stage left 0.54 ns with placement parasitics, held there by a canceller register on a leaf that could not be lifted, and routing added the rest.
-- 38 pins break their slew limit and 5 their capacitance limit at the slow corner, and 15 clock pins exceed 150 ps at typical; slew and capacitance are not repaired after detailed routing.
-- Mutants: 24 of 30 caught in the all-modules draw (26 needed). Two survivors act only in test mode, one needs a rounding tie on a saturated sample, and three change nothing that an output shows.
+- Clock-pin slew at typical: 18 pins up to 199.44 ps on the first closure run. The committed tree stage puts every register on a leaf net and bounds the leaves (53.6 ps worst with placement parasitics, 42.2 ps on global-route parasitics), but no run with it has reached sign-off.
+- DCLK insertion 3.039 ns at slow against 3.0 on the first closure run; the leaf-net tree made it later (3.162 ns with placement parasitics), because the DEC reset synchronizers sit far from the DCLK tree.
+- The clock routing rule (`flow/clock_ndr.tcl`, double width and spacing on Metal3 to Metal5) routed clean, but the second ECO pass on that database stopped with DRT-0206 on clock nets, so it is applied only with `CLOCK_NDR=1`.
+- The committed flow (leaf-net tree, no routing rule) has not been run end to end; the figures above come from a clone whose flow combined two commits, and `runs/signoff.csv` still holds the second full run's figures.
+- Design review DR-20: after an RX reset a decoded replica that reaches into the filling block is still cancelled. Case `late_cancel` fails on the frozen RTL; a fix changes the scheduler and needs a second change so that the blocked entry does not stop the block's combines.
+- Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs (their launch clock is generated inside the chip); TX timing is in the lane report and the functional SDC.
 
 ## Layout of the repository
@@ -61,7 +63,7 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`) |
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, hold ECO, finish, views |
+| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
 | `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, utilization, current density, views, fill, layout picture |
 | `signoff/` | the `signoff` configuration, the locked limits and the open items |
 | `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review |
@@ -80,5 +82,5 @@ The test command is `make ci`, which `.ci/run` calls:
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, hold ECO, timing, finish), runs `signoff run signoff/pamir.toml`, and then the own reports (`clock-report-final`, `lane-report`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`.
+`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), runs `signoff run signoff/pamir.toml`, and then the own reports (`clock-report-final`, `lane-report`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-misses`, which runs the directed cases that the frozen RTL fails and is expected to fail.
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
