@@ -334,6 +334,7 @@ The west and east bands, the replica table and the return-buffer read port get t
 The RX writer lies near the pad but is still fed from the spine root, so that it gets no early clock.
 
 The tree builder places the trunk and the balanced tree, and the clock tree stage then corrects them in the following steps.
+A test clock mux whose output net spans more than 150 um drives it through a ``sg13g2_buf_16`` placed beside the mux. Driving the first DCLK branch wire itself, the mux took 0.83 ns at the slow corner and put the DEC flops over the 3.0 ns insertion limit.
 Every register that the builder hung on a branch net (a net that also drives clock buffers) joins a leaf of the same branch with room, within 150 um and switching within 0.1 ns of the branch's buffers, or gets a leaf buffer of its own at the centroid of such sinks. A register on a branch net switches a buffer level early and sees the slew of the whole branch wire.
 A leaf whose sinks lie more than 150 um from its buffer, or spread over more than 200 um of half-perimeter, is split into groups of at most eight sinks within 120 um, each driven by a twin of the leaf buffer at the group's centroid. The clock wire estimate of 2.49 ohm and 0.145 fF per um gives such a leaf about 4 ps of wire delay, against 180 ps for the 1 mm leaves that the builder left.
 The leaf buffers of each TX lane hang on a net of their own, driven from the middle of the lane, so that both lanes and the regenerator see the same branch depth.
@@ -345,7 +346,7 @@ The insertion that this leaves is above the budget below, about 3.3 ns at the sl
 
 The test clock muxes take ``core_clk`` from the trunk, not from a leaf, so that in shift mode each domain tree starts near the mean CORE_CLK arrival.
 The stage fails if a register is left on a branch net, a leaf is out of these bounds or a clock net drives more than eight pins.
-Clock nets other than the pad nets are routed with double width and double spacing on Metal3 to Metal5 (rule ``CLOCK_WIDE``), so that coupling and the spread between nominal and maximum RC stay small on the tree. TopMetal1 keeps its default rule, since its wires are 1.64 um wide already. The rule is applied at the start of routing, because timing repair in the clock tree stage stopped with ODB-0445 on a net that carried one.
+Clock nets are routed with the default rule. A rule of double width and double spacing on Metal3 to Metal5 (``CLOCK_WIDE`` in ``flow/clock_ndr.tcl``, applied at the start of routing with ``CLOCK_NDR=1``) routed clean, but the next routing ECO on that database stopped with DRT-0206 on clock nets, so it is left out of the sign-off flow.
 
 .. list-table::
    :header-rows: 1

@@ -490,6 +490,62 @@ proc pin_arrival {iterm} {
   return [get_property [get_pins [pin_name $iterm]] arrival_max_rise]
 }
 
+# a buffer after each test clock mux that drives a long net
+# The tree builder leaves the mux, a sg13g2_mux2_1 at the middle of its
+# sinks, driving the first branch wire itself: on the DCLK tree that took
+# 0.83 ns at slow and put the DEC flops over the 3.0 ns insertion limit. A
+# sg13g2_buf_16 beside the mux takes the mux's loads, so that the mux sees
+# only the buffer's input.
+proc buffer_mux_outputs {min_hpwl} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set added 0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_mux2* [[$inst getMaster] getName]] || ![string match {*u_clock_reset*_mux*} [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    lassign [$inst getLocation] x_low y_low
+    set x_high $x_low
+    set y_high $y_low
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      lassign [pin_xy $iterm] x y
+      set x_low [expr {min($x_low, $x)}]
+      set x_high [expr {max($x_high, $x)}]
+      set y_low [expr {min($y_low, $y)}]
+      set y_high [expr {max($y_high, $y)}]
+    }
+    set hpwl [ord::dbu_to_microns [expr {$x_high - $x_low + $y_high - $y_low}]]
+    if {$hpwl < $min_hpwl} {
+      puts "[$inst getName] drives [llength $loads] loads over [format %.0f $hpwl] um: no buffer"
+      continue
+    }
+    incr added
+    set buffer [odb::dbInst_create $block $master "clkbuf_mux_$added"]
+    set output [odb::dbNet_create $block "clknet_mux_$added"]
+    $output setSigType CLOCK
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "[$inst getName] drives [llength $loads] loads over [format %.0f $hpwl] um: [$buffer getName] takes them"
+  }
+  return $added
+}
+
 # sinks off the branch nets
 # A sink on a net that also drives clock buffers switches a buffer level
 # early and sees the slew of the whole branch wire. It joins the nearest
@@ -763,6 +819,8 @@ if {$pass eq "tree"} {
     -root_buf sg13g2_buf_16 \
     -apply_ndr none \
     -repair_clock_nets
+  buffer_mux_outputs 150.0
+  global_connect
 
   # The launch leaf with the fewest sinks takes the select, to keep the leaf
   # within the fanout limit.
