@@ -12,4 +12,5 @@ It stores the soft symbols of each random-access block, sends combined replicas 
    microarchitecture
    protocol_models
    integration
+   handoff
    design_review

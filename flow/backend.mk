@@ -90,7 +90,7 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 SIGNOFF_OUT := build/signoff/pamir
 SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
-OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views
+OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order
 
 .PHONY: signoff signoff-run $(OWN_REPORTS)
 
@@ -119,8 +119,10 @@ clock-report-final:
 	CORNER=typ ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/typ_1p20V_25C.spef $(OPENROAD) scripts/clock_report.tcl
 
 lane-report:
-	CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/lane_report.tcl
-	CORNER=fast MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OPENROAD) scripts/lane_report.tcl
+	CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef REPORT=build/handoff/lanes_slow.txt \
+	  $(OPENROAD) scripts/lane_report.tcl
+	CORNER=fast MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef REPORT=build/handoff/lanes_fast.txt \
+	  $(OPENROAD) scripts/lane_report.tcl
 
 utilization:
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
@@ -170,13 +172,14 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 .PHONY: own-faults $(OWN_FAULTS)
 
-own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault
+own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault
 
+# The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
 	@if LANE_LIMITS="tx 0.0" CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
-	    $(OPENROAD) scripts/lane_report.tcl > $(FLOW_BUILD)/lane_report_fault.log 2>&1; then \
+	    REPORT=$(FLOW_BUILD)/lane_report_fault.txt $(OPENROAD) scripts/lane_report.tcl > $(FLOW_BUILD)/lane_report_fault.log 2>&1; then \
 	  echo "lane_report passed a TX skew limit of 0 ns"; exit 1; fi
-	@grep "FAIL tx" $(FLOW_BUILD)/lane_report_fault.log || \
+	@grep "^FAIL tx" $(FLOW_BUILD)/lane_report_fault.txt && ! grep "^FAIL" $(FLOW_BUILD)/lane_report_fault.txt | grep -v "^FAIL tx" || \
 	  { echo "lane_report failed for another reason"; tail -5 $(FLOW_BUILD)/lane_report_fault.log; exit 1; }
 
 utilization-fault:
@@ -198,9 +201,9 @@ current-density-fault:
 # only. The views are read back before the target is complete.
 VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/pamir_chip,.lef .v _pg.v .gds _func.sdc _shift.sdc \
-  _slow.lib _fast.lib _slow.spef _fast.spef)
+  _slow.lib _fast.lib _slow.spef _fast.spef) $(VIEWS)/pamir_tx_outputs_slow.txt $(VIEWS)/pamir_tx_outputs_fast.txt
 
-.PHONY: views views-fault
+.PHONY: views views-fault views-tx-fault
 
 views: $(VIEWS)/check.log
 
@@ -234,6 +237,53 @@ views-fault: $(VIEWS)/check.log
 	  echo "check_views passed a truncated timing model"; exit 1; fi
 	@grep "FAIL pamir_chip_slow.lib" $(FLOW_BUILD)/views_fault.log || \
 	  { echo "check_views failed for another reason"; tail -5 $(FLOW_BUILD)/views_fault.log; exit 1; }
+
+# The check must reject a TX table that lacks a pin.
+views-tx-fault: $(VIEWS)/check.log
+	rm -rf build/views_tx_test
+	mkdir -p build/views_tx_test
+	ln -s $(addprefix $(CURDIR)/,$(VIEW_FILES)) build/views_tx_test/
+	rm build/views_tx_test/pamir_tx_outputs_slow.txt
+	grep -v '^tx_b_data\[3\] ' $(VIEWS)/pamir_tx_outputs_slow.txt > build/views_tx_test/pamir_tx_outputs_slow.txt
+	@if VIEW_DIR=build/views_tx_test VIEW_MODE=func $(OPENROAD) scripts/check_views.tcl \
+	    > $(FLOW_BUILD)/views_tx_fault.log 2>&1; then \
+	  echo "check_views passed a TX table without tx_b_data[3]"; exit 1; fi
+	@grep "FAIL pamir_tx_outputs_slow.txt: no row for tx_b_data\[3\]" $(FLOW_BUILD)/views_tx_fault.log || \
+	  { echo "check_views failed for another reason"; tail -5 $(FLOW_BUILD)/views_tx_fault.log; exit 1; }
+
+# hand-off
+# The pad order is checked against the pin list and the pad order of the
+# documents, the lanes against their budgets, and the checksums come last.
+HANDOFF := build/handoff
+
+.PHONY: handoff pad-order pad-order-fault
+
+handoff: views pad-order lane-report
+	VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) scripts/checksums.sh
+
+pad-order: $(FINAL_ODB)
+	PAD_ORDER_DIR=$(HANDOFF) ODB=$(FINAL_ODB) $(OPENROAD) scripts/pad_order.tcl
+
+# The check must reject a pin list that gives rst_n as an output and a pad
+# order with tx_clk and tx_b_sob swapped.
+pad-order-fault: $(FINAL_ODB)
+	mkdir -p build/pads
+	sed '/^   \* - ``rst_n``$$/,+1 s/^     - in$$/     - out/' doc/interface.rst > build/pads/interface_fault.rst
+	sed '/^   \* - 10$$/,+1 s/``tx_clk``/``tx_b_sob``/; /^   \* - 11$$/,+1 s/``tx_b_sob``/``tx_clk``/' \
+	  doc/integration.rst > build/pads/integration_fault.rst
+	@if cmp -s doc/interface.rst build/pads/interface_fault.rst || \
+	    cmp -s doc/integration.rst build/pads/integration_fault.rst; then \
+	  echo "a damaged copy is the same as its source"; exit 1; fi
+	@if PIN_LIST=build/pads/interface_fault.rst PAD_ORDER_DIR=build/pads/fault ODB=$(FINAL_ODB) \
+	    $(OPENROAD) scripts/pad_order.tcl > build/pads/pin_list_fault.log 2>&1; then \
+	  echo "pad_order passed a pin list with rst_n as an output"; exit 1; fi
+	@grep "FAIL rst_n is output in the pin list" build/pads/pin_list_fault.log || \
+	  { echo "pad_order failed for another reason"; tail -5 build/pads/pin_list_fault.log; exit 1; }
+	@if PAD_ORDER_LIST=build/pads/integration_fault.rst PAD_ORDER_DIR=build/pads/fault ODB=$(FINAL_ODB) \
+	    $(OPENROAD) scripts/pad_order.tcl > build/pads/pad_order_fault.log 2>&1; then \
+	  echo "pad_order passed a pad order with tx_clk and tx_b_sob swapped"; exit 1; fi
+	@grep "FAIL east side position 10" build/pads/pad_order_fault.log || \
+	  { echo "pad_order failed for another reason"; tail -5 build/pads/pad_order_fault.log; exit 1; }
 
 .PHONY: picture-routed
 

@@ -13,12 +13,12 @@ if {$mode ni {func shift}} {
   error "VIEW_MODE must be func or shift, not $mode"
 }
 set final_odb $build_dir/8_pamir.odb
-if {[info exists ::env(FINAL_ODB)]} {
-  set final_odb $::env(FINAL_ODB)
+if {[info exists ::env(ODB)]} {
+  set final_odb $::env(ODB)
 }
 set gds [file rootname $final_odb].gds
-if {[info exists ::env(FINAL_GDS)]} {
-  set gds $::env(FINAL_GDS)
+if {[info exists ::env(GDS)]} {
+  set gds $::env(GDS)
 }
 set spef $::env(SPEF)
 foreach input [list $final_odb $gds $spef] {
@@ -27,6 +27,9 @@ foreach input [list $final_odb $gds $spef] {
   }
 }
 set view_dir $build_dir/views
+if {[info exists ::env(VIEW_DIR)]} {
+  set view_dir $::env(VIEW_DIR)
+}
 file mkdir $view_dir
 
 read_libraries $corner
@@ -69,15 +72,93 @@ if {$corner eq "slow"} {
   file delete $constraints.$corner
 }
 
+# TX lane outputs
+# write_timing_model ties a clock-to-output arc only to a port on which the
+# launching clock is defined. TXCLK_DIV is defined on the test clock mux
+# inside the chip, so the model has no arcs for the TX data outputs. Defining
+# TXCLK_DIV on core_clk as well gives those arcs, but the model then drops
+# the insertion delay of core_clk, which carries two clocks, and writes the
+# rising edge of tx_clk as following a falling edge of core_clk. The TX
+# outputs are therefore tabled here, from core_clk and from tx_clk.
+if {$mode eq "func"} {
+  # RXCLK, DCLK and SCK share no period with CORE_CLK, and the warning
+  # repeats at every path search.
+  suppress_message STA 1010
+
+  set period [get_property [get_clocks CORE_CLK] period]
+  set clock_pin [get_pins u_pad_tx_clk/pad]
+  set clock_arrivals {}
+  foreach property {arrival_min_fall arrival_max_fall arrival_min_rise arrival_max_rise} {
+    set arrival [get_property $clock_pin $property]
+    if {![string is double -strict $arrival]} {
+      error "tx_clk has no $property"
+    }
+    lappend clock_arrivals $arrival
+  }
+  lassign $clock_arrivals fall_early fall_late rise_early rise_late
+
+  set rows {}
+  set data_ports [get_ports -quiet {tx_a_valid tx_a_data[*] tx_b_sob tx_b_data[*]}]
+  if {![llength $data_ports]} {
+    error "no TX data ports"
+  }
+  foreach port $data_ports {
+    set name [get_full_name $port]
+    set early {}
+    set late {}
+    foreach delay {min max} {
+      foreach edge {rise_to fall_to} {
+        set ends [find_timing_paths -from [get_clocks TXCLK_DIV] -$edge $port -path_delay $delay -unconstrained]
+        if {[llength $ends] != 1} {
+          error "$name: no $delay path from TXCLK_DIV ($edge)"
+        }
+        set arrival [get_property [lindex [get_property [lindex $ends 0] points] end] arrival]
+        if {$delay eq "min"} {
+          lappend early $arrival
+        } else {
+          lappend late $arrival
+        }
+      }
+    }
+    set core_min [tcl::mathfunc::min {*}$early]
+    set core_max [tcl::mathfunc::max {*}$late]
+    set clock_min [expr {$core_min - $fall_early}]
+    set clock_max [expr {$core_max - $fall_late}]
+    lappend rows [format "%-14s %-5s %8.3f %8.3f %8.3f %8.3f" $name any $core_min $core_max $clock_min $clock_max]
+  }
+  lappend rows [format "%-14s %-5s %8.3f %8.3f %8s %8s" tx_clk fall $fall_early $fall_late - -]
+  lappend rows [format "%-14s %-5s %8.3f %8.3f %8s %8s" tx_clk rise \
+    [expr {$rise_early - $period}] [expr {$rise_late - $period}] - -]
+
+  set table $view_dir/pamir_tx_outputs_$corner.txt
+  set file [open $table.tmp w]
+  puts $file "# flow/views.tcl, $design, $corner corner, functional mode"
+  puts $file "# Clock-to-output in ns at the pins, with the constraints' board load and derates."
+  puts $file "# core_clk: from the rising edge of core_clk on which TXCLK_DIV rises. The data and"
+  puts $file "# the falling edge of tx_clk follow that edge, and the rising edge of tx_clk follows the next."
+  puts $file "# tx_clk: from the falling edge of tx_clk, early minus early and late minus late."
+  puts $file [format "%-14s %-5s %8s %8s %8s %8s" pin edge core_min core_max tx_min tx_max]
+  foreach row [lsort -dictionary $rows] {
+    puts $file $row
+  }
+  close $file
+  finish $table
+}
+
 # timing model and parasitics
 # write_timing_model counts the driving cell of the clock ports into every
-# arc, so the model is written only from constraints that set none. The
-# model relates arcs to clock ports only, so the TX lane outputs, which
-# TXCLK_DIV launches from inside the chip, come out without arcs.
+# arc, so the model is written only from constraints that set none.
 if {$mode eq "func"} {
   if {$driving_cell} {
     error "constraints/pamir_func.sdc sets a driving cell, which write_timing_model would add to every arc"
   }
+
+  # TXCLK is defined on the tx_clk port itself, so the model would give
+  # tx_clk an arc related to tx_clk, which no reader can time from. The
+  # clock is removed from this session once the constraints and the TX
+  # table are written.
+  delete_clock [get_clocks TXCLK]
+
   write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib.tmp
   finish $view_dir/${design}_$corner.lib
   publish $spef $view_dir/${design}_$corner.spef

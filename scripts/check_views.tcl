@@ -166,6 +166,95 @@ foreach corner $corners {
   result [file tail $model] [expr {$pins eq $ports}] "[llength $pins] pins"
 }
 
+# TX lane outputs
+# The models have no clock-to-output arcs for the TX outputs, so the table
+# of each corner must give every TX port of the netlist, and tx_clk at both
+# edges.
+set tx_ports {}
+foreach port $ports {
+  if {[string match tx_* $port]} {
+    lappend tx_ports $port
+  }
+}
+set expected {}
+foreach port $tx_ports {
+  if {$port eq "tx_clk"} {
+    lappend expected "tx_clk fall" "tx_clk rise"
+  } else {
+    lappend expected "$port any"
+  }
+}
+foreach corner $corners {
+  set table $view_dir/pamir_tx_outputs_$corner.txt
+  if {![file exists $table]} {
+    result [file tail $table] 0 "missing"
+    continue
+  }
+  set file [open $table]
+  set lines [split [string trim [read $file]] "\n"]
+  close $file
+
+  set problems {}
+  if {![llength $tx_ports]} {
+    lappend problems "the netlist has no TX port"
+  }
+  if {![string match "# flow/views.tcl, $design, $corner corner*" [lindex $lines 0]]} {
+    lappend problems "first line does not name flow/views.tcl and the $corner corner"
+  }
+  set rows {}
+  foreach line $lines {
+    set fields [regexp -all -inline {\S+} $line]
+    if {![llength $fields] || [string index $line 0] eq "#" || [lindex $fields 0] eq "pin"} {
+      continue
+    }
+    if {[llength $fields] != 6} {
+      lappend problems "unparsed line: $line"
+      continue
+    }
+    lassign $fields pin edge core_min core_max clock_min clock_max
+    set key "$pin $edge"
+    if {$key in $rows} {
+      lappend problems "$key given twice"
+      continue
+    }
+    lappend rows $key
+    set pairs [list $core_min $core_max]
+    if {$pin ne "tx_clk"} {
+      lappend pairs $clock_min $clock_max
+    }
+    set numbers 1
+    foreach value $pairs {
+      if {![string is double -strict $value]} {
+        set numbers 0
+      }
+    }
+    if {!$numbers} {
+      lappend problems "$key: not a number"
+      continue
+    }
+    foreach {low high} $pairs {
+      if {$low > $high} {
+        lappend problems "$key: minimum above maximum"
+      }
+    }
+  }
+  foreach key $expected {
+    if {$key ni $rows} {
+      lappend problems "no row for $key"
+    }
+  }
+  foreach key $rows {
+    if {$key ni $expected} {
+      lappend problems "$key is no TX output of the netlist"
+    }
+  }
+  if {[llength $problems]} {
+    result [file tail $table] 0 [join [lrange $problems 0 4] "; "]
+  } else {
+    result [file tail $table] 1 "[llength $rows] rows for [llength $tx_ports] TX pins"
+  }
+}
+
 puts "$failures checks failed"
 if {$failures} {
   exit 1

@@ -1,0 +1,249 @@
+Hand-off
+========
+
+Pamir-SIC leaves the project as one routed chip, ``pamir_chip``, with its pad ring, seal ring and metal fill, on a die of IHP SG13G2.
+The receiving team gets the layout, the routed netlist, the constraints of both modes, the abstract and timing views, the parasitics, the pad order and the per-lane report, all written from the final database of one run.
+Figures in the delivered files belong to the run that made them, and none are restated here.
+
+Delivered files
+---------------
+
+Every file is built by ``make`` into the build folder and none is committed.
+The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that the last sign-off run extracted.
+What each view holds and leaves out is described in Integration, Hand-off views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 46 18
+
+   * - file
+     - content
+     - target
+   * - ``build/flow/views/pamir_chip.gds``
+     - layout of the chip with seal ring and metal fill
+     - ``views``
+   * - ``build/flow/views/pamir_chip.v``
+     - routed netlist without supply pins, physical-only cells left out
+     - ``views``
+   * - ``build/flow/views/pamir_chip_pg.v``
+     - routed netlist with supply pins and every cell, for LVS
+     - ``views``
+   * - ``build/flow/views/pamir_chip_func.sdc``
+     - constraints of the functional mode
+     - ``views``
+   * - ``build/flow/views/pamir_chip_shift.sdc``
+     - constraints of the scan shift mode
+     - ``views``
+   * - ``build/flow/views/pamir_chip.lef``
+     - abstract of the chip with its pad pins
+     - ``views``
+   * - ``build/flow/views/pamir_chip_slow.lib``
+     - timing model at the slow corner (1.08 V, 125 C)
+     - ``views``
+   * - ``build/flow/views/pamir_chip_fast.lib``
+     - timing model at the fast corner (1.32 V, -40 C)
+     - ``views``
+   * - ``build/flow/views/pamir_chip_slow.spef``
+     - parasitics at the slow corner, maximum RC
+     - ``views``
+   * - ``build/flow/views/pamir_chip_fast.spef``
+     - parasitics at the fast corner, minimum RC
+     - ``views``
+   * - ``build/flow/views/pamir_tx_outputs_slow.txt``
+     - clock-to-output of every TX pin from ``core_clk`` and from ``tx_clk`` at the slow corner
+     - ``views``
+   * - ``build/flow/views/pamir_tx_outputs_fast.txt``
+     - the same at the fast corner
+     - ``views``
+   * - ``build/handoff/pad_order.csv``
+     - pad order with pad and bond pad centres
+     - ``pad-order``
+   * - ``build/handoff/lanes_slow.txt``
+     - margin and skew of every lane at the slow corner
+     - ``lane-report``
+   * - ``build/handoff/lanes_fast.txt``
+     - margin and skew of every lane at the fast corner
+     - ``lane-report``
+   * - ``build/handoff/checksums.txt``
+     - SHA-256 of each file above
+     - ``handoff``
+
+The constraints are written by ``write_sdc`` in the session that reads the slow-corner parasitics.
+Port budgets that count from the mean clock arrival (``irq`` in both modes) therefore appear with a ``-reference_pin`` on a register of the routed netlist, and they hold only with that netlist.
+
+Building
+--------
+
+From a clean checkout the files are built in two steps:
+
+.. code-block:: sh
+
+   make signoff-run
+   make handoff
+
+``make signoff-run`` builds the final database through the whole flow and runs the sign-off, which extracts the parasitics that the views use.
+It exits non-zero unless the verdict is a pass.
+``make handoff`` needs only the parasitics that the sign-off extracted, and it can follow a run whose verdict was FAIL, as on the first closure run.
+``make handoff`` writes the views and reads each one back, writes and checks the pad order, runs the lane report at both corners, and writes the checksums last.
+It fails if any of these steps fails.
+
+Checksums
+---------
+
+``scripts/checksums.sh`` writes ``build/handoff/checksums.txt`` with one ``sha256sum`` line for each delivered file, the path relative to the root of the checkout.
+It fails, and writes nothing, if a file is missing or empty.
+The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
+
+Pins and pad order
+------------------
+
+The function and timing of each pin are given in Interface, Ports and Interface, Pin timing.
+``scripts/pad_order.tcl`` reads the pads from the final database and lists every signal and supply pad by side.
+Each side is numbered from its first corner counterclockwise round the die, so south runs west to east, east south to north, north east to west and west north to south.
+Note that the tables of Integration, Pad order count north and east from the other end.
+Corner cells and I/O fillers are counted but not listed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - column
+     - content
+   * - ``side``
+     - south, east, north or west
+   * - ``position``
+     - position on the side, from 1
+   * - ``instance``
+     - pad cell instance
+   * - ``signal``
+     - chip port, or supply net for a supply pad
+   * - ``direction``
+     - input, output or supply
+   * - ``cell``
+     - pad cell
+   * - ``x_um``, ``y_um``
+     - centre of the pad cell in die coordinates
+   * - ``bond_x_um``, ``bond_y_um``
+     - centre of the bond pad
+
+The script also writes the same list as a reStructuredText table (``build/handoff/pad_order.rst``).
+It then checks the pads against the pin table of Interface, Ports and against Integration, Pad order, and exits non-zero with a ``FAIL`` line for each of these:
+
+* a port of the pin table without a pad, or with several
+* a pad whose signal is not in the pin table, or a chip port without a pad
+* a direction or side that differs from the pin table
+* a side whose pads or pad cells differ in number or order from Integration, Pad order
+
+A file that is missing or a table line that it cannot read is a failure as well.
+``make pad-order-fault`` runs the check on a copy of the pin table with ``rst_n`` given as an output and on a copy of the pad order with ``tx_clk`` and ``tx_b_sob`` swapped, and passes only if both runs fail with the expected message.
+
+The table below is a generated copy, taken from the final database of the first closure run (Runs, Closure runs).
+It is replaced from the release run.
+
+.. include:: generated/pad_order.rst
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 18 36
+
+   * - clock
+     - pin
+     - period, functional
+     - period, shift
+     - relation
+   * - CORE_CLK
+     - ``core_clk``
+     - 8.68 ns
+     - 50 ns
+     - master
+   * - TXCLK_DIV
+     - none
+     - 17.36 ns
+     - CORE_CLK
+     - CORE_CLK divided by two inside the chip, clocks the TX launch flops
+   * - TXCLK
+     - ``tx_clk``
+     - 17.36 ns
+     - 50 ns
+     - TXCLK_DIV inverted and forwarded, so TX data change on its falling edge
+   * - RXCLK
+     - ``rx_clk``
+     - 17.36 ns
+     - CORE_CLK
+     - asynchronous
+   * - DCLK
+     - ``dclk``
+     - 16.0 ns or longer
+     - CORE_CLK
+     - asynchronous
+   * - SCK
+     - ``spi_sck``
+     - 100 ns or longer
+     - CORE_CLK
+     - asynchronous, stops between transfers
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - constraints
+   * - ``func``
+     - 0
+     - 0
+     - ``pamir_chip_func.sdc``
+   * - ``shift``
+     - 1
+     - 1
+     - ``pamir_chip_shift.sdc``
+
+In shift mode every domain clock is CORE_CLK through its test mux, so the inputs ``rx_clk``, ``dclk`` and ``spi_sck`` are not used.
+The clock structure and insertion limits are given in Specification, Clocks and clocking.
+
+Reset sequence
+--------------
+
+The chip is started in functional mode, with ``test_mode`` and ``scan_en`` low:
+
+#. ``rst_n`` is held low for at least 100 ns while ``core_clk``, ``rx_clk`` and ``dclk`` run.
+#. ``rst_n`` is released. Every domain leaves reset on its own clock, and ``tx_clk`` starts.
+#. SPI transfers may start at once. A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end.
+#. The host writes the control registers and sets ``CTRL.enable``, which lets the scheduler start work.
+
+After the release the RX writer is unaligned and takes the first ``rx_q_sob`` as slot ``RX_ALIGN.slot`` of block 0.
+The three soft resets in ``CTRL`` are asserted while their bit is 1 and need at least 1 us.
+What each reset clears, alone and together, is given in Interface, Clocks, modes and resets.
+
+Scan test
+---------
+
+The design is full scan with 12 chains, and only shift is specified.
+The tester holds ``test_mode`` and ``scan_en`` high and ``rst_n`` high, and clocks ``core_clk`` at 20 MHz.
+Chain ``k`` enters on ``rx_i_data[k]`` for ``k`` below 6 and on ``rx_q_data[k-6]`` otherwise, and leaves on ``tx_a_data[k]`` or ``tx_b_data[k-6]`` in the same way.
+Each rising edge of ``core_clk`` shifts every chain by one bit, and the chain lengths are given in Specification, Test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tester timing, from the rising edge of ``core_clk`` at its pin
+     - value
+   * - data inputs (``rx_i_*``, ``rx_q_*``, ``dec_*``, ``spi_cs_n``, ``spi_mosi``) driven
+     - 5.0 ns to 20.0 ns after the edge
+   * - scan outputs (``tx_a_data``, ``tx_b_data``) strobed
+     - 20.0 ns before the next edge, no hold
+
+Inputs that are not scan inputs are held steady during a load.
+A chip reset in functional mode must follow every test, because the SCK side of the SPI target is not reset in test mode.
+
+Registers
+---------
+
+The register map, the SPI protocol and the replica-table entry word are given in Interface, SPI and Interface, Registers.
+
+Open items
+----------
+
+The open items of the hand-off are listed in the status section of the README.
