@@ -13,4 +13,5 @@ It stores the soft symbols of each random-access block, sends combined replicas 
    protocol_models
    integration
    handoff
+   known_risks
    design_review

@@ -172,7 +172,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 .PHONY: own-faults $(OWN_FAULTS)
 
-own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault
+own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -284,6 +284,27 @@ pad-order-fault: $(FINAL_ODB)
 	  echo "pad_order passed a pad order with tx_clk and tx_b_sob swapped"; exit 1; fi
 	@grep "FAIL east side position 10" build/pads/pad_order_fault.log || \
 	  { echo "pad_order failed for another reason"; tail -5 build/pads/pad_order_fault.log; exit 1; }
+
+# known risks
+# SRAM insertion, interface flops, routing use and the write-back assertion,
+# at both corners even if the first fails
+.PHONY: known-risks known-risks-fault
+
+known-risks:
+	CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(OPENROAD) scripts/known_risks.tcl; \
+	  slow=$$?; \
+	  CORNER=fast MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef $(OPENROAD) scripts/known_risks.tcl; \
+	  fast=$$?; \
+	  test $$slow -eq 0 -a $$fast -eq 0
+
+# The report must reject SRAM clock pins held to a 1.0 ns insertion cap.
+known-risks-fault:
+	@if KNOWN_RISKS_SRAM_CAP=1.0 CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	    REPORT=$(FLOW_BUILD)/known_risks_fault.txt PICTURE=$(FLOW_BUILD)/known_risks_fault.png \
+	    $(OPENROAD) scripts/known_risks.tcl > $(FLOW_BUILD)/known_risks_fault.log 2>&1; then \
+	  echo "known_risks passed an SRAM insertion cap of 1.0 ns"; exit 1; fi
+	@grep "failures by part: a [1-9]" $(FLOW_BUILD)/known_risks_fault.log || \
+	  { echo "known_risks failed for another reason"; tail -5 $(FLOW_BUILD)/known_risks_fault.log; exit 1; }
 
 .PHONY: picture-routed
 
