@@ -346,14 +346,19 @@ module scheduler (
   reg         eligible;
   reg         entry_ready;
   reg         cancel_go;
+  reg         cancel_drop;
   reg         comb_go;
   reg         clash;
 
   wire can_cancel = enable && !cancel_run && cancel_cand_valid && cancel_room;
   wire can_combine = enable && comb_phase == 2'd0 && free_valid && comb_room && comb_cand_valid && !dec_reset;
 
-  wire cancel_ready = seq == S_DECIDE && eval_cancel && !swap && can_cancel && !clash
+  wire cancel_ready = seq == S_DECIDE && eval_cancel && !swap && can_cancel && eligible && !clash
                 && cancel_cand == eval_slot && slot_state[eval_slot] == HELD;
+
+  // a replica that lost eligibility to an rx reset stays ineligible until the swap, so its slot is released
+  // at once and the entry is left DECODED, to be counted as undecoded at the swap
+  wire cancel_skip = seq == S_DECIDE && eval_cancel && !swap && !eligible && slot_state[eval_slot] == HELD;
   wire comb_ready = seq == S_DECIDE && !eval_cancel && !swap && can_combine && eligible && !clash
               && slot_state[free_slot] == FREE && entry_ready;
 
@@ -420,6 +425,7 @@ module scheduler (
       eligible <= 1'b0;
       entry_ready <= 1'b0;
       cancel_go <= 1'b0;
+      cancel_drop <= 1'b0;
       comb_go <= 1'b0;
       clash <= 1'b0;
       eval_pair[0] <= 11'd0;
@@ -431,6 +437,7 @@ module scheduler (
     end else begin
       sched_rd <= 1'b0;
       cancel_go <= cancel_ready;
+      cancel_drop <= cancel_skip;
       comb_go <= comb_ready;
 
       case (seq)
@@ -481,10 +488,14 @@ module scheduler (
           cand_wrap <= eval_wrap[rep];
           cand_last <= rep == eval_count - 2'd1;
           entry_ready <= state_flat[3*{proc_block, eval_entry} +: 3] == PENDING && !hold_flat[{proc_block, eval_entry}];
-          eligible <= eval_count != 2'd0
-                   && (!eval_used[0] || (eval_full[0] && eval_tail[0] && (!eval_wrap[0] || tail_ok)))
-                   && (!eval_used[1] || (eval_full[1] && eval_tail[1] && (!eval_wrap[1] || tail_ok)))
-                   && (!eval_used[2] || (eval_full[2] && eval_tail[2] && (!eval_wrap[2] || tail_ok)));
+          if (eval_cancel) begin
+            eligible <= eval_full[rep] && eval_tail[rep] && (!eval_wrap[rep] || tail_ok);
+          end else begin
+            eligible <= eval_count != 2'd0
+                     && (!eval_used[0] || (eval_full[0] && eval_tail[0] && (!eval_wrap[0] || tail_ok)))
+                     && (!eval_used[1] || (eval_full[1] && eval_tail[1] && (!eval_wrap[1] || tail_ok)))
+                     && (!eval_used[2] || (eval_full[2] && eval_tail[2] && (!eval_wrap[2] || tail_ok)));
+          end
           seq <= S_CLASH;
         end
 
@@ -701,6 +712,8 @@ module scheduler (
                 finish_index <= cancel_entry;
                 slot_state[s] <= RELEASING;
               end
+            end else if (cancel_drop && eval_slot == s[1:0]) begin
+              slot_state[s] <= RELEASING;
             end
           end
           default: begin
@@ -738,7 +751,8 @@ module scheduler (
             end
           end
           HELD: begin
-            if (!dec_reset && (swap || (cancel_finish && cancel_slot == t[1:0] && cancel_last))) begin
+            if (!dec_reset && (swap || (cancel_finish && cancel_slot == t[1:0] && cancel_last)
+                               || (cancel_drop && eval_slot == t[1:0]))) begin
               release_toggle[t] <= ~release_toggle[t];
             end
           end
