@@ -15,7 +15,7 @@ module spi_slave (
 
   wire gclk;
   reg  [5:0]  bit_count;
-  reg  [30:0] shift;
+  reg  [31:0] shift;
   reg         is_read;
 
   // the clock runs only while selected
@@ -34,10 +34,10 @@ module spi_slave (
   always @(posedge gclk or negedge clear_n) begin
     if (!clear_n) begin
       bit_count <= 6'd0;
-      shift <= 31'd0;
+      shift <= 32'd0;
       is_read <= 1'b0;
     end else begin
-      shift <= {shift[29:0], spi_mosi};
+      shift <= {shift[30:0], spi_mosi};
       if (bit_count != 6'd48) begin
         bit_count <= bit_count + 6'd1;
       end
@@ -48,21 +48,24 @@ module spi_slave (
   end
 
   // command and write word, held for the core after spi_cs_n rises
-  always @(posedge gclk or negedge rst_sck_n) begin
+  // they load on the falling edge after the last bit, so spi_mosi meets only shift[0]
+  // no rising edge may follow the last bit, and spi_cs_n may rise just after this edge, so its clear
+  // of shift and bit_count is a hold path into these flops
+  always @(negedge gclk or negedge rst_sck_n) begin
     if (!rst_sck_n) begin
       rd_toggle <= 1'b0;
       wr_toggle <= 1'b0;
       addr <= 7'd0;
       wr_data <= 32'd0;
     end else begin
-      if (bit_count == 6'd7) begin
-        addr <= {shift[5:0], spi_mosi};
-        if (shift[6]) begin
+      if (bit_count == 6'd8) begin
+        addr <= shift[6:0];
+        if (shift[7]) begin
           rd_toggle <= ~rd_toggle;
         end
       end
-      if (bit_count == 6'd39 && !is_read) begin
-        wr_data <= {shift[30:0], spi_mosi};
+      if (bit_count == 6'd40 && !is_read) begin
+        wr_data <= shift;
         wr_toggle <= ~wr_toggle;
       end
     end
