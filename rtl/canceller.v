@@ -282,6 +282,27 @@ module canceller #(
     k_row_q <= tag_row[3*9 +: 9];
   end
 
+`ifndef SYNTHESIS
+  // write-back timing check
+  // K owns the group that C read from exactly five cycles later, so a write-back that comes late or early
+  // lands in the wrong bank.
+  reg [5:1] cancel_read_age;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cancel_read_age <= 5'd0;
+    end else begin
+      cancel_read_age <= {cancel_read_age[4:1], c_valid_q & step[REL_BITS]};
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (k_valid == cancel_read_age[5]) else $error("cancellation write-back is not five cycles after its read");
+    end
+  end
+`endif
+
   // stage 5: lane sums
   reg  [11:0] lane_sum_i;
   reg  [11:0] lane_sum_q;
