@@ -646,6 +646,16 @@ module scheduler (
   assign combine_active = comb_phase != 2'd0;
   assign cancel_active = cancel_run;
 
+  // a held slot is released after its last cancellation or when its entry is dropped
+  reg [3:0] held_release;
+  integer h;
+
+  always @(*) begin
+    for (h = 0; h < 4; h = h + 1) begin
+      held_release[h] = (cancel_finish && cancel_slot == h[1:0] && cancel_last) || (cancel_drop && eval_slot == h[1:0]);
+    end
+  end
+
   // slot states
   integer s;
   always @(posedge clk or negedge rst_n) begin
@@ -705,15 +715,17 @@ module scheduler (
           HELD: begin
             if (swap) begin
               slot_state[s] <= RELEASING;
-            end else if (cancel_finish && cancel_slot == s[1:0]) begin
-              slot_prog[s] <= slot_prog[s] + 2'd1;
-              if (cancel_last) begin
-                finish_en <= 1'b1;
-                finish_index <= cancel_entry;
+            end else begin
+              if (cancel_finish && cancel_slot == s[1:0]) begin
+                slot_prog[s] <= slot_prog[s] + 2'd1;
+                if (cancel_last) begin
+                  finish_en <= 1'b1;
+                  finish_index <= cancel_entry;
+                end
+              end
+              if (held_release[s]) begin
                 slot_state[s] <= RELEASING;
               end
-            end else if (cancel_drop && eval_slot == s[1:0]) begin
-              slot_state[s] <= RELEASING;
             end
           end
           default: begin
@@ -751,8 +763,7 @@ module scheduler (
             end
           end
           HELD: begin
-            if (!dec_reset && (swap || (cancel_finish && cancel_slot == t[1:0] && cancel_last)
-                               || (cancel_drop && eval_slot == t[1:0]))) begin
+            if (!dec_reset && (swap || held_release[t])) begin
               release_toggle[t] <= ~release_toggle[t];
             end
           end
