@@ -137,6 +137,6 @@ A row names its state at the commit given, and a run that is still to come is ma
    * - DR-20
      - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
      - high
-     - A cancellation must also require its replica to be eligible, and an ineligible decoded entry must not hold up the other work of the block. This changes the frozen RTL and is not made.
+     - A cancellation starts only when its replica is eligible. A decoded entry whose next replica is ineligible has its return-buffer slot released without cancellation and stays DECODED until the swap, which counts it as undecoded, so the block's other cancellations and combines go on.
      - case ``late_cancel`` (``make bench-misses``), outside the sign-off bench
-     - open: fails on the frozen RTL at commit 227f054 (LLRs of entry 34, symbol 0). A scratch copy whose cancellation start also requires eligibility passes it and all twelve sign-off runs, but stops every combine of the block until the swap, so the fix needs a second change
+     - passes at commit 9850ce5 (fix in commits 1177bc5 and 9850ce5), with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. It failed on the frozen RTL (LLRs of entry 34, symbol 0)

@@ -247,3 +247,16 @@ Each side takes the other's toggles through a ``sync_2ff``.
 On the core side the toggles and their synchronizer are reset by ``rst_dp_n`` and ``rst_dec_core_n`` together, because the DCLK side is reset by both.
 ``done`` changes two DCLK cycles after ``dec_last``, when the last word is in the macro, and a release of that slot is confirmed no earlier than two cycles later.
 A release that arrives during a frame whose header passed stops the frame's writes, and the confirmation waits for ``dec_last``, at which the frame is dropped.
+
+Scheduler
+~~~~~~~~~
+
+A cancellation starts only when the replica to be cancelled is eligible.
+A replica that an RX reset has made ineligible stays so until the swap, so when the scheduler finds one as the next replica of a decoded entry it releases the entry's return-buffer slot without cancelling, and the entry stays DECODED until the swap counts it in ``CNT_UNDECODED``.
+The block's other cancellations and combines go on meanwhile, and ``ENTRY`` still shows the slot that the entry held.
+
+SPI target
+~~~~~~~~~~
+
+``spi_mosi`` meets only the first flop of the shift register (``shift[0]``).
+The command (``addr``, ``rd_toggle``) and the write word (``wr_data``, ``wr_toggle``) are loaded from the shift register on the falling edge of ``spi_sck`` after the 8th and the 40th bit, which the host gives before ``spi_cs_n`` rises.
