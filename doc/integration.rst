@@ -261,8 +261,10 @@ The Makefile builds every view from a clean checkout into the build folder, and 
      - margin and skew of every lane at the slow and fast corners (RX I, RX Q, DEC spread, TX data-to-TXCLK skew)
 
 ``make views`` writes them from the final database and the parasitics of the last sign-off run, one corner a session, and reads each back.
-The Liberty model has no arcs for the TX data outputs, because their launch clock TXCLK_DIV is generated inside the chip and the model ties arcs only to clocks on ports.
-TX timing at the decoder is given by the lane report and by the SDC of the functional mode.
+The Liberty model has no arcs for the TX data outputs, because their launch clock TXCLK_DIV is generated inside the chip and ``write_timing_model`` ties an arc only to a port on which the launching clock is defined.
+Defining TXCLK_DIV on ``core_clk`` as well gives those arcs, but the model then drops the insertion delay of ``core_clk`` and writes the rising edge of ``tx_clk`` after a falling edge of ``core_clk``, so it is not done.
+Instead each functional session writes a table beside the model (``pamir_tx_outputs_slow.txt``, ``pamir_tx_outputs_fast.txt``) with the earliest and latest arrival of every TX pin from the rising edge of ``core_clk`` that launches it and from the falling edge of ``tx_clk``, and the read-back fails if a pin is missing from it.
+The table counts the derates of the constraints and the Liberty arcs do not, so the table is the more pessimistic.
 
 Lane margins and skew
 ---------------------
@@ -289,4 +291,8 @@ The TX skew is the spread of all offsets together with zero, so data that leave 
    * - TX skew
      - 0.8 ns
 
-The report fails when a pin reaches no flop or several, when a path or an arrival is missing, or when a figure exceeds its limit.
+Each TX lane is judged on its own and both lanes together, against the same limit.
+Every pin row also gives the pad's side and centre along its edge, and the setup and hold slack against the pin's budget, and each lane names its worst pins.
+For each RX lane the report sets the pin farthest down the west edge against the pin with the earliest capture clock, which answers the known risk of the requirements.
+The report is written to ``build/handoff/lanes_slow.txt`` and ``lanes_fast.txt``, with its generator and inputs on the first line.
+It fails when a pin reaches no flop or several, when a pin is unconstrained or its pad is missing or on another side, when a path or an arrival is missing, when a slack is negative, or when a figure exceeds its limit. ``make lane-report-fault`` shows it failing on a TX skew limit of 0 ns.

@@ -699,13 +699,14 @@ say "heat map: $picture_path, [um $bin] um bins, red at [expr {int(100 * $full_s
 # d. cancellation write-back
 
 say ""
-say "d. bench assertion on the cancellation write-back"
+say "d. assertion on the cancellation write-back"
 
 # The write-back requester K is the store port that lands each cancelled
-# word five cycles after its read, so a bench assertion on that timing
-# names k_valid.
+# word five cycles after its read, so an assertion on that timing names
+# k_valid. It may stand in the bench or in the RTL, where every bench run
+# on the RTL evaluates it.
 set found 0
-foreach file [lsort [glob -nocomplain tb/*.sv tb/*.v]] {
+foreach file [lsort [glob -nocomplain tb/*.sv tb/*.v rtl/*.v rtl/*.sv]] {
   set channel [open $file]
   set number 0
   while {[gets $channel line] >= 0} {
@@ -718,7 +719,7 @@ foreach file [lsort [glob -nocomplain tb/*.sv tb/*.v]] {
   close $channel
 }
 if {$found == 0} {
-  fail d "no assertion in tb/ names the write-back port k_valid"
+  fail d "no assertion in tb/ or rtl/ names the write-back port k_valid"
 }
 
 # verdict
