@@ -103,7 +103,7 @@ A row names its state at the commit given, and a run that is still to come is ma
      - high
      - After an RX reset every replica that reaches into the filling block is ineligible until the swap, and the writer waits until the passes on the filling block have ended.
      - bench ``reset_rx``, Murphi model of the store pipeline, case ``late_cancel``
-     - partly met. The writer's wait passes (bench at commit e9181bc): an RX reset comes during a combine that reads its tail from the filling block, the writer is realigned to that slot while the combine still has about 90 symbols to read, and the LLRs match the tail as written before the reset. A decoded replica that reaches into the filling block is still cancelled after an RX reset, which DR-20 records.
+     - partly met. The writer's wait passes (bench at commit e9181bc): an RX reset comes during a combine that reads its tail from the filling block, the writer is realigned to that slot while the combine still has about 90 symbols to read, and the LLRs match the tail as written before the reset. A decoded replica that reached into the filling block was still cancelled after an RX reset on the frozen RTL, which DR-20 records and fixes.
    * - DR-15
      - A cancellation could start while an overlapping combine was half-way through its reads, so the LLRs depended on timing.
      - medium
@@ -138,5 +138,5 @@ A row names its state at the commit given, and a run that is still to come is ma
      - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
      - high
      - A cancellation starts only when its replica is eligible. A decoded entry whose next replica is ineligible has its return-buffer slot released without cancellation and stays DECODED until the swap, which counts it as undecoded, so the block's other cancellations and combines go on.
-     - case ``late_cancel`` (``make bench-misses``), outside the sign-off bench
+     - case ``late_cancel`` (``make bench-directed``, in CI), outside the sign-off bench
      - passes at commit 9850ce5 (fix in commits 1177bc5 and 9850ce5), with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. It failed on the frozen RTL (LLRs of entry 34, symbol 0)
