@@ -56,6 +56,42 @@ global_route -start_incremental
 # the hold uncertainty at every corner.
 if {"design" in $repairs} {
   repair_design -slew_margin 10 -cap_margin 10
+
+  # leftover slew
+  # repair_design can leave a weak driver whose extracted wire holds its
+  # slew just over the limit (a sg13g2_a221oi_1 on a 310 um net read 2.53 ns
+  # against 2.51 ns at slow), and the cell has no stronger size. Such a net
+  # gets a sg13g2_buf_4 beside its driver, which then takes every load. Pad
+  # pins face the board and are judged against their tables, so they stay.
+  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  set slew_nets {}
+  foreach line [split $slew_report "\n"] {
+    if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    if {[string match u_pad_* $pin_name]} {
+      continue
+    }
+    set net [get_nets -of_objects [get_pins $pin_name]]
+    set net_name [get_full_name $net]
+    if {$net_name ni $slew_nets} {
+      lappend slew_nets $net_name
+    }
+  }
+  set slew_buffers 0
+  foreach net_name $slew_nets {
+    set driver [get_pins -of_objects [get_nets $net_name] -filter "direction==output"]
+    if {[llength $driver] != 1} {
+      puts "slew net $net_name has no single driver, left"
+      continue
+    }
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+    incr slew_buffers
+    insert_buffer -net $net_name -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name eco_slew_$slew_buffers -net_name eco_slew_net_$slew_buffers
+    puts "slew net $net_name: eco_slew_$slew_buffers beside [get_full_name $driver]"
+  }
 }
 if {"setup" in $repairs} {
   repair_timing -setup -setup_margin 0.08 -repair_tns 100
