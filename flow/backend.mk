@@ -154,7 +154,7 @@ chains-fault: check-chains-placed
 	else \
 	  grep FAIL $(FLOW_BUILD)/check_chains_fault.log; \
 	fi
-	@lengths=$$(sed -n 's/^chain *[0-9]*:.* \([0-9]*\) rising edge.*/\1/p' $(FLOW_BUILD)/check_chains.log | tr '\n' ' '); \
+	@lengths=$$(sed -n 's/^chain *[0-9]*:.* \([0-9]*\) shift cycles.*/\1/p' $(FLOW_BUILD)/check_chains.log | tr '\n' ' '); \
 	if CHAIN_LENGTHS="$$lengths" ODB=$(FLOW_BUILD)/chain_fault.odb SCAN_SHIFT_DIR=$(FLOW_BUILD)/scan_shift_fault \
 	    scripts/scan_shift.sh > $(FLOW_BUILD)/scan_shift_fault.log 2>&1; then \
 	  echo "scan_shift passed a damaged design"; exit 1; \

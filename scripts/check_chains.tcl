@@ -228,6 +228,8 @@ for {set k 0} {$k < [llength $ports]} {incr k} {
   # walk to the scan-out pad
   set length 0
   set rising 0
+  set cycles 0
+  set previous_inverted 0
   set lockups 0
   set trees [list [lindex [dict get $clock $flop] 0]]
   set ended 0
@@ -242,6 +244,14 @@ for {set k 0} {$k < [llength $ports]} {incr k} {
     if {!$inverted} {
       incr rising
     }
+
+    # shift cycles
+    # A falling-edge flop after a rising-edge one captures in the same
+    # cycle, and each further falling-edge flop adds a cycle.
+    if {!$inverted || ($length > 1 && $previous_inverted)} {
+      incr cycles
+    }
+    set previous_inverted $inverted
     lassign [successors [[$flop findITerm Q] getNet]] next pads
     if {[llength $pads] > 0} {
       lassign [lindex $pads 0] pad parity
@@ -306,8 +316,8 @@ for {set k 0} {$k < [llength $ports]} {incr k} {
   }
   incr chains
   incr lockup_total $lockups
-  puts [format "chain %2d: %-12s to %-12s %4d flops, %4d rising edge, %d lockups, %d clock trees" \
-    $k $scan_in $scan_out $length $rising $lockups [llength $trees]]
+  puts [format "chain %2d: %-12s to %-12s %4d flops, %4d rising edge, %4d shift cycles, %d lockups, %d clock trees" \
+    $k $scan_in $scan_out $length $rising $cycles $lockups [llength $trees]]
 }
 
 # every flop on one chain

@@ -21,7 +21,7 @@ if [ -z "${CHAIN_LENGTHS:-}" ]; then
     echo "FAIL chains of $ODB do not trace, so their lengths are unknown"
     exit 1
   fi
-  CHAIN_LENGTHS=$(sed -n 's/^chain *[0-9]*:.* \([0-9]*\) rising edge.*/\1/p' "$work/check_chains.log" | tr '\n' ' ')
+  CHAIN_LENGTHS=$(sed -n 's/^chain *[0-9]*:.* \([0-9]*\) shift cycles.*/\1/p' "$work/check_chains.log" | tr '\n' ' ')
 fi
 echo "$CHAIN_LENGTHS" > "$work/lengths.txt"
 read -r -a lengths <<< "$CHAIN_LENGTHS"
