@@ -57,13 +57,14 @@ global_route -start_incremental
 if {"design" in $repairs} {
   repair_design -slew_margin 10 -cap_margin 10
 
-  # leftover slew
+  # leftover slew and capacitance
   # repair_design can leave a weak driver whose extracted wire holds its
-  # slew just over the limit (a sg13g2_a221oi_1 on a 310 um net read 2.53 ns
-  # against 2.51 ns at slow), and the cell has no stronger size. Such a net
-  # gets a sg13g2_buf_4 beside its driver, which then takes every load. Pad
-  # pins face the board and are judged against their tables, so they stay.
-  with_output_to_variable slew_report {report_check_types -max_slew -violators}
+  # slew or load just over the limit (a sg13g2_a221oi_1 on a 310 um net read
+  # 2.53 ns against 2.51 ns at slow, a sg13g2_inv_1 on 900 um read 345 fF
+  # against 300 fF), and the cell may have no stronger size. Such a net gets
+  # a sg13g2_buf_4 beside its driver, which then takes every load. Pad pins
+  # face the board and are judged against their tables, so they stay.
+  with_output_to_variable slew_report {report_check_types -max_slew -max_capacitance -violators}
   set slew_nets {}
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
