@@ -5,7 +5,7 @@ The architecture was reviewed against the requirements before design work began,
 Every finding below has a failing case that was shown, and the fix is in the Specification and Interface chapters.
 Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
-Rows DR-16 to DR-20 come from the closure of the second full run's sign-off and from the directed cases written for it.
+Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 
 The last column gives the state of the covering test or run.
 A row names its state at the commit given, and a run that is still to come is marked as not run.
@@ -127,7 +127,7 @@ A row names its state at the commit given, and a run that is still to come is ma
      - high
      - Registers sit on leaf nets only, and every leaf is held within 150 um of its buffer and 200 um of half-perimeter. The clock tree stage fails on a register left on a branch net.
      - ``signoff`` clocks, ``scripts/clock_report.tcl`` at typical, Runs, Closure
-     - worst clock-pin slew 53.6 ps at typical with placement parasitics on the second full run's placed database, commit ea9e1aa. Open: no run with the leaf-net step has reached sign-off, and the first closure run, whose tree predates it, had 18 pins up to 199.44 ps
+     - passes: worst clock-pin slew 37.2 ps at typical with sign-off's parasitics on the third closure run's database (commit de68bb8), where ``signoff`` found no clock pin over its limit (Runs, Closure)
    * - DR-19
      - The replica table lay under the SPI pads, so the nets between the flops in front of those pads and the SPI logic below it went round the table's west end. The ``spi_miso`` D net carried 150 fF and a 3.34 ns transition.
      - medium
@@ -137,6 +137,18 @@ A row names its state at the commit given, and a run that is still to come is ma
    * - DR-20
      - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
      - high
-     - A cancellation must also require its replica to be eligible, and an ineligible decoded entry must not hold up the other work of the block. This changes the frozen RTL and is not made.
+     - A cancellation starts only when its replica is eligible, and a decoded entry whose next replica is ineligible has its return-buffer slot released without cancellation. This changes the frozen RTL and is made on branch ``rtl-next`` only.
      - case ``late_cancel`` (``make bench-misses``), outside the sign-off bench
-     - open: fails on the frozen RTL at commit 227f054 (LLRs of entry 34, symbol 0). A scratch copy whose cancellation start also requires eligibility passes it and all twelve sign-off runs, but stops every combine of the block until the swap, so the fix needs a second change
+     - open on the frozen RTL: fails at commit 227f054 (LLRs of entry 34, symbol 0). On branch ``rtl-next`` it passes with the twelve sign-off runs, but the branch has not been signed off (Runs, Closure, Run with the RTL changes)
+   * - DR-21
+     - The DCLK test clock mux, a ``sg13g2_mux2_1``, drove the first branch wire of its tree itself and took 0.83 ns at slow, which put the DEC flops at 3.162 ns against the 3.0 ns insertion limit.
+     - medium
+     - A test clock mux whose output net spans more than 150 um drives it through a ``sg13g2_buf_16`` placed beside it.
+     - ``scripts/clock_report.tcl``, Runs, Closure
+     - passes: DCLK insertion 2.446 ns at slow with sign-off's parasitics on the third closure run's database (commit de68bb8)
+   * - DR-22
+     - ``repair_design`` in the ECO left some nets over the slew or capacitance limit on sign-off's parasitics, where the driver has no stronger size (a ``sg13g2_a221oi_1`` on 310 um at 2.532 ns against 2.507 ns, a ``sg13g2_inv_1`` with 345 fF against 300 fF).
+     - medium
+     - After ``repair_design`` the slow ECO pass puts a ``sg13g2_buf_4`` beside the driver of every net still over either limit, pad pins apart.
+     - ``signoff`` electrical, Runs, Closure
+     - not run to sign-off yet with both limits (fourth closure run)

@@ -115,3 +115,102 @@ branch clock nets that carry the rule, so the run has no sign-off. The
 rule is now applied only with ``CLOCK_NDR=1`` (commit c117d70). The
 committed flow, with the leaf-net tree and without the rule, has not been
 run end to end.
+
+Third closure run
+-----------------
+
+The clone was made at commit 7ad4b21 and built through the scan chains;
+it was then pulled to commit bee5a8a, whose only change to a stage input
+is the buffer after each test clock mux, and built from the clock tree on.
+The stage keys left synthesis to the chains as they were.
+
+The buffer went after the DCLK, SCK and TXCLK_DIV muxes. On the DCLK tree
+the mux (``sg13g2_mux2_1``) had driven the first branch wire itself and
+taken 0.83 ns at slow; with the buffer the tree stage left DCLK at 2.345 to
+2.654 ns instead of 2.853 to 3.162 ns with placement parasitics. CORE_CLK
+came out at 2.884 to 3.287 ns (0.403 ns) and RXCLK at 1.618 to 1.917 ns,
+clock-pin slew 58.4 ps worst at typical. Global routing had no overflow
+(14.89% of the capacity) and met setup +0.08 ns and hold +0.13 ns; detailed
+routing left no marker, and the routed database read setup +0.149 ns and
+hold +0.022 ns at slow with maximum RC.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass
+     - timing before the pass
+     - cells new or changed
+   * - func, slow: slew, capacitance, setup, hold
+     - setup +0.149 ns, hold +0.022 ns
+     - 30
+   * - shift, slow: hold
+     - hold +0.050 ns
+     - 0
+   * - func, fast: hold
+     - hold -0.002 ns
+     - 16
+   * - shift, fast: hold
+     - hold +0.048 ns
+     - 0
+   * - func, slow: slew, capacitance, setup, hold, antennas
+     - setup +0.173 ns, hold +0.152 ns
+     - 2, then 1 antenna round
+
+The final database read setup +0.173 ns at slow and hold +0.051 ns at
+fast, in both modes. ``make signoff`` at commit de68bb8 (the flow
+unchanged) then failed on two checks only: electrical, with three pins at
+2.532 ns against 2.507 ns at slow, all on one net of a ``sg13g2_a221oi_1``
+that drives 310 um and has no stronger size, and clocks, where the two
+pending rows of clock-pin slew no longer had anything under them. LVS
+passed with its 25 items, and slack, sdc, crossings, gatesim, mutants, IR
+and routing passed; the run was stopped in DRC to repair the net. On its
+database with sign-off's parasitics the clock report read CORE_CLK 2.326 to
+2.755 ns (0.429 ns), DCLK 2.093 to 2.446 ns and RXCLK 1.436 to 1.739 ns at
+slow, and 37.2 ps worst clock-pin slew at typical.
+
+The ECO stage then gave a ``sg13g2_buf_4`` beside the driver of each net
+still over the slew limit after ``repair_design`` (commit 4ee9b73), and
+the five passes ran again from the routed database (three such nets,
+setup +0.174 ns, hold +0.051 ns). Sign-off of that database found one
+capacitance miss, a ``sg13g2_inv_1`` with 345 fF over 900 um against
+300 fF, which had been over the limit since detailed routing and which
+``repair_design`` had also left. Clocks failed again on the two stale
+pending rows, and slack and every other item that had run passed; the run
+was stopped in DRC. The buffer step now takes capacitance misses too (commit 34f1abe).
+
+Run with the RTL changes
+------------------------
+
+Branch ``rtl-next`` changes the frozen RTL for three findings: the
+scheduler cancels only an eligible replica and releases the slot of a
+decoded entry that an RX reset made ineligible (design review DR-20), the
+SPI target loads its command and write word from the shift register on the
+falling edge after the last bit, so that ``spi_mosi`` meets one flop, and
+the canceller holds an assertion that every write-back comes five cycles
+after its read. On the RTL the twelve bench runs and ``late_cancel`` pass,
+with 98.69% of lines and 97.11% of branches covered and 27 of 30 mutants
+caught over all modules and 19 of 20 in control.
+
+A clone of the branch at commit 65a0268, whose flow is that of commit
+eef42f8, was built from synthesis. The chains hold 433 flops each but one
+(423), and chain 5 ends with the SPI target's 42 falling-edge flops. The
+tree stage left CORE_CLK at 2.849 to 3.247 ns, RXCLK at 1.715 to 1.921 ns
+and DCLK at 2.120 to 2.410 ns; global routing had no overflow (14.76%) and
+met setup +0.10 ns and hold +0.11 ns, and detailed routing left no marker.
+The routed database read setup +0.160 ns at slow, but 19 nets, most of
+them write data of the sample store driven from up to 480 um away, stood
+at up to 3.29 ns of slew, which ``repair_design`` left through all five ECO passes; the last
+pass began at -0.380 ns. This is the run that showed the leftover nets.
+The clone was pulled to the buffer step (commit 4ee9b73) and the ECO ran
+again from the routed database: the first pass buffered 19 nets, the last
+began at -0.343 ns (``u_scheduler/left_mask[17]``) and closed setup, and
+the final database read setup +0.160 ns at slow and hold +0.043 ns at
+fast. Its sign-off failed on one capacitance pin
+(``u_canceller/first_rel[1]``, 323.6 fF against 300 fF) and on the stale
+clock pending rows, with slack, crossings, sdc and the function checks
+passing.
+
+The chain check counted only rising-edge flops as shift length, so in CI
+of the branch the scan shift simulation of chain 5 on the placed database
+failed with 352 mismatches at a length of 391. With the shift cycles counted (commit 1854039) the chain shifts
+432 cycles with no mismatch. The branch has not been signed off.

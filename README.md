@@ -8,7 +8,7 @@ It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad r
 
 Routed layout of the first closure run ([closure runs](runs/closure.rst)) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
 
-The design is not signed off. The first closure run (flow of commit b832973 with the ECO stage of c22ba27, see [closure runs](runs/closure.rst)) was taken to a routed, filled and sealed GDS and through `make signoff`: 24 checks pass, every setup, hold, slew and capacitance item among them (setup +0.131 ns, hold +0.038 ns), with DRC, LVS, IR, routing, antenna, sdc, crossings and gatesim. Its verdict was SIGNOFF FAIL on clock-pin slew (its tree predates the leaf-net step), on mutants (its bench predates commit e9181bc) and on the figure record; its DCLK insertion also misses by 0.039 ns. The committed flow differs from that run in the clock tree stage, whose leaf-net step has not yet been run to sign-off (the second closure run stopped in the ECO with the clock routing rule, now off by default).
+The design is not signed off yet. The third closure run ([closure runs](runs/closure.rst)) took the committed flow from the scan chains to a routed, filled and sealed GDS with every clock pin on a leaf net: its sign-off at commit de68bb8 passed slack, sdc, LVS, crossings, gatesim, mutants, IR and routing and failed on one net over the slew limit (three pins, 2.532 ns against 2.507 ns), and on a repair of that net one inverter over the capacitance limit was left. The ECO now buffers both kinds of net, and the fourth closure run, from the third one's routed database, is in progress. The figures below still come from the first closure run unless a row names the third.
 
 ## Targets and results
 
@@ -47,13 +47,13 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 
 ## Open items
 
-- Clock-pin slew at typical: 18 pins up to 199.44 ps on the first closure run. The committed tree stage puts every register on a leaf net and bounds the leaves (53.6 ps worst with placement parasitics, 42.2 ps on global-route parasitics), but no run with it has reached sign-off.
-- DCLK insertion 3.039 ns at slow against 3.0 on the first closure run; the leaf-net tree made it later (3.162 ns with placement parasitics), because the DEC reset synchronizers sit far from the DCLK tree.
-- The clock routing rule (`flow/clock_ndr.tcl`, double width and spacing on Metal3 to Metal5) routed clean, but the second ECO pass on that database stopped with DRT-0206 on clock nets, so it is applied only with `CLOCK_NDR=1`.
-- The committed flow (leaf-net tree, no routing rule) has not been run end to end; the figures above come from a clone whose flow combined two commits, and `runs/signoff.csv` still holds the second full run's figures.
-- Design review DR-20: after an RX reset a decoded replica that reaches into the filling block is still cancelled. Case `late_cancel` fails on the frozen RTL; a fix changes the scheduler and needs a second change so that the blocked entry does not stop the block's combines.
+- Sign-off: the fourth closure run (ECO of commit 34f1abe on the third closure run's routed database) has not finished; `runs/signoff.csv` still holds the second full run's figures.
+- Design review DR-20: after an RX reset a decoded replica that reaches into the filling block is still cancelled. Case `late_cancel` fails on the frozen RTL. The fix is on branch `rtl-next` with two more RTL changes (`spi_mosi` meets one flop, an assertion holds each cancellation write-back to five cycles after its read); the branch passes the bench, coverage and mutants and routes and closes timing, but it has not been signed off.
+- Known risks (`make known-risks`): on the frozen RTL `spi_mosi` meets three SCK flops and no assertion holds the write-back timing; both are changed on branch `rtl-next`.
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
-- The Liberty view has no arcs for the TX data outputs (their launch clock is generated inside the chip); TX timing is in the lane report and the functional SDC.
+- The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views).
+- The locked limits plan 64,000 cells, where the requirements give about 32,000; the size check passes on 36,540 logic cells.
+- The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
 
 ## Layout of the repository
 
