@@ -214,3 +214,51 @@ The chain check counted only rising-edge flops as shift length, so in CI
 of the branch the scan shift simulation of chain 5 on the placed database
 failed with 352 mismatches at a length of 391. With the shift cycles counted (commit 1854039) the chain shifts
 432 cycles with no mismatch. The branch has not been signed off.
+
+Fourth closure run
+------------------
+
+The clone was made at commit 34f1abe and given the third closure run's
+build folder, so that the stage keys kept synthesis to detailed routing
+and the ECO ran again from the same routed database, with the buffer step
+for nets over the slew or capacitance limit. The first pass buffered ten
+such nets, three over the slew limit and seven over the capacitance limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO pass
+     - timing before the pass
+     - cells new or changed
+   * - func, slow: slew, capacitance, setup, hold
+     - setup +0.149 ns, hold +0.022 ns
+     - 40, ten of them buffers at leftover nets
+   * - shift, slow: hold
+     - hold +0.051 ns
+     - 0
+   * - func, fast: hold
+     - hold -0.002 ns
+     - 15
+   * - shift, fast: hold
+     - hold +0.047 ns
+     - 0
+   * - func, slow: slew, capacitance, setup, hold, antennas
+     - setup +0.173 ns, hold +0.150 ns
+     - 2, then 2 antenna rounds
+
+Timing of the final database with the flow's extraction:
+
+.. code-block:: text
+
+   func fast: setup 0.774 ns, hold 0.051 ns, tns 0.000 ns
+   func slow: setup 0.171 ns, hold 0.149 ns, tns 0.000 ns
+   shift fast: setup 11.095 ns, hold 0.051 ns, tns 0.000 ns
+   shift slow: setup 6.437 ns, hold 0.149 ns, tns 0.000 ns
+
+Sign-off read setup +0.171 ns (``u_combiner/write_slot[12]`` to
+``u_combiner/sum_i[19]``) at slow and hold +0.051 ns at fast, the same
+figures as the flow's extraction, and every electrical item passed
+(worst paths in ``runs/excerpts/worst_paths_closure_fourth.txt``).
+Every check but DRC had passed when this record was first written, LVS
+with its 25 items; the verdict, DRC and the own reports are still to be
+added.

@@ -4,11 +4,11 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,000 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/routed.png" width="450" alt="routed layout of the first closure run with every clock net drawn over the placed cells">
+<img src="doc/images/routed.png" width="450" alt="routed layout of the fourth closure run with every clock net drawn over the placed cells">
 
-Routed layout of the first closure run ([closure runs](runs/closure.rst)) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
+Routed layout of the fourth closure run ([closure runs](runs/closure.rst), commit 34f1abe) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
 
-The design is not signed off yet. The third closure run ([closure runs](runs/closure.rst)) took the committed flow from the scan chains to a routed, filled and sealed GDS with every clock pin on a leaf net: its sign-off at commit de68bb8 passed slack, sdc, LVS, crossings, gatesim, mutants, IR and routing and failed on one net over the slew limit (three pins, 2.532 ns against 2.507 ns), and on a repair of that net one inverter over the capacitance limit was left. The ECO now buffers both kinds of net, and the fourth closure run, from the third one's routed database, is in progress. The figures below still come from the first closure run unless a row names the third.
+The design is not signed off yet. The fourth closure run ([closure runs](runs/closure.rst), commit 34f1abe), an ECO of the third closure run's routed database with the buffer step for nets over the slew or capacitance limit, has passed every sign-off check that has finished, slack (setup +0.171 ns at slow, hold +0.051 ns at fast), electrical, clocks, sdc, LVS, gatesim and mutants among them; its DRC and the own reports were still running at this commit. The figures below still come from the first closure run unless a row names a later one.
 
 ## Targets and results
 
