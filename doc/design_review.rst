@@ -151,4 +151,4 @@ A row names its state at the commit given, and a run that is still to come is ma
      - medium
      - After ``repair_design`` the slow ECO pass puts a ``sg13g2_buf_4`` beside the driver of every net still over either limit, pad pins apart.
      - ``signoff`` electrical, Runs, Closure
-     - not run to sign-off yet with both limits (fourth closure run)
+     - passes: ten nets buffered, every electrical item passes in the fourth closure run's sign-off, commit 34f1abe (Runs, Closure)

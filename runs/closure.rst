@@ -259,6 +259,34 @@ Sign-off read setup +0.171 ns (``u_combiner/write_slot[12]`` to
 ``u_combiner/sum_i[19]``) at slow and hold +0.051 ns at fast, the same
 figures as the flow's extraction, and every electrical item passed
 (worst paths in ``runs/excerpts/worst_paths_closure_fourth.txt``).
-Every check but DRC had passed when this record was first written, LVS
-with its 25 items; the verdict, DRC and the own reports are still to be
-added.
+``make signoff SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for ``pamir``:
+28 checks passed, DRC with no violation (density included) and LVS with its
+25 items among them, and lock, frozen, rebuilt, levels, faults and record
+were not applicable (the clone had no lock folder beside it, and the run
+wrote ``runs/signoff.csv``). Every own report passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - clocks, slow
+     - CORE_CLK 2.326 to 2.757 ns (0.432 ns), RXCLK 1.436 to 1.739 ns (0.303 ns), DCLK 2.070 to 2.447 ns (0.377 ns)
+   * - clocks, fast
+     - CORE_CLK 0.198 ns, RXCLK 0.135 ns, DCLK 0.146 ns of skew
+   * - clock-pin slew, typical
+     - 38.3 ps worst over 5,233 pins
+   * - lanes, slow
+     - RX I 0.030, RX Q 0.034, DEC 0.033, across RX 0.053, TX 0.368 ns; least TX setup 0.208 ns (``tx_a_valid``)
+   * - lanes, fast
+     - RX I 0.024, RX Q 0.035, DEC 0.019, across RX 0.040, TX 0.400 ns
+   * - utilization
+     - 52.81%, core square within 0.014%
+   * - chains and scan shift
+     - 12 chains of 432 flops, 27 lockups, every bit out in order
+   * - current density, views, pad order, reset
+     - pass
+
+Power is 53.6 mW on the bench workload, IR drop 0.41%. The excerpt
+``runs/excerpts/clocks_lanes_closure_fourth.txt`` holds the clock and lane
+lines, and ``doc/images/routed.png`` is this run's layout.

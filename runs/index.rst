@@ -204,6 +204,30 @@ and SRAMs over the core.
      - 0
      - 0
      - 52%
+   * - :doc:`closure`, third run
+     - sign-off at commit de68bb8, stopped in DRC (one slew net, then one capacitance net)
+     - +0.174
+     - 0
+     - +0.051
+     - 0
+     - not run
+     - 52.8%
+   * - :doc:`closure`, run with the RTL changes
+     - sign-off on branch rtl-next (one capacitance pin, stale pending rows)
+     - +0.160
+     - 0
+     - +0.043
+     - 0
+     - not run
+     - 53%
+   * - :doc:`closure`, fourth run
+     - SIGNOFF PASS at commit 34f1abe, every own report passing
+     - +0.171
+     - 0
+     - +0.051
+     - 0
+     - 0
+     - 52.81%
 
 .. toctree::
    :hidden:
