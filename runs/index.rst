@@ -211,7 +211,7 @@ and SRAMs over the core.
      - +0.051
      - 0
      - not run
-     - 52.8%
+     - 52% (tree stage)
    * - :doc:`closure`, run with the RTL changes
      - sign-off on branch rtl-next (one capacitance pin, stale pending rows)
      - +0.160
@@ -219,7 +219,7 @@ and SRAMs over the core.
      - +0.043
      - 0
      - not run
-     - 53%
+     - not measured
    * - :doc:`closure`, fourth run
      - SIGNOFF PASS at commit 34f1abe, every own report passing
      - +0.171
