@@ -139,7 +139,7 @@ A row names its state at the commit given, and a run that is still to come is ma
      - high
      - A cancellation starts only when its replica is eligible. A decoded entry whose next replica is ineligible has its return-buffer slot released without cancellation and stays DECODED until the swap, which counts it as undecoded, so the block's other cancellations and combines go on.
      - case ``late_cancel`` (``make bench-directed``, in CI), outside the sign-off bench
-     - passes at commit 9850ce5 (fix in commits 1177bc5 and 9850ce5), with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. It failed on the frozen RTL (LLRs of entry 34, symbol 0)
+     - passes at commit 9850ce5 (fix in commits 1177bc5 and 9850ce5), with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. It failed on the frozen RTL (LLRs of entry 34, symbol 0). The design with the fix signs off at commit ba9c4e3 (Runs, Closure, Run with the RTL changes)
    * - DR-21
      - The DCLK test clock mux, a ``sg13g2_mux2_1``, drove the first branch wire of its tree itself and took 0.83 ns at slow, which put the DEC flops at 3.162 ns against the 3.0 ns insertion limit.
      - medium

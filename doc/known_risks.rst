@@ -233,9 +233,10 @@ The mean is taken over every register clock pin of the clock, using the earlier 
 No interface flop has useful skew at either corner.
 The RX capture flops sit 0.13 to 0.15 ns ahead of the RXCLK mean at the slow corner, all within 16 ps of each other, so the pins farthest down the west edge see no later capture clock than those near ``rx_clk``.
 
-``spi_mosi`` misses the rule.
+On the first closure run, whose RTL is the frozen one, ``spi_mosi`` missed the rule.
 It reaches three flops of the SCK domain directly: ``shift[0]``, ``addr[0]`` and ``wr_data[0]`` of ``u_spi_slave``, because the address and the write word each take their last bit straight from the pin.
 The three clock arrivals lie within 16 ps of each other, but the pin does not meet exactly one flop, and the script fails on it.
+Since commit 04d1013 the command and the write word load from the shift register on the falling edge after the last bit, and on the database of commit ba9c4e3 ``spi_mosi`` meets ``shift[0]`` alone and the script passes at both corners.
 ``spi_cs_n`` meets one flop, the first stage of its CORE_CLK synchronizer (``u_spi_regs/u_sync_select``), and besides it enables the SCK clock gate and clears 39 flops asynchronously, as the specification describes.
 
 Routing use
@@ -325,10 +326,11 @@ The macros are outlined in grey and the measured rectangles in white.
 Cancellation write-back
 -----------------------
 
-No assertion in the testbench holds a cancellation write-back to five core cycles after its read.
-The script looks in ``tb/`` for an assertion that names the write-back port ``k_valid`` and fails while there is none.
+An immediate assertion in ``rtl/canceller.v`` (commit a10b3b1) holds every cancellation write-back to exactly five core cycles after its read, in every bench run on the RTL; a copy with the write-back one cycle late fails case ``wrap`` on it. Synthesis leaves it out, so the gate-level runs do not evaluate it.
+The script looks in ``tb/`` and ``rtl/`` for an assertion that names the write-back port ``k_valid``, and fails while there is none, as on the frozen RTL.
 
-What covers the rule today:
+Before the assertion, the rule was covered as follows:
+
 
 * The workload case reads ``cancel_cycles``, from the first estimation read to the last write-back, and fails outside 129 to 260 cycles.
   The canceller counts it up to the cycle in which it drives its last write-back on K, so the figure rises if the canceller's own pipeline grows, but not if a stage is added inside the store.

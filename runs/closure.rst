@@ -181,7 +181,7 @@ was stopped in DRC. The buffer step now takes capacitance misses too (commit 34f
 Run with the RTL changes
 ------------------------
 
-Branch ``rtl-next`` changes the frozen RTL for three findings: the
+Commits 1177bc5 to 65a0268 change the frozen RTL for three findings: the
 scheduler cancels only an eligible replica and releases the slot of a
 decoded entry that an RX reset made ineligible (design review DR-20), the
 SPI target loads its command and write word from the shift register on the
@@ -213,7 +213,47 @@ passing.
 The chain check counted only rising-edge flops as shift length, so in CI
 of the branch the scan shift simulation of chain 5 on the placed database
 failed with 352 mismatches at a length of 391. With the shift cycles counted (commit 1854039) the chain shifts
-432 cycles with no mismatch. The branch has not been signed off.
+432 cycles with no mismatch.
+
+The branch was then brought up to the capacitance step (commit ba9c4e3, a
+merge of commit 34f1abe) in a clone that kept this run's build folder, so
+that the ECO ran again from the same routed database. The last pass began
+at -0.354 ns and closed setup, and the final database read setup
++0.160 ns at slow and hold +0.043 ns at fast. ``make signoff
+SIGNOFF_FLAGS=--record`` gave SIGNOFF PASS for ``pamir``: 28 checks passed,
+DRC clean and LVS with its 25 items among them, with setup +0.157 ns
+(``launch_b_sob`` to ``tx_b_sob`` against TXCLK) at slow and hold
++0.043 ns at fast, and every own report passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - result
+   * - clocks, slow
+     - CORE_CLK 2.300 to 2.761 ns (0.461 ns), RXCLK 1.548 to 1.748 ns (0.201 ns), DCLK 1.943 to 2.200 ns (0.257 ns)
+   * - clocks, fast
+     - CORE_CLK 0.275 ns, RXCLK 0.089 ns, DCLK 0.152 ns of skew
+   * - clock-pin slew, typical
+     - 43.1 ps worst over 5,235 pins
+   * - lanes, slow
+     - RX I 0.039, RX Q 0.023, DEC 0.039, across RX 0.057, TX 0.384 ns
+   * - lanes, fast
+     - RX I 0.028, RX Q 0.024, DEC 0.023, across RX 0.037, TX 0.415 ns
+   * - utilization
+     - 52.80%, core square within 0.014%
+   * - chains and scan shift
+     - 12 chains, 5,186 flops, 27 lockups, every bit out in order
+   * - current density, views, pad order, reset
+     - pass
+   * - known risks, slow and fast
+     - pass: every SRAM clock pin within its cap, ``spi_mosi`` meets one flop, the write-back assertion stands in ``rtl/canceller.v``
+
+Power is 53.4 mW on the bench workload, IR drop 0.40%. This run's
+figures are in ``runs/signoff.csv``, its clock and lane lines in
+``runs/excerpts/clocks_lanes_closure_rtl.txt``, its worst paths in
+``runs/excerpts/worst_paths_closure_rtl.txt``, and its layout is
+``doc/images/routed.png``.
 
 Fourth closure run
 ------------------

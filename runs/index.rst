@@ -213,13 +213,13 @@ and SRAMs over the core.
      - not run
      - 52% (tree stage)
    * - :doc:`closure`, run with the RTL changes
-     - sign-off on branch rtl-next (one capacitance pin, stale pending rows)
-     - +0.160
+     - SIGNOFF PASS at commit ba9c4e3, every own report passing
+     - +0.157
      - 0
      - +0.043
      - 0
-     - not run
-     - not measured
+     - 0
+     - 52.80%
    * - :doc:`closure`, fourth run
      - SIGNOFF PASS at commit 34f1abe, every own report passing
      - +0.171
