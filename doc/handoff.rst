@@ -136,7 +136,7 @@ It then checks the pads against the pin table of Interface, Ports and against In
 A file that is missing or a table line that it cannot read is a failure as well.
 ``make pad-order-fault`` runs the check on a copy of the pin table with ``rst_n`` given as an output and on a copy of the pad order with ``tx_clk`` and ``tx_b_sob`` swapped, and passes only if both runs fail with the expected message.
 
-The table below is a generated copy, taken from the final database of the fourth closure run (Runs, Closure runs, commit 34f1abe).
+The table below is a generated copy, taken from the final database of the closure run of the RTL changes (Runs, Closure runs, commit ba9c4e3).
 It is replaced from the release run.
 
 .. include:: generated/pad_order.rst
