@@ -88,18 +88,41 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # read its extracted parasitics and supply currents. Every own report runs
 # even after another has failed, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/pamir
-SIGNOFF_SPEF := $(SIGNOFF_OUT)/parasitics
 FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
+VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order
 
-.PHONY: signoff signoff-run $(OWN_REPORTS)
+# The views and the own reports read the parasitics that signoff extracts.
+# A run of the parasitics check alone, in a folder of its own, writes them
+# ahead of the full run, so that the views exist when the full run compares
+# them with their committed copies under handoff/ ([[rebuilt]]).
+SIGNOFF_EXTRACT := build/signoff/extract
+SIGNOFF_SPEF := $(SIGNOFF_EXTRACT)/parasitics
+SPEF_FILES := $(addprefix $(SIGNOFF_SPEF)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef)
 
-signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log
+$(SPEF_FILES) &: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb
+	@mkdir -p build/signoff
+	signoff run signoff/pamir.toml --only parasitics --out $(SIGNOFF_EXTRACT) -j $(THREADS) > build/signoff/extract.log 2>&1 || \
+	  { tail -20 build/signoff/extract.log; exit 1; }
+	@tail -1 build/signoff/extract.log
+	@for f in $(SPEF_FILES); do test -s $$f || { echo "$$f is missing after the extraction run"; exit 1; }; done
+
+.PHONY: signoff signoff-run extract $(OWN_REPORTS)
+
+extract: $(SPEF_FILES)
+
+# The lane report and the pad order are written ahead of the full run too,
+# since it compares them with their committed copies.
+signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
-	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1 || failed=" signoff"; \
+	for report in lane-report pad-order; do \
+	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
+	  tail -3 build/signoff/$$report.log; \
+	done; \
+	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1 || failed="$$failed signoff"; \
 	tail -1 build/signoff/pamir.log; \
-	for report in $(OWN_REPORTS) reset-xcheck; do \
+	for report in $(filter-out lane-report pad-order,$(OWN_REPORTS)) reset-xcheck; do \
 	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
 	  tail -3 build/signoff/$$report.log; \
 	done; \
@@ -108,7 +131,7 @@ signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
-signoff-run: $(FLOW_BUILD)/8_pamir.gds
+signoff-run: $(FLOW_BUILD)/8_pamir.gds $(VIEWS)/check.log
 	mkdir -p build/signoff
 	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/pamir.log; exit $$status
@@ -199,7 +222,6 @@ current-density-fault:
 # hand-off views
 # One session for each corner and mode, the shift mode for its constraints
 # only. The views are read back before the target is complete.
-VIEWS := $(FLOW_BUILD)/views
 VIEW_FILES := $(addprefix $(VIEWS)/pamir_chip,.lef .v _pg.v .gds _func.sdc _shift.sdc \
   _slow.lib _fast.lib _slow.spef _fast.spef) $(VIEWS)/pamir_tx_outputs_slow.txt $(VIEWS)/pamir_tx_outputs_fast.txt
 
@@ -220,10 +242,6 @@ $(VIEWS)/check.log: $(VIEW_FILES) scripts/check_views.tcl
 	VIEW_MODE=func $(call openroad_stage,scripts/check_views.tcl,9_views_check_func)
 	VIEW_MODE=shift $(call openroad_stage,scripts/check_views.tcl,9_views_check_shift)
 	grep -h "^PASS\|^FAIL" $(FLOW_BUILD)/9_views_check_func.log $(FLOW_BUILD)/9_views_check_shift.log > $@
-
-# The parasitics come from signoff, which empties its folder on every run.
-$(SIGNOFF_SPEF)/%.spef:
-	@echo "$@ is missing: run make signoff-run first"; exit 1
 
 # The check must reject a timing model that is cut short.
 views-fault: $(VIEWS)/check.log
@@ -260,6 +278,19 @@ HANDOFF := build/handoff
 
 handoff: views pad-order lane-report
 	VIEW_DIR=$(VIEWS) HANDOFF_DIR=$(HANDOFF) scripts/checksums.sh
+
+# Committed copies of the views and reports that a receiving team reads as
+# text, renewed from a release run. signoff compares each with the one that
+# its run built ([[rebuilt]] in signoff/pamir.toml); the checksums are the
+# release run's record and are not compared.
+COMMITTED_HANDOFF := $(addprefix $(VIEWS)/,pamir_chip.lef pamir_chip_slow.lib pamir_chip_fast.lib \
+  pamir_chip_func.sdc pamir_chip_shift.sdc pamir_tx_outputs_slow.txt pamir_tx_outputs_fast.txt) \
+  $(addprefix $(HANDOFF)/,lanes_slow.txt lanes_fast.txt pad_order.csv checksums.txt)
+
+.PHONY: handoff-update
+handoff-update: handoff
+	mkdir -p handoff
+	cp $(COMMITTED_HANDOFF) handoff/
 
 pad-order: $(FINAL_ODB)
 	PAD_ORDER_DIR=$(HANDOFF) ODB=$(FINAL_ODB) $(OPENROAD) scripts/pad_order.tcl
