@@ -8,8 +8,11 @@ Figures in the delivered files belong to the run that made them, and none are re
 Delivered files
 ---------------
 
-Every file is built by ``make`` into the build folder and none is committed.
-The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that the last sign-off run extracted.
+Every file is built by ``make`` into the build folder.
+The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that sign-off's own extraction wrote for it.
+The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
+The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
+The layout, the netlists and the parasitics are not committed; their checksums are.
 What each view holds and leaves out is described in Integration, Hand-off views.
 
 .. list-table::
@@ -78,14 +81,14 @@ From a clean checkout the files are built in two steps:
 
 .. code-block:: sh
 
-   make signoff-run
+   make signoff
    make handoff
 
-``make signoff-run`` builds the final database through the whole flow and runs the sign-off, which extracts the parasitics that the views use.
-It exits non-zero unless the verdict is a pass.
-``make handoff`` needs only the parasitics that the sign-off extracted, and it can follow a run whose verdict was FAIL, as on the first closure run.
-``make handoff`` writes the views and reads each one back, writes and checks the pad order, runs the lane report at both corners, and writes the checksums last.
-It fails if any of these steps fails.
+``make signoff`` builds the final database through the whole flow, then runs ``signoff`` with the parasitics check alone (``build/signoff/extract``) to extract the parasitics of each corner.
+From those it writes the views and reads each one back, writes and checks the pad order and runs the lane report at both corners, and only then runs the full sign-off (``build/signoff/pamir``), which compares the committed copies with these files.
+The other own reports follow, and the target fails if the verdict is not a pass or any report failed.
+``make handoff`` writes the checksums last, and fails if a delivered file is missing.
+``make handoff-update`` copies the text files into ``handoff/`` after a release run.
 
 Checksums
 ---------
@@ -136,8 +139,7 @@ It then checks the pads against the pin table of Interface, Ports and against In
 A file that is missing or a table line that it cannot read is a failure as well.
 ``make pad-order-fault`` runs the check on a copy of the pin table with ``rst_n`` given as an output and on a copy of the pad order with ``tx_clk`` and ``tx_b_sob`` swapped, and passes only if both runs fail with the expected message.
 
-The table below is a generated copy, taken from the final database of the closure run of the RTL changes (Runs, Closure runs, commit ba9c4e3).
-It is replaced from the release run.
+The table below is a generated copy, taken from the final database of the release run (Runs, Release run), as is ``handoff/pad_order.csv``.
 
 .. include:: generated/pad_order.rst
 

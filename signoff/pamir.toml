@@ -43,6 +43,32 @@ synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
 odb = "build/flow/8_pamir.odb"
 gds = "build/flow/8_pamir.gds"
 
+# hand-off views and reports committed under handoff/ from the release run
+# (make handoff-update); make signoff builds each of them before this run
+[[rebuilt]]
+committed = "handoff/pamir_chip.lef"
+built = "build/flow/views/pamir_chip.lef"
+
+[[rebuilt]]
+committed = "handoff/pamir_chip_*.lib"
+built = "build/flow/views/pamir_chip_*.lib"
+
+[[rebuilt]]
+committed = "handoff/pamir_chip_*.sdc"
+built = "build/flow/views/pamir_chip_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/pamir_tx_outputs_*.txt"
+built = "build/flow/views/pamir_tx_outputs_*.txt"
+
+[[rebuilt]]
+committed = "handoff/lanes_*.txt"
+built = "build/handoff/lanes_*.txt"
+
+[[rebuilt]]
+committed = "handoff/pad_order.csv"
+built = "build/handoff/pad_order.csv"
+
 # Every output drives the 8 pF board load, above the output pad's own Liberty
 # limit and within its delay tables.
 [[timing.macro_pin]]
