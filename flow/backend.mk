@@ -337,6 +337,12 @@ known-risks-fault:
 	@grep "failures by part: a [1-9]" $(FLOW_BUILD)/known_risks_fault.log || \
 	  { echo "known_risks failed for another reason"; tail -5 $(FLOW_BUILD)/known_risks_fault.log; exit 1; }
 
+# tables of doc/known_risks.rst from the two reports of make known-risks,
+# committed after a release run
+.PHONY: known-risks-doc
+known-risks-doc:
+	python3 scripts/known_risks_rst.py build/handoff doc/generated
+
 .PHONY: picture-routed
 
 # layout picture of the routed chip and its clock nets, for the README
