@@ -97,6 +97,24 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
+The release run's file is committed as ``handoff/checksums.txt`` (release 1.0, commit a238368; Runs, Release run).
+Its layout and netlists are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - file
+     - SHA-256
+   * - ``pamir_chip.gds``
+     - ``2dd50b743ae795a58dfa3d6f8566b10a83bf0857a07bf63af8117d84758b4d06``
+   * - ``pamir_chip.v``
+     - ``ab13c5d4331cae8b69706fc4bc20efbea51d4362b7a8bf626ce25bba081366ca``
+   * - ``pamir_chip_pg.v``
+     - ``bb8a40833cc0db18cd2a3e2b341ea89155180c3cd9f99232a8578f4c94873d25``
+
+The stream's library header carries its write date (2026-12-23 21:52:47 for this one), so a layout streamed again from the same database has another checksum.
+
 Pins and pad order
 ------------------
 

@@ -235,7 +235,8 @@ The RX inputs must be driven from the same ``rx_clk`` edge on every pin of both 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout into the build folder, and none of them is committed.
+The Makefile builds every view from a clean checkout into the build folder.
+The text views of the release run (LEF, Liberty, written constraints and TX tables) are also committed under ``handoff/``, and sign-off compares them with the ones it built (Hand-off, Delivered files); the layout, netlists and parasitics are not committed.
 
 .. list-table::
    :header-rows: 1

@@ -378,6 +378,10 @@ Each RX and DEC input meets one capture flop, placed within 100 um of its pad.
 Both inputs are hold-critical.
 The data and the clock pass through the same pad type, so the capture clock tree after the clock pad must be shorter than the minimum input delay, less the flop's hold time, the 0.05 ns hold uncertainty and about 0.25 ns for pad mismatch and derate (Clock Skew and Its Effect on Timing, section How Skew Changes the Hold Equation).
 This gives about 1.6 ns for RXCLK and 1.1 ns for DCLK.
+These bounds count from the output of the clock pad.
+The clock report counts insertion from the clock pin, so its figures include the input pad, and its DCLK maximum lies on a DCLK flop other than the capture flops; it is not the figure that these bounds limit.
+The figure that binds is the hold slack of each capture flop, which the lane report gives with clock and data counted from the pins (Hand-off, Delivered files).
+On the release run (Runs, Release run) the RX capture clocks arrive 1.548 to 1.605 ns after the ``rx_clk`` edge and the DEC capture clocks 2.011 to 2.036 ns after the ``dclk`` edge at the slow corner, with at least 0.697 ns and 0.847 ns of hold slack.
 
 The RX pins run 1.1 mm down the west edge from the ``rx_clk`` pad, and the pins farthest south see the latest clock.
 The RXCLK branch to the thirteen capture flops is a buffered spine down the west band with matched taps, built apart from the FIFO branch.

@@ -250,10 +250,11 @@ DRC clean and LVS with its 25 items among them, with setup +0.157 ns
      - pass: every SRAM clock pin within its cap, ``spi_mosi`` meets one flop, the write-back assertion stands in ``rtl/canceller.v``
 
 Power is 53.4 mW on the bench workload, IR drop 0.40%. This run's
-figures are in ``runs/signoff.csv``, its clock and lane lines in
+figures were in ``runs/signoff.csv`` until the release run renewed them
+(Release run), its clock and lane lines are in
 ``runs/excerpts/clocks_lanes_closure_rtl.txt``, its worst paths in
-``runs/excerpts/worst_paths_closure_rtl.txt``, and its layout is
-``doc/images/routed.png``.
+``runs/excerpts/worst_paths_closure_rtl.txt``, and its layout was
+``doc/images/routed.png`` until the release run's replaced it.
 
 Fourth closure run
 ------------------
@@ -329,4 +330,5 @@ wrote ``runs/signoff.csv``). Every own report passed:
 
 Power is 53.6 mW on the bench workload, IR drop 0.41%. The excerpt
 ``runs/excerpts/clocks_lanes_closure_fourth.txt`` holds the clock and lane
-lines, and ``doc/images/routed.png`` is this run's layout.
+lines; ``doc/images/routed.png`` showed this run's layout until a later
+run's replaced it.

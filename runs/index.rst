@@ -228,6 +228,14 @@ and SRAMs over the core.
      - 0
      - 0
      - 52.81%
+   * - :doc:`release`
+     - SIGNOFF PASS with ``--release`` at commit a238368 (release 1.0), every own report passing
+     - +0.157
+     - 0
+     - +0.044
+     - 0
+     - 0
+     - 52.80%
 
 .. toctree::
    :hidden:
@@ -249,3 +257,4 @@ and SRAMs over the core.
    full_second
    rtl_freeze
    closure
+   release

@@ -4,15 +4,15 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,600 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/routed.png" width="450" alt="routed layout of the closure run of the RTL changes with every clock net drawn over the placed cells">
+<img src="doc/images/routed.png" width="450" alt="routed layout of the release run with every clock net drawn over the placed cells">
 
-Routed layout of the closure run of the RTL changes ([closure runs](runs/closure.rst), commit ba9c4e3) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
+Routed layout of the release run ([release run](runs/release.rst), release 1.0, commit a238368) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
 
-The design is signed off: `make signoff SIGNOFF_FLAGS=--record` at commit ba9c4e3 gave SIGNOFF PASS for `pamir` with 28 checks passing (lock, frozen, rebuilt, levels, faults and record not applicable), and every own report passed: clocks, lanes, utilization, chains, scan shift, current density, views, pad order and the reset simulation; `make known-risks` passes on the same database. That run ([closure runs](runs/closure.rst), run with the RTL changes) is an ECO of the routed database that the committed flow built from synthesis for the RTL of commit 65a0268, whose stage inputs are those of commit ba9c4e3. The RTL changes after the freeze fix design review DR-20, give `spi_mosi` one flop, and add the write-back assertion. `runs/signoff.csv` holds that run's figures. The frozen RTL was signed off before them, at commit 34f1abe (fourth closure run). Open items are listed below; release 1.0 is not tagged.
+Release 1.0 is signed off and tagged `v1.0` at commit a238368: in a clean clone, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with `signoff run signoff/pamir.toml --release`, nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed: clocks, lanes, utilization, chains, scan shift, current density, views, pad order and the reset simulation; `make known-risks` passes on the same database. The flow of that clone ran from an empty build folder at commit 31a02e0; the commits after it up to a238368 change no stage input ([release run](runs/release.rst)). `runs/signoff.csv` holds the release database's figures. Open items are listed below.
 
 ## Targets and results
 
-Figures come from the closure run of the RTL changes at commit ba9c4e3 ([closure runs](runs/closure.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
+Figures come from the release run at commit a238368 ([release run](runs/release.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -31,14 +31,14 @@ Figures come from the closure run of the RTL changes at commit ba9c4e3 ([closure
 | core utilization | 53%, square | 52.80% by `scripts/utilization.tcl`, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um | `make utilization` |
 | scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
-| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included; LVS 25 of 25 | `signoff` drc, lvs |
-| IR drop | 3% per rail | 0.40% (4.84 mV) | `signoff` ir |
-| setup and hold | no negative slack in either mode at any corner | setup +0.157 ns (slow, `launch_b_sob` to `tx_b_sob`), hold +0.043 ns (fast); the flow's extraction read +0.160 and +0.043 ns | `signoff` slack; [excerpt](runs/excerpts/worst_paths_closure_rtl.txt) |
+| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included (the kit's extra rules are left out of a release of this size by `signoff`); LVS 25 of 25 | `signoff` drc, lvs |
+| IR drop | 3% per rail | 0.40% (4.84 mV on VDD) | `signoff` ir |
+| setup and hold | no negative slack in either mode at any corner | setup +0.157 ns (slow, `launch_b_sob` to `tx_b_sob`), hold +0.044 ns (fast); the flow's extraction read +0.161 and +0.044 ns | `signoff` slack; [excerpt](runs/excerpts/worst_paths_release.txt) |
 | slew, capacitance | Liberty and SDC limits | every item passes | `signoff` electrical |
 | clock-pin slew | 150 ps at typical | 43.1 ps worst over 5,235 pins | `signoff` clocks, `scripts/clock_report.tcl` |
-| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | slow: CORE_CLK 2.761 and 0.461 ns, RXCLK 1.748 and 0.201 ns, DCLK 2.200 and 0.257 ns; fast: 1.307 and 0.275, 0.725 and 0.089, 0.966 and 0.152 ns | `scripts/clock_report.tcl`; [excerpt](runs/excerpts/clocks_lanes_closure_rtl.txt) |
-| per-lane spread and TX skew | 0.4 ns per lane, 1.0 across RX, TX 0.8 ns, slow and fast | slow: RX I 0.039, RX Q 0.023, DEC 0.039, across RX 0.057, TX 0.384 ns; fast: 0.028, 0.024, 0.023, 0.037, 0.415 ns | `scripts/lane_report.tcl`; same excerpt |
-| power | reported | 53.4 mW on the bench workload at 8.68 ns (24.8 mW clock) | `signoff` power |
+| clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | slow: CORE_CLK 2.762 and 0.468 ns, RXCLK 1.749 and 0.201 ns, DCLK 2.204 and 0.259 ns; fast: 1.307 and 0.275, 0.725 and 0.089, 0.968 and 0.152 ns | `scripts/clock_report.tcl`; [excerpt](runs/excerpts/clocks_lanes_release.txt) |
+| per-lane spread and TX skew | 0.4 ns per lane, 1.0 across RX, TX 0.8 ns, slow and fast | slow: RX I 0.039, RX Q 0.023, DEC 0.039, across RX 0.057, TX 0.381 ns; fast: 0.028, 0.024, 0.023, 0.037, 0.414 ns | `scripts/lane_report.tcl`; [handoff/lanes_slow.txt](handoff/lanes_slow.txt), [handoff/lanes_fast.txt](handoff/lanes_fast.txt) |
+| power | reported | 53.4 mW on the bench workload at 8.68 ns, typical corner | `signoff` power |
 | DC current density | technology LEF limits on the supply nets | every segment and via within its limit | `scripts/current_density.py` on sign-off's supply currents |
 | die area | at most 5,852,000 um2 | 5,851,561 um2 | `signoff` goals |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
@@ -49,17 +49,27 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 
 Three RTL changes followed the freeze, each for a finding: the scheduler cancels only an eligible replica and releases the slot of a decoded entry that an RX reset made ineligible (design review DR-20, case `late_cancel`), the SPI target loads its command and write word on the falling edge after the last bit so that `spi_mosi` meets one flop (Known risks), and the canceller asserts that each write-back comes five cycles after its read (commits 1177bc5 to 65a0268).
 
+## Release 1.0
+
+Release 1.0 is commit a238368, tagged `v1.0`. Its figures are those of the table above, and the hand-off notes (Hand-off) and `handoff/` give its files, pad order, lane reports and the checksums of its layout, netlists and parasitics. The release run ([release run](runs/release.rst)):
+
+1. a clean clone of commit 31a02e0, placed so that `signoff` compares the locked limits, ran the flow from an empty build folder to the filled GDS (88 minutes at eight threads);
+2. pulled to commit 816789d, `make handoff` wrote the parasitics by a `signoff` run of the parasitics check alone, the views, pad order, lane reports and checksums, which were committed under `handoff/` as commit 393e1f6;
+3. the first `--release` run on commit 393e1f6 failed only on `record` (4,631 endpoints under exceptions where `runs/signoff.csv` had 4,629 from the earlier closure database); the figures were recorded from the same database (commit a238368);
+4. `make signoff SIGNOFF_FLAGS=--release` at commit a238368 gave SIGNOFF PASS with every own report passing.
+
+No stage input changed from commit 31a02e0 to a238368, so the stage keys left the database as the flow built it. Closed at the tag: every check of `signoff`, with the release bars, and every own report, at the slow and fast corners in both modes. Open at the tag: the items below.
+
 ## Open items
 
 The only row of `signoff/pending` is the project's own; no `signoff` check is open.
 
-- Release 1.0 is not made: `signoff run signoff/pamir.toml --release` has not been run, no tag exists, and the figures in Known risks still come from the first closure run (the report itself passes on the signed-off database).
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
-- The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views).
+- The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
 - The locked limits plan 64,000 cells, where the requirements give about 32,000; the size check passes on 36,634 logic cells.
 - The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
-- The sign-off run compared no locked limits (`lock` not applicable), because its clone had no lock folder beside it; the committed limits file is the locked copy.
-- The sign-off database reused the routed database of an earlier clone through the stage keys, so the flow was not run from one clean checkout in a single `make`; the ECO and everything after it were.
+- The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells; they were last run, and passed, on the closure run of the RTL changes, a separate build of the same stage inputs.
+- The release run's flow and its sign-off ran in one clone, but the sign-off at a later commit than the flow (steps above), and its first sign-off run was started through a dry run of `make signoff`, whose own reports were then run by their own targets; the final sign-off run was a plain `make signoff`.
 
 ## Layout of the repository
 
@@ -72,7 +82,8 @@ The only row of `signoff/pending` is the project's own; no `signoff` check is op
 | `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
 | `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, utilization, current density, views, fill, layout picture |
 | `signoff/` | the `signoff` configuration, the locked limits and the open items |
-| `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review |
+| `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review, known risks, hand-off notes |
+| `handoff/` | text files of the release run's hand-off: LEF, Liberty, written constraints, TX tables, lane reports, pad order, checksums (generated) |
 | `runs/` | the table of runs and a record of each run that decided something |
 
 ## Tools and commands
@@ -88,5 +99,5 @@ The test command is `make ci`, which `.ci/run` calls:
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), runs `signoff run signoff/pamir.toml`, and then the own reports (`clock-report-final`, `lane-report`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `pad-order`, `reset-xcheck`); it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), and `make known-risks` reports the known risks of the requirements. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), extracts its parasitics by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
