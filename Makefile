@@ -110,7 +110,7 @@ reset-xcheck:
 model:
 	model/murphi/run.sh
 
-ci: function reset-xcheck bench-directed ci-flow
+ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
 
 -include flow/backend.mk
 

@@ -195,7 +195,8 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 .PHONY: own-faults $(OWN_FAULTS)
 
-own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault
+own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
+  antenna-strict-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -336,6 +337,22 @@ known-risks-fault:
 	  echo "known_risks passed an SRAM insertion cap of 1.0 ns"; exit 1; fi
 	@grep "failures by part: a [1-9]" $(FLOW_BUILD)/known_risks_fault.log || \
 	  { echo "known_risks failed for another reason"; tail -5 $(FLOW_BUILD)/known_risks_fault.log; exit 1; }
+
+# antenna check of the final GDS with a stricter copy of the kit's deck, in
+# which a diode counts only where it is joined below the metal judged
+.PHONY: antenna-strict antenna-strict-fault
+antenna-strict: $(FLOW_BUILD)/8_pamir.gds
+	sh scripts/antenna_strict.sh $(FLOW_BUILD)/8_pamir.gds build/antenna_strict
+
+# The check must reject one gate on a Metal1 wire 1,000 um long.
+antenna-strict-fault:
+	mkdir -p build/antenna_fault
+	$(PYTHON_EXE) tests/cases/antenna_fault.py build/antenna_fault/fault.gds
+	@if sh scripts/antenna_strict.sh build/antenna_fault/fault.gds build/antenna_fault/out \
+	    > build/antenna_fault/check.log 2>&1; then \
+	  echo "antenna_strict passed a gate on a 1,000 um wire"; exit 1; fi
+	@grep "FAIL Ant.b_Metal1: 1 markers" build/antenna_fault/check.log || \
+	  { echo "antenna_strict failed for another reason"; tail -5 build/antenna_fault/check.log; exit 1; }
 
 # tables of doc/known_risks.rst from the two reports of make known-risks,
 # committed after a release run
