@@ -93,6 +93,30 @@ corners on the same database and parasitics. ``make own-faults`` then ran
 every own report on its bad input on the release database, and each
 failed as it must (the target exited 0).
 
+Checks outside the release verdict
+----------------------------------
+
+``signoff`` leaves the kit's extra DRC rules out of a release of over
+10,000 cells: the release run's DRC ran 591 rules. ``signoff run
+signoff/pamir.toml --only drc --out build/signoff/drc_extra`` without
+``--release``, on the same GDS, ran 863 rules with the extra ones and
+found no marker (64 minutes, SIGNOFF PARTIAL as any run with ``--only``).
+
+The kit's antenna deck, in the stricter copy that
+``scripts/antenna_strict.sh`` writes (a diode counts only where it is
+joined below the metal judged), was run on the release GDS by hand with
+the same edits and command line before the script was committed (81
+minutes, 2.8 GB); the script's report reader then read its report. It
+found one net over the limit: the gates of ``sg13g2_a22oi_1`` instance
+``_57109_`` at (1,091.4, 950.7) um read a cumulative ratio of 200.17
+against Ant.b's 200 from Metal4 upwards, 196.2 of it on Metal4, with no
+diode on the net, so the check gives 8 markers (Ant.b on Metal4, Metal5,
+TopMetal1 and TopMetal2, two gate shapes each) and fails. Which of the
+cell's four inputs it is was not traced. ``signoff``'s ``antenna`` check
+(``check_antennas`` on the routed wires) passes. The net was not
+repaired: a repair is an ECO on the routed database and a new sign-off,
+after the release.
+
 Figures
 -------
 

@@ -31,7 +31,7 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | core utilization | 53%, square | 52.80% by `scripts/utilization.tcl`, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um | `make utilization` |
 | scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
-| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included (the kit's extra rules are left out of a release of this size by `signoff`); LVS 25 of 25 | `signoff` drc, lvs |
+| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included, over 591 rules in the release run (`signoff` leaves the kit's extra rules out of a release of this size) and over 863 with the extra rules in a run of the drc check alone on the same GDS; LVS 25 of 25 | `signoff` drc, lvs |
 | IR drop | 3% per rail | 0.40% (4.84 mV on VDD) | `signoff` ir |
 | setup and hold | no negative slack in either mode at any corner | setup +0.157 ns (slow, `launch_b_sob` to `tx_b_sob`), hold +0.044 ns (fast); the flow's extraction read +0.161 and +0.044 ns | `signoff` slack; [excerpt](runs/excerpts/worst_paths_release.txt) |
 | slew, capacitance | Liberty and SDC limits | every item passes | `signoff` electrical |
@@ -68,7 +68,8 @@ The only row of `signoff/pending` is the project's own; no `signoff` check is op
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
 - The locked limits plan 64,000 cells, where the requirements give about 32,000; the size check passes on 36,634 logic cells.
 - The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
-- The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells; they were last run, and passed, on the closure run of the RTL changes, a separate build of the same stage inputs.
+- The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. `signoff run signoff/pamir.toml --only drc` (no `--release`) on the release GDS ran 863 rules, the extra ones included, and found no marker in 64 minutes ([release run](runs/release.rst)); that run is outside the release verdict.
+- `make antenna-strict` fails on the release GDS: one net into the gates of `sg13g2_a22oi_1` instance `_57109_` reads a cumulative antenna ratio of 200.17 against 200 (Ant.b, from Metal4 up) in the stricter copy of the kit's deck, with no diode; `signoff`'s antenna check (`check_antennas`) passes. Not repaired in release 1.0 ([release run](runs/release.rst)).
 - The release run's flow and its sign-off ran in one clone, but the sign-off at a later commit than the flow (steps above), and its first sign-off run was started through a dry run of `make signoff`, whose own reports were then run by their own targets; the final sign-off run was a plain `make signoff`.
 
 ## Layout of the repository
