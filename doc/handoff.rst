@@ -97,7 +97,7 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
-The release run's file is committed as ``handoff/checksums.txt`` (release 1.0, commit a238368, tag ``v1.0``; Runs, Release run).
+The release run's file is committed as ``handoff/checksums.txt`` (release 1.0, commit a238368; Runs, Release run).
 Its layout and netlists are:
 
 .. list-table::

@@ -1,8 +1,14 @@
 Release run
 ===========
 
-Release 1.0 is commit a238368, tagged ``v1.0``, and this run is its
-sign-off.
+Release 1.0 is commit a238368, and this run is its sign-off. Its SIGNOFF
+PASS was given in the clone that wrote the committed hand-off files. A
+clean checkout of commit 841750d, built with ``make signoff`` from an
+empty build folder at eight threads, failed on ``rebuilt``: 8 of the 10
+committed hand-off files differed from the ones it built (only the pad
+order and the LEF were equal), because two builds of one commit gave two
+layouts. The README gives the differences. No tag was made in the
+repository.
 
 The release run built the chip from an empty build folder in a clean clone
 of commit 31a02e0, at eight threads, placed so that ``signoff``'s lock

@@ -8,7 +8,7 @@ It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad r
 
 Routed layout of the release run ([release run](runs/release.rst), release 1.0, commit a238368) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
 
-Release 1.0 is signed off and tagged `v1.0` at commit a238368: in a clean clone, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with `signoff run signoff/pamir.toml --release`, nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed: clocks, lanes, utilization, chains, scan shift, current density, views, pad order and the reset simulation; `make known-risks` passes on the same database. The flow of that clone ran from an empty build folder at commit 31a02e0; the commits after it up to a238368 change no stage input ([release run](runs/release.rst)). `runs/signoff.csv` holds the release database's figures. Open items are listed below.
+Release 1.0 is commit a238368. Its SIGNOFF PASS was given in the clone that wrote the committed hand-off files: there, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed ([release run](runs/release.rst)). A clean checkout of commit 841750d, built with `make signoff` from an empty build folder at eight threads, did not sign off: it reached setup +0.155 ns and hold +0.044 ns, CORE_CLK 2.295 to 2.758 ns and the lane figures below to within 3 ps with every own report passing, but SIGNOFF FAIL on `rebuilt`, with 8 of the 10 committed hand-off files different from the ones it built (only the pad order and the LEF were equal). Both Liberty files differ on the DEC and `rst_n` constraint values (-0.31418 against -0.31082 ns on `dec_last` at slow, 1.03583 against 1.01306 ns on `rst_n`), both written SDC files name another reference pin for `irq` (`u_rx_writer/q_data[0][28]` in place of `u_store/g_bank[0].dout_q[31]`), the TX output tables and lane reports differ by a few ps, and the routed netlist's checksum differs from `handoff/checksums.txt`. Two builds of one commit gave two layouts, so the delivered files of release 1.0 belong to one build that could not be made again. The repository holds no tag; releases are named by their commits.
 
 ## Targets and results
 
@@ -51,14 +51,14 @@ Three RTL changes followed the freeze, each for a finding: the scheduler cancels
 
 ## Release 1.0
 
-Release 1.0 is commit a238368, tagged `v1.0`. Its figures are those of the table above, and the hand-off notes (Hand-off) and `handoff/` give its files, pad order, lane reports and the checksums of its layout, netlists and parasitics. The release run ([release run](runs/release.rst)):
+Release 1.0 is commit a238368. Its figures are those of the table above, and the hand-off notes (Hand-off) and `handoff/` give its files, pad order, lane reports and the checksums of its layout, netlists and parasitics. The release run ([release run](runs/release.rst)):
 
 1. a clean clone of commit 31a02e0, placed so that `signoff` compares the locked limits, ran the flow from an empty build folder to the filled GDS (88 minutes at eight threads);
 2. pulled to commit 816789d, `make handoff` wrote the parasitics by a `signoff` run of the parasitics check alone, the views, pad order, lane reports and checksums, which were committed under `handoff/` as commit 393e1f6;
 3. the first `--release` run on commit 393e1f6 failed only on `record` (4,631 endpoints under exceptions where `runs/signoff.csv` had 4,629 from the earlier closure database); the figures were recorded from the same database (commit a238368);
 4. `make signoff SIGNOFF_FLAGS=--release` at commit a238368 gave SIGNOFF PASS with every own report passing.
 
-No stage input changed from commit 31a02e0 to a238368, so the stage keys left the database as the flow built it. Closed at the tag: every check of `signoff`, with the release bars, and every own report, at the slow and fast corners in both modes. Open at the tag: the items below.
+No stage input changed from commit 31a02e0 to a238368, so the stage keys left the database as the flow built it. Closed at a238368, in that clone: every check of `signoff`, with the release bars, and every own report, at the slow and fast corners in both modes. Open at a238368: the items below, and a build that repeats (a clean checkout failed on `rebuilt`, above).
 
 ## Open items
 
