@@ -518,6 +518,11 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - RO
      - 0
      - state of entry ``TABLE_ADDR``: 2:0 state (0 IDLE, 1 PENDING, 2 SENT, 3 DECODED, 4 DONE), 5:4 slot
+   * - 0x0D
+     - ``REV``
+     - RO
+     - 0x0101
+     - release number: 15:8 major, 7:0 minor
    * - 0x10
      - ``CNT_DECODED``
      - RO
@@ -578,6 +583,10 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - RO
      - 0
      - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read
+
+``REV`` reads 0x0101 in release 1.1.
+Release 1.0 has no ``REV`` and reads 0 at 0x0D, as at any unlisted address, so software can tell it from every later release.
+A metal-only release steps the minor number.
 
 Table commands are carried out in the order received, one at a time.
 Bit 0 and bit 2 are ignored, with ``table_err`` set, when the entry is not IDLE; bit 2 also needs a replica count of 1 to 3 in the stored word.

@@ -60,7 +60,7 @@ A signal pad is named ``u_pad_`` followed by the port name, with a bus bit as a 
      - CORE_CLK
 
 Wrappers hold every kit cell outside the pads, each as instance ``u_cell`` (``u_sram`` for memories):
-``sram_512x32`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``), ``sram_64x64`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``), ``sram_2p_256x16`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``), ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` (``sg13g2_mux2_1``) and ``sync_2ff`` (two flops in RTL, kept by name ``sync_q1`` and ``sync_q2``).
+``sram_512x32`` (``RM_IHPSG13_1P_512x32_c2_bm_bist``), ``sram_64x64`` (``RM_IHPSG13_1P_64x64_c2_bm_bist``), ``sram_2p_256x16`` (``RM_IHPSG13_2P_256x16_c2_bm_bist``), ``clock_gate`` (``sg13g2_slgcp_1``), ``clock_mux`` (``sg13g2_mux2_1``), ``sync_2ff`` (two flops in RTL, kept by name ``sync_q1`` and ``sync_q2``) and ``rev_bit`` (``sg13g2_tiehi`` or ``sg13g2_tielo`` as ``tie.u_cell``, kept through synthesis).
 SRAM wrappers tie every bit mask to ones, ``A_DLY`` and ``B_DLY`` to 1 and every BIST input to 0.
 
 The parameter ``LANES`` (2 or 4, default 4) is passed from ``pamir_core`` to ``sample_store``, ``canceller`` and ``combiner``.
@@ -77,6 +77,7 @@ Shared wrappers
    module clock_gate (input clk, input en, input test_en, output gclk);
    module clock_mux (input clk0, input clk1, input sel, output clk_out);   // sel 1 selects clk1
    module sync_2ff #(parameter WIDTH = 1) (input clk, input rst_n, input [WIDTH-1:0] d, output [WIDTH-1:0] q);
+   module rev_bit #(parameter VALUE = 0) (output value);   // sg13g2_tiehi if VALUE is 1, else sg13g2_tielo
    module sram_512x32 (input clk, input men, input wen, input ren, input [8:0] addr, input [31:0] din, output [31:0] dout);
    module sram_64x64 (input clk, input men, input wen, input ren, input [5:0] addr, input [63:0] din, output [63:0] dout);
    module sram_2p_256x16 (input a_clk, input a_men, input a_wen, input [7:0] a_addr, input [15:0] a_din,
@@ -260,3 +261,5 @@ SPI target
 
 ``spi_mosi`` meets only the first flop of the shift register (``shift[0]``).
 The command (``addr``, ``rd_toggle``) and the write word (``wr_data``, ``wr_toggle``) are loaded from the shift register on the falling edge of ``spi_sck`` after the 8th and the 40th bit, which the host gives before ``spi_cs_n`` rises.
+
+``spi_regs`` holds ``u_rev_0`` to ``u_rev_15`` (``rev_bit``), which drive the bits of ``REV`` from the local parameter ``REVISION``.

@@ -69,7 +69,7 @@ The canceller then estimates a complex gain for every replica of the decoded bur
      - all
      - TXCLK divider, test clock muxes, reset synchronizers
 
-Every kit cell outside the pads sits behind a wrapper (``sram_512x32``, ``sram_64x64``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``).
+Every kit cell outside the pads sits behind a wrapper (``sram_512x32``, ``sram_64x64``, ``sram_2p_256x16``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``rev_bit``).
 
 Sample store and crossbar
 -------------------------
@@ -693,3 +693,17 @@ At 4 lanes the figures are 128 and 260, and the same work takes about 4,900 cycl
 The first synthesis at four lanes gave 36,650 logic cells (534,513 um2) with the 10,094 buffers that ABC inserts counted apart, against the estimate of 32,400.
 Two lanes would save about 2,500 cells, because the combiner then needs a second accumulator bank, and would break the 128 and 260 cycle figures, so ``LANES`` stays at 4.
 The count and its run are recorded in the run record of the first synthesis.
+
+Release number
+--------------
+
+The register ``REV`` gives the release of the chip, a major number in bits 15:8 and a minor number in bits 7:0 (Interface, Registers).
+Release 1.1 reads 0x0101.
+Release 1.0 has no ``REV`` and reads 0 at its address, so a host driver can tell release 1.0 from every later release and work round its behaviour.
+Bits 31:16 read 0.
+
+Each of the 16 bits is driven by a tie cell of its own, ``sg13g2_tiehi`` for a 1 and ``sg13g2_tielo`` for a 0, in a ``rev_bit`` wrapper.
+The cell of bit ``n`` is ``u_core/u_spi_regs/u_rev_n/tie.u_cell`` in the flat netlist, and it is kept through synthesis under that name.
+The physical flow places a tie cell of the other value, unconnected, beside each of them.
+A metal-only release changes a bit by moving its net from one cell to the other on the metal layers, and steps the minor number.
+Release 1.1 itself is made by an ECO on the routed database of release 1.0, which adds the ``REV`` path and nothing else to the logic.
