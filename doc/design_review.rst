@@ -6,6 +6,7 @@ Every finding below has a failing case that was shown, and the fix is in the Spe
 Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
+Row DR-23 comes from the plan of release 1.1.
 
 The last column gives the state of the covering test or run.
 A row names its state at the commit given, and a run that is still to come is marked as not run.
@@ -152,3 +153,9 @@ A row names its state at the commit given, and a run that is still to come is ma
      - After ``repair_design`` the slow ECO pass puts a ``sg13g2_buf_4`` beside the driver of every net still over either limit, pad pins apart.
      - ``signoff`` electrical, Runs, Closure
      - passes: ten nets buffered, every electrical item passes in the fourth closure run's sign-off, commit 34f1abe (Runs, Closure)
+   * - DR-23
+     - A host driver that must work round a behaviour of release 1.0 has no way to detect release 1.0, because ``ID`` reads 0x50534943 in every release and no register names the release.
+     - medium
+     - Fixed in release 1.1 by ``REV`` at 0x0D (15:8 major, 7:0 minor). It reads 0x0101, and release 1.0 reads 0 at that address. Each bit comes from a tie cell of its own with a spare of the other value beside it, so a metal-only release can step the minor number.
+     - bench ``spi_map``
+     - passes on the RTL at commit 1aa00e0: ``spi_map`` reads ``ID`` and ``REV`` and checks that a write to ``REV`` is ignored, with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. The release 1.1 layout has not been built
