@@ -2,7 +2,9 @@ export DESIGN_NAME = pamir_chip
 export DESIGN_NICKNAME = pamir
 export PLATFORM = ihp-sg13g2
 
-export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.v)) $(PROJECT_ROOT)/flow/io_cells.v
+# Paths count from the project's root, where make runs, so that the netlist's
+# source attributes do not depend on where the project is checked out.
+export VERILOG_FILES ?= $(sort $(wildcard rtl/*.v)) flow/io_cells.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/pamir_func.sdc
 
 # SRAM views from the PDK

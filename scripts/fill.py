@@ -209,5 +209,9 @@ for name in ("TopMetal1", "TopMetal2"):
     fill(area, cells)
     log(f"{name} filled")
 
-layout.write(output)
+# GDS records carry the time of writing unless told not to, which would give
+# every stream of one database another checksum.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(output, options)
 log(f"wrote {output}")
