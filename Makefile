@@ -98,12 +98,13 @@ early: $(FLOW_BUILD)/5_2_place.odb
 
 ci-flow: place early check-floorplan check-floorplan-fault check-chains-placed scan-shift-placed chains-fault
 
-# function: bench, coverage and mutants on the RTL
-function:
+# function: bench, coverage and mutants on the RTL of release 1.1, the
+# patched copy that design.json names
+function: eco-tree
 	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # four-state reset simulation
-reset-xcheck:
+reset-xcheck: eco-tree
 	scripts/reset_xcheck.sh
 
 # protocol models, outside CI
@@ -116,7 +117,7 @@ ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
 
 # directed cases beside the sign-off bench, whose twelve runs are all taken
 .PHONY: bench-directed
-bench-directed:
+bench-directed: eco-tree
 	scripts/bench_case.sh build/bench_directed late_cancel
 
 # layout picture for the README, from the placed database

@@ -22,17 +22,17 @@ for tool in python3 verilator make timeout; do
 done
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 
-# sources
-# RTL_DIR replaces the rtl folder of every design file, so that a patched copy
-# of the RTL can be run against the same bench.
-rtl_dir=${RTL_DIR:-rtl}
+# sources, as design.json lists them
 files=$(python3 -c '
-import json, sys
-design = json.load(open("design.json"))
-for name in design["files"]:
-    print(sys.argv[1] + name[3:] if name.startswith("rtl/") else name)
-' "$rtl_dir") || fail "design.json could not be read"
+import json
+for name in json.load(open("design.json"))["files"]:
+    print(name)
+') || fail "design.json could not be read"
 [ -n "$files" ] || fail "design.json lists no files"
+bench=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') ||
+  fail "design.json gives no bench"
+cases=$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["data"][0])') ||
+  fail "design.json gives no case folder"
 
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 stdcell=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -46,11 +46,11 @@ $sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
 $sram/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 "
 
-for file in $models $files tb/pamir_tb.sv; do
+for file in $models $files $bench; do
   [ -f "$file" ] || fail "missing $file"
 done
 for suffix in script rx sends llr bits; do
-  [ -f "tests/cases/$test.$suffix" ] || fail "missing tests/cases/$test.$suffix"
+  [ -f "$cases/$test.$suffix" ] || fail "missing $cases/$test.$suffix"
 done
 
 # pad models
@@ -78,7 +78,7 @@ EOF
 # build
 if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --x-assign unique --x-initial unique --top-module pamir_tb \
-    --Mdir "$out/obj" -o bench $models "$out/pads.v" $files tb/pamir_tb.sv \
+    --Mdir "$out/obj" -o bench $models "$out/pads.v" $files $bench \
     > "$out/build.log" 2>&1; then
   grep "%Error" "$out/build.log" | head -20 >&2
   fail "the bench did not build (log in $out/build.log)"
@@ -86,7 +86,7 @@ fi
 
 # run
 log=$out/$test.log
-timeout 600 "$out/obj/bench" +verilator+seed+1 +test="$test" +period_ns=8.68 > "$log" 2>&1
+timeout 600 "$out/obj/bench" +verilator+seed+1 +test="$test" +cases="$cases" +period_ns=8.68 > "$log" 2>&1
 status=$?
 grep "BENCH" "$log"
 

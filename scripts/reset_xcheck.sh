@@ -44,13 +44,27 @@ for tool in iverilog vvp timeout; do
   fi
 done
 
+# design files, as design.json lists them
+files=$(cd "$root" && python3 -c '
+import json
+for name in json.load(open("design.json"))["files"]:
+    print(name)
+') || { echo "reset_xcheck: FAIL, design.json could not be read" >&2; exit 1; }
+files=$(for file in $files; do echo "$root/$file"; done)
+for file in $files; do
+  if [ ! -f "$file" ]; then
+    echo "reset_xcheck: FAIL, missing design file $file" >&2
+    exit 1
+  fi
+done
+
 mkdir -p "$out"
 
 # build
 # Icarus prints a "sorry" line for every ifnone edge path in the cell
 # models. Those paths carry no delay, so the lines are left in the log.
 if ! iverilog -g2012 -s reset_xcheck_tb -o "$out/reset_xcheck.vvp" \
-    "$root/tests/reset_xcheck_tb.v" "$root"/rtl/*.v $models > "$out/build.log" 2>&1; then
+    "$root/tests/reset_xcheck_tb.v" $files $models > "$out/build.log" 2>&1; then
   grep -v "sorry: ifnone" "$out/build.log" >&2
   echo "reset_xcheck: FAIL, the simulation did not build (log in $out/build.log)" >&2
   exit 1
