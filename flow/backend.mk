@@ -86,11 +86,14 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # sign-off
 # signoff judges the final database and GDS. The project's own reports then
 # read its extracted parasitics and supply currents. Every own report runs
-# even after another has failed, and the target fails if any did.
+# even after another has failed, and the target fails if any did. The strict
+# antenna check runs beside them, since it takes over an hour on the chip.
 SIGNOFF_OUT := build/signoff/pamir
-FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
+FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
+FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
 VIEWS := $(FLOW_BUILD)/views
-OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order
+OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
+  check-spares
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -100,7 +103,7 @@ SIGNOFF_EXTRACT := build/signoff/extract
 SIGNOFF_SPEF := $(SIGNOFF_EXTRACT)/parasitics
 SPEF_FILES := $(addprefix $(SIGNOFF_SPEF)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef)
 
-$(SPEF_FILES) &: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb
+$(SPEF_FILES) &: $(FINAL_GDS) $(FINAL_ODB)
 	@mkdir -p build/signoff
 	signoff run signoff/pamir.toml --only parasitics --out $(SIGNOFF_EXTRACT) -j $(THREADS) > build/signoff/extract.log 2>&1 || \
 	  { tail -20 build/signoff/extract.log; exit 1; }
@@ -113,9 +116,10 @@ extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(FLOW_BUILD)/7_7_sta.log $(FLOW_BUILD)/10_4_sta.log $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
+	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \
 	for report in lane-report pad-order; do \
 	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
 	  tail -3 build/signoff/$$report.log; \
@@ -126,12 +130,14 @@ signoff: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
 	  $(MAKE) --no-print-directory $$report > build/signoff/$$report.log 2>&1 || failed="$$failed $$report"; \
 	  tail -3 build/signoff/$$report.log; \
 	done; \
+	wait $$antenna || failed="$$failed antenna-strict"; \
+	tail -3 build/signoff/antenna-strict.log; \
 	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
-signoff-run: $(FLOW_BUILD)/8_pamir.gds $(VIEWS)/check.log
+signoff-run: $(FINAL_GDS) $(VIEWS)/check.log
 	mkdir -p build/signoff
 	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/pamir.log; exit $$status
@@ -230,13 +236,13 @@ VIEW_FILES := $(addprefix $(VIEWS)/pamir_chip,.lef .v _pg.v .gds _func.sdc _shif
 
 views: $(VIEWS)/check.log
 
-$(VIEW_FILES) &: $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb \
+$(VIEW_FILES) &: $(FINAL_GDS) $(FINAL_ODB) \
     $(SIGNOFF_SPEF)/slow_1p08V_125C.spef $(SIGNOFF_SPEF)/fast_1p32V_m40C.spef flow/views.tcl $(FLOW_COMMON)
-	VIEW_CORNER=slow VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	ODB=$(FINAL_ODB) VIEW_CORNER=slow VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  $(call openroad_stage,flow/views.tcl,9_views_func_slow)
-	VIEW_CORNER=fast VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
+	ODB=$(FINAL_ODB) VIEW_CORNER=fast VIEW_MODE=func SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef \
 	  $(call openroad_stage,flow/views.tcl,9_views_func_fast)
-	VIEW_CORNER=slow VIEW_MODE=shift SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
+	ODB=$(FINAL_ODB) VIEW_CORNER=slow VIEW_MODE=shift SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef \
 	  $(call openroad_stage,flow/views.tcl,9_views_shift_slow)
 
 $(VIEWS)/check.log: $(VIEW_FILES) scripts/check_views.tcl
@@ -341,8 +347,8 @@ known-risks-fault:
 # antenna check of the final GDS with a stricter copy of the kit's deck, in
 # which a diode counts only where it is joined below the metal judged
 .PHONY: antenna-strict antenna-strict-fault
-antenna-strict: $(FLOW_BUILD)/8_pamir.gds
-	sh scripts/antenna_strict.sh $(FLOW_BUILD)/8_pamir.gds build/antenna_strict
+antenna-strict: $(FINAL_GDS)
+	sh scripts/antenna_strict.sh $(FINAL_GDS) build/antenna_strict
 
 # The check must reject one gate on a Metal1 wire 1,000 um long.
 antenna-strict-fault:
@@ -363,7 +369,9 @@ known-risks-doc:
 .PHONY: picture-routed
 
 # layout picture of the routed chip and its clock nets, for the README
-picture-routed: $(FLOW_BUILD)/8_pamir.odb scripts/routed_picture.tcl
+picture-routed: $(FINAL_ODB) scripts/routed_picture.tcl
 	mkdir -p build/picture
-	QT_QPA_PLATFORM=offscreen ODB=$(FLOW_BUILD)/8_pamir.odb PNG=doc/images/routed.png \
+	QT_QPA_PLATFORM=offscreen ODB=$(FINAL_ODB) PNG=doc/images/routed.png \
 	  $(OPENROAD) -gui scripts/routed_picture.tcl > build/picture/routed.log 2>&1 || { tail -20 build/picture/routed.log; exit 1; }
+
+include flow/eco.mk

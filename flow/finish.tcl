@@ -5,10 +5,14 @@ set input $build_dir/7_6_eco.odb
 if {[info exists ::env(ROUTE_ODB)]} {
   set input $::env(ROUTE_ODB)
 }
+set name 8_pamir
+if {[info exists ::env(FINISH_NAME)]} {
+  set name $::env(FINISH_NAME)
+}
 read_db $input
 set block [ord::get_db_block]
-write_db $build_dir/8_pamir.odb
-set def $build_dir/8_pamir.def
+write_db $build_dir/$name.odb
+set def $build_dir/$name.def
 write_def $def
 
 # technology for the stream
@@ -40,14 +44,14 @@ set kit_scripts $::env(KLAYOUT_PATH)/tech/scripts
 set die [$block getDieArea]
 set die_width [ord::dbu_to_microns [$die dx]]
 set die_height [ord::dbu_to_microns [$die dy]]
-set seal $build_dir/8_sealring.gds
+set seal $build_dir/${name}_sealring.gds
 exec timeout 600 klayout -n sg13g2 -zz -r $kit_scripts/sealring.py \
   -rd width=$die_width -rd height=$die_height -rd output=$seal >@ stdout 2>@ stderr
 
 # stream without fill
 # The SRAM bit-cell kit cells are empty in the SRAM layouts by design.
 set ::env(GDS_ALLOW_EMPTY) {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}
-set unfilled $build_dir/8_pamir_unfilled.gds
+set unfilled $build_dir/${name}_unfilled.gds
 exec timeout 1800 klayout -zz \
   -rd design_name=[$block getName] \
   -rd in_def=$def \
@@ -62,5 +66,5 @@ exec timeout 1800 klayout -zz \
 # scripts/fill.py places the Activ, GatPoly and metal fill in place of the
 # kit's filler.py, whose Activ fill alone runs for most of an hour here.
 exec timeout 1200 klayout -b -r scripts/fill.py \
-  -rd input=$unfilled -rd output=$build_dir/8_pamir_filling.gds -rd threads=4 >@ stdout 2>@ stderr
-file rename -force $build_dir/8_pamir_filling.gds $build_dir/8_pamir.gds
+  -rd input=$unfilled -rd output=$build_dir/${name}_filling.gds -rd threads=4 >@ stdout 2>@ stderr
+file rename -force $build_dir/${name}_filling.gds $build_dir/$name.gds

@@ -38,7 +38,9 @@ for pattern in "put('has_diode', 0)" '"d" => diode, var =>' "area(d) > 0.16 ? 0 
   fi
 done
 
+# The deck takes every core unless told, and it runs beside sign-off.
 klayout -b -r "$out/strict.drc" -rd input="$gds" -rd topcell=pamir_chip -rd report="$out/antenna.lyrdb" \
+  -rd threads="${ANTENNA_THREADS:-4}" \
   > "$out/klayout.log" 2>&1 || { tail -20 "$out/klayout.log"; echo "FAIL klayout stopped"; exit 1; }
 
 python3 - "$out/antenna.lyrdb" <<'EOF'
@@ -55,14 +57,20 @@ if items is None:
     print("FAIL %s has no items section" % path)
     sys.exit(1)
 counts = {}
+places = []
 for item in items.findall("item"):
     category = (item.findtext("category") or "?").strip("'")
     counts[category] = counts.get(category, 0) + 1
+    values = item.find("values")
+    shape = values.findtext("value") if values is not None else None
+    places.append("%s %s" % (category, (shape or "?")[:120]))
 rules = [c.findtext("name") for c in root.iter("category")]
 print("antenna_strict: %d rules read from %s" % (len(rules), path))
 for category in sorted(counts):
     print("FAIL %s: %d markers" % (category, counts[category]))
 if counts:
+    for place in places[:20]:
+        print("marker %s" % place)
     print("antenna_strict: %d markers" % sum(counts.values()))
     sys.exit(1)
 print("antenna_strict: no marker")
