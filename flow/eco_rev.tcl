@@ -13,6 +13,11 @@ if {[info exists ::env(ECO_START)]} {
 set netlist $::env(ECO_NETLIST)
 set output 10_1_patch
 
+# gate inputs that the strict antenna deck reads over the limit
+# _57109_/A2 is reached over about 500 um of Metal4 from a buffer that only
+# Metal5 joins: a cumulative ratio of 200.17 against 200 at Metal4.
+set strict_antenna_pins {_57109_ A2}
+
 read_libraries slow
 read_db $input
 set block [ord::get_db_block]
@@ -252,6 +257,22 @@ for {set bit 0} {$bit < 16} {incr bit} {
   incr merged
 }
 puts "eco: REV merged into $merged read data bits, [llength $added] patch cells"
+
+# antenna diodes
+# The strict copy of the kit's antenna deck (scripts/antenna_strict.sh)
+# reads these gate inputs of release 1.0 over the limit from Metal4 up,
+# where check_antennas counts the driver's diffusion that only a higher
+# metal joins. Each gets a diode beside its cell, joined on Metal1.
+set diodes 0
+foreach {gate pin} $strict_antenna_pins {
+  set inst [find_inst $gate]
+  set net [net_of $inst $pin]
+  lassign [$inst getLocation] gate_x gate_y
+  set diode [add_cell sg13g2_antennanp eco_antenna_diode_$diodes $gate_x $gate_y]
+  connect $diode A $net
+  incr diodes
+}
+puts "eco: $diodes antenna diodes"
 
 # spare clusters
 source flow/spares.tcl

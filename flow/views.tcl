@@ -161,7 +161,21 @@ if {$mode eq "func"} {
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib.tmp
   finish $view_dir/${design}_$corner.lib
-  publish $spef $view_dir/${design}_$corner.spef
+  # The extraction writes the time of the run into the SPEF header, which
+  # would give each build of one database another checksum.
+  set source [open $spef]
+  set copy [open $view_dir/${design}_$corner.spef.tmp w]
+  while {[gets $source line] >= 0} {
+    if {[string match {\*DATE *} $line]} {
+      puts $copy {*DATE ""}
+      break
+    }
+    puts $copy $line
+  }
+  fcopy $source $copy
+  close $source
+  close $copy
+  finish $view_dir/${design}_$corner.spef
 }
 
 if {$mode eq "func" && $corner eq "slow"} {
