@@ -1,0 +1,348 @@
+# Call it on a routed database without its fillers, between global_route
+# -start_incremental and -end_incremental, so that the new tie nets get
+# routes. The fillers go back in afterwards.
+proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      error "spares: filler [$inst getName] still placed, remove the fillers first"
+    }
+    if {[string match spare_* [$inst getName]]} {
+      error "spares: [$inst getName] exists, the clusters are already placed"
+    }
+  }
+
+  # cluster contents, by placement row
+  set cluster_rows {
+    {flop sg13g2_sdfrbpq_1}
+    {nand2_a sg13g2_nand2_1 nand2_b sg13g2_nand2_1 nor2_a sg13g2_nor2_1 nor2_b sg13g2_nor2_1
+     inv_a sg13g2_inv_1 inv_b sg13g2_inv_1 tiehi sg13g2_tiehi tielo sg13g2_tielo}
+    {mux2 sg13g2_mux2_1 a21oi sg13g2_a21oi_1 buf4 sg13g2_buf_4}
+  }
+
+  # The AND inputs of the NAND and the AOI are tied high and all others low,
+  # so that every input sits at its non-controlling value. The flop is held in reset with its clock low,
+  # so it is no clock-tree sink.
+  set high_inputs {sg13g2_nand2_1 {A B} sg13g2_a21oi_1 {A1 A2}}
+
+  # grid
+  set core [$block getCoreArea]
+  set core_left [ord::dbu_to_microns [$core xMin]]
+  set core_bottom [ord::dbu_to_microns [$core yMin]]
+  set core_width [ord::dbu_to_microns [$core dx]]
+  set core_height [ord::dbu_to_microns [$core dy]]
+  set columns [expr {int(ceil($core_width / $max_pitch))}]
+  set rows [expr {int(ceil($core_height / $max_pitch))}]
+  set pitch_x [expr {$core_width / $columns}]
+  set pitch_y [expr {$core_height / $rows}]
+
+  # keep-outs
+  # The legalizer also keeps out of soft blockages, such as the shadows
+  # along the backs of the banks, so those count as well.
+  set keepouts {}
+  foreach blockage [$block getBlockages] {
+    lappend keepouts [$blockage getBBox]
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keepouts [$inst getBBox]
+    }
+  }
+
+  # free row area in bins
+  # A cluster starts at its grid point only where the bin around it has room
+  # for twice its cells, and otherwise at the nearest bin that has. In a
+  # packed area, such as a channel of the memory island, the legalizer
+  # strings the cells out over a few hundred microns.
+  set bin [ord::microns_to_dbu 30.0]
+  set core_x [$core xMin]
+  set core_y [$core yMin]
+  set free [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set spans [list [list [$box xMin] [$box xMax]]]
+    foreach keepout $keepouts {
+      if {[$keepout yMin] >= [$box yMax] || [$keepout yMax] <= [$box yMin]} {
+        continue
+      }
+      set open {}
+      foreach span $spans {
+        lassign $span start end
+        if {[$keepout xMin] > $start} {
+          lappend open [list $start [expr {min($end, [$keepout xMin])}]]
+        }
+        if {[$keepout xMax] < $end} {
+          lappend open [list [expr {max($start, [$keepout xMax])}] $end]
+        }
+      }
+      set spans $open
+    }
+    set j [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $bin}]
+    foreach span $spans {
+      lassign $span start end
+      if {$end <= $start} {
+        continue
+      }
+      for {set i [expr {($start - $core_x) / $bin}]} {$i <= ($end - 1 - $core_x) / $bin} {incr i} {
+        set x0 [expr {max($start, $core_x + $i * $bin)}]
+        set x1 [expr {min($end, $core_x + ($i + 1) * $bin)}]
+        dict set free "$i $j" [expr {([dict exists $free "$i $j"] ? [dict get $free "$i $j"] : 0.0) \
+          + double($x1 - $x0) * [$box dy]}]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set key "[expr {(([$box xMin] + [$box xMax]) / 2 - $core_x) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $bin}]"
+    if {[dict exists $free $key]} {
+      dict set free $key [expr {[dict get $free $key] - double([$box getDX]) * [$box getDY]}]
+    }
+  }
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set cluster_width 0
+  foreach cells $cluster_rows {
+    foreach {name master_name} $cells {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      incr cluster_width [$master getWidth]
+    }
+  }
+  set need [expr {2.0 * $cluster_width * $row_height}]
+
+  # grid points
+  # Moved points that land within a quarter pitch of another cluster are
+  # dropped, because the channels of the memory island would otherwise
+  # collect several clusters side by side.
+  set fixed_points {}
+  set moved_points {}
+  for {set row 0} {$row < $rows} {incr row} {
+    for {set column 0} {$column < $columns} {incr column} {
+      set x [ord::microns_to_dbu [expr {$core_left + ($column + 0.5) * $pitch_x}]]
+      set y [ord::microns_to_dbu [expr {$core_bottom + ($row + 0.5) * $pitch_y}]]
+      set blocked 0
+      foreach box $keepouts {
+        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+          set blocked 1
+          break
+        }
+      }
+      set key "[expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]"
+      if {!$blocked && [dict exists $free $key] && [dict get $free $key] >= $need} {
+        lappend fixed_points [list spare_c${row}_$column $x $y $key]
+      } else {
+        lappend moved_points [list spare_c${row}_$column {*}[spare_room $free $need $bin $core_x $core_y $x $y]]
+      }
+    }
+  }
+  set points {}
+  set dropped 0
+  set spacing [ord::microns_to_dbu [expr {($pitch_x + $pitch_y) / 8.0}]]
+  foreach point [concat $fixed_points $moved_points] {
+    lassign $point name x y key
+    set crowded 0
+    foreach other $points {
+      lassign $other - other_x other_y
+      if {abs($other_x - $x) + abs($other_y - $y) < $spacing} {
+        set crowded 1
+        break
+      }
+    }
+    if {$crowded} {
+      incr dropped
+      continue
+    }
+    lappend points [list $name $x $y]
+    dict set free $key [expr {[dict get $free $key] - $need / 2.0}]
+  }
+
+  # gaps
+  # Where the moved points leave a cell farther than the reach from every
+  # cluster, a gap cluster goes to the free bin nearest that cell. The reach
+  # is measured from the points, so it keeps a margin below 250 um for the
+  # spread of the cells around their point.
+  set cells {}
+  set nearest {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master getType] eq "CORE_SPACER" || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distance -1
+    foreach point $points {
+      lassign $point - point_x point_y
+      set to_point [expr {abs($x - $point_x) + abs($y - $point_y)}]
+      if {$distance < 0 || $to_point < $distance} {
+        set distance $to_point
+      }
+    }
+    lappend cells $x $y
+    lappend nearest $distance
+  }
+  set limit [ord::microns_to_dbu $reach]
+  set gaps 0
+  while {1} {
+    set worst [tcl::mathfunc::max {*}$nearest]
+    if {$worst <= $limit} {
+      break
+    }
+    if {$gaps >= 50} {
+      error "spares: a cell is still [ord::dbu_to_microns $worst] um from every cluster after $gaps gap clusters"
+    }
+    set index [lsearch -exact $nearest $worst]
+    set x [lindex $cells [expr {2 * $index}]]
+    set y [lindex $cells [expr {2 * $index + 1}]]
+    lassign [spare_room $free $need $bin $core_x $core_y $x $y] x y key
+    lappend points [list spare_gap$gaps $x $y]
+    dict set free $key [expr {[dict get $free $key] - $need / 2.0}]
+    incr gaps
+    set updated {}
+    foreach {cell_x cell_y} $cells distance $nearest {
+      lappend updated [expr {min($distance, abs($cell_x - $x) + abs($cell_y - $y))}]
+    }
+    set nearest $updated
+  }
+
+  # existing cells, held in place
+  set before [dict create]
+  set locked {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [$inst getOrient]]
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+
+  # clusters
+  # Cells start as a block of three rows around the point, and the legalizer
+  # moves each to the nearest free sites.
+  set spares {}
+  set added 0
+  foreach point $points {
+    lassign $point prefix x y
+    set high [odb::dbNet_create $block ${prefix}_high]
+    set low [odb::dbNet_create $block ${prefix}_low]
+    set members {}
+    set line 0
+    foreach cells $cluster_rows {
+      set width 0
+      foreach {name master_name} $cells {
+        incr width [[$db findMaster $master_name] getWidth]
+      }
+      set cell_x [expr {$x - $width / 2}]
+      set cell_x [expr {$core_x + (($cell_x - $core_x) / $site_width) * $site_width}]
+      set cell_y [expr {$y + ($line - 1) * $row_height}]
+      set cell_y [expr {$core_y + (($cell_y - $core_y) / $row_height) * $row_height}]
+      foreach {name master_name} $cells {
+        set master [$db findMaster $master_name]
+        set inst [odb::dbInst_create $block $master ${prefix}_$name]
+        $inst setLocation $cell_x $cell_y
+        $inst setPlacementStatus PLACED
+        incr cell_x [$master getWidth]
+        lappend members $inst
+        incr added
+      }
+      incr line
+    }
+    foreach inst $members {
+      set master_name [[$inst getMaster] getName]
+      foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getSigType] in {POWER GROUND}} {
+          continue
+        }
+        if {$master_name eq "sg13g2_tiehi" && $pin eq "L_HI"} {
+          $iterm connect $high
+        } elseif {$master_name eq "sg13g2_tielo" && $pin eq "L_LO"} {
+          $iterm connect $low
+        } elseif {[$iterm getIoType] ne "INPUT"} {
+          continue
+        } elseif {[dict exists $high_inputs $master_name] && $pin in [dict get $high_inputs $master_name]} {
+          $iterm connect $high
+        } else {
+          $iterm connect $low
+        }
+      }
+    }
+    lappend spares $prefix $x $y $members
+  }
+
+  # legalize the new cells only
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] ne [list [$inst getLocation] [$inst getOrient]]} {
+      puts "spares: existing cell $name moved"
+      incr moved
+    }
+  }
+  if {$moved > 0} {
+    error "spares: $moved existing cells moved in legalization"
+  }
+
+  # spread of each cluster
+  set spread 0
+  set spread_cluster ""
+  foreach {prefix x y members} $spares {
+    foreach inst $members {
+      set box [$inst getBBox]
+      set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+      if {$distance > $spread} {
+        set spread $distance
+        set spread_cluster $prefix
+      }
+    }
+  }
+
+  # The supply pins are joined before the cells are marked, because a
+  # dont_touch instance refuses any change to its pins (ODB-0370). A later
+  # change that uses a spare must run unset_dont_touch on it first.
+  global_connect
+  set_dont_touch [get_cells spare_*]
+
+  set clusters [expr {[llength $spares] / 4}]
+  puts [format "spares: %d clusters on a %d by %d grid of %.1f by %.1f um, %d moved points dropped, %d gap clusters" \
+    $clusters $columns $rows $pitch_x $pitch_y $dropped $gaps]
+  puts [format "spares: %d cells added, widest cluster %s at %.1f um from its point" \
+    $added $spread_cluster [ord::dbu_to_microns $spread]]
+  return $clusters
+}
+
+# centre of the free bin nearest a point, with its key
+proc spare_room {free need bin core_x core_y x y} {
+  set best ""
+  set best_distance 0
+  dict for {key area} $free {
+    if {$area < $need} {
+      continue
+    }
+    lassign $key i j
+    set near_x [expr {$core_x + $i * $bin + $bin / 2}]
+    set near_y [expr {$core_y + $j * $bin + $bin / 2}]
+    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $near_x $near_y $key]
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "spares: no free room for a cluster in the core"
+  }
+  return $best
+}
