@@ -51,15 +51,41 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
     }
   }
 
-  # free row area in bins
-  # A cluster starts at its grid point only where the bin around it has room
-  # for twice its cells, and otherwise at the nearest bin that has. In a
-  # packed area, such as a channel of the memory island, the legalizer
-  # strings the cells out over a few hundred microns.
+  # free sites in bins
+  # A cluster starts at its grid point only where the bin around it has free
+  # sites for twice its cells and one gap that takes the flop, and otherwise
+  # at the nearest bin that has. In a packed area, such as a channel of the
+  # memory island, the legalizer strings the cells out over a few hundred
+  # microns.
+  set row_height [[lindex [$block getRows] 0] getBBox]
+  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set cluster_width 0
+  set flop_width 0
+  foreach cells $cluster_rows {
+    foreach {name master_name} $cells {
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "spares: no master $master_name"
+      }
+      incr cluster_width [$master getWidth]
+      set flop_width [expr {max($flop_width, [$master getWidth])}]
+    }
+  }
+  set need [expr {2.0 * $cluster_width * $row_height}]
+
+  set taken [dict create]
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+  }
   set bin [ord::microns_to_dbu 30.0]
   set core_x [$core xMin]
   set core_y [$core yMin]
-  set free [dict create]
+  set room [dict create]
   foreach row [$block getRows] {
     set box [$row getBBox]
     set spans [list [list [$box xMin] [$box xMax]]]
@@ -79,68 +105,72 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
       }
       set spans $open
     }
-    set j [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $bin}]
+    set occupied {}
+    if {[dict exists $taken [$box yMin]]} {
+      set occupied [lsort -integer -index 0 [dict get $taken [$box yMin]]]
+    }
+    set gaps {}
     foreach span $spans {
       lassign $span start end
-      if {$end <= $start} {
-        continue
+      set cursor $start
+      foreach cell $occupied {
+        lassign $cell cell_start cell_end
+        if {$cell_end <= $cursor || $cell_start >= $end} {
+          continue
+        }
+        if {$cell_start > $cursor} {
+          lappend gaps [list $cursor $cell_start]
+        }
+        set cursor [expr {max($cursor, $cell_end)}]
       }
+      if {$cursor < $end} {
+        lappend gaps [list $cursor $end]
+      }
+    }
+    set row_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set j [expr {($row_y - $core_y) / $bin}]
+    foreach gap $gaps {
+      lassign $gap start end
       for {set i [expr {($start - $core_x) / $bin}]} {$i <= ($end - 1 - $core_x) / $bin} {incr i} {
         set x0 [expr {max($start, $core_x + $i * $bin)}]
         set x1 [expr {min($end, $core_x + ($i + 1) * $bin)}]
-        dict set free "$i $j" [expr {([dict exists $free "$i $j"] ? [dict get $free "$i $j"] : 0.0) \
-          + double($x1 - $x0) * [$box dy]}]
+        set width [expr {$x1 - $x0}]
+        if {[dict exists $room "$i $j"]} {
+          lassign [dict get $room "$i $j"] area widest gap_x gap_y
+        } else {
+          lassign {0.0 0 0 0} area widest gap_x gap_y
+        }
+        set area [expr {$area + double($width) * $row_height}]
+        if {$width > $widest} {
+          set widest $width
+          set gap_x [expr {($x0 + $x1) / 2}]
+          set gap_y $row_y
+        }
+        dict set room "$i $j" [list $area $widest $gap_x $gap_y]
       }
     }
   }
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
-      continue
-    }
-    set box [$inst getBBox]
-    set key "[expr {(([$box xMin] + [$box xMax]) / 2 - $core_x) / $bin}] [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $bin}]"
-    if {[dict exists $free $key]} {
-      dict set free $key [expr {[dict get $free $key] - double([$box getDX]) * [$box getDY]}]
-    }
-  }
-  set row_height [[lindex [$block getRows] 0] getBBox]
-  set row_height [expr {[$row_height yMax] - [$row_height yMin]}]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set cluster_width 0
-  foreach cells $cluster_rows {
-    foreach {name master_name} $cells {
-      set master [$db findMaster $master_name]
-      if {$master eq "NULL"} {
-        error "spares: no master $master_name"
-      }
-      incr cluster_width [$master getWidth]
-    }
-  }
-  set need [expr {2.0 * $cluster_width * $row_height}]
 
   # grid points
-  # Moved points that land within a quarter pitch of another cluster are
-  # dropped, because the channels of the memory island would otherwise
-  # collect several clusters side by side.
+  # A point over a macro, its halo or a blockage finds no room in its own
+  # bin and moves. Moved points that land within a quarter pitch of another
+  # cluster are dropped, because the channels of the memory island would
+  # otherwise collect several clusters side by side.
   set fixed_points {}
   set moved_points {}
   for {set row 0} {$row < $rows} {incr row} {
     for {set column 0} {$column < $columns} {incr column} {
       set x [ord::microns_to_dbu [expr {$core_left + ($column + 0.5) * $pitch_x}]]
       set y [ord::microns_to_dbu [expr {$core_bottom + ($row + 0.5) * $pitch_y}]]
-      set blocked 0
-      foreach box $keepouts {
-        if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-          set blocked 1
-          break
+      set key "[expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]"
+      if {[dict exists $room $key]} {
+        lassign [dict get $room $key] area widest gap_x gap_y
+        if {$area >= $need && $widest >= $flop_width} {
+          lappend fixed_points [list spare_c${row}_$column $gap_x $gap_y $key]
+          continue
         }
       }
-      set key "[expr {($x - $core_x) / $bin}] [expr {($y - $core_y) / $bin}]"
-      if {!$blocked && [dict exists $free $key] && [dict get $free $key] >= $need} {
-        lappend fixed_points [list spare_c${row}_$column $x $y $key]
-      } else {
-        lappend moved_points [list spare_c${row}_$column {*}[spare_room $free $need $bin $core_x $core_y $x $y]]
-      }
+      lappend moved_points [list spare_c${row}_$column {*}[spare_room $room $need $flop_width $x $y]]
     }
   }
   set points {}
@@ -161,14 +191,18 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
       continue
     }
     lappend points [list $name $x $y]
-    dict set free $key [expr {[dict get $free $key] - $need / 2.0}]
+    dict set room $key [list 0.0 0 $x $y]
   }
 
   # gaps
   # Where the moved points leave a cell farther than the reach from every
   # cluster, a gap cluster goes to the free bin nearest that cell. The reach
   # is measured from the points, so it keeps a margin below 250 um for the
-  # spread of the cells around their point.
+  # spread of the cells around their point. Where no bin within reach has
+  # that much room, as in the channels of the memory island, a gap cluster
+  # takes the nearest bin with free sites for its cells alone, and the
+  # legalizer spreads them farther.
+  set names {}
   set cells {}
   set nearest {}
   foreach inst [$block getInsts] {
@@ -187,25 +221,26 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
         set distance $to_point
       }
     }
+    lappend names [$inst getName]
     lappend cells $x $y
     lappend nearest $distance
   }
   set limit [ord::microns_to_dbu $reach]
   set gaps 0
-  while {1} {
-    set worst [tcl::mathfunc::max {*}$nearest]
-    if {$worst <= $limit} {
-      break
+  while {[tcl::mathfunc::max {*}$nearest] > $limit} {
+    set index [lsearch -exact $nearest [tcl::mathfunc::max {*}$nearest]]
+    set cell_x [lindex $cells [expr {2 * $index}]]
+    set cell_y [lindex $cells [expr {2 * $index + 1}]]
+    lassign [spare_room $room $need $flop_width $cell_x $cell_y] x y key
+    if {abs($x - $cell_x) + abs($y - $cell_y) > $limit} {
+      lassign [spare_room $room [expr {$need / 2.0}] 0 $cell_x $cell_y] x y key
     }
-    if {$gaps >= 50} {
-      error "spares: a cell is still [ord::dbu_to_microns $worst] um from every cluster after $gaps gap clusters"
+    if {abs($x - $cell_x) + abs($y - $cell_y) > $limit || $gaps >= 50} {
+      error [format "spares: no room for a cluster within %.0f um of %s at (%.1f, %.1f) after %d gap clusters" \
+        $reach [lindex $names $index] [ord::dbu_to_microns $cell_x] [ord::dbu_to_microns $cell_y] $gaps]
     }
-    set index [lsearch -exact $nearest $worst]
-    set x [lindex $cells [expr {2 * $index}]]
-    set y [lindex $cells [expr {2 * $index + 1}]]
-    lassign [spare_room $free $need $bin $core_x $core_y $x $y] x y key
     lappend points [list spare_gap$gaps $x $y]
-    dict set free $key [expr {[dict get $free $key] - $need / 2.0}]
+    dict set room $key [list 0.0 0 $x $y]
     incr gaps
     set updated {}
     foreach {cell_x cell_y} $cells distance $nearest {
@@ -226,8 +261,9 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
   }
 
   # clusters
-  # Cells start as a block of three rows around the point, and the legalizer
-  # moves each to the nearest free sites.
+  # The flop starts in the gap of its bin and the other cells in the rows
+  # above and below it, and the legalizer moves each to the nearest free
+  # sites.
   set spares {}
   set added 0
   foreach point $points {
@@ -243,7 +279,7 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
       }
       set cell_x [expr {$x - $width / 2}]
       set cell_x [expr {$core_x + (($cell_x - $core_x) / $site_width) * $site_width}]
-      set cell_y [expr {$y + ($line - 1) * $row_height}]
+      set cell_y [expr {$y + [lindex {0 1 -1} $line] * $row_height}]
       set cell_y [expr {$core_y + (($cell_y - $core_y) / $row_height) * $row_height}]
       foreach {name master_name} $cells {
         set master [$db findMaster $master_name]
@@ -324,20 +360,18 @@ proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
   return $clusters
 }
 
-# centre of the free bin nearest a point, with its key
-proc spare_room {free need bin core_x core_y x y} {
+# widest gap of the nearest bin with room for a cluster, and the bin's key
+proc spare_room {room need flop_width x y} {
   set best ""
   set best_distance 0
-  dict for {key area} $free {
-    if {$area < $need} {
+  dict for {key free} $room {
+    lassign $free area widest gap_x gap_y
+    if {$area < $need || $widest < $flop_width} {
       continue
     }
-    lassign $key i j
-    set near_x [expr {$core_x + $i * $bin + $bin / 2}]
-    set near_y [expr {$core_y + $j * $bin + $bin / 2}]
-    set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+    set distance [expr {abs($gap_x - $x) + abs($gap_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best [list $near_x $near_y $key]
+      set best [list $gap_x $gap_y $key]
       set best_distance $distance
     }
   }
