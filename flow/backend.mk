@@ -375,3 +375,4 @@ picture-routed: $(FINAL_ODB) scripts/routed_picture.tcl
 	  $(OPENROAD) -gui scripts/routed_picture.tcl > build/picture/routed.log 2>&1 || { tail -20 build/picture/routed.log; exit 1; }
 
 include flow/eco.mk
+include flow/spares.mk

@@ -224,6 +224,7 @@ foreach half {0 1} {
 # rd_data[i] takes REV[i] when 0x0D is read. Release 1.0 read 0 there, so
 # the old next state is ORed with select and REV[i].
 set merged 0
+set kept {}
 for {set bit 0} {$bit < 16} {incr bit} {
   set flop [lindex $read_flops $bit]
   set d_term [$flop findITerm D]
@@ -240,11 +241,11 @@ for {set bit 0} {$bit < 16} {incr bit} {
     connect $tie L_LO $rev_net
     set other_master sg13g2_tiehi
   }
-  $tie setDoNotTouch 1
+  lappend kept $tie
 
   # the other value beside it, for a metal-only change of the bit
   set other [add_cell $other_master rev_other_b$bit $flop_x $flop_y]
-  $other setDoNotTouch 1
+  lappend kept $other
 
   set merge [add_cell sg13g2_a21o_1 eco_rev_merge_b$bit $flop_x $flop_y]
   set new_data [add_net eco_rev_data_b$bit]
@@ -274,11 +275,6 @@ foreach {gate pin} $strict_antenna_pins {
 }
 puts "eco: $diodes antenna diodes"
 
-# spare clusters
-source flow/spares.tcl
-set spares [place_spare_clusters]
-puts "eco: $spares spare cells"
-
 # legalize the new cells only
 set locked {}
 foreach inst [$block getInsts] {
@@ -291,7 +287,18 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# The REV tie cells and their spares are kept through repair. A dont_touch
+# cell refuses any change to its pins, so the supplies are joined first.
 global_connect
+foreach inst $kept {
+  $inst setDoNotTouch 1
+}
+
+# spare clusters, legalized around every cell placed so far
+source flow/spares.tcl
+set clusters [place_spare_clusters]
+puts "eco: $clusters spare clusters"
 
 # no start cell may have moved
 set moved 0
