@@ -180,19 +180,19 @@ lassign [centre [concat $address [list $idle_seen $rd_seen $rd_toggle]]] source_
 set decode_x [expr {($read_x + $source_x) / 2}]
 set decode_y [expr {($read_y + $source_y) / 2}]
 
-set high_zero [add_net eco_rev_addr_high_zero]
+set high_zero [add_net eco_rev_addr_high_zero_net]
 set cell [add_cell sg13g2_nor3_1 eco_rev_addr_high $decode_x $decode_y]
 connect $cell A [net_of [lindex $address 6] Q]
 connect $cell B [net_of [lindex $address 5] Q]
 connect $cell C [net_of [lindex $address 4] Q]
 connect $cell Y $high_zero
 
-set low_bit_zero [add_net eco_rev_addr_bit1_zero]
+set low_bit_zero [add_net eco_rev_addr_bit1_zero_net]
 set cell [add_cell sg13g2_inv_1 eco_rev_addr_bit1 $decode_x $decode_y]
 connect $cell A [net_of [lindex $address 1] Q]
 connect $cell Y $low_bit_zero
 
-set address_match [add_net eco_rev_addr_match]
+set address_match [add_net eco_rev_addr_match_net]
 set cell [add_cell sg13g2_and4_1 eco_rev_addr_match $decode_x $decode_y]
 connect $cell A [net_of [lindex $address 3] Q]
 connect $cell B [net_of [lindex $address 2] Q]
@@ -200,7 +200,7 @@ connect $cell C [net_of [lindex $address 0] Q]
 connect $cell D $high_zero
 connect $cell X $address_match
 
-set request_toggle [add_net eco_rev_request_toggle]
+set request_toggle [add_net eco_rev_request_toggle_net]
 set cell [add_cell sg13g2_xor2_1 eco_rev_request_toggle $decode_x $decode_y]
 connect $cell A [net_of $rd_toggle Q]
 connect $cell B [net_of $rd_seen Q]
@@ -210,7 +210,7 @@ connect $cell X $request_toggle
 set selects {}
 foreach half {0 1} {
   lassign [centre [lrange $read_flops [expr {$half * 8}] [expr {$half * 8 + 7}]]] half_x half_y
-  set select [add_net eco_rev_select_$half]
+  set select [add_net eco_rev_select_${half}_net]
   set cell [add_cell sg13g2_and4_2 eco_rev_select_$half $half_x $half_y]
   connect $cell A $address_match
   connect $cell B $low_bit_zero
@@ -248,7 +248,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
   lappend kept $other
 
   set merge [add_cell sg13g2_a21o_1 eco_rev_merge_b$bit $flop_x $flop_y]
-  set new_data [add_net eco_rev_data_b$bit]
+  set new_data [add_net eco_rev_data_b${bit}_net]
   connect $merge A1 [lindex $selects [expr {$bit / 8}]]
   connect $merge A2 $rev_net
   connect $merge B1 $old_data

@@ -73,6 +73,30 @@ foreach domain [dict keys $counts] {
 }
 puts "clock nets: $total, $routed of them with routed wires"
 
+# spare clusters and the cells of the release 1.1 patch
+# The patch's cells are named eco_rev_* and eco_antenna_*, its REV tie cells
+# u_rev_* and their spares of the other value rev_other_*.
+set marked {
+  spare {7 blue "spare clusters"}
+  patch {5 orange "ECO cells"}
+}
+set block [ord::get_db_block]
+set members [dict create spare {} patch {}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name]} {
+    dict lappend members spare $name
+  } elseif {[regexp {^eco_rev_|^eco_antenna_|^rev_other_|u_rev_\d+} $name]} {
+    dict lappend members patch $name
+  }
+}
+foreach {kind style} $marked {
+  foreach name [dict get $members $kind] {
+    gui::highlight_inst $name [lindex $style 0]
+  }
+  puts "[lindex $style 2]: [llength [dict get $members $kind]] cells"
+}
+
 # view without signal and power routing
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
@@ -99,6 +123,12 @@ set legend_x [expr {$die_x0 + 0.5 * $step}]
 foreach domain [dict keys $domains] {
   add_label -position [list $legend_x $legend_y] -color [lindex [dict get $domains $domain] 1] -size 20 $domain
   set legend_x [expr {$legend_x + $step}]
+}
+set legend_y [expr {$die_y0 - 0.8 * $legend_band}]
+set legend_x [expr {$die_x0 + 0.5 * $step}]
+foreach {kind style} $marked {
+  add_label -position [list $legend_x $legend_y] -color [lindex $style 1] -size 20 [lindex $style 2]
+  set legend_x [expr {$legend_x + 2 * $step}]
 }
 
 # image
