@@ -26,7 +26,7 @@ eco-sta: $(FLOW_BUILD)/10_4_sta.log
 $(eval $(call stage_key,10_0_tree,$(ECO_PATCH) $(ECO_SOURCES)))
 $(eval $(call stage_key,10_0_synth,$(FLOW_BUILD)/10_0_tree.key flow/io_cells.v flow/config.mk $(SDC)))
 $(eval $(call stage_key,10_1_patch,$(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/10_0_synth.key flow/eco_rev.tcl flow/spares.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,10_3_eco,$(FLOW_BUILD)/10_1_patch.key flow/eco.tcl flow/sta.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,10_3_eco,$(FLOW_BUILD)/10_1_patch.key flow/eco.tcl flow/eco_held.tcl flow/sta.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,11_finish,$(FLOW_BUILD)/10_3_eco.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
 
 # patched copy of the RTL, bench, cases and model
@@ -49,15 +49,22 @@ $(FLOW_BUILD)/10_1_patch.odb: $(FLOW_BUILD)/10_1_patch.key $(RELEASE_ODB) $(ECO_
 	ECO_NETLIST=$(ECO_NETLIST) $(call openroad_stage,flow/eco_rev.tcl,10_1_patch)
 
 # repair on the patched database, start cells held
-# The passes of the release 1.0 flow, with every cell of the start database
-# kept as it is: repair may add buffers but neither resize nor move them.
+# The passes of the release 1.0 flow, with every cell that a pass starts
+# from kept as it is: repair may add buffers and diodes but neither resize
+# nor move a cell (flow/eco_held.tcl).
+define eco_held_pass
+	STA_MODE=$(3) STA_CORNER=$(4) ROUTE_ODB=$(FLOW_BUILD)/$(1).odb $(call openroad_stage,flow/sta.tcl,$(1)_sta)
+	ECO_INPUT=$(1) ECO_OUTPUT=$(2) ECO_MODE=$(3) ECO_CORNER=$(4) ECO_REPAIR="$(5)" ECO_ANTENNA_ROUNDS=$(6) \
+	  $(call openroad_stage,flow/eco_held.tcl,$(2))
+endef
+
 $(FLOW_BUILD)/10_3_eco.odb: $(FLOW_BUILD)/10_3_eco.key $(FLOW_BUILD)/10_1_patch.odb flow/sta.tcl
 	rm -f $(FLOW_BUILD)/10_1_patch*.spef $(FLOW_BUILD)/10_2_eco_*.spef
-	$(call eco_pass,10_1_patch,10_2_eco_setup,func,slow,design setup hold,0)
-	$(call eco_pass,10_2_eco_setup,10_2_eco_shift_slow,shift,slow,hold,0)
-	$(call eco_pass,10_2_eco_shift_slow,10_2_eco_func_fast,func,fast,hold,0)
-	$(call eco_pass,10_2_eco_func_fast,10_2_eco_shift_fast,shift,fast,hold,0)
-	$(call eco_pass,10_2_eco_shift_fast,10_3_eco,func,slow,design setup hold,3)
+	$(call eco_held_pass,10_1_patch,10_2_eco_setup,func,slow,design setup hold,0)
+	$(call eco_held_pass,10_2_eco_setup,10_2_eco_shift_slow,shift,slow,hold,0)
+	$(call eco_held_pass,10_2_eco_shift_slow,10_2_eco_func_fast,func,fast,hold,0)
+	$(call eco_held_pass,10_2_eco_func_fast,10_2_eco_shift_fast,shift,fast,hold,0)
+	$(call eco_held_pass,10_2_eco_shift_fast,10_3_eco,func,slow,design setup hold,3)
 
 $(FLOW_BUILD)/10_4_sta.log: $(FLOW_BUILD)/10_3_eco.odb flow/sta.tcl
 	rm -f $(FLOW_BUILD)/10_3_eco*.spef
@@ -71,5 +78,3 @@ $(FLOW_BUILD)/10_4_sta.log: $(FLOW_BUILD)/10_3_eco.odb flow/sta.tcl
 # final database of release 1.1, seal ring, fill and the stream
 $(FLOW_BUILD)/11_pamir.gds $(FLOW_BUILD)/11_pamir.odb &: $(FLOW_BUILD)/11_finish.key $(FLOW_BUILD)/10_3_eco.odb
 	ROUTE_ODB=$(FLOW_BUILD)/10_3_eco.odb FINISH_NAME=11_pamir $(call openroad_stage,flow/finish.tcl,11_finish)
-
-$(FLOW_BUILD)/10_3_eco.odb: export ECO_HOLD_CELLS = 1

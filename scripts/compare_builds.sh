@@ -18,8 +18,12 @@ report=$out/report.txt
 # one of them ran shows as missing.
 synth=flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v
 eco_synth=flow/eco_synth/results/ihp-sg13g2/pamir/base/1_2_yosys.v
+# patterns expand inside each build
 listed() {
-  { (cd "$first" && ls "$@"); (cd "$second" && ls "$@"); } 2>/dev/null | sort -u
+  for pattern in "$@"; do
+    (cd "$first" && ls -d $pattern)
+    (cd "$second" && ls -d $pattern)
+  done 2>/dev/null | sort -u
 }
 databases=$(listed flow/*.odb | sort -V)
 stages="
