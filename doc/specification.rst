@@ -630,6 +630,12 @@ Utilization is counted as macro and cell area over core area.
 At 53% the core needs (745,769 + 602,300) / 0.53 = 2.54 mm2, a square of 1,595 um on a side.
 The side is set again from the first synthesis so that the utilization is 53%.
 
+The floorplan takes the synthesized cell area without the ABC buffers, scales it by 1.48 for the scan flops, tie cells, clock tree and repair that follow (``cell_growth`` in ``flow/settings.tcl``), adds the macro area and divides by 0.53.
+It then rounds the height up to whole rows of 3.78 um and the width up to whole sites of 0.48 um.
+Rounding only adds area, at most one row to the height and one row and one site to the width, so on a side of about 1,708 um the utilization as sized lies between 52.75% and 53%, and the sides differ by less than one site (0.028%).
+``scripts/utilization.tcl`` holds the final database to these limits, which it derives from its own rows, and reads the synthesized cell area from the floorplan database.
+It reports the utilization with the final cells too, but does not judge it, because that figure measures how well the growth was estimated rather than the floorplan (52.80% in the release run).
+
 From the core edge outwards the die holds a 30 um gap for the core ring (two 5 um rings on TopMetal1 and TopMetal2), the 180 um pad cells, the 70 um bond pads and a 70 um seal-ring margin.
 The die side is 1,595 + 2 x (30 + 180 + 70 + 70) = 2,295 um, about 2.3 mm.
 Between the corner cells each side has 2,295 - 2 x 320 = 1,655 um for pads, which holds the 19 pads of the west and east sides (1,520 um), so the die is core-limited.

@@ -148,7 +148,7 @@ lane-report:
 	  $(OPENROAD) scripts/lane_report.tcl
 
 utilization:
-	ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl
+	ODB=$(FINAL_ODB) FLOORPLAN_ODB=$(FLOW_BUILD)/2_1_floorplan.odb $(OPENROAD) scripts/utilization.tcl
 
 check-chains:
 	ODB=$(FINAL_ODB) $(OPENROAD) scripts/check_chains.tcl
@@ -206,11 +206,15 @@ lane-report-fault:
 	@grep "^FAIL tx" $(FLOW_BUILD)/lane_report_fault.txt && ! grep "^FAIL" $(FLOW_BUILD)/lane_report_fault.txt | grep -v "^FAIL tx" || \
 	  { echo "lane_report failed for another reason"; tail -5 $(FLOW_BUILD)/lane_report_fault.log; exit 1; }
 
+# The check must reject a core grown by two rows and sixteen sites, half a
+# point under the target, which rounding to rows and sites cannot give.
 utilization-fault:
-	@if UTILIZATION_LIMITS="0 0" ODB=$(FINAL_ODB) $(OPENROAD) scripts/utilization.tcl \
-	    > $(FLOW_BUILD)/utilization_fault.log 2>&1; then \
-	  echo "utilization passed with no tolerance"; exit 1; fi
-	@grep "FAIL utilization" $(FLOW_BUILD)/utilization_fault.log || \
+	ODB=$(FINAL_ODB) FAULT_ODB=$(FLOW_BUILD)/utilization_fault.odb $(OPENROAD) tests/cases/utilization_fault.tcl \
+	  > $(FLOW_BUILD)/utilization_fault_case.log 2>&1 || { tail -5 $(FLOW_BUILD)/utilization_fault_case.log; exit 1; }
+	@if ODB=$(FLOW_BUILD)/utilization_fault.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_1_floorplan.odb \
+	    $(OPENROAD) scripts/utilization.tcl > $(FLOW_BUILD)/utilization_fault.log 2>&1; then \
+	  echo "utilization passed a core grown by two rows and sixteen sites"; exit 1; fi
+	@grep "FAIL utilization" $(FLOW_BUILD)/utilization_fault.log && ! grep "FAIL core" $(FLOW_BUILD)/utilization_fault.log || \
 	  { echo "utilization failed for another reason"; tail -5 $(FLOW_BUILD)/utilization_fault.log; exit 1; }
 
 current-density-fault:

@@ -1,22 +1,55 @@
+source flow/settings.tcl
+
 # limits
-# Utilization must lie within tolerance points of the target, and the core
-# sides within squareness percent of each other. UTILIZATION_LIMITS may give
-# a tighter "tolerance squareness".
-set target 53.0
-set tolerance 3.0
-set squareness 0.5
+# The floorplan sizes the core for the target from the synthesized cell area
+# scaled by cell_growth, then rounds each side up to whole rows and sites.
+# Rounding only adds area, at most a row height and a site width to a side,
+# so the sized utilization can lie below the target by that much and never
+# above it. The sides differ by the x rounding alone, less than one site.
+# UTILIZATION_LIMITS may give a tighter "tolerance squareness" in points and
+# percent.
+set target $core_utilization
+set tolerance ""
+set squareness ""
 if {[info exists ::env(UTILIZATION_LIMITS)]} {
   set entry $::env(UTILIZATION_LIMITS)
   if {[llength $entry] != 2 || ![string is double -strict [lindex $entry 0]] \
       || ![string is double -strict [lindex $entry 1]]} {
     error "bad UTILIZATION_LIMITS: $entry"
   }
-  lassign $entry new_tolerance new_squareness
-  if {$new_tolerance > $tolerance || $new_squareness > $squareness} {
-    error "UTILIZATION_LIMITS may only tighten the limits"
+  lassign $entry tolerance squareness
+}
+
+foreach name {ODB FLOORPLAN_ODB} {
+  if {![info exists ::env($name)]} {
+    puts "FAIL $name is not set"
+    exit 1
   }
-  set tolerance $new_tolerance
-  set squareness $new_squareness
+  if {![file readable $::env($name)]} {
+    puts "FAIL $name $::env($name) is missing"
+    exit 1
+  }
+}
+
+proc area_um2 {master micron} {
+  return [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
+}
+
+# synthesized cells, as the floorplan counted them
+# The floorplan database holds the synthesized cells with the ABC buffers
+# removed, before scan, tie cells, the clock tree and repair.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan_block [[$floorplan_db getChip] getBlock]
+set micron [$floorplan_block getDbUnitsPerMicron]
+set synth_area 0.0
+set synth_count 0
+foreach inst [$floorplan_block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isCore]} {
+    set synth_area [expr {$synth_area + [area_um2 $master $micron]}]
+    incr synth_count
+  }
 }
 
 read_db $::env(ODB)
@@ -43,7 +76,7 @@ set left_out [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set type [$master getType]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($micron * $micron)}]
+  set area [area_um2 $master $micron]
   switch -- $type {
     CORE -
     CORE_ANTENNACELL -
@@ -61,37 +94,63 @@ foreach inst [$block getInsts] {
     }
   }
 }
-if {$cell_count == 0} {
-  puts "FAIL no standard cells in [$block getName]"
+if {$cell_count == 0 || $synth_count == 0} {
+  puts "FAIL no standard cells in [$block getName] or in its floorplan database"
   exit 1
 }
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+
+# rounding bound
+set row [lindex [$block getRows] 0]
+if {$row eq ""} {
+  puts "FAIL the database has no rows"
+  exit 1
+}
+set row_height [expr {double([[$row getSite] getHeight]) / $micron}]
+set site_width [expr {double([[$row getSite] getWidth]) / $micron}]
+set sized_area [expr {$macro_area + $synth_area * $cell_growth}]
+set side [expr {sqrt($sized_area / ($target / 100.0))}]
+set lowest [expr {100.0 * $sized_area / (($side + $row_height) * ($side + $row_height + $site_width))}]
+set derived_tolerance [expr {$target - $lowest}]
+set derived_squareness [expr {100.0 * $site_width / $side}]
+if {$tolerance eq ""} {
+  set tolerance $derived_tolerance
+  set squareness $derived_squareness
+} elseif {$tolerance > $derived_tolerance || $squareness > $derived_squareness} {
+  error "UTILIZATION_LIMITS may only tighten the limits"
+}
+
+set utilization [expr {100.0 * $sized_area / $core_area}]
+set cell_utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set side_ratio [expr {100.0 * abs($core_width - $core_height) / min($core_width, $core_height)}]
 
-puts [format "%-26s %12.1f um" "core width" $core_width]
-puts [format "%-26s %12.1f um" "core height" $core_height]
-puts [format "%-26s %12.0f um2" "core area" $core_area]
-puts [format "%-26s %12.0f um2 (%d cells)" "standard-cell area" $cell_area $cell_count]
-puts [format "%-26s %12.0f um2 (%d macros)" "macro area" $macro_area $macro_count]
-puts [format "%-26s %12.2f %%" "utilization" $utilization]
-puts [format "%-26s %12.3f %%" "side mismatch" $side_ratio]
+puts [format "%-30s %12.2f um" "core width" $core_width]
+puts [format "%-30s %12.2f um" "core height" $core_height]
+puts [format "%-30s %12.0f um2" "core area" $core_area]
+puts [format "%-30s %12.0f um2 (%d macros)" "macro area" $macro_area $macro_count]
+puts [format "%-30s %12.0f um2 (%d cells)" "synthesized cell area" $synth_area $synth_count]
+puts [format "%-30s %12.0f um2 (x %.2f)" "sized cell area" [expr {$synth_area * $cell_growth}] $cell_growth]
+puts [format "%-30s %12.0f um2 (%d cells, x %.3f)" "cell area of the database" $cell_area $cell_count \
+  [expr {$cell_area / $synth_area}]]
+puts [format "%-30s %12.2f %%" "sized utilization" $utilization]
+puts [format "%-30s %12.2f %% (not judged)" "utilization of the database" $cell_utilization]
+puts [format "%-30s %12.3f %%" "side mismatch" $side_ratio]
 foreach type [lsort [dict keys $left_out]] {
-  puts [format "%-26s %12d" "not counted: $type" [dict get $left_out $type]]
+  puts [format "%-30s %12d" "not counted: $type" [dict get $left_out $type]]
 }
 
 set failures 0
 if {$side_ratio > $squareness} {
-  puts [format "FAIL core is %.1f by %.1f um, sides differ by %.3f%%, limit %.3f%%" \
+  puts [format "FAIL core is %.2f by %.2f um, sides differ by %.3f%%, limit %.3f%%" \
     $core_width $core_height $side_ratio $squareness]
   incr failures
 } else {
   puts [format "PASS core square within %.3f%%, limit %.3f%%" $side_ratio $squareness]
 }
-if {abs($utilization - $target) > $tolerance} {
-  puts [format "FAIL utilization %.2f%%, limit %.1f +- %.1f points" $utilization $target $tolerance]
+if {$utilization > $target + 1e-9 || $utilization < $target - $tolerance} {
+  puts [format "FAIL utilization %.2f%%, limit %.2f%% to %.1f%%" $utilization [expr {$target - $tolerance}] $target]
   incr failures
 } else {
-  puts [format "PASS utilization %.2f%%, limit %.1f +- %.1f points" $utilization $target $tolerance]
+  puts [format "PASS utilization %.2f%%, limit %.2f%% to %.1f%%" $utilization [expr {$target - $tolerance}] $target]
 }
 
 if {$failures > 0} {
