@@ -27,7 +27,7 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | write-back five cycles after its read | assertion | `rtl/canceller.v` asserts it in every RTL bench run | bench, `make known-risks` |
 | one flop per interface pin, no useful skew | every pin | pass at slow and fast | `make known-risks` |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
-| size | about 32,000 cells | 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size |
+| size | about 32,000 instances, the requirements' estimate | planned at four lanes: 36,650 logic cells with the 10,094 ABC buffers apart, at the first synthesis ([first synthesis](runs/synth_first.rst), commit 4e0624d); release run: 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size; floorplan stage |
 | core utilization | 53%, square | 52.80% by `scripts/utilization.tcl`, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um | `make utilization` |
 | scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
@@ -42,6 +42,8 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | DC current density | technology LEF limits on the supply nets | every segment and via within its limit | `scripts/current_density.py` on sign-off's supply currents |
 | die area | at most 5,852,000 um2 | 5,851,561 um2 | `signoff` goals |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
+
+The locked limits set `cells` to 64,000, twice the requirements' estimate. It is the ceiling of the size check, which allows 1.5 times that figure, and not a restatement of the size, because synthesis settings alone (the ABC script, and whether its buffers are kept) move the count by about half.
 
 ## RTL freeze
 
@@ -62,11 +64,10 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 
 ## Open items
 
-The only row of `signoff/pending` is the project's own; no `signoff` check is open.
+`signoff/pending` is empty; no `signoff` check is open.
 
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
-- The locked limits plan 64,000 cells, where the requirements give about 32,000; the size check passes on 36,634 logic cells.
 - The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
 - The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. `signoff run signoff/pamir.toml --only drc` (no `--release`) on the release GDS ran 863 rules, the extra ones included, and found no marker in 64 minutes ([release run](runs/release.rst)); that run is outside the release verdict.
 - `make antenna-strict` fails on the release GDS: one net into the gates of `sg13g2_a22oi_1` instance `_57109_` reads a cumulative antenna ratio of 200.17 against 200 (Ant.b, from Metal4 up) in the stricter copy of the kit's deck, with no diode; `signoff`'s antenna check (`check_antennas`) passes. Not repaired in release 1.0 ([release run](runs/release.rst)).
