@@ -7,8 +7,7 @@ Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 
-The last column gives the state of the covering test or run.
-A row names its state at the commit given, and a run that is still to come is marked as not run.
+The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
 .. list-table::
    :header-rows: 1
@@ -25,130 +24,130 @@ A row names its state at the commit given, and a run that is still to come is ma
      - high
      - Each TX burst opens with a header symbol (table index, return-buffer slot, block epoch) that the decoder echoes. A frame that names no outstanding burst of the current epoch is dropped and counted.
      - bench ``dec_frames``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-2
      - A slot-7 replica with a non-zero offset ran off the end of its block, or read its tail from the filling block before it had been written. A rule kept per slot let a combine of slot 4 read words that a slot-3 cancellation was still rewriting.
      - high
      - Store addresses wrap over both blocks. A replica with its tail in the filling block is eligible only once the tail is written. Ordering rules are kept over symbol ranges.
      - bench ``wrap``, Murphi model of the store pipeline
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists; protocol models at commit 4e0624d
    * - DR-3
      - A pass that waited up to three cycles for its first bank group needed up to 131 cycles to estimate, and estimation with cancellation reached 263 cycles against 260.
      - high
      - A pass starts in whichever group it owns and wraps round the replica. Cancellation follows estimation directly, one segment later, giving 128 and 260 cycles at every start phase.
      - bench ``wrap`` and ``workload`` (``estimate_cycles``, ``cancel_cycles``)
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists, with ``estimate_cycles`` 128 and ``cancel_cycles`` 260
    * - DR-4
      - Entry state and return-buffer slot were kept in the SRAM, which no reset clears. After power-up the scheduler acted on random states, the four-state simulation went unknown, and a core reset during a cancellation lost a return-buffer slot for good.
      - high
      - The valid bit, state and slot of all 64 entries are flops with a reset. The SRAM holds only what the host writes.
      - four-state reset simulation, bench ``reset_core``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists, and the four-state reset simulation
    * - DR-5
      - A soft reset of one side of the RX FIFO, a slot handshake, the LLR FIFO or the SPI handshake left the other side's pointers or toggles as they were. This gave phantom entries, false full states or a burst cancelled twice.
      - high
      - Every two-clock structure is reset in both domains through their own synchronizers, and its port reopens only when both sides are out of reset.
      - bench ``reset_min``, ``reset_rx``, ``reset_dec``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-6
      - With a clocked reset release in the SCK domain, the first two SCK edges of the first transfer after a reset were lost and the transfer was shifted by two bits.
      - medium
      - SCK has no reset synchronizer. The bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high.
      - bench ``reset_chip``, ``reset_min``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-7
      - The TX data path had a test mux, a clock gate, a buffer and a clock-to-output delay that ``tx_clk`` did not have. This gave 1.1 to 1.2 ns of skew at the slow corner against 0.8 ns, and almost no setup margin at the decoder once derate was counted.
      - medium
      - ``tx_clk`` is regenerated from the ungated leaf of the launch flops through a constant-input mux matched to clock-to-output. All sixteen outputs use one pad cell, and pad mismatch and derate are in the TX budget.
      - per-lane report at slow and fast, signoff timing
-     - passes on the second full run: TX data-to-TXCLK skew 0.371 ns slow and 0.394 ns fast, and every TX output meets the decoder's setup and hold at every corner in signoff (its one output miss is ``irq``)
+     - passes in the release run (commit a238368): TX data-to-TXCLK skew 0.381 ns at slow and 0.414 ns at fast, and every TX output meets the decoder's setup and hold at every corner in ``signoff``, the tightest being ``tx_b_sob`` with +0.157 ns of setup at slow
    * - DR-8
      - Seven bursts of three replicas each left the last cancellation 235 cycles past the block period, so the work could not keep to the ping-pong window and the input would have to stall.
      - high
      - Processing of a block ends at the swap. No pass starts that cannot end before it, late frames are dropped by epoch, bursts left over are counted as undecoded, and the capacity is stated.
      - bench ``overload``, ``workload``, ``swap``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-9
      - Clocking the SRAMs 0.64 to 0.78 ns early to meet their input hold of 0.9 to 1.05 ns would break the 0.6 ns CORE_CLK skew limit. Port A of the return buffer, on DCLK, could not be clocked early at all.
      - medium
      - SRAM clock pins are balanced with their registers, and the register-to-macro nets get hold delay cells.
      - clock skew script, signoff hold at slow and fast
-     - partly met on the second full run: no SRAM input misses hold at any corner after the hold ECO, but CORE_CLK skew is 0.627 ns at the slow corner against 0.6 (0.320 ns fast), listed in ``signoff/pending``
+     - passes in the release run (commit a238368): CORE_CLK skew 0.468 ns at slow against 0.6 (insertion 2.294 to 2.762 ns) and 0.275 ns at fast, and no SRAM input misses hold at any corner or mode (worst hold +0.044 ns, at fast)
    * - DR-10
      - Two 40 um halos in a 60 um channel left no rows, so the bank registers moved into the spine. Each SRAM data output then drove about 476 um of wire (82 fF), over the macro's 64 fF limit.
      - medium
      - Channels are 100 um wide with 15 um halos on the pin edges, which leaves 70 um of rows. The bit masks are tied off.
      - placement run (register-to-pin distances, A_DOUT load)
-     - placement run: longest A_DOUT net 39.9 um with no buffer, farthest SRAM register 95.7 um; on the second full run no SRAM output is among the capacitance violators of signoff's electrical check at the slow corner
+     - passes: every slew and capacitance item, SRAM outputs included, passes in the release run's ``signoff`` (commit a238368). The placement run gave a longest A_DOUT net of 39.9 um with no buffer and the farthest SRAM register at 95.7 um
    * - DR-11
      - An SPI read could not return its data in time, because the core path took about 61 ns against the 50 ns before the first data edge.
      - low
      - Every read carries one turnaround byte between the address and the data.
      - bench ``spi_map``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-12
      - A DEC frame that straddled a block swap passed the header check before the swap, and was then credited to a new burst that had reused its return-buffer slot.
      - high
      - Index, epoch and slot release are checked again at ``dec_last``. A released slot is reused only after the DEC side confirms the release.
      - bench ``dec_frames`` (straddling and paused frames), Murphi model of the slot protocol
-     - passes (bench at commit e9181bc). A frame whose header passed before the swap pauses in mid-frame while the next block wants every slot. The first three bursts take slots 1 to 3, the fourth waits until the frame has ended and been dropped, and is then sent in slot 0, decoded and cancelled with its own bits, which a later combine over its replica checks.
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists, with a frame that straddles a swap and pauses in mid-frame while the next block wants every slot (the fourth burst waits, takes slot 0 once the frame is dropped, and is cancelled with its own bits)
    * - DR-13
      - Taking ``rx_q_sob`` as the start of a block lost the slot numbering. Pulses on consecutive slots restarted the block, and after an RX reset the writer took slot 4 as slot 0 and rotated every block that followed.
      - high
      - The pulse marks a slot boundary only. The slot number of the first pulse after a reset comes from ``RX_ALIGN``, and misplaced or missing pulses are counted.
      - bench ``rx_align``
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists
    * - DR-14
      - After an RX reset the writer could overwrite the tail of a slot-7 replica while it was being combined or cancelled.
      - high
      - After an RX reset every replica that reaches into the filling block is ineligible until the swap, and the writer waits until the passes on the filling block have ended.
      - bench ``reset_rx``, Murphi model of the store pipeline, case ``late_cancel``
-     - partly met. The writer's wait passes (bench at commit e9181bc): an RX reset comes during a combine that reads its tail from the filling block, the writer is realigned to that slot while the combine still has about 90 symbols to read, and the LLRs match the tail as written before the reset. A decoded replica that reached into the filling block was still cancelled after an RX reset on the frozen RTL, which DR-20 records and fixes.
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists. The writer is realigned after an RX reset while a combine still reads its tail from the filling block, and the LLRs match the tail as written before the reset. The cancellation of a decoded replica that reaches into the filling block is fixed under DR-20
    * - DR-15
      - A cancellation could start while an overlapping combine was half-way through its reads, so the LLRs depended on timing.
      - medium
      - The interlock is symmetric. A cancellation waits for the last read of an overlapping combine in flight, as a combine waits for an overlapping cancellation.
      - bench ``wrap``, Murphi model of the store pipeline
-     - passes (bench and protocol models at commit 4e0624d)
+     - passes in the release run (commit a238368): all twelve bench runs on the RTL, and the gate-level runs on the synthesized and final netlists; protocol models at commit 4e0624d
    * - DR-16
      - The SPI inputs were timed from the rising edge of ``spi_sck`` with a 0 ns minimum, so hold repair saw 1.142 ns of miss on a path that the host launches half a period earlier.
      - medium
      - The host launches ``spi_cs_n`` and ``spi_mosi`` on the falling edge in mode 0, and the constraints count them from it. Interface, Pin timing gives the launch edges and the chip-select set-up and hold.
      - ``signoff`` slack, hold items in func
-     - SPI input hold +48.86 ns (``spi_mosi``) and +0.42 ns (``spi_cs_n`` removal at the ``spi_miso`` flop) on the second full run's database, commit b55ef66; every hold item passes in the first closure run's sign-off (Runs, Closure)
+     - passes: every hold item passes at every corner in both modes in the release run's ``signoff`` (commit a238368), worst +0.044 ns at fast
    * - DR-17
      - The flow repaired setup on its nominal extraction, which read -0.028 ns where sign-off's maximum RC read -0.238 ns on 18 endpoints.
      - high
      - The routed database is extracted with sign-off's rules and capacitance scale, and the ECO repairs setup, slew and capacitance at slow with maximum RC and hold at every corner and mode on those parasitics.
      - ``signoff`` slack and electrical, Runs, Closure
-     - the flow's extraction reads -0.238 ns on the second full run's routed database, as sign-off did. In the first closure run every setup, hold, slew and capacitance item passes, with setup +0.131 ns, and the flow's extraction read it within 4 ps (Runs, Closure)
+     - passes in the release run (commit a238368): the flow's extraction read +0.161 ns of setup at slow where ``signoff`` read +0.157 ns, and every setup, hold, slew and capacitance item passes
    * - DR-18
      - The tree builder hung registers directly on branch nets up to 1.2 mm long, and left leaf buffers up to 1.3 mm from their sinks, so 15 clock pins saw up to 399.6 ps of slew at typical against 150 ps.
      - high
      - Registers sit on leaf nets only, and every leaf is held within 150 um of its buffer and 200 um of half-perimeter. The clock tree stage fails on a register left on a branch net.
      - ``signoff`` clocks, ``scripts/clock_report.tcl`` at typical, Runs, Closure
-     - passes: worst clock-pin slew 37.2 ps at typical with sign-off's parasitics on the third closure run's database (commit de68bb8), where ``signoff`` found no clock pin over its limit (Runs, Closure)
+     - passes in the release run (commit a238368): worst clock-pin slew 43.1 ps at typical over 5,235 pins with sign-off's parasitics, and ``signoff`` clocks passes
    * - DR-19
      - The replica table lay under the SPI pads, so the nets between the flops in front of those pads and the SPI logic below it went round the table's west end. The ``spi_miso`` D net carried 150 fF and a 3.34 ns transition.
      - medium
      - The table lies east of the SPI and interrupt pads.
      - ``signoff`` electrical, Runs, Closure
-     - passes: every electrical item passes in the first closure run's sign-off (Runs, Closure)
+     - passes: every electrical item passes in the release run's ``signoff`` (commit a238368)
    * - DR-20
      - After an RX reset the scheduler still cancels a decoded entry whose replica reaches into the filling block. If its frame returns after the writer has rewritten the tail, the cancellation subtracts from the new block's samples, and the next burst in that slot gets wrong LLRs.
      - high
      - A cancellation starts only when its replica is eligible. A decoded entry whose next replica is ineligible has its return-buffer slot released without cancellation and stays DECODED until the swap, which counts it as undecoded, so the block's other cancellations and combines go on.
      - case ``late_cancel`` (``make bench-directed``, in CI), outside the sign-off bench
-     - passes at commit 9850ce5 (fix in commits 1177bc5 and 9850ce5), with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. It failed on the frozen RTL (LLRs of entry 34, symbol 0). The design with the fix signs off at commit ba9c4e3 (Runs, Closure, Run with the RTL changes)
+     - passes: the release run (commit a238368) carries the fix and signs off, with all twelve bench runs passing, 98.7% of lines and 97.1% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control. ``late_cancel`` passes at commit 9850ce5 and in CI, and failed on the frozen RTL (LLRs of entry 34, symbol 0)
    * - DR-21
      - The DCLK test clock mux, a ``sg13g2_mux2_1``, drove the first branch wire of its tree itself and took 0.83 ns at slow, which put the DEC flops at 3.162 ns against the 3.0 ns insertion limit.
      - medium
      - A test clock mux whose output net spans more than 150 um drives it through a ``sg13g2_buf_16`` placed beside it.
      - ``scripts/clock_report.tcl``, Runs, Closure
-     - passes: DCLK insertion 2.446 ns at slow with sign-off's parasitics on the third closure run's database (commit de68bb8)
+     - passes in the release run (commit a238368): DCLK insertion 2.204 ns at slow and 0.968 ns at fast with sign-off's parasitics, skew 0.259 ns and 0.152 ns
    * - DR-22
      - ``repair_design`` in the ECO left some nets over the slew or capacitance limit on sign-off's parasitics, where the driver has no stronger size (a ``sg13g2_a221oi_1`` on 310 um at 2.532 ns against 2.507 ns, a ``sg13g2_inv_1`` with 345 fF against 300 fF).
      - medium
      - After ``repair_design`` the slow ECO pass puts a ``sg13g2_buf_4`` beside the driver of every net still over either limit, pad pins apart.
      - ``signoff`` electrical, Runs, Closure
-     - passes: ten nets buffered, every electrical item passes in the fourth closure run's sign-off, commit 34f1abe (Runs, Closure)
+     - passes: every slew and capacitance item passes in the release run's ``signoff`` (commit a238368)
