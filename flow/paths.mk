@@ -22,14 +22,24 @@ path-wall:
 	done; \
 	if [ -n "$$failed" ]; then echo "path_wall failed:$$failed"; exit 1; fi
 
-# The report must fail when the parasitics it is given are missing.
+# The report must fail when the parasitics it is given are missing, and when
+# the SRAM clock pins are cut, so that the SRAM groups find no path.
 path-wall-fault:
 	@mkdir -p $(FLOW_BUILD)
 	@if CORNER=slow MODE=func ODB=$(FINAL_ODB) SPEF=$(FLOW_BUILD)/path_wall_fault/missing.spef \
-	    REPORT=$(FLOW_BUILD)/path_wall_fault.txt $(OPENROAD) scripts/path_wall.tcl \
-	    > $(FLOW_BUILD)/path_wall_fault.log 2>&1; then \
+	    REPORT=$(FLOW_BUILD)/path_wall_fault_spef.txt $(OPENROAD) scripts/path_wall.tcl \
+	    > $(FLOW_BUILD)/path_wall_fault_spef.log 2>&1; then \
 	  echo "path_wall passed without its parasitics"; exit 1; fi
-	@grep "^FAIL parasitics .* are missing" $(FLOW_BUILD)/path_wall_fault.log || \
-	  { echo "path_wall failed for another reason"; tail -5 $(FLOW_BUILD)/path_wall_fault.log; exit 1; }
+	@grep "^FAIL parasitics .* are missing" $(FLOW_BUILD)/path_wall_fault_spef.log || \
+	  { echo "path_wall failed for another reason"; tail -5 $(FLOW_BUILD)/path_wall_fault_spef.log; exit 1; }
+	ODB=$(FINAL_ODB) FAULT_ODB=$(FLOW_BUILD)/path_wall_fault.odb $(OPENROAD) tests/cases/path_wall_fault.tcl \
+	  > $(FLOW_BUILD)/path_wall_fault_case.log 2>&1 || { tail -5 $(FLOW_BUILD)/path_wall_fault_case.log; exit 1; }
+	@if CORNER=slow MODE=func ODB=$(FLOW_BUILD)/path_wall_fault.odb SPEF=$(PATH_WALL_SPEF_slow) \
+	    REPORT=$(FLOW_BUILD)/path_wall_fault_sram.txt $(OPENROAD) scripts/path_wall.tcl \
+	    > $(FLOW_BUILD)/path_wall_fault_sram.log 2>&1; then \
+	  echo "path_wall passed with the SRAM clock pins cut"; exit 1; fi
+	@grep "^FAIL setup sram_to_reg: no path" $(FLOW_BUILD)/path_wall_fault_sram.log && \
+	  ! grep "^FAIL" $(FLOW_BUILD)/path_wall_fault_sram.log | grep -v "sram: no path\|sram_to_reg: no path" || \
+	  { echo "path_wall failed for another reason"; tail -5 $(FLOW_BUILD)/path_wall_fault_sram.log; exit 1; }
 
 own-faults: path-wall-fault
