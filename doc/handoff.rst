@@ -263,6 +263,40 @@ Registers
 
 The register map, the SPI protocol and the replica-table entry word are given in Interface, SPI and Interface, Registers.
 
+Worst paths
+-----------
+
+``make path-wall`` writes ``build/handoff/path_wall_MODE_CORNER.txt`` for both modes at the slow and fast corners from the final database and sign-off's parasitics, one ``openroad`` session each (``scripts/path_wall.tcl``, targets in ``flow/paths.mk``).
+Each file lists the five worst setup and the five worst hold paths of every path group, one line a path: the check, the group, the startpoint, the endpoint, and the slack, required time and arrival in ns.
+A last word gives the check's role where it is not a plain setup or hold, such as recovery, removal, a latch or a max-delay bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - group
+     - paths
+   * - ``reg_to_reg``
+     - CORE_CLK register to register
+   * - ``reg_to_sram``
+     - CORE_CLK register to an SRAM input
+   * - ``sram_to_reg``
+     - CORE_CLK SRAM output to a register
+   * - ``bound_A_to_B``
+     - registers and SRAM ports of clock A to those of clock B, one group for each ``set_max_delay`` between two clocks in the mode's constraints
+   * - ``inputs``
+     - input ports to registers
+   * - ``outputs``
+     - registers to output ports
+   * - ``CLOCK_domain``, ``A_to_B``
+     - any other group in which an endpoint's worst path lies, such as the RXCLK, DCLK and SCK domains and CORE_CLK to TXCLK_DIV
+
+Every group of the first six rows must have a setup path, and a hold path unless a ``set_false_path -hold`` covers its clocks, or the report fails.
+Each endpoint's worst setup and hold path is sorted into a group first, and a path that fits no group fails the report too.
+At the slow corner in functional mode the file ends with the number of CORE_CLK endpoint pins within 0.1, 0.2 and 0.5 ns of zero setup slack, the scan data pins among them.
+The files are not delivered and have no checksum.
+``make path-wall-fault`` runs the report without its parasitics and on a copy of the database whose SRAM clock pins are cut, and both runs must fail.
+
 Open items
 ----------
 
