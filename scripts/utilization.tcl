@@ -2,20 +2,22 @@ source flow/settings.tcl
 
 # limits
 # The floorplan sizes the core for the target from the synthesized cell area
-# scaled by cell_growth, then rounds each side up to whole rows and sites.
-# Rounding only adds area, at most a row height and a site width to a side,
-# so the sized utilization can lie below the target by that much and never
-# above it. The sides differ by the x rounding alone, less than one site.
-# UTILIZATION_LIMITS may give a tighter "tolerance squareness" in points and
-# percent.
-set target $core_utilization
+# scaled by cell_growth, then rounds the height up to whole rows and the
+# width to whole sites. Rounding only adds area, at most one row to the
+# height and one row and one site to the width, so the sized utilization may
+# lie that much below the target and never above it. The sides differ by
+# less than one site. The target is typed here, so that a changed flow
+# setting cannot move it. UTILIZATION_LIMITS may give a tighter "tolerance
+# squareness" in points and percent.
+set target 53.0
 set tolerance ""
 set squareness ""
 if {[info exists ::env(UTILIZATION_LIMITS)]} {
   set entry $::env(UTILIZATION_LIMITS)
   if {[llength $entry] != 2 || ![string is double -strict [lindex $entry 0]] \
       || ![string is double -strict [lindex $entry 1]]} {
-    error "bad UTILIZATION_LIMITS: $entry"
+    puts "FAIL bad UTILIZATION_LIMITS: $entry"
+    exit 1
   }
   lassign $entry tolerance squareness
 }
@@ -116,7 +118,8 @@ if {$tolerance eq ""} {
   set tolerance $derived_tolerance
   set squareness $derived_squareness
 } elseif {$tolerance > $derived_tolerance || $squareness > $derived_squareness} {
-  error "UTILIZATION_LIMITS may only tighten the limits"
+  puts "FAIL UTILIZATION_LIMITS may only tighten the limits"
+  exit 1
 }
 
 set utilization [expr {100.0 * $sized_area / $core_area}]
@@ -147,10 +150,10 @@ if {$side_ratio > $squareness} {
   puts [format "PASS core square within %.3f%%, limit %.3f%%" $side_ratio $squareness]
 }
 if {$utilization > $target + 1e-9 || $utilization < $target - $tolerance} {
-  puts [format "FAIL utilization %.2f%%, limit %.2f%% to %.1f%%" $utilization [expr {$target - $tolerance}] $target]
+  puts [format "FAIL utilization %.2f%%, limit %.2f%% to %.2f%%" $utilization [expr {$target - $tolerance}] $target]
   incr failures
 } else {
-  puts [format "PASS utilization %.2f%%, limit %.2f%% to %.1f%%" $utilization [expr {$target - $tolerance}] $target]
+  puts [format "PASS utilization %.2f%%, limit %.2f%% to %.2f%%" $utilization [expr {$target - $tolerance}] $target]
 }
 
 if {$failures > 0} {
