@@ -237,6 +237,15 @@ and SRAMs over the core.
      - 0
      - 52.80%
 
+   * - :doc:`handoff_checks`
+     - worst paths and utilization on the routed database of a clean build of commit 841750d, before the ECO
+     - +0.159
+     - 0
+     - -0.002 (fast, before the hold ECO)
+     - not read
+     - not run
+     - 52.77% (52.97% as sized)
+
 .. toctree::
    :hidden:
 
@@ -258,3 +267,4 @@ and SRAMs over the core.
    rtl_freeze
    closure
    release
+   handoff_checks
