@@ -238,13 +238,13 @@ and SRAMs over the core.
      - 52.80%
 
    * - :doc:`handoff_checks`
-     - worst paths and utilization on the routed database of a clean build of commit 841750d, before the ECO
-     - +0.159
+     - worst paths and utilization on a clean build of commit 841750d, after the ECO
+     - +0.158
      - 0
-     - -0.002 (fast, before the hold ECO)
+     - +0.044
      - not read
      - not run
-     - 52.77% (52.97% as sized)
+     - 52.80% (52.97% as sized)
 
 .. toctree::
    :hidden:

@@ -28,7 +28,7 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | one flop per interface pin, no useful skew | every pin | pass at slow and fast | `make known-risks` |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
 | size | about 32,000 instances, the requirements' estimate | planned at four lanes: 36,650 logic cells with the 10,094 ABC buffers apart, at the first synthesis ([first synthesis](runs/synth_first.rst), commit 4e0624d); release run: 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size; floorplan stage |
-| core utilization | 53%, square | 52.80% with the release database's cells, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um. `scripts/utilization.tcl` judges the utilization as the floorplan sized it, 52.75% to 53% (Specification, Core and die): 52.97% on a clean build of commit 841750d ([worst paths and utilization](runs/handoff_checks.rst)) | `make utilization` |
+| core utilization | 53%, square | 52.80% with the release database's cells, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um. `scripts/utilization.tcl` judges the utilization as the floorplan sized it, 52.75% to 53% (Specification, Core and die): 52.97% on a clean build of commit 841750d after the ECO ([worst paths and utilization](runs/handoff_checks.rst)) | `make utilization` |
 | scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
 | DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included, over 591 rules in the release run (`signoff` leaves the kit's extra rules out of a release of this size) and over 863 with the extra rules in a run of the drc check alone on the same GDS; LVS 25 of 25 | `signoff` drc, lvs |
