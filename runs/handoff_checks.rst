@@ -21,10 +21,11 @@ three CORE_CLK groups, the six clock-crossing bounds (hold none, as
 more groups were found from the endpoints' worst paths: the DCLK, RXCLK,
 SCK and TXCLK_DIV domains, CORE_CLK to TXCLK_DIV and TXCLK_DIV to CORE_CLK.
 Shift mode has no bounds between clocks and gave the five expected groups.
+The functional session at slow after the ECO ended with:
 
 .. code-block:: text
 
-   setup outputs u_core/u_tx_output/launch_b_sob$_DFF_PN0_/Q tx_b_sob 0.159 10.003 9.844
+   setup outputs u_core/u_tx_output/launch_b_sob$_DFF_PN0_/Q tx_b_sob 0.158 10.003 9.845
    CORE_CLK setup endpoints within 0.1 ns of zero slack: 0 of 9956 pins
    CORE_CLK setup endpoints within 0.2 ns of zero slack: 0 of 9956 pins
    CORE_CLK setup endpoints within 0.5 ns of zero slack: 6 of 9956 pins
