@@ -237,6 +237,15 @@ and SRAMs over the core.
      - 0
      - 52.80%
 
+   * - :doc:`handoff_checks`
+     - worst paths and utilization on a clean build of commit 841750d, after the ECO
+     - +0.158
+     - 0
+     - +0.044
+     - not read
+     - not run
+     - 52.80% (52.97% as sized)
+
 .. toctree::
    :hidden:
 
@@ -258,3 +267,4 @@ and SRAMs over the core.
    rtl_freeze
    closure
    release
+   handoff_checks

@@ -27,8 +27,8 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | write-back five cycles after its read | assertion | `rtl/canceller.v` asserts it in every RTL bench run | bench, `make known-risks` |
 | one flop per interface pin, no useful skew | every pin | pass at slow and fast | `make known-risks` |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
-| size | about 32,000 cells | 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size |
-| core utilization | 53%, square | 52.80% by `scripts/utilization.tcl`, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um | `make utilization` |
+| size | about 32,000 instances, the requirements' estimate | planned at four lanes: 36,650 logic cells with the 10,094 ABC buffers apart, at the first synthesis ([first synthesis](runs/synth_first.rst), commit 4e0624d); release run: 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size; floorplan stage |
+| core utilization | 53%, square | 52.80% with the release database's cells, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um. `scripts/utilization.tcl` judges the utilization as the floorplan sized it, 52.75% to 53% (Specification, Core and die): 52.97% on a clean build of commit 841750d after the ECO ([worst paths and utilization](runs/handoff_checks.rst)) | `make utilization` |
 | scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
 | routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
 | DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included, over 591 rules in the release run (`signoff` leaves the kit's extra rules out of a release of this size) and over 863 with the extra rules in a run of the drc check alone on the same GDS; LVS 25 of 25 | `signoff` drc, lvs |
@@ -42,6 +42,8 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | DC current density | technology LEF limits on the supply nets | every segment and via within its limit | `scripts/current_density.py` on sign-off's supply currents |
 | die area | at most 5,852,000 um2 | 5,851,561 um2 | `signoff` goals |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
+
+The locked limits set `cells` to 64,000, twice the requirements' estimate. It is the ceiling of the size check, which allows 1.5 times that figure, and not a restatement of the size, because synthesis settings alone (the ABC script, and whether its buffers are kept) move the count by about half.
 
 ## RTL freeze
 
@@ -62,11 +64,10 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 
 ## Open items
 
-The only row of `signoff/pending` is the project's own; no `signoff` check is open.
+`signoff/pending` is empty; no `signoff` check is open.
 
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
-- The locked limits plan 64,000 cells, where the requirements give about 32,000; the size check passes on 36,634 logic cells.
 - The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
 - The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. `signoff run signoff/pamir.toml --only drc` (no `--release`) on the release GDS ran 863 rules, the extra ones included, and found no marker in 64 minutes ([release run](runs/release.rst)); that run is outside the release verdict.
 - `make antenna-strict` fails on the release GDS: one net into the gates of `sg13g2_a22oi_1` instance `_57109_` reads a cumulative antenna ratio of 200.17 against 200 (Ant.b, from Metal4 up) in the stricter copy of the kit's deck, with no diode; `signoff`'s antenna check (`check_antennas`) passes. Not repaired in release 1.0 ([release run](runs/release.rst)).
@@ -81,7 +82,7 @@ The only row of `signoff/pending` is the project's own; no `signoff` check is op
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
-| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, utilization, current density, views, fill, layout picture |
+| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, worst paths by group, utilization, current density, views, fill, layout picture |
 | `signoff/` | the `signoff` configuration, the locked limits and the open items |
 | `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review, known risks, hand-off notes |
 | `handoff/` | text files of the release run's hand-off: LEF, Liberty, written constraints, TX tables, lane reports, pad order, checksums (generated) |
@@ -101,5 +102,5 @@ The test command is `make ci`, which `.ci/run` calls:
 5. the floorplan and scan-target check, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 6. the strict antenna check (`scripts/antenna_strict.sh`) on a layout with one gate on a 1,000 um wire, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), extracts its parasitics by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), extracts its parasitics by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
