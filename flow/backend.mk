@@ -93,7 +93,7 @@ FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
 FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
-  check-spares
+  check-spares path-wall
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -202,7 +202,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 .PHONY: own-faults $(OWN_FAULTS)
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
-  antenna-strict-fault
+  antenna-strict-fault check-spares-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -380,3 +380,4 @@ picture-routed: $(FINAL_ODB) scripts/routed_picture.tcl
 
 include flow/eco.mk
 include flow/spares.mk
+include flow/paths.mk
