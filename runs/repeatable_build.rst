@@ -1,0 +1,75 @@
+Repeatable build
+================
+
+Release 1.0 did not repeat: a clean checkout of commit 841750d, built with
+``make signoff`` at eight threads, failed ``rebuilt`` on 8 of the 10
+committed hand-off files (README, Release 1.0). This run looked for the
+stage at which two builds of one commit part.
+
+Two builds of one commit
+------------------------
+
+Two clean clones of commit 841750d, at ``/work/main`` and
+``/work/pamir-b``, each with an empty build folder under ``/var/cache``,
+ran ``make gds sta`` side by side at eight threads, each in about 130
+minutes.
+``scripts/compare_builds.sh`` then compared their outputs in flow order,
+each database as the DEF that OpenROAD writes from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - result
+   * - synthesized netlist (``1_2_yosys.v``)
+     - differs in the ``src`` attributes only, which hold the absolute path of each RTL file
+   * - every database from ``2_1_floorplan`` to ``8_pamir``, 19 in all
+     - identical
+   * - the flow's timing of the final database (``7_7_sta.log``)
+     - identical
+   * - extracted parasitics of each ECO pass
+     - identical but for the ``*DATE`` line
+   * - GDS (``8_pamir.gds``)
+     - differs in the write dates of its library and cell records
+
+So, on this machine, the layout does not depend on where the project is
+checked out, and the multi-threaded steps (placement at eight threads,
+global and detailed routing, extraction) gave the same result twice.
+
+Against release 1.0
+-------------------
+
+``make handoff`` on the first build wrote views whose differences from the
+committed files of release 1.0 are exactly those that the clean checkout
+showed: only the LEF and the pad order are equal, the written constraints
+take ``u_rx_writer/q_data[0][28]`` as the reference register of ``irq``,
+and the Liberty views differ by a few ps and by 0.5 um2 of cell area. The
+two new builds and the clean checkout therefore agree, and it is the
+release 1.0 build that differs. Its databases no longer exist, so the
+first stage at which it parted cannot be named. Its records put the
+difference at or before detailed routing: global routing used 14.76% of
+the resources in both, but the routed database read setup +0.161 ns at
+slow in the release build and +0.159 ns in the new ones, and the final
+databases +0.161 and +0.158 ns. The release build ran in an earlier
+session, alone on the machine of that session, which need not be the same
+machine.
+
+One cause that depends on the machine was tested. The C library selects
+its ``exp``, ``log`` and ``pow`` by the processor's features, and a test
+program gave other results with FMA and AVX2 masked
+(``GLIBC_TUNABLES=glibc.cpu.hwcaps=-AVX2,-FMA``). Global placement run again
+that way on the first build's power-grid database gave the same placement,
+so it is not the cause there. The later stages were not run that way.
+
+Fixes
+-----
+
+- Synthesis reads the RTL by paths from the project's root
+  (``flow/config.mk``), so that the netlist no longer depends on the
+  checkout's path.
+- ``scripts/fill.py`` writes the GDS without timestamps, so that two
+  streams of one database have one checksum.
+- The SPEF views are written with an empty ``*DATE``.
+
+None of them costs measurable time. The build of release 1.1 was then made
+twice from clean checkouts, and the comparison is in Runs, Release 1.1.
