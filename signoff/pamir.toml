@@ -51,7 +51,8 @@ gds = "build/flow/11_pamir.gds"
 [frozen]
 start = "build/flow/8_pamir.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0"
+except = ["spare_*_flop"]
+reason = "release 1.1 is a functional ECO on the routed database of release 1.0; the spare scan flops are new cells that the clock-tree item counts as added flops, though their clock pins are tied low and join no tree"
 
 # hand-off views and reports committed under handoff/ from the release run
 # (make handoff-update); make signoff builds each of them before this run
