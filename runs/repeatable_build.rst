@@ -61,15 +61,43 @@ program gave other results with FMA and AVX2 masked
 that way on the first build's power-grid database gave the same placement,
 so it is not the cause there. The later stages were not run that way.
 
+Cause
+-----
+
+A third clean build, of commit bac2799 at ``/work/rel-c``, whose synthesis
+reads the RTL by relative paths, gave the flow's final timing of release
+1.0 to the last digit (setup +0.161 ns and hold +0.208 ns at slow, hold
++0.044 ns at fast), where the two builds of 841750d read +0.158 and
++0.210 ns. Compared with the first build, its databases are equal up to the
+chains and first differ after the clock tree (``6_1_cts``), in two nets
+alone: ``clknet_leaf_repair_68`` and ``clknet_leaf_repair_69``, the nets
+of the TX launch leaves, hold the same pins in another order. Every later
+stage differs from there.
+
+Those nets are built by ``flow/cts.tcl``, which takes the leaf buffers of
+each TX lane in the order of ``lsort -unique`` over their database handles.
+A handle names the object's memory address, so the order follows where the
+session happened to allocate each buffer. That depends on what the session
+read before, and the length of the RTL paths in the netlist's source
+attributes was enough to change it. The router and the timing repair then
+take the pins in that order.
+
 Fixes
 -----
 
 - Synthesis reads the RTL by paths from the project's root
-  (``flow/config.mk``), so that the netlist no longer depends on the
-  checkout's path.
+  (``flow/config.mk``), so that the netlist and the session's memory no
+  longer depend on the checkout's path.
 - ``scripts/fill.py`` writes the GDS without timestamps, so that two
   streams of one database have one checksum.
 - The SPEF views are written with an empty ``*DATE``.
 
-None of them costs measurable time. The build of release 1.1 was then made
-twice from clean checkouts, and the comparison is in Runs, Release 1.1.
+None of them costs measurable time. The two clean builds of release 1.1
+are compared in Runs, Release 1.1.
+
+The order in ``flow/cts.tcl`` itself is not changed in release 1.1. Taking
+the leaf buffers by instance name fixes it, but gives the tree another leaf
+order, so the database of release 1.0 that the ECO starts from would
+change, and the whole flow and sign-off would have to run again (about four
+hours here). Until then a build whose session
+allocates differently can still part at the tree stage.
