@@ -297,6 +297,23 @@ At the slow corner in functional mode the file ends with the number of CORE_CLK 
 The files are not delivered and have no checksum.
 ``make path-wall-fault`` runs the report without its parasitics and on a copy of the database whose SRAM clock pins are cut, and both runs must fail.
 
+Spare cells
+-----------
+
+Release 1.1 carries clusters of spare gates for later metal-only changes, placed by the ECO stage (``flow/spares.tcl``) around the cells of release 1.0, none of which moved.
+Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, a ``sg13g2_mux2_1``, a ``sg13g2_a21oi_1``, a ``sg13g2_buf_4``, a scan flop with reset (``sg13g2_sdfrbpq_1``), a ``sg13g2_tiehi`` and a ``sg13g2_tielo``.
+The inputs are tied to the cluster's own tie cells at their non-controlling values (the NAND inputs and the AND inputs of the AOI high, all others low), and the outputs are open.
+The flop is held in reset with its clock, data and scan pins low, so it is no clock-tree sink.
+Every spare is marked dont_touch; a change that uses one runs ``unset_dont_touch`` on it first.
+
+The clusters stand on a 9 by 9 grid over the core at a pitch of 189.9 by 189.8 um.
+A grid point over an SRAM or its keep-out moves to the nearest 30 um bin with free sites for the cluster, and a cluster is added beside any cell still more than 200 um from one.
+``make check-spares`` (``scripts/check_spares.tcl``) measures the Manhattan distance from every placed standard cell to the centre of the nearest cluster and fails above 250 um, or if a cluster lacks a cell, has an input that is not tied within it, or a spare that is not dont_touch.
+``make check-spares-fault`` removes the cluster farthest from its neighbours from a copy of the database, and the check must then fail for the distance.
+The clusters of the final database, written by ``make spare-table``:
+
+.. include:: generated/spare_cells.rst
+
 Open items
 ----------
 

@@ -20,7 +20,12 @@ proc pin_of {iterm} {
   return [[$iterm getMTerm] getName]
 }
 
+# The spare flops of the ECO stage (spare_*) are tied off and join no chain,
+# and scripts/check_spares.tcl checks them.
 proc is_flop {inst} {
+  if {[string match spare_* [$inst getName]]} {
+    return 0
+  }
   return [expr {[$inst findITerm SCD] ne "NULL" && [$inst findITerm CLK] ne "NULL"}]
 }
 
@@ -366,7 +371,7 @@ set scan_enable [pad_net scan_en p2c]
 set wrong 0
 foreach inst [$block getInsts] {
   set iterm [$inst findITerm SCE]
-  if {$iterm eq "NULL"} {
+  if {$iterm eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   set net [$iterm getNet]

@@ -79,9 +79,13 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # sinks by the clock that reaches them
 # Case analysis is honoured here, which all_registers -clock does not do,
-# so a test clock mux does not put one flop in two domains.
+# so a test clock mux does not put one flop in two domains. The spare flops
+# (spare_*) have their clocks tied low and are left out.
 set sinks [dict create]
 foreach pin [concat [all_registers -clock_pins] $macro_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    continue
+  }
   set reaching [get_property $pin clocks]
   if {[llength $reaching] != 1} {
     puts "FAIL [llength $reaching] clocks at [get_full_name $pin]"
