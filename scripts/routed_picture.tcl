@@ -76,9 +76,11 @@ puts "clock nets: $total, $routed of them with routed wires"
 # spare clusters and the cells of the release 1.1 patch
 # The patch's cells are named eco_rev_* and eco_antenna_*, its REV tie cells
 # u_rev_* and their spares of the other value rev_other_*.
+# Group 7 draws blue and group 5 dark green, and the patch's cells are
+# also labelled, since they are few and close together.
 set marked {
   spare {7 blue "spare clusters"}
-  patch {5 orange "ECO cells"}
+  patch {5 "#00a000" "ECO cells"}
 }
 set block [ord::get_db_block]
 set members [dict create spare {} patch {}]
@@ -111,24 +113,39 @@ set die_x1 [ord::dbu_to_microns [$die xMax]]
 set die_y1 [ord::dbu_to_microns [$die yMax]]
 set die_width [expr {$die_x1 - $die_x0}]
 set top_margin [expr {0.03 * $die_width}]
-set legend_band [expr {0.09 * $die_width}]
+set legend_band [expr {0.14 * $die_width}]
 set side [expr {$die_y1 - $die_y0 + $top_margin + $legend_band}]
 set side_margin [expr {($side - $die_width) / 2.0}]
 set area [list [expr {$die_x0 - $side_margin}] [expr {$die_y0 - $legend_band}] \
   [expr {$die_x1 + $side_margin}] [expr {$die_y1 + $top_margin}]]
 
-set legend_y [expr {$die_y0 - 0.5 * $legend_band}]
+set legend_y [expr {$die_y0 - 0.3 * $legend_band}]
 set step [expr {$die_width / [dict size $domains]}]
 set legend_x [expr {$die_x0 + 0.5 * $step}]
 foreach domain [dict keys $domains] {
   add_label -position [list $legend_x $legend_y] -color [lindex [dict get $domains $domain] 1] -size 20 $domain
   set legend_x [expr {$legend_x + $step}]
 }
-set legend_y [expr {$die_y0 - 0.8 * $legend_band}]
-set legend_x [expr {$die_x0 + 0.5 * $step}]
+set legend_y [expr {$die_y0 - 0.7 * $legend_band}]
+set legend_x [expr {$die_x0 + 1.0 * $step}]
 foreach {kind style} $marked {
   add_label -position [list $legend_x $legend_y] -color [lindex $style 1] -size 20 [lindex $style 2]
   set legend_x [expr {$legend_x + 2 * $step}]
+}
+
+# label beside the patch
+set patch_x 0
+set patch_y 0
+foreach name [dict get $members patch] {
+  lassign [[$block findInst $name] getLocation] x y
+  set patch_x [expr {$patch_x + $x}]
+  set patch_y [expr {$patch_y + $y}]
+}
+set count [llength [dict get $members patch]]
+if {$count > 0} {
+  set patch_x [ord::dbu_to_microns [expr {$patch_x / $count}]]
+  set patch_y [ord::dbu_to_microns [expr {$patch_y / $count}]]
+  add_label -position [list [expr {$patch_x + 60}] $patch_y] -color white -size 16 "ECO"
 }
 
 # image
