@@ -157,4 +157,4 @@ The last column gives the state of the covering test or run in the release run (
      - medium
      - Fixed in release 1.1 by ``REV`` at 0x0D (15:8 major, 7:0 minor). It reads 0x0101, and release 1.0 reads 0 at that address. Each bit comes from a tie cell of its own with a spare of the other value beside it, so a metal-only release can step the minor number.
      - bench ``spi_map``
-     - passes on the RTL of release 1.1 (``eco/rev_register.patch`` applied): ``spi_map`` reads ``ID`` and ``REV`` and checks that a write to ``REV`` is ignored, with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, and 27 of 30 mutants caught over all modules and 19 of 20 in control
+     - passes in the release 1.1 run (commit 5f7c816): ``spi_map`` reads ``ID`` and ``REV`` and checks that a write to ``REV`` is ignored, on the patched RTL and on the synthesized and final netlists, with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, 27 of 30 mutants caught over all modules and 19 of 20 in control, and ``equiv`` and ``rtl`` passing on the final netlist

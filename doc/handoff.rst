@@ -9,7 +9,7 @@ Delivered files
 ---------------
 
 Every file is built by ``make`` into the build folder.
-The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that sign-off's own extraction wrote for it.
+The views are written from the final database of release 1.1 (``build/flow/11_pamir.odb``, the ECO stage's) and the parasitics that sign-off's own extraction wrote for it.
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
 The layout, the netlists and the parasitics are not committed; their checksums are.
@@ -84,7 +84,7 @@ From a clean checkout the files are built in two steps:
    make signoff
    make handoff
 
-``make signoff`` builds the final database through the whole flow, then runs ``signoff`` with the parasitics check alone (``build/signoff/extract``) to extract the parasitics of each corner.
+``make signoff`` builds the database of release 1.0 through the whole flow, applies the ECO stage of release 1.1 to it, then runs ``signoff`` with the parasitics check alone (``build/signoff/extract``) to extract the parasitics of each corner of the final database.
 From those it writes the views and reads each one back, writes and checks the pad order and runs the lane report at both corners, and only then runs the full sign-off (``build/signoff/pamir``), which compares the committed copies with these files.
 The other own reports follow, and the target fails if the verdict is not a pass or any report failed.
 ``make handoff`` writes the checksums last, and fails if a delivered file is missing.
@@ -97,7 +97,7 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
-The release run's file is committed as ``handoff/checksums.txt`` (release 1.0, commit a238368; Runs, Release run).
+The file of the release 1.1 build is committed as ``handoff/checksums.txt`` (Runs, Release 1.1).
 Its layout and netlists are:
 
 .. list-table::
@@ -107,13 +107,14 @@ Its layout and netlists are:
    * - file
      - SHA-256
    * - ``pamir_chip.gds``
-     - ``2dd50b743ae795a58dfa3d6f8566b10a83bf0857a07bf63af8117d84758b4d06``
+     - ``bda77da8e683c41b89aba3f0010086a2c82e528e997ab818fd8641b95f19df2d``
    * - ``pamir_chip.v``
-     - ``ab13c5d4331cae8b69706fc4bc20efbea51d4362b7a8bf626ce25bba081366ca``
+     - ``99ec5fa7acc0923393c4b485e3967a056f29cf441a2495b746cb645952a13f50``
    * - ``pamir_chip_pg.v``
-     - ``bb8a40833cc0db18cd2a3e2b341ea89155180c3cd9f99232a8578f4c94873d25``
+     - ``24d175568dc047dc2a872f33658f33a22a76157efd78f81877477661edeb7e13``
 
-The stream's library header carries its write date (2026-12-23 21:52:47 for this one), so a layout streamed again from the same database has another checksum.
+The stream is written without timestamps and the SPEF views without the extraction's date, so a second build of the same commit gives the same checksums (Runs, Release 1.1).
+Release 1.0's file, at commit a238368, belongs to a build that could not be made again (Runs, Repeatable build).
 
 Pins and pad order
 ------------------

@@ -246,6 +246,24 @@ and SRAMs over the core.
      - not run
      - 52.80% (52.97% as sized)
 
+   * - :doc:`repeatable_build`
+     - two clean builds of commit 841750d to the filled GDS, compared stage by stage
+     - +0.158
+     - 0
+     - +0.044
+     - 0
+     - 0 (router)
+     - 52.80%
+
+   * - :doc:`release_1_1`
+     - SIGNOFF PASS with ``--release`` at commit 5f7c816 (release 1.1, ECO on release 1.0's database), a second clean build equal at every stage
+     - +0.157
+     - 0
+     - +0.050
+     - 0
+     - 0
+     - 52.97% as sized
+
 .. toctree::
    :hidden:
 
@@ -268,3 +286,5 @@ and SRAMs over the core.
    closure
    release
    handoff_checks
+   repeatable_build
+   release_1_1

@@ -4,15 +4,17 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,600 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/routed.png" width="450" alt="routed layout of the release run with every clock net drawn over the placed cells">
+<img src="doc/images/routed.png" width="450" alt="routed layout of release 1.1 with every clock net, the spare clusters and the ECO cells drawn over the placed cells">
 
-Routed layout of the release run ([release run](runs/release.rst), release 1.0, commit a238368) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour). Signal and power routing are not drawn. Made by `make picture-routed`.
+Routed layout of release 1.1 ([release 1.1](runs/release_1_1.rst), commit 5f7c816) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta (the forwarded `tx_clk` pad in TXCLK_DIV's colour), the 81 spare clusters in blue and the cells of the ECO in dark green, labelled. Signal and power routing are not drawn. Made by `make picture-routed`.
 
-Release 1.0 is commit a238368. Its SIGNOFF PASS was given in the clone that wrote the committed hand-off files: there, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed ([release run](runs/release.rst)). A clean checkout of commit 841750d, built with `make signoff` from an empty build folder at eight threads, did not sign off: it reached setup +0.155 ns and hold +0.044 ns, CORE_CLK 2.295 to 2.758 ns and the lane figures below to within 3 ps with every own report passing, but SIGNOFF FAIL on `rebuilt`, with 8 of the 10 committed hand-off files different from the ones it built (only the pad order and the LEF were equal). Both Liberty files differ on the DEC and `rst_n` constraint values (-0.31418 against -0.31082 ns on `dec_last` at slow, 1.03583 against 1.01306 ns on `rst_n`), both written SDC files name another reference pin for `irq` (`u_rx_writer/q_data[0][28]` in place of `u_store/g_bank[0].dout_q[31]`), the TX output tables and lane reports differ by a few ps, and the routed netlist's checksum differs from `handoff/checksums.txt`. Two builds of one commit gave two layouts, so the delivered files of release 1.0 belong to one build that could not be made again. The repository holds no tag; releases are named by their commits.
+Release 1.1 is commit 5f7c816. It is release 1.0's routed database with a functional ECO: the revision register `REV` at 0x0D, which reads 0x0000_0101 (Interface, Registers; design review DR-23), and 81 clusters of spare gates for later metal-only changes, brought in without moving a cell of release 1.0. A clean checkout, with `make signoff SIGNOFF_FLAGS=--release`, built the database of release 1.0 from `rtl/`, applied the ECO stage and gave SIGNOFF PASS for `pamir` with `--release`: 32 checks passing, `frozen`, `equiv`, `rtl`, `rebuilt` and `record` among them, `levels` and `faults` not applicable, and every own report passing, the strict antenna check included; the checkout was pulled from commit bac2799 to 5f7c816 between its steps, and no stage input changed on the way ([release 1.1](runs/release_1_1.rst)). A second clean build of the same commit gave the same stage outputs and hand-off files ([release 1.1](runs/release_1_1.rst); `scripts/compare_builds.sh` found every database, both synthesized netlists, the GDS, the views and the hand-off files equal, the checksums included).
+
+Release 1.0 is commit a238368. Its SIGNOFF PASS was given in the clone that wrote the committed hand-off files: there, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed ([release run](runs/release.rst)). A clean checkout of commit 841750d, built with `make signoff` from an empty build folder at eight threads, did not sign off: it reached setup +0.155 ns and hold +0.044 ns, CORE_CLK 2.295 to 2.758 ns and the lane figures of release 1.0 to within 3 ps with every own report passing, but SIGNOFF FAIL on `rebuilt`, with 8 of the 10 committed hand-off files different from the ones it built (only the pad order and the LEF were equal). Both Liberty files differ on the DEC and `rst_n` constraint values (-0.31418 against -0.31082 ns on `dec_last` at slow, 1.03583 against 1.01306 ns on `rst_n`), both written SDC files name another reference pin for `irq` (`u_rx_writer/q_data[0][28]` in place of `u_store/g_bank[0].dout_q[31]`), the TX output tables and lane reports differ by a few ps, and the routed netlist's checksum differs from the one recorded for release 1.0. Two builds of one commit gave two layouts, so the delivered files of release 1.0 belong to one build that could not be made again at that commit. The cause is the order of the TX launch leaves in the clock-tree stage, taken from memory addresses ([repeatable build](runs/repeatable_build.rst)). The repository holds no tag; releases are named by their commits.
 
 ## Targets and results
 
-Figures come from the release run at commit a238368 ([release run](runs/release.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
+Figures come from the release run of release 1.1 at commit 5f7c816 ([release 1.1](runs/release_1_1.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -27,20 +29,22 @@ Figures come from the release run at commit a238368 ([release run](runs/release.
 | write-back five cycles after its read | assertion | `rtl/canceller.v` asserts it in every RTL bench run | bench, `make known-risks` |
 | one flop per interface pin, no useful skew | every pin | pass at slow and fast | `make known-risks` |
 | control outputs after reset | never unknown | known | `make reset-xcheck` (Icarus) |
-| size | about 32,000 instances, the requirements' estimate | planned at four lanes: 36,650 logic cells with the 10,094 ABC buffers apart, at the first synthesis ([first synthesis](runs/synth_first.rst), commit 4e0624d); release run: 36,634 logic cells, 46,882 synthesized cells with buffers and ties, 5,186 registers | `signoff` size; floorplan stage |
-| core utilization | 53%, square | 52.80% with the release database's cells, square within 0.014%; core 1,708.80 x 1,708.56 um, die 2,419 um. `scripts/utilization.tcl` judges the utilization as the floorplan sized it, 52.75% to 53% (Specification, Core and die): 52.97% on a clean build of commit 841750d after the ECO ([worst paths and utilization](runs/handoff_checks.rst)) | `make utilization` |
-| scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
-| routing | no overflow, no DRC marker, no antenna | overflow 0, 0 router markers, 0 antenna nets; 2.92 m of wire | `signoff` routing, antenna |
-| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included, over 591 rules in the release run (`signoff` leaves the kit's extra rules out of a release of this size) and over 863 with the extra rules in a run of the drc check alone on the same GDS; LVS 25 of 25 | `signoff` drc, lvs |
+| size | about 32,000 instances, the requirements' estimate | planned at four lanes: 36,650 logic cells with the 10,094 ABC buffers apart, at the first synthesis ([first synthesis](runs/synth_first.rst), commit 4e0624d); release 1.0: 36,634 logic cells; release 1.1: 36,481 logic cells and 46,759 synthesized cells with buffers and ties in the netlist of the patched RTL, 5,186 registers, and 51,991 placed cells with the ECO's and the spares | `signoff` size; floorplan stage |
+| core utilization | 53%, square | 52.97% as the floorplan sized it, judged from 52.75% to 53% (Specification, Core and die), square within 0.014%; 53.26% with the final database's cells and the spares (52.80% in release 1.0), not judged; core 1,708.80 x 1,708.56 um, die 2,419 um | `make utilization` |
+| scan | 12 chains, lockups, shift through every chain | 12 chains, 5,186 flops, 27 lockup latches, every bit out in order on the final netlist (the 81 spare flops are tied off and on no chain) | `make check-chains scan-shift`; [scan chains](runs/scan_chains.rst) |
+| routing | no overflow, no DRC marker, no antenna | 0 router markers, 0 antenna nets; 2.93 m of wire | `signoff` routing, antenna |
+| DRC, LVS | kit deck, no waiver; clean | 0 DRC violations, density included (`signoff` leaves the kit's extra rules out of a release of this size; with them, release 1.0's GDS had none either); LVS 25 of 25 | `signoff` drc, lvs |
 | IR drop | 3% per rail | 0.40% (4.84 mV on VDD) | `signoff` ir |
-| setup and hold | no negative slack in either mode at any corner | setup +0.157 ns (slow, `launch_b_sob` to `tx_b_sob`), hold +0.044 ns (fast); the flow's extraction read +0.161 and +0.044 ns | `signoff` slack; [excerpt](runs/excerpts/worst_paths_release.txt) |
+| setup and hold | no negative slack in either mode at any corner; margins of 0.05 ns setup and 0.02 ns hold | setup +0.157 ns (func, slow), hold +0.050 ns (fast, func and shift) after the uncertainty; the flow's extraction read +0.161 and +0.050 ns; 0, 0 and 6 of 9,956 CORE_CLK endpoint pins within 0.1, 0.2 and 0.5 ns of zero setup slack | `signoff` slack; `make path-wall`: [func slow](runs/excerpts/path_wall_func_slow.txt), [func fast](runs/excerpts/path_wall_func_fast.txt), [shift slow](runs/excerpts/path_wall_shift_slow.txt), [shift fast](runs/excerpts/path_wall_shift_fast.txt) |
 | slew, capacitance | Liberty and SDC limits | every item passes | `signoff` electrical |
-| clock-pin slew | 150 ps at typical | 43.1 ps worst over 5,235 pins | `signoff` clocks, `scripts/clock_report.tcl` |
+| clock-pin slew | 150 ps at typical | 43.2 ps worst over 5,235 pins | `signoff` clocks, `scripts/clock_report.tcl` |
 | clock insertion and skew | CORE_CLK 3.5 and 0.6 ns; RXCLK, DCLK 3.0 and 0.5 ns | slow: CORE_CLK 2.762 and 0.468 ns, RXCLK 1.749 and 0.201 ns, DCLK 2.204 and 0.259 ns; fast: 1.307 and 0.275, 0.725 and 0.089, 0.968 and 0.152 ns | `scripts/clock_report.tcl`; [excerpt](runs/excerpts/clocks_lanes_release.txt) |
 | per-lane spread and TX skew | 0.4 ns per lane, 1.0 across RX, TX 0.8 ns, slow and fast | slow: RX I 0.039, RX Q 0.023, DEC 0.039, across RX 0.057, TX 0.381 ns; fast: 0.028, 0.024, 0.023, 0.037, 0.414 ns | `scripts/lane_report.tcl`; [handoff/lanes_slow.txt](handoff/lanes_slow.txt), [handoff/lanes_fast.txt](handoff/lanes_fast.txt) |
 | power | reported | 53.4 mW on the bench workload at 8.68 ns, typical corner | `signoff` power |
 | DC current density | technology LEF limits on the supply nets | every segment and via within its limit | `scripts/current_density.py` on sign-off's supply currents |
 | die area | at most 5,852,000 um2 | 5,851,561 um2 | `signoff` goals |
+| spare cells | every placed cell within 250 um of a cluster | 81 clusters, worst 194.7 um over 51,019 cells | `make check-spares` |
+| strict antenna deck | no marker | no marker over 31 rules; the net into `_57109_/A2` has its diode | `make antenna-strict` |
 | protocol models | no error, no deadlock | pass | `make model` (outside CI) |
 
 The locked limits set `cells` to 64,000, twice the requirements' estimate. It is the ceiling of the size check, which allows 1.5 times that figure, and not a restatement of the size, because synthesis settings alone (the ABC script, and whether its buffers are kept) move the count by about half.
@@ -51,38 +55,64 @@ The RTL is frozen at commit cce7589 ([RTL freeze](runs/rtl_freeze.rst)). The cor
 
 Three RTL changes followed the freeze, each for a finding: the scheduler cancels only an eligible replica and releases the slot of a decoded entry that an RX reset made ineligible (design review DR-20, case `late_cancel`), the SPI target loads its command and write word on the falling edge after the last bit so that `spi_mosi` meets one flop (Known risks), and the canceller asserts that each write-back comes five cycles after its read (commits 1177bc5 to 65a0268).
 
+## Release 1.1
+
+Release 1.1 is commit 5f7c816, the commit at which its sign-off ran. Its figures are those of the table above, and the hand-off notes (Hand-off) and `handoff/` give its files, pad order, lane reports and checksums. The release run ([release 1.1](runs/release_1_1.rst)):
+
+1. a clean clone of commit bac2799, placed so that `signoff` compares the locked limits, built the database of release 1.0 from an empty build folder to the filled GDS at eight threads (`make gds sta`); its flow timing equals that of the release 1.0 build to the last digit;
+2. pulled to commit 747ef36, whose flow stages read the same files, `make handoff` ran the ECO stage of release 1.1 on that database (patched RTL synthesized, patch and spare clusters placed, 27 nets rerouted, five held repair passes, finish), extracted the parasitics, and wrote and checked the views, pad order, lane reports and checksums, which were committed under `handoff/` as commit 5f7c816;
+3. `make signoff SIGNOFF_FLAGS=--release` at commit 5f7c816 gave SIGNOFF PASS (32 checks passing, `levels` and `faults` not applicable), and every own report passed: clocks at three corners, lanes, utilization, chains, scan shift through every chain, current density, views, pad order, spare reach, worst paths and the reset simulation, and beside them the strict antenna deck found no marker.
+
+A second clean clone, of commit d1cc742 (the same stage inputs), built the same way beside it; `scripts/compare_builds.sh` found its 49 stage outputs equal to those of the release clone: both synthesized netlists, every database as DEF, the final timing, both GDS files, every view and every hand-off file, `checksums.txt` with the checksums of the layout, netlists and parasitics included.
+
+| | release 1.0 (a238368) | release 1.1 (5f7c816) |
+|---|---|---|
+| logic | as frozen at cce7589 and the three changes after it | release 1.0 and `REV` at 0x0D, from `eco/rev_register.patch` |
+| cells | 36,634 logic cells | 36,481 logic cells in the netlist of the patched RTL; `frozen` counts 1,013 cells added to release 1.0 and none removed, resized or moved (the ECO stage placed 54 patch cells, one diode and 972 spare cells, and repair 2 buffers) |
+| setup, slow, max RC | +0.157 ns | +0.157 ns |
+| hold, fast | +0.044 ns | +0.050 ns (fast, both modes) |
+| CORE_CLK insertion and skew, slow | 2.294 to 2.762 ns, 0.468 ns | 2.294 to 2.762 ns, 0.468 ns |
+| TX skew, slow and fast | 0.381 and 0.414 ns | 0.381 and 0.414 ns |
+| strict antenna deck | one net at 200.17 against 200 | no marker |
+| build repeats from a clean checkout | no: a clean checkout failed `rebuilt` | yes: a second clean build gave the same stage outputs and hand-off files |
+
+Closed at release 1.1: every check of `signoff` with the release bars, `frozen` against release 1.0 among them; every own report, the spare reach and the worst paths included; a build that repeats between two clean checkouts of the commit; the GDS written without dates; `signoff/pending` emptied; the review rows given the release run's states; the worst-path report by group; the utilization check held to what rounding to rows and sites allows, and the strict antenna deck clean. Open at release 1.1: the items below.
+
 ## Release 1.0
 
-Release 1.0 is commit a238368. Its figures are those of the table above, and the hand-off notes (Hand-off) and `handoff/` give its files, pad order, lane reports and the checksums of its layout, netlists and parasitics. The release run ([release run](runs/release.rst)):
+Release 1.0 is commit a238368. The hand-off notes of that commit and its `handoff/` give its files. The release run ([release run](runs/release.rst)):
 
 1. a clean clone of commit 31a02e0, placed so that `signoff` compares the locked limits, ran the flow from an empty build folder to the filled GDS (88 minutes at eight threads);
 2. pulled to commit 816789d, `make handoff` wrote the parasitics by a `signoff` run of the parasitics check alone, the views, pad order, lane reports and checksums, which were committed under `handoff/` as commit 393e1f6;
 3. the first `--release` run on commit 393e1f6 failed only on `record` (4,631 endpoints under exceptions where `runs/signoff.csv` had 4,629 from the earlier closure database); the figures were recorded from the same database (commit a238368);
 4. `make signoff SIGNOFF_FLAGS=--release` at commit a238368 gave SIGNOFF PASS with every own report passing.
 
-No stage input changed from commit 31a02e0 to a238368, so the stage keys left the database as the flow built it. Closed at a238368, in that clone: every check of `signoff`, with the release bars, and every own report, at the slow and fast corners in both modes. Open at a238368: the items below, and a build that repeats (a clean checkout failed on `rebuilt`, above).
+No stage input changed from commit 31a02e0 to a238368, so the stage keys left the database as the flow built it. Closed at a238368, in that clone: every check of `signoff`, with the release bars, and every own report, at the slow and fast corners in both modes. Open at a238368: a build that repeats (a clean checkout failed on `rebuilt`, above); the strict antenna deck's one net; the cells row of `signoff/pending`, which has since been removed because the locked figure is a ceiling; and the items below that still stand.
 
 ## Open items
 
 `signoff/pending` is empty; no `signoff` check is open.
 
+- The clock-tree stage (`flow/cts.tcl`) takes the leaf buffers of each TX lane in the order of their database handles, which follows memory addresses. That made the two builds of commit 841750d differ from the release 1.0 build from the tree stage on ([repeatable build](runs/repeatable_build.rst)). Taking them by name fixes it but changes the tree and so the database of release 1.0 that the ECO starts from, which needs the whole flow and a new sign-off; it is not in release 1.1. Builds of release 1.1 repeat where the session allocates as it did in its two builds.
+- The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
-- The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets.
-- The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. `signoff run signoff/pamir.toml --only drc` (no `--release`) on the release GDS ran 863 rules, the extra ones included, and found no marker in 64 minutes ([release run](runs/release.rst)); that run is outside the release verdict.
-- `make antenna-strict` fails on the release GDS: one net into the gates of `sg13g2_a22oi_1` instance `_57109_` reads a cumulative antenna ratio of 200.17 against 200 (Ant.b, from Metal4 up) in the stricter copy of the kit's deck, with no diode; `signoff`'s antenna check (`check_antennas`) passes. Not repaired in release 1.0 ([release run](runs/release.rst)).
-- The release run's flow and its sign-off ran in one clone, but the sign-off at a later commit than the flow (steps above), and its first sign-off run was started through a dry run of `make signoff`, whose own reports were then run by their own targets; the final sign-off run was a plain `make signoff`.
+- The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets. The ECO of release 1.1 rerouted no clock net, so it stays so.
+- The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. They were run on release 1.0's GDS (863 rules, no marker, [release run](runs/release.rst)) and not on release 1.1's.
+- `flow/eco.tcl` keeps an option, `ECO_HOLD_CELLS`, that marks the start cells dont_touch; it stopped `repair_design` with RSZ-3006 and the make flow does not use it (`flow/eco_held.tcl` holds the cells instead).
+- The release 1.1 run built its flow stages at commit bac2799, its ECO stage and hand-off files at 747ef36 and its sign-off at 5f7c816; no stage input changed between them, so the stage keys kept what was built. `make known-risks` and `make own-faults` were not run on the release 1.1 database.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog, one module per file; `pamir_chip` (pads) and `pamir_core` |
+| `rtl/` | Verilog of release 1.0, one module per file; `pamir_chip` (pads) and `pamir_core` |
+| `eco/` | the RTL and bench change of release 1.1 as a patch, which `make` applies to a copy in `build/eco/tree` |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`) |
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
-| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, worst paths by group, utilization, current density, views, fill, layout picture |
+| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views; the ECO stage of release 1.1 (`flow/eco.mk`, `flow/eco_rev.tcl`, `flow/eco_held.tcl`, `flow/spares.tcl`) |
+| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, worst paths by group, utilization, current density, views, spare reach, strict antenna, build comparison, fill, layout picture |
 | `signoff/` | the `signoff` configuration, the locked limits and the open items |
 | `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review, known risks, hand-off notes |
 | `handoff/` | text files of the release run's hand-off: LEF, Liberty, written constraints, TX tables, lane reports, pad order, checksums (generated) |
@@ -95,12 +125,12 @@ The IHP SG13G2 kit is read from `$PDK_ROOT` (default `/opt/pdk`).
 
 The test command is `make ci`, which `.ci/run` calls:
 
-1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants`
+1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on the RTL and bench of release 1.1 (the patched copy)
 2. the four-state reset simulation and the directed case `late_cancel`
 3. the flow through global placement and the scan chains, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 6. the strict antenna check (`scripts/antenna_strict.sh`) on a layout with one gate on a 1,000 um wire, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish), extracts its parasitics by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `reset-xcheck`); it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS: the database of release 1.0 from `rtl/` (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish, `build/flow/8_pamir.odb`), then the ECO stage of release 1.1 on it (the patched copy of the RTL synthesized, the patch and the spare clusters placed with every start cell locked, the held repair passes, timing and finish, `build/flow/11_pamir.odb`). It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds` (release 1.0's database), `eco-tree`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-finish`, `eco-sta` (release 1.1's), `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
