@@ -98,13 +98,12 @@ early: $(FLOW_BUILD)/5_2_place.odb
 
 ci-flow: place early check-floorplan check-floorplan-fault check-chains-placed scan-shift-placed chains-fault
 
-# function: bench, coverage and mutants on the RTL of release 1.1, the
-# patched copy that design.json names
-function: eco-tree
+# function: bench, coverage and mutants
+function:
 	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # four-state reset simulation
-reset-xcheck: eco-tree
+reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # protocol models, outside CI
@@ -117,7 +116,7 @@ ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
 
 # directed cases beside the sign-off bench, whose twelve runs are all taken
 .PHONY: bench-directed
-bench-directed: eco-tree
+bench-directed:
 	scripts/bench_case.sh build/bench_directed late_cancel
 
 # layout picture for the README, from the placed database

@@ -55,6 +55,7 @@ module spi_regs (
 );
 
   localparam [31:0] CHIP_ID = 32'h50534943;
+  localparam [15:0] REVISION = 16'h0200;
 
   // toggle handshake from the sck side
   wire [1:0] toggles;
@@ -259,6 +260,27 @@ module spi_regs (
     end
   end
 
+  // release number, major in 15:8 and minor in 7:0
+  // Each bit has a tie cell of its own, so a metal-only release can change it.
+  wire [15:0] rev;
+
+  rev_bit #(.VALUE(REVISION[0]))  u_rev_0  (.value(rev[0]));
+  rev_bit #(.VALUE(REVISION[1]))  u_rev_1  (.value(rev[1]));
+  rev_bit #(.VALUE(REVISION[2]))  u_rev_2  (.value(rev[2]));
+  rev_bit #(.VALUE(REVISION[3]))  u_rev_3  (.value(rev[3]));
+  rev_bit #(.VALUE(REVISION[4]))  u_rev_4  (.value(rev[4]));
+  rev_bit #(.VALUE(REVISION[5]))  u_rev_5  (.value(rev[5]));
+  rev_bit #(.VALUE(REVISION[6]))  u_rev_6  (.value(rev[6]));
+  rev_bit #(.VALUE(REVISION[7]))  u_rev_7  (.value(rev[7]));
+  rev_bit #(.VALUE(REVISION[8]))  u_rev_8  (.value(rev[8]));
+  rev_bit #(.VALUE(REVISION[9]))  u_rev_9  (.value(rev[9]));
+  rev_bit #(.VALUE(REVISION[10])) u_rev_10 (.value(rev[10]));
+  rev_bit #(.VALUE(REVISION[11])) u_rev_11 (.value(rev[11]));
+  rev_bit #(.VALUE(REVISION[12])) u_rev_12 (.value(rev[12]));
+  rev_bit #(.VALUE(REVISION[13])) u_rev_13 (.value(rev[13]));
+  rev_bit #(.VALUE(REVISION[14])) u_rev_14 (.value(rev[14]));
+  rev_bit #(.VALUE(REVISION[15])) u_rev_15 (.value(rev[15]));
+
   // read value, taken when the command byte arrives
   wire [31:0] status = {14'd0, cancel_busy, combine_busy, 3'd0, slots_held, writer_aligned,
                         fill_slot, proc_block, epoch};
@@ -278,6 +300,7 @@ module spi_regs (
       7'h09:   read_value = table_lo;
       7'h0A:   read_value = table_hi;
       7'h0C:   read_value = {26'd0, entry_slot, 1'b0, entry_state};
+      7'h0D:   read_value = {16'd0, rev};
       7'h10:   read_value = {16'd0, cnt_decoded};
       7'h11:   read_value = {16'd0, cnt_undecoded};
       7'h12:   read_value = {16'd0, cnt_dec_dropped};

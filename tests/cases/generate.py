@@ -26,6 +26,7 @@ TABLE_LO = 0x09
 TABLE_HI = 0x0A
 TABLE_CMD = 0x0B
 ENTRY = 0x0C
+REV = 0x0D
 CNT_DECODED = 0x10
 CNT_UNDECODED = 0x11
 CNT_DEC_DROPPED = 0x12
@@ -516,8 +517,12 @@ def spi_map():
         resets[address] = 0
     for address, value in resets.items():
         run.rd(address, value)
-    for address in (0x0D, 0x0E, 0x0F, 0x1C, 0x20, 0x3F, 0x55, 0x7F):
+    for address in (0x0E, 0x0F, 0x1C, 0x20, 0x3F, 0x55, 0x7F):
         run.rd(address, 0)
+
+    # identifier and release number
+    run.rd(ID, 0x50534943)
+    run.rd(REV, 0x00000200)
 
     # read-write registers
     for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000001, 0x80000000, 0):
@@ -558,8 +563,10 @@ def spi_map():
     for address in (CNT_SENDS, RX_SKIPPED, MAX_CANCEL, ENTRY):
         run.wr(address, 0xFFFF)
         run.rd(address, 0)
-    run.wr(0x0D, 0xFFFFFFFF)
-    run.rd(0x0D, 0)
+    run.wr(REV, 0xFFFFFFFF)
+    run.rd(REV, 0x00000200)
+    run.wr(0x0E, 0xFFFFFFFF)
+    run.rd(0x0E, 0)
 
     # short, long and cut transfers
     run.wr(SCRATCH, 0x11111111)
