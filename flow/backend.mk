@@ -194,6 +194,13 @@ chains-fault: check-chains-placed
 current-density:
 	$(PYTHON_EXE) scripts/current_density.py $(SIGNOFF_OUT)
 
+# power breakdown
+# Not an own report: it judges nothing and writes the tables of a power
+# record from a finished sign-off run.
+.PHONY: power-breakdown
+power-breakdown:
+	python3 scripts/power_breakdown.py $(SIGNOFF_OUT) -o $(FLOW_BUILD)/power_breakdown.rst
+
 # fault tests
 # Each own report must fail on a bad input: a tightened limit or a damaged
 # copy of its input.
