@@ -264,6 +264,15 @@ and SRAMs over the core.
      - 0
      - 52.97% as sized
 
+   * - :doc:`power_1_1`
+     - power breakdown of the release 1.1 sign-off run, typical corner, nothing rebuilt
+     - as :doc:`release_1_1`
+     - as :doc:`release_1_1`
+     - as :doc:`release_1_1`
+     - as :doc:`release_1_1`
+     - as :doc:`release_1_1`
+     - as :doc:`release_1_1`
+
 .. toctree::
    :hidden:
 
@@ -288,3 +297,4 @@ and SRAMs over the core.
    handoff_checks
    repeatable_build
    release_1_1
+   power_1_1
