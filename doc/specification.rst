@@ -425,6 +425,63 @@ The TXCLK_DIV clock gate is on the LLR FIFO branch only, so ``tx_clk`` runs when
 Note that setup at the decoder is tighter than the skew limit.
 After uncertainty and about 0.4 ns of derate on both pad paths it leaves 0.78 ns for skew at the slow corner, against the 0.8 ns limit.
 
+Clock power
+~~~~~~~~~~~
+
+Release 2.0 must draw at most 45.0 mW on the bench workload at the typical corner (``power_mw`` in ``signoff``, the whole ``workload`` run).
+Release 1.1 drew 53.44 mW, of which the clock network took 24.85 mW, the flops 15.59 mW and the pads 8.64 mW (Runs, Power of release 1.1).
+Its tree had ``sg13g2_buf_16`` at every level and on 228 dummy loads, and its clock pins saw 43 ps of slew at the typical corner against a limit of 150 ps.
+The pad power drives the 8 pF board loads and is fixed.
+Release 2.0 takes the power from three places, in this order: the size of every clock buffer, clock gates on the register groups that rarely change, and SRAM enables raised only on an access.
+
+Clock-pin slew target
+^^^^^^^^^^^^^^^^^^^^^
+
+The target is 100 ps at the slow corner on every register and SRAM clock pin, which gives about 70 ps at the typical corner against the 150 ps limit.
+It follows from the tables of ``sg13g2_sdfrbpq_1`` at the slow corner.
+Clock-to-output grows by 0.55 ps for each ps of clock slew (0.392 to 0.435 ns from 19 to 97 ps at 23 fF), and the setup time of D falls by 0.19 ps for each ps (0.318 to 0.222 ns from 19 to 516 ps).
+A register-to-register path therefore loses about 0.36 ps for each ps of clock slew, or 20 ps going from the 45 ps of release 1.1 to 100 ps, which the setup margin of 0.157 ns absorbs.
+Leaves of different load then see slews between about 40 and 100 ps, and the 0.55 ps/ps spread of clock-to-output turns this into at most 33 ps of extra skew, inside the 0.6 ns limit.
+
+Smaller buffers make the insertion deeper where they drive long wires, and the 5% late and early derates act on the part of each path below its common point.
+At 1.5 ns of uncommon clock path the derates take 0.15 ns, and each extra 0.1 ns of uncommon insertion costs 10 ps more.
+The insertion and skew limits stay as in the table above (CORE_CLK 3.5 and 0.6 ns, RXCLK and DCLK 3.0 and 0.5 ns, at slow and fast), and the RX and DEC capture latencies stay within the caps of RX and DEC capture.
+
+Buffer sizes
+^^^^^^^^^^^^
+
+The clock tree stage sizes every clock buffer after the tree is built and corrected, and before the skew balance.
+It takes the leaves first and then each level up, since a smaller leaf lightens the net above it.
+A leaf buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose worst sink slew stays within the target at the slow corner with placement parasitics.
+A branch or trunk buffer does the same from ``sg13g2_buf_4`` up, because a trial with ``sg13g2_buf_2`` on the branches put the latest CORE_CLK sink at 5.7 ns.
+The tree builder adds no dummy loads, and the balance adds buffers of the size of the driver they follow.
+
+The TX launch leaves, the lane buffers above them, the buffer that feeds both lanes and the ``tx_clk`` regenerator keep the cells and structure of release 1.1 (``sg13g2_buf_16``, two lanes, the regenerator on the leaf of lane A).
+Their matched delays hold the TX skew (0.381 ns at slow and 0.414 ns at fast in release 1.1, against 0.8 ns), and a smaller size there would move the launch flops' clock-to-output and the regenerator's select-to-output apart.
+Every TX leaf stays within the fanout of 8.
+
+Register clock gates
+^^^^^^^^^^^^^^^^^^^^
+
+A register group that changes in few workload cycles gets a ``clock_gate`` of its own (Microarchitecture, Clock gates), with ``scan_en`` as its test enable.
+The gate replaces the group's load enable, so its registers are written on every edge of the gated clock and the enable mux goes.
+A gate that is held open therefore changes the stored values, and the bench sees it.
+The tree builder treats each gate as a sink of the tree above it and builds the group's leaves below it, so the gate sits one level above its leaves and the leaves stop when the group is idle.
+The gate's enable is timed against the gate's own clock pin, one leaf level ahead of the flops.
+
+SRAM enables
+^^^^^^^^^^^^
+
+An SRAM enable that is high on idle cycles is raised only on an access, where the workload shows such cycles (Runs, Power of release 1.1).
+
+Clock routing rule
+^^^^^^^^^^^^^^^^^^
+
+Trunk and branch nets, that is clock nets that drive only clock buffers, gates and test muxes and no register or SRAM pin, are routed with double spacing on Metal3 to Metal5 at the default width (``CLOCK_SPACED`` in ``flow/clock_ndr.tcl``).
+The spacing cuts their coupling capacitance.
+Leaf nets, nets on a pad and every net that a repair can change keep the default rule.
+Release 1.0 tried double width and double spacing on every clock net, and a routing ECO on that database stopped with DRT-0206 (pins not visited) on clock nets that carried it, so that rule was left out.
+
 Timing budgets
 ~~~~~~~~~~~~~~
 
@@ -704,7 +761,8 @@ Release number
 --------------
 
 The register ``REV`` gives the release of the chip, a major number in bits 15:8 and a minor number in bits 7:0 (Interface, Registers).
-Release 1.1 reads 0x0101.
+A new placement steps the major number and clears the minor number, and an ECO on a released layout steps the minor number.
+Release 1.1, an ECO on release 1.0, reads 0x0101, and release 2.0, a new placement, reads 0x0200.
 Release 1.0 has no ``REV`` and reads 0 at its address, so a host driver can tell release 1.0 from every later release and work round its behaviour.
 Bits 31:16 read 0.
 
@@ -712,4 +770,5 @@ Each of the 16 bits is driven by a tie cell of its own, ``sg13g2_tiehi`` for a 1
 The cell of bit ``n`` is ``u_core/u_spi_regs/u_rev_n/tie.u_cell`` in the flat netlist, and it is kept through synthesis under that name.
 The physical flow places a tie cell of the other value, unconnected, beside each of them.
 A metal-only release changes a bit by moving its net from one cell to the other on the metal layers, and steps the minor number.
-Release 1.1 itself is made by an ECO on the routed database of release 1.0, which adds the ``REV`` path and nothing else to the logic.
+Release 1.1 was made by an ECO on the routed database of release 1.0, which added the ``REV`` path and nothing else to the logic.
+From release 2.0 the ``REV`` path is part of the RTL, and the placement stage puts the tie cells of the other value beside the sixteen kept ones.

@@ -345,6 +345,93 @@ proc split_clock_fanout {limit} {
   return $twins
 }
 
+# clock buffer sizing
+# Each clock buffer takes the smallest size whose worst output slew at this
+# corner stays within the target. Leaves go first, since a smaller leaf
+# lightens the net above it. Branch buffers start at sg13g2_buf_4, to keep
+# the insertion within its limit on the long branch wires.
+proc clock_buffer_height {inst} {
+  if {[dict exists $::heights $inst]} {
+    return [dict get $::heights $inst]
+  }
+  set height 0
+  set net [output_net $inst]
+  if {$net ne ""} {
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|mux2)} [[$load getMaster] getName]] && [output_net $load] ne ""} {
+        set height [expr {max($height, [clock_buffer_height $load] + 1)}]
+      }
+    }
+  }
+  dict set ::heights $inst $height
+  return $height
+}
+
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [get_pins [pin_name $iterm]]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
+
+proc size_clock_buffers {target keep} {
+  set block [ord::get_db_block]
+  set ::heights [dict create]
+  set levels [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || [output_net $inst] eq ""} {
+      continue
+    }
+    if {[lsearch -exact $keep [$inst getName]] >= 0} {
+      continue
+    }
+    dict lappend levels [clock_buffer_height $inst] [$inst getName]
+  }
+
+  # Placement parasitics are estimated again after each trial size, since
+  # replace_cell drops them from the nets that it touches.
+  foreach height [lsort -integer [dict keys $levels]] {
+    if {$height == 0} {
+      set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    } else {
+      set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+    }
+    set pending [lsort [dict get $levels $height]]
+    foreach size $sizes {
+      foreach name $pending {
+        replace_cell [get_cells $name] $size
+      }
+      estimate_parasitics -placement
+      if {$size eq [lindex $sizes end]} {
+        break
+      }
+      set next {}
+      foreach name $pending {
+        if {[worst_load_slew [output_net [$block findInst $name]]] > $target} {
+          lappend next $name
+        }
+      }
+      puts "clock buffers at height $height: [expr {[llength $pending] - [llength $next]}] x $size"
+      set pending $next
+      if {[llength $pending] == 0} {
+        break
+      }
+    }
+    if {[llength $pending] > 0} {
+      puts "clock buffers at height $height: [llength $pending] x [lindex $sizes end]"
+    }
+  }
+}
+
 # loads on a clock net
 # A load is a tree cell (buffer, inverter, clock gate or test mux) when it
 # drives a net of its own. An inverter with a floating output is a dummy load
@@ -746,6 +833,9 @@ set_dont_use [get_lib_cells */sg13g2_IOPad*]
 set leaf_span 120.0
 set leaf_far 150.0
 set leaf_hpwl 200.0
+
+# clock-pin slew target at the slow corner (Specification, Clocks and clocking)
+set clock_slew_target 0.100
 if {$pass eq "check"} {
   if {[check_leaves $leaf_far $leaf_hpwl] > 0} {
     puts "clock tree check failed on $input"
@@ -818,6 +908,7 @@ if {$pass eq "tree"} {
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -root_buf sg13g2_buf_16 \
     -apply_ndr none \
+    -dont_use_dummy_load \
     -repair_clock_nets
   buffer_mux_outputs 150.0
   global_connect
@@ -1026,6 +1117,30 @@ if {$pass eq "tree"} {
   }
   puts "leaf buffers moved nearer: $moved"
   remove_idle_buffers
+  estimate_parasitics -placement
+
+  # clock buffer sizes
+  # The builder puts sg13g2_buf_16 at every level, which drew 24.8 mW of
+  # clock power in release 1.1. Each buffer now takes the smallest size that
+  # holds its sinks within the slew target. The TX launch leaves, their lane
+  # buffers and the buffer above them keep their size, because their matched
+  # delays against the regenerator set the TX skew.
+  set tx_kept {}
+  foreach inst [$block getInsts] {
+    if {![string match {u_core\\/u_tx_output\\/launch_*} [$inst getName]]} {
+      continue
+    }
+    set leaf_buffer [[net_driver [[$inst findITerm CLK] getNet]] getInst]
+    set lane_buffer [[net_driver [[$leaf_buffer findITerm A] getNet]] getInst]
+    set launch_buffer [[net_driver [[$lane_buffer findITerm A] getNet]] getInst]
+    foreach kept [list $leaf_buffer $lane_buffer $launch_buffer] {
+      if {[lsearch -exact $tx_kept [$kept getName]] < 0} {
+        lappend tx_kept [$kept getName]
+      }
+    }
+  }
+  puts "TX launch buffers kept: [lsort $tx_kept]"
+  size_clock_buffers $clock_slew_target $tx_kept
   estimate_parasitics -placement
 
   # skew by clock

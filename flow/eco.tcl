@@ -89,6 +89,10 @@ if {"design" in $repairs} {
     }
     set net [get_nets -of_objects [get_pins $pin_name]]
     set net_name [get_full_name $net]
+    if {[[sta::sta_to_db_net $net] getNonDefaultRule] ne "NULL"} {
+      puts "slew net $net_name carries the clock routing rule, left"
+      continue
+    }
     if {$net_name ni $slew_nets} {
       lappend slew_nets $net_name
     }

@@ -69,10 +69,7 @@ set_global_routing_layer_adjustment Metal1 0.9
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-[lindex $signal_layers end] 0.15
-# The clock routing rule routed clean, but the second ECO pass on a
-# database with it stopped with DRT-0206 (pins not visited on clock nets),
-# so it is applied only with CLOCK_NDR=1 until that is resolved.
-if {[info exists ::env(CLOCK_NDR)] && $::env(CLOCK_NDR)} {
+if {![info exists ::env(CLOCK_NDR)] || $::env(CLOCK_NDR)} {
   source flow/clock_ndr.tcl
 }
 global_route -congestion_iterations 50 -congestion_report_file $build_dir/7_1_congestion.rpt -verbose
