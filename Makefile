@@ -44,7 +44,7 @@ $(eval $(call stage_key,2_1_floorplan,$(ORFS_RESULTS)/1_2_yosys.v flow/floorplan
 $(eval $(call stage_key,2_2_macros,$(FLOW_BUILD)/2_1_floorplan.key flow/macros.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,3_scan,$(FLOW_BUILD)/2_2_macros.key flow/scan.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,4_pdn,$(FLOW_BUILD)/3_scan.key flow/pdn.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,5_place,$(FLOW_BUILD)/4_pdn.key flow/place.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,5_place,$(FLOW_BUILD)/4_pdn.key flow/place.tcl flow/spares.tcl $(FLOW_COMMON)))
 
 # synthesis
 $(ORFS_RESULTS)/1_2_yosys.v $(ORFS_RESULTS)/1_synth.odb &: $(FLOW_BUILD)/1_synth.key
@@ -96,7 +96,12 @@ check-floorplan-fault: $(FLOW_BUILD)/5_2_place.odb
 early: $(FLOW_BUILD)/5_2_place.odb
 	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
 
-ci-flow: place early check-floorplan check-floorplan-fault check-chains-placed scan-shift-placed chains-fault
+# spare clusters and REV tie pairs on the placed design, with their faults
+.PHONY: spares-placed
+spares-placed: $(FLOW_BUILD)/5_2_place.odb
+	$(MAKE) --no-print-directory check-spares-fault check-rev-ties-fault ODB=$(FLOW_BUILD)/5_2_place.odb
+
+ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault
 
 # function: bench, coverage and mutants
 function:

@@ -118,6 +118,12 @@ foreach inst [$block getInsts] {
   if {[$inst findITerm SCD] eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
     continue
   }
+
+  # Spare flops are placed with their clock, scan and reset pins tied and
+  # are dont_touch, so they join no chain.
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   lappend flops $inst
   lassign [clock_of $inst] tree inverted
   dict set tree_of $inst $tree

@@ -154,6 +154,23 @@ foreach inst [$block getInsts] {
 }
 puts "SRAM registers placed: $registers"
 
+# REV tie cells
+# Each REV bit has a tie cell of its own, kept through synthesis. The tie
+# fanout repair below would otherwise replace it by a copy beside its load,
+# which leaves the bit no cell for a metal-only change to reconnect.
+set rev_ties {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_core\\/u_spi_regs\\/u_rev_([0-9]+)\\/tie\.u_cell$} [$inst getName] -> bit]} {
+    dict set rev_ties $bit $inst
+  }
+}
+if {[lsort -integer [dict keys $rev_ties]] ne {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15}} {
+  error "REV tie cells for bits [lsort -integer [dict keys $rev_ties]], 0 to 15 expected"
+}
+dict for {bit tie} $rev_ties {
+  $tie setDoNotTouch 1
+}
+
 # tie cells
 # Synthesis leaves one tie cell for each constant, which drives thousands of
 # reset and SRAM pins across the die. Each group of nearby pins gets its own.
@@ -181,6 +198,32 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 global_connect
 detailed_placement
+
+# REV tie pairs
+# Beside each REV tie cell goes one of the other value with its output open,
+# so that a metal-only release can change the bit.
+foreach bit [lsort -integer [dict keys $rev_ties]] {
+  set tie [dict get $rev_ties $bit]
+  if {[[$tie getMaster] getName] eq "sg13g2_tiehi"} {
+    set other_master sg13g2_tielo
+  } else {
+    set other_master sg13g2_tiehi
+  }
+  set other [odb::dbInst_create $block [[ord::get_db] findMaster $other_master] rev_spare_$bit]
+  lassign [$tie getLocation] x y
+  $other setLocation $x $y
+  $other setPlacementStatus PLACED
+}
+detailed_placement
+global_connect
+foreach bit [lsort -integer [dict keys $rev_ties]] {
+  [$block findInst rev_spare_$bit] setDoNotTouch 1
+}
+
+# spare clusters
+source flow/spares.tcl
+place_spare_clusters
+
 check_placement -verbose
 save_stage 5_2_place
 

@@ -1,8 +1,9 @@
-.PHONY: check-spares check-spares-fault spare-table
+.PHONY: check-spares check-spares-fault spare-table check-rev-ties check-rev-ties-fault
 
-# The check reads the release database once the ECO stage has placed the
-# spare clusters in it.
-SPARES_ODB ?= $(FINAL_ODB)
+# The placement stage places the spare clusters and the REV tie pairs, and
+# both checks judge the final database unless ODB names another.
+ODB ?= $(FINAL_ODB)
+SPARES_ODB ?= $(ODB)
 
 # every placed cell within 250 um of a complete, tied cluster
 check-spares:
@@ -24,3 +25,20 @@ check-spares-fault: check-spares
 # table of the clusters for the documents, committed after a release run
 spare-table:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_table.tcl
+
+# sixteen REV tie cells, each with an open tie of the other value beside it
+check-rev-ties:
+	ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
+
+# The check must reject a copy without the open tie beside REV bit 9, and
+# fail for that bit alone.
+check-rev-ties-fault: check-rev-ties
+	ODB=$(ODB) FAULT_ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) tests/cases/rev_ties_fault.tcl \
+	  > $(FLOW_BUILD)/rev_ties_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/rev_ties_fault.log; exit 1; }
+	@grep "^removed" $(FLOW_BUILD)/rev_ties_fault.log
+	@if ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) scripts/check_rev_ties.tcl \
+	    > $(FLOW_BUILD)/check_rev_ties_fault.log 2>&1; then \
+	  echo "check_rev_ties passed a database without the tie beside bit 9"; exit 1; fi
+	@grep "^FAIL rev ties: bit 9 has no open" $(FLOW_BUILD)/check_rev_ties_fault.log && \
+	  ! grep "^FAIL rev ties: bit" $(FLOW_BUILD)/check_rev_ties_fault.log | grep -v "bit 9 " || \
+	  { echo "check_rev_ties failed for another reason"; tail -5 $(FLOW_BUILD)/check_rev_ties_fault.log; exit 1; }

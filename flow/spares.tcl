@@ -1,6 +1,5 @@
-# Call it on a routed database without its fillers, between global_route
-# -start_incremental and -end_incremental, so that the new tie nets get
-# routes. The fillers go back in afterwards.
+# The placement stage calls it once the cells are legal, before the chains
+# and the clock tree. The cells placed so far are held where they are.
 proc place_spare_clusters {{max_pitch 190.0} {reach 200.0}} {
   set block [ord::get_db_block]
   set db [ord::get_db]
