@@ -9,7 +9,8 @@ Delivered files
 ---------------
 
 Every file is built by ``make`` into the build folder.
-The views are written from the final database of release 1.1 (``build/flow/11_pamir.odb``, the ECO stage's) and the parasitics that sign-off's own extraction wrote for it.
+The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that sign-off's own extraction wrote for it.
+The files under ``handoff/`` are still those of release 1.1, whose final database was the one that its ECO stage wrote.
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
 The layout, the netlists and the parasitics are not committed; their checksums are.
@@ -84,7 +85,7 @@ From a clean checkout the files are built in two steps:
    make signoff
    make handoff
 
-``make signoff`` builds the database of release 1.0 through the whole flow, applies the ECO stage of release 1.1 to it, then runs ``signoff`` with the parasitics check alone (``build/signoff/extract``) to extract the parasitics of each corner of the final database.
+``make signoff`` builds the database through the whole flow, then runs ``signoff`` with the parasitics check alone (``build/signoff/extract``) to extract the parasitics of each corner of the final database.
 From those it writes the views and reads each one back, writes and checks the pad order and runs the lane report at both corners, and only then runs the full sign-off (``build/signoff/pamir``), which compares the committed copies with these files.
 The other own reports follow, and the target fails if the verdict is not a pass or any report failed.
 ``make handoff`` writes the checksums last, and fails if a delivered file is missing.
@@ -301,7 +302,9 @@ The files are not delivered and have no checksum.
 Spare cells
 -----------
 
-Release 1.1 carries clusters of spare gates for later metal-only changes, placed by the ECO stage (``flow/spares.tcl``) around the cells of release 1.0, none of which moved.
+The chip carries clusters of spare gates for later metal-only changes.
+The placement stage (``flow/place.tcl``, with ``flow/spares.tcl``) places them once the cells are legal, before the scan chains and the clock tree, and holds every cell placed so far where it is.
+In release 1.1 the ECO stage placed them around the routed cells of release 1.0.
 Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, a ``sg13g2_mux2_1``, a ``sg13g2_a21oi_1``, a ``sg13g2_buf_4``, a scan flop with reset (``sg13g2_sdfrbpq_1``), a ``sg13g2_tiehi`` and a ``sg13g2_tielo``.
 The inputs are tied to the cluster's own tie cells at their non-controlling values (the NAND inputs and the AND inputs of the AOI high, all others low), and the outputs are open.
 The flop is held in reset with its clock, data and scan pins low, so it is no clock-tree sink.
@@ -311,9 +314,15 @@ The clusters stand on a 9 by 9 grid over the core at a pitch of 189.9 by 189.8 u
 A grid point over an SRAM or its keep-out moves to the nearest 30 um bin with free sites for the cluster, and a cluster is added beside any cell still more than 200 um from one.
 ``make check-spares`` (``scripts/check_spares.tcl``) measures the Manhattan distance from every placed standard cell to the centre of the nearest cluster and fails above 250 um, or if a cluster lacks a cell, has an input that is not tied within it, or a spare that is not dont_touch.
 ``make check-spares-fault`` removes the cluster farthest from its neighbours from a copy of the database, and the check must then fail for the distance.
-The clusters of the final database, written by ``make spare-table``:
+The clusters of the final database, written by ``make spare-table`` (the table is still that of release 1.1):
 
 .. include:: generated/spare_cells.rst
+
+Each bit of ``REV`` is driven by the kept tie cell of its wrapper (``u_core/u_spi_regs/u_rev_N/tie.u_cell``).
+The placement stage marks these sixteen cells dont_touch before it repairs the tie fanout, which would otherwise replace each of them by a copy beside its load.
+After legalization it places a tie cell of the other value beside each (``rev_spare_N``), with its output open and marked dont_touch, so that a metal-only release can change any bit by moving its net from one cell to the other.
+``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads the value of ``REVISION`` from ``rtl/spi_regs.v`` and fails unless every bit's net is driven by its own tie cell alone, of the value that ``REVISION`` gives, and an open tie of the other value lies within 10 um of it, each serving one bit.
+``make check-rev-ties-fault`` removes the open tie beside bit 9 from a copy, and the check must then fail for that bit alone.
 
 Open items
 ----------

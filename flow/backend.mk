@@ -89,11 +89,11 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # even after another has failed, and the target fails if any did. The strict
 # antenna check runs beside them, since it takes over an hour on the chip.
 SIGNOFF_OUT := build/signoff/pamir
-FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
-FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
+FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
+FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
-  check-spares path-wall
+  check-spares check-rev-ties path-wall
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -116,7 +116,7 @@ extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FINAL_GDS) $(FLOW_BUILD)/7_7_sta.log $(FLOW_BUILD)/10_4_sta.log $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \
@@ -202,7 +202,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 .PHONY: own-faults $(OWN_FAULTS)
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
-  antenna-strict-fault check-spares-fault
+  antenna-strict-fault check-spares-fault check-rev-ties-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -378,6 +378,5 @@ picture-routed: $(FINAL_ODB) scripts/routed_picture.tcl
 	QT_QPA_PLATFORM=offscreen ODB=$(FINAL_ODB) PNG=doc/images/routed.png \
 	  $(OPENROAD) -gui scripts/routed_picture.tcl > build/picture/routed.log 2>&1 || { tail -20 build/picture/routed.log; exit 1; }
 
-include flow/eco.mk
 include flow/spares.mk
 include flow/paths.mk

@@ -50,20 +50,6 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# cells held
-# An ECO on a released layout may add buffers but must leave the cells that
-# it started from in place and at their size.
-set held {}
-if {[info exists ::env(ECO_HOLD_CELLS)] && $::env(ECO_HOLD_CELLS)} {
-  foreach inst [$block getInsts] {
-    if {![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend held $inst
-    }
-  }
-  puts "eco $output: [llength $held] cells held"
-}
-
 # repairs
 # The margins keep sign-off's figures clear of run-to-run noise: setup of at
 # least 0.05 ns at slow with maximum RC, and hold of at least 0.02 ns over
@@ -117,9 +103,6 @@ if {"hold" in $repairs} {
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-foreach inst $held {
-  $inst setDoNotTouch 0
-}
 
 # Cells that were placed stay locked while new and resized cells are
 # legalized, so that no routed neighbour moves or flips.

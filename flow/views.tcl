@@ -12,7 +12,7 @@ set mode $::env(VIEW_MODE)
 if {$mode ni {func shift}} {
   error "VIEW_MODE must be func or shift, not $mode"
 }
-set final_odb $build_dir/11_pamir.odb
+set final_odb $build_dir/8_pamir.odb
 if {[info exists ::env(ODB)]} {
   set final_odb $::env(ODB)
 }

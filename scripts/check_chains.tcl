@@ -20,7 +20,7 @@ proc pin_of {iterm} {
   return [[$iterm getMTerm] getName]
 }
 
-# The spare flops of the ECO stage (spare_*) are tied off and join no chain,
+# The spare flops (spare_*) are tied off and join no chain,
 # and scripts/check_spares.tcl checks them.
 proc is_flop {inst} {
   if {[string match spare_* [$inst getName]]} {

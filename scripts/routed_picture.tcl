@@ -73,14 +73,12 @@ foreach domain [dict keys $counts] {
 }
 puts "clock nets: $total, $routed of them with routed wires"
 
-# spare clusters and the cells of the release 1.1 patch
-# The patch's cells are named eco_rev_* and eco_antenna_*, its REV tie cells
-# u_rev_* and their spares of the other value rev_other_*.
-# Group 7 draws blue and group 5 dark green, and the patch's cells are
-# also labelled, since they are few and close together.
+# spare clusters and the REV tie pairs
+# Group 7 draws blue and group 5 dark green, and the REV tie pairs are also
+# labelled, since they are few and close together.
 set marked {
   spare {7 blue "spare clusters"}
-  patch {5 "#00a000" "ECO cells"}
+  patch {5 "#00a000" "REV tie pairs"}
 }
 set block [ord::get_db_block]
 set members [dict create spare {} patch {}]
@@ -88,7 +86,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     dict lappend members spare $name
-  } elseif {[regexp {^eco_rev_|^eco_antenna_|^rev_other_|u_rev_\d+} $name]} {
+  } elseif {[regexp {^rev_spare_|u_rev_\d+} $name]} {
     dict lappend members patch $name
   }
 }
@@ -133,7 +131,7 @@ foreach {kind style} $marked {
   set legend_x [expr {$legend_x + 2 * $step}]
 }
 
-# label beside the patch
+# label beside the REV tie pairs
 set patch_x 0
 set patch_y 0
 foreach name [dict get $members patch] {
@@ -145,7 +143,7 @@ set count [llength [dict get $members patch]]
 if {$count > 0} {
   set patch_x [ord::dbu_to_microns [expr {$patch_x / $count}]]
   set patch_y [ord::dbu_to_microns [expr {$patch_y / $count}]]
-  add_label -position [list [expr {$patch_x + 60}] $patch_y] -color white -size 16 "ECO"
+  add_label -position [list [expr {$patch_x + 60}] $patch_y] -color white -size 16 "REV"
 }
 
 # image

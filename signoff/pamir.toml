@@ -38,21 +38,10 @@ sdc = ["constraints/pamir_func.sdc"]
 name = "shift"
 sdc = ["constraints/pamir_shift.sdc"]
 
-# Release 1.1 is an ECO on the routed database of release 1.0: the netlist
-# of its patched RTL is the synthesized netlist, and the final database
-# is the ECO's.
 [files]
-synth = "build/flow/eco_synth/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
-odb = "build/flow/11_pamir.odb"
-gds = "build/flow/11_pamir.gds"
-
-# The pinout that the board uses and the clock tree that the lane budgets
-# were closed on stay as release 1.0 left them, and no start cell moves.
-[frozen]
-start = "build/flow/8_pamir.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = ["spare_*_flop"]
-reason = "release 1.1 is a functional ECO on the routed database of release 1.0; the spare scan flops are new cells that the clock-tree item counts as added flops, though their clock pins are tied low and join no tree"
+synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
+odb = "build/flow/8_pamir.odb"
+gds = "build/flow/8_pamir.gds"
 
 # hand-off views and reports committed under handoff/ from the release run
 # (make handoff-update); make signoff builds each of them before this run

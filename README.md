@@ -93,13 +93,12 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 
 `signoff/pending` is empty; no `signoff` check is open.
 
-- The clock-tree stage (`flow/cts.tcl`) takes the leaf buffers of each TX lane in the order of their database handles, which follows memory addresses. That made the two builds of commit 841750d differ from the release 1.0 build from the tree stage on ([repeatable build](runs/repeatable_build.rst)). Taking them by name fixes it but changes the tree and so the database of release 1.0 that the ECO starts from, which needs the whole flow and a new sign-off; it is not in release 1.1. Builds of release 1.1 repeat where the session allocates as it did in its two builds.
+- In release 1.1 the clock-tree stage (`flow/cts.tcl`) took the leaf buffers of each TX lane in the order of their database handles, which follows memory addresses. That made the two builds of commit 841750d differ from the release 1.0 build from the tree stage on ([repeatable build](runs/repeatable_build.rst)). The flow of release 2.0 takes them by name, as it takes every other list that it builds (Repeatable build, Release 2.0: orders by name); no build of it has yet been compared with another. Builds of release 1.1 repeat where the session allocates as it did in its two builds.
 - The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
 - The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets. The ECO of release 1.1 rerouted no clock net, so it stays so.
 - The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. They were run on release 1.0's GDS (863 rules, no marker, [release run](runs/release.rst)) and not on release 1.1's.
-- `flow/eco.tcl` keeps an option, `ECO_HOLD_CELLS`, that marks the start cells dont_touch; it stopped `repair_design` with RSZ-3006 and the make flow does not use it (`flow/eco_held.tcl` holds the cells instead).
 - The release 1.1 run built its flow stages at commit bac2799, its ECO stage and hand-off files at 747ef36 and its sign-off at 5f7c816; no stage input changed between them, so the stage keys kept what was built. `make known-risks` and `make own-faults` were not run on the release 1.1 database.
 
 ## Layout of the repository
@@ -107,12 +106,11 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog of release 1.0, one module per file; `pamir_chip` (pads) and `pamir_core` |
-| `eco/` | the RTL and bench change of release 1.1 as a patch, which `make` applies to a copy in `build/eco/tree` |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`) |
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement, chains, clock tree, route, ECO on sign-off's parasitics, finish, views; the ECO stage of release 1.1 (`flow/eco.mk`, `flow/eco_rev.tcl`, `flow/eco_held.tcl`, `flow/spares.tcl`) |
-| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, worst paths by group, utilization, current density, views, spare reach, strict antenna, build comparison, fill, layout picture |
+| `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement with the spare clusters and the `REV` tie pairs (`flow/spares.tcl`), chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
+| `scripts/` | own checks and reports: floorplan targets, chains, scan shift simulation, four-state reset simulation, clock insertion and skew, per-lane report, worst paths by group, utilization, current density, views, spare reach, `REV` tie pairs, strict antenna, build comparison, fill, layout picture |
 | `signoff/` | the `signoff` configuration, the locked limits and the open items |
 | `doc/` | specification, interface, microarchitecture, protocol models, integration notes, design review, known risks, hand-off notes |
 | `handoff/` | text files of the release run's hand-off: LEF, Liberty, written constraints, TX tables, lane reports, pad order, checksums (generated) |
@@ -125,12 +123,12 @@ The IHP SG13G2 kit is read from `$PDK_ROOT` (default `/opt/pdk`).
 
 The test command is `make ci`, which `.ci/run` calls:
 
-1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on the RTL and bench of release 1.1 (the patched copy)
+1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on `rtl/` and the bench
 2. the four-state reset simulation and the directed case `late_cancel`
 3. the flow through global placement and the scan chains, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 4. `signoff run signoff/pamir.toml --early` on the placed database
-5. the floorplan and scan-target check, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
+5. the floorplan and scan-target check, the spare-cluster and `REV` tie-pair checks on the placed database, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 6. the strict antenna check (`scripts/antenna_strict.sh`) on a layout with one gate on a 1,000 um wire, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS: the database of release 1.0 from `rtl/` (synthesis, floorplan, scan, power grid, placement, chains, clock tree, route, ECO, timing, finish, `build/flow/8_pamir.odb`), then the ECO stage of release 1.1 on it (the patched copy of the RTL synthesized, the patch and the spare clusters placed with every start cell locked, the held repair passes, timing and finish, `build/flow/11_pamir.odb`). It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds` (release 1.0's database), `eco-tree`, `eco-synth`, `eco-patch`, `eco-repair`, `eco-finish`, `eco-sta` (release 1.1's), `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, ECO, timing and finish, which write the final database `build/flow/8_pamir.odb` and its GDS. Release 1.1 added an ECO stage on release 1.0's database (`build/flow/11_pamir.odb`); it is built from commit 5f7c816 and is no longer part of the flow. It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs (`ODB=...` points it and `check-spares` at another database), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
