@@ -975,7 +975,12 @@ if {$pass eq "tree"} {
   set taken {}
   foreach lane {a b} {
     set members {}
-    foreach driver [lsort -unique [dict get $lane_drivers $lane]] {
+    set by_name [dict create]
+    foreach driver [dict get $lane_drivers $lane] {
+      dict set by_name [$driver getName] $driver
+    }
+    foreach driver_name [lsort [dict keys $by_name]] {
+      set driver [dict get $by_name $driver_name]
       if {[lsearch -exact $taken $driver] >= 0} {
         continue
       }

@@ -101,3 +101,60 @@ order, so the database of release 1.0 that the ECO starts from would
 change, and the whole flow and sign-off would have to run again (about four
 hours here). Until then a build whose session
 allocates differently can still part at the tree stage.
+
+Release 2.0: orders by name
+---------------------------
+
+Release 2.0 is a new placement and tree, so the order in ``flow/cts.tcl``
+is now taken by instance name. Every own script was read for other lists
+whose order comes from memory or from a hash and then reaches a created
+object, a name or a report: ``flow/*.tcl``, ``flow/*.mk``, ``Makefile``,
+``scripts/*.tcl``, ``scripts/*.py``, ``scripts/*.sh``,
+``tests/cases/*.tcl`` and ``tests/cases/*.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - line
+     - what it ordered
+     - now ordered by
+   * - ``flow/cts.tcl``
+     - 978
+     - leaf buffers of each TX lane, moved to the lane's own net
+       (``lsort -unique`` over database handles, that is memory addresses)
+     - instance name
+   * - ``scripts/current_density.py``
+     - 576
+     - pin names of each instance on a supply net, a Python ``set`` of
+       strings, whose order follows the per-process hash seed; it sets the
+       order of the pin shapes that the current walk takes
+     - pin name
+
+The rest was left as it is, for these reasons:
+
+- Loops over ``getInsts``, ``getNets``, ``getITerms`` and ``getRows`` take
+  the database's own order, which the stage before wrote, so they repeat.
+- Tcl dictionaries keep the order in which keys were added, so ``dict
+  keys`` and ``dict for`` repeat wherever the keys came from such a loop.
+  This covers the chains (``flow/chains.tcl``), the spare-cluster bins
+  (``flow/spares.tcl``), the tree's leaf lists and the reports. No own
+  script calls ``array names``.
+- Every other ``lsort`` sorts names, numbers or coordinates. A sort on a
+  coordinate is stable, so equal coordinates keep the database order.
+- The timer's collections (``all_registers``, ``get_cells``, ``get_pins``)
+  come in the order of object ids in this OpenROAD, not of addresses. The
+  slew nets of ``flow/eco.tcl`` are taken in the order of the violator
+  report, which the timer sorts by slack. How it orders two nets of equal
+  slack was not looked into.
+- Python dictionaries keep insertion order. The other sets in
+  ``scripts/fill.py``, ``scripts/known_risks_rst.py``,
+  ``scripts/current_density.py`` and ``tests/cases/generate.py`` are only
+  tested for membership, counted or sorted before use.
+- The shell scripts sort what they list (``sort -u``, ``sort -V``) or loop
+  over fixed lists and indexed arrays.
+
+The new checks of release 2.0 (``scripts/check_rev_ties.tcl``,
+``tests/cases/rev_ties_fault.tcl``) take instances by name or in database
+order. No two builds of release 2.0 have been compared yet, so this
+section rests on the reading above and not on a run.

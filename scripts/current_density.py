@@ -573,7 +573,7 @@ def main():
                 if master not in cells:
                     continue
                 (width, height), shapes = cells[master]
-                for pin in wildcard | pin_names.get(name, set()):
+                for pin in sorted(wildcard | pin_names.get(name, set())):
                     for layer, rect in shapes.get(pin, []):
                         pin_shapes.append((layer, orient_rect(rect, orientation, width, height, origin)))
 
