@@ -3,6 +3,7 @@ module sample_store #(
 ) (
   input                             clk,
   input                             rst_n,
+  input                             scan_en,
 
   input                             w_valid,
   input  [11:0]                     w_addr,
@@ -93,6 +94,7 @@ module sample_store #(
       reg        men_q;
       reg        wen_q;
       reg        ren_q;
+      reg        read_q;
       reg [8:0]  addr_q;
       reg [31:0] din_q;
       reg [31:0] dout_q;
@@ -102,10 +104,12 @@ module sample_store #(
           men_q <= 1'b0;
           wen_q <= 1'b0;
           ren_q <= 1'b0;
+          read_q <= 1'b0;
         end else begin
           men_q <= take_c | take_m | take_w | take_k;
           wen_q <= take_w | take_k;
           ren_q <= take_c | take_m;
+          read_q <= ren_q;
         end
       end
 
@@ -114,7 +118,33 @@ module sample_store #(
                 | ({9{own_m[GROUP]}} & m_row)
                 | ({9{own_w[GROUP]}} & w_addr[11:3])
                 | ({9{own_k[GROUP]}} & k_row);
+      end
+
+      // write data, clocked only for a write
+      wire din_clk;
+
+      clock_gate u_din_gate (
+        .clk     (clk),
+        .en      (take_w | take_k),
+        .test_en (scan_en),
+        .gclk    (din_clk)
+      );
+
+      always @(posedge din_clk) begin
         din_q <= own_w[GROUP] ? w_data : k_wdata[32*WORD +: 32];
+      end
+
+      // read data, clocked only in the cycle after the macro reads
+      wire dout_clk;
+
+      clock_gate u_dout_gate (
+        .clk     (clk),
+        .en      (read_q),
+        .test_en (scan_en),
+        .gclk    (dout_clk)
+      );
+
+      always @(posedge dout_clk) begin
         dout_q <= bank_dout[32*b +: 32];
       end
 
