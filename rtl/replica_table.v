@@ -2,6 +2,7 @@ module replica_table (
   input              clk,
   input              rst_core_n,
   input              rst_dp_n,
+  input              scan_en,
 
   // scheduler reads, data on rd_word three cycles later
   input              sched_rd,
@@ -121,16 +122,36 @@ module replica_table (
   reg [63:0] mem_din;
   wire [63:0] mem_dout;
 
+  reg        mem_read;
+
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       mem_men <= 1'b0;
       mem_wen <= 1'b0;
       mem_addr <= 6'd0;
-      mem_din <= 64'd0;
+      mem_read <= 1'b0;
     end else begin
       mem_men <= sched_rd | host_write | host_read;
       mem_wen <= host_write;
       mem_addr <= sched_rd ? sched_index : table_addr;
+      mem_read <= mem_men & ~mem_wen;
+    end
+  end
+
+  // write word, clocked while a host write waits
+  wire write_data_clk;
+
+  clock_gate u_write_data_gate (
+    .clk     (clk),
+    .en      (pend_write),
+    .test_en (scan_en),
+    .gclk    (write_data_clk)
+  );
+
+  always @(posedge write_data_clk or negedge rst_core_n) begin
+    if (!rst_core_n) begin
+      mem_din <= 64'd0;
+    end else begin
       mem_din <= table_word;
     end
   end
@@ -145,11 +166,32 @@ module replica_table (
     .dout (mem_dout)
   );
 
-  always @(posedge clk) begin
+  // read word, clocked only in the cycle after the macro reads
+  wire read_word_clk;
+
+  clock_gate u_read_word_gate (
+    .clk     (clk),
+    .en      (mem_read),
+    .test_en (scan_en),
+    .gclk    (read_word_clk)
+  );
+
+  always @(posedge read_word_clk) begin
     rd_word <= mem_dout;
   end
 
   // entry state, slot and hold
+  // One gate serves all 64 entries and opens on any event that can change
+  // one of them. The per-entry selects stay in front of the flops.
+  wire entry_clk;
+
+  clock_gate u_entry_gate (
+    .clk     (clk),
+    .en      (host_set_valid | swap_clear | dec_reset | start_en | result_en | finish_en | clear_holds),
+    .test_en (scan_en),
+    .gclk    (entry_clk)
+  );
+
   genvar e;
   generate
     for (e = 0; e < 64; e = e + 1) begin : g_entry
@@ -159,7 +201,7 @@ module replica_table (
       wire      in_swap = swap_clear && e[5] == swap_block;
       wire      host_set = host_set_valid && host_set_index == e;
 
-      always @(posedge clk or negedge rst_dp_n) begin
+      always @(posedge entry_clk or negedge rst_dp_n) begin
         if (!rst_dp_n) begin
           state <= IDLE;
           slot <= 2'd0;
