@@ -79,12 +79,19 @@ module tx_output (
     end
   end
 
-  // storage
-  reg [12:0] storage [0:15];
+  // storage, clocked only for a write
+  reg  [12:0] storage [0:15];
+  wire        storage_clk;
 
-  always @(posedge clk_core) begin
-    if (write_en)
-      storage[write_bin[3:0]] <= llr_data;
+  clock_gate u_storage_gate (
+    .clk     (clk_core),
+    .en      (write_en),
+    .test_en (scan_en),
+    .gclk    (storage_clk)
+  );
+
+  always @(posedge storage_clk) begin
+    storage[write_bin[3:0]] <= llr_data;
   end
 
   // read side, TXCLK_DIV
