@@ -2,6 +2,7 @@ module rx_writer (
   input              clk,
   input              rst_core_n,
   input              rst_rx_core_n,
+  input              scan_en,
 
   // rx fifo
   input              fifo_valid,
@@ -94,10 +95,6 @@ module rx_writer (
       q_valid <= 2'b00;
       q_head <= 1'b0;
       q_tail <= 1'b0;
-      q_addr[0] <= 12'd0;
-      q_addr[1] <= 12'd0;
-      q_data[0] <= 32'd0;
-      q_data[1] <= 32'd0;
       even_half <= 16'd0;
     end else begin
       if (take && write_this && !cur_sym[0]) begin
@@ -105,8 +102,6 @@ module rx_writer (
       end
 
       if (push) begin
-        q_addr[q_tail] <= new_addr;
-        q_data[q_tail] <= new_data;
         q_valid[q_tail] <= 1'b1;
         q_tail <= ~q_tail;
       end
@@ -115,6 +110,28 @@ module rx_writer (
         q_valid[q_head] <= 1'b0;
         q_head <= ~q_head;
       end
+    end
+  end
+
+  // queue words, clocked only for a push
+  wire queue_clk;
+
+  clock_gate u_queue_gate (
+    .clk     (clk),
+    .en      (push),
+    .test_en (scan_en),
+    .gclk    (queue_clk)
+  );
+
+  always @(posedge queue_clk or negedge rst_rx_core_n) begin
+    if (!rst_rx_core_n) begin
+      q_addr[0] <= 12'd0;
+      q_addr[1] <= 12'd0;
+      q_data[0] <= 32'd0;
+      q_data[1] <= 32'd0;
+    end else begin
+      q_addr[q_tail] <= new_addr;
+      q_data[q_tail] <= new_data;
     end
   end
 
@@ -206,13 +223,22 @@ module rx_writer (
   end
 
   // written prefix of each slot in 4-symbol pairs, 128 when full
+  wire prefix_clk;
+
+  clock_gate u_prefix_gate (
+    .clk     (clk),
+    .en      (swap | written),
+    .test_en (scan_en),
+    .gclk    (prefix_clk)
+  );
+
   genvar g;
   generate
     for (g = 0; g < 16; g = g + 1) begin : g_slot
       reg [7:0] prefix;
       wire      hit = written && written_addr[0] && written_addr[11:8] == g && prefix == {1'b0, written_addr[7:1]};
 
-      always @(posedge clk or negedge rst_core_n) begin
+      always @(posedge prefix_clk or negedge rst_core_n) begin
         if (!rst_core_n) begin
           prefix <= 8'd0;
         end else if (swap && g[3] == fill_block) begin
