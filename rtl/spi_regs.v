@@ -1,6 +1,7 @@
 module spi_regs (
   input             clk,
   input             rst_n,
+  input             scan_en,
 
   // spi_slave, sck domain
   input             spi_cs_n,
@@ -123,13 +124,22 @@ module spi_regs (
   reg [31:0] table_lo;
   reg [31:0] table_hi;
 
-  always @(posedge clk or negedge rst_n) begin
+  // configuration, clocked only for a write to one of its addresses
+  wire config_clk;
+
+  clock_gate u_config_gate (
+    .clk     (clk),
+    .en      (write_ctrl | write_irqen | write_align | write_scale | write_taddr),
+    .test_en (scan_en),
+    .gclk    (config_clk)
+  );
+
+  always @(posedge config_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl <= 4'd0;
       irq_enable <= 8'd0;
       align_slot <= 3'd0;
       scale <= 8'd16;
-      scratch <= 32'd0;
       taddr <= 6'd0;
     end else begin
       if (write_ctrl) begin
@@ -144,12 +154,27 @@ module spi_regs (
       if (write_scale) begin
         scale <= wr_data[7:0];
       end
-      if (write_scr) begin
-        scratch <= wr_data;
-      end
       if (write_taddr) begin
         taddr <= wr_data[5:0];
       end
+    end
+  end
+
+  // scratch
+  wire scratch_clk;
+
+  clock_gate u_scratch_gate (
+    .clk     (clk),
+    .en      (write_scr),
+    .test_en (scan_en),
+    .gclk    (scratch_clk)
+  );
+
+  always @(posedge scratch_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scratch <= 32'd0;
+    end else begin
+      scratch <= wr_data;
     end
   end
 
@@ -161,20 +186,36 @@ module spi_regs (
   assign llr_scale = scale;
 
   // table word, written by the host or by a table read
-  always @(posedge clk or negedge rst_n) begin
+  wire table_lo_clk;
+  wire table_hi_clk;
+
+  clock_gate u_table_lo_gate (
+    .clk     (clk),
+    .en      (table_rd_valid | write_tlo),
+    .test_en (scan_en),
+    .gclk    (table_lo_clk)
+  );
+
+  clock_gate u_table_hi_gate (
+    .clk     (clk),
+    .en      (table_rd_valid | write_thi),
+    .test_en (scan_en),
+    .gclk    (table_hi_clk)
+  );
+
+  always @(posedge table_lo_clk or negedge rst_n) begin
     if (!rst_n) begin
       table_lo <= 32'd0;
-      table_hi <= 32'd0;
-    end else if (table_rd_valid) begin
-      table_lo <= table_rd_word[31:0];
-      table_hi <= table_rd_word[63:32];
     end else begin
-      if (write_tlo) begin
-        table_lo <= wr_data;
-      end
-      if (write_thi) begin
-        table_hi <= wr_data;
-      end
+      table_lo <= table_rd_valid ? table_rd_word[31:0] : wr_data;
+    end
+  end
+
+  always @(posedge table_hi_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      table_hi <= 32'd0;
+    end else begin
+      table_hi <= table_rd_valid ? table_rd_word[63:32] : wr_data;
     end
   end
 
@@ -226,31 +267,41 @@ module spi_regs (
   wire [15:0] cnt_cancelled;
   wire [15:0] cnt_swaps;
 
-  sat_counter u_cnt_decoded     (.clk(clk), .rst_n(rst_n), .step(ev_decoded),     .count(cnt_decoded));
+  sat_counter u_cnt_decoded     (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_decoded),     .count(cnt_decoded));
   sat_counter #(.STEP_WIDTH(6)) u_cnt_undecoded (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .step  (ev_undecoded ? undecoded_count : 6'd0),
-    .count (cnt_undecoded)
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .step    (ev_undecoded ? undecoded_count : 6'd0),
+    .count   (cnt_undecoded)
   );
-  sat_counter u_cnt_dec_dropped (.clk(clk), .rst_n(rst_n), .step(ev_dec_drop),    .count(cnt_dec_dropped));
-  sat_counter u_cnt_dec_failed  (.clk(clk), .rst_n(rst_n), .step(ev_dec_failed),  .count(cnt_dec_failed));
-  sat_counter u_cnt_rx_dropped  (.clk(clk), .rst_n(rst_n), .step(ev_rx_overflow), .count(cnt_rx_dropped));
-  sat_counter u_cnt_rx_skipped  (.clk(clk), .rst_n(rst_n), .step(ev_rx_skip),     .count(cnt_rx_skipped));
-  sat_counter u_cnt_rx_align    (.clk(clk), .rst_n(rst_n), .step(ev_rx_align),    .count(cnt_rx_align));
-  sat_counter u_cnt_sends       (.clk(clk), .rst_n(rst_n), .step(ev_send),        .count(cnt_sends));
-  sat_counter u_cnt_cancelled   (.clk(clk), .rst_n(rst_n), .step(ev_cancelled),   .count(cnt_cancelled));
-  sat_counter u_cnt_swaps       (.clk(clk), .rst_n(rst_n), .step(ev_swap),        .count(cnt_swaps));
+  sat_counter u_cnt_dec_dropped (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_dec_drop),    .count(cnt_dec_dropped));
+  sat_counter u_cnt_dec_failed  (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_dec_failed),  .count(cnt_dec_failed));
+  sat_counter u_cnt_rx_dropped  (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_rx_overflow), .count(cnt_rx_dropped));
+  sat_counter u_cnt_rx_skipped  (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_rx_skip),     .count(cnt_rx_skipped));
+  sat_counter u_cnt_rx_align    (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_rx_align),    .count(cnt_rx_align));
+  sat_counter u_cnt_sends       (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_send),        .count(cnt_sends));
+  sat_counter u_cnt_cancelled   (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_cancelled),   .count(cnt_cancelled));
+  sat_counter u_cnt_swaps       (.clk(clk), .rst_n(rst_n), .scan_en(scan_en), .step(ev_swap),        .count(cnt_swaps));
 
   // longest passes
   reg [8:0] max_estimate;
   reg [8:0] max_cancel;
 
-  always @(posedge clk or negedge rst_n) begin
+  wire longest_clk;
+
+  clock_gate u_longest_gate (
+    .clk     (clk),
+    .en      (ev_cancelled),
+    .test_en (scan_en),
+    .gclk    (longest_clk)
+  );
+
+  always @(posedge longest_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_estimate <= 9'd0;
       max_cancel <= 9'd0;
-    end else if (ev_cancelled) begin
+    end else begin
       if (estimate_cycles > max_estimate) begin
         max_estimate <= estimate_cycles;
       end
@@ -317,10 +368,19 @@ module spi_regs (
     endcase
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire rd_data_clk;
+
+  clock_gate u_rd_data_gate (
+    .clk     (clk),
+    .en      (rd_request),
+    .test_en (scan_en),
+    .gclk    (rd_data_clk)
+  );
+
+  always @(posedge rd_data_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_data <= 32'd0;
-    end else if (rd_request) begin
+    end else begin
       rd_data <= read_value;
     end
   end
