@@ -3,6 +3,7 @@ module scheduler (
   input              rst_n,
   input              rst_slot_n,
   input              rst_dec_core_n,
+  input              scan_en,
   output reg         dec_reset,
   input              enable,
 
@@ -428,12 +429,6 @@ module scheduler (
       cancel_drop <= 1'b0;
       comb_go <= 1'b0;
       clash <= 1'b0;
-      eval_pair[0] <= 11'd0;
-      eval_pair[1] <= 11'd0;
-      eval_pair[2] <= 11'd0;
-      eval_phase[0] <= 8'd0;
-      eval_phase[1] <= 8'd0;
-      eval_phase[2] <= 8'd0;
     end else begin
       sched_rd <= 1'b0;
       cancel_go <= cancel_ready;
@@ -469,12 +464,6 @@ module scheduler (
             seq_count <= seq_count - 2'd1;
           end else begin
             eval_count <= word_count;
-            eval_pair[0] <= word_pair[0];
-            eval_pair[1] <= word_pair[1];
-            eval_pair[2] <= word_pair[2];
-            eval_phase[0] <= word_phase[0];
-            eval_phase[1] <= word_phase[1];
-            eval_phase[2] <= word_phase[2];
             eval_used <= word_used;
             eval_full <= word_full;
             eval_tail <= word_tail;
@@ -546,6 +535,67 @@ module scheduler (
     end
   end
 
+  // replica starts and phases of the word under evaluation
+  wire eval_load = seq == S_WAIT && seq_count == 2'd0;
+  wire eval_clk;
+
+  clock_gate u_eval_gate (
+    .clk     (clk),
+    .en      (eval_load),
+    .test_en (scan_en),
+    .gclk    (eval_clk)
+  );
+
+  always @(posedge eval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      eval_pair[0] <= 11'd0;
+      eval_pair[1] <= 11'd0;
+      eval_pair[2] <= 11'd0;
+      eval_phase[0] <= 8'd0;
+      eval_phase[1] <= 8'd0;
+      eval_phase[2] <= 8'd0;
+    end else begin
+      eval_pair[0] <= word_pair[0];
+      eval_pair[1] <= word_pair[1];
+      eval_pair[2] <= word_pair[2];
+      eval_phase[0] <= word_phase[0];
+      eval_phase[1] <= word_phase[1];
+      eval_phase[2] <= word_phase[2];
+    end
+  end
+
+  // combine job, clocked only when a combine starts
+  wire comb_job_clk;
+
+  clock_gate u_comb_job_gate (
+    .clk     (clk),
+    .en      (comb_go),
+    .test_en (scan_en),
+    .gclk    (comb_job_clk)
+  );
+
+  always @(posedge comb_job_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      comb_count <= 2'd0;
+      comb_pair0_0 <= 11'd0;
+      comb_pair0_1 <= 11'd0;
+      comb_pair0_2 <= 11'd0;
+      comb_phase_0 <= 8'd0;
+      comb_phase_1 <= 8'd0;
+      comb_phase_2 <= 8'd0;
+      comb_header <= 12'd0;
+    end else begin
+      comb_count <= eval_count;
+      comb_pair0_0 <= eval_pair[0];
+      comb_pair0_1 <= eval_pair[1];
+      comb_pair0_2 <= eval_pair[2];
+      comb_phase_0 <= eval_phase[0];
+      comb_phase_1 <= eval_phase[1];
+      comb_phase_2 <= eval_phase[2];
+      comb_header <= {free_slot, epoch, proc_block, eval_entry};
+    end
+  end
+
   // pass starts and completions
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -558,14 +608,6 @@ module scheduler (
       cancel_fill <= 1'b0;
       cancel_tail <= 3'd0;
       comb_start <= 1'b0;
-      comb_count <= 2'd0;
-      comb_pair0_0 <= 11'd0;
-      comb_pair0_1 <= 11'd0;
-      comb_pair0_2 <= 11'd0;
-      comb_phase_0 <= 8'd0;
-      comb_phase_1 <= 8'd0;
-      comb_phase_2 <= 8'd0;
-      comb_header <= 12'd0;
       comb_phase <= 2'd0;
       comb_reading <= 1'b0;
       comb_fill <= 1'b0;
@@ -610,14 +652,6 @@ module scheduler (
       end
 
       if (comb_go) begin
-        comb_count <= eval_count;
-        comb_pair0_0 <= eval_pair[0];
-        comb_pair0_1 <= eval_pair[1];
-        comb_pair0_2 <= eval_pair[2];
-        comb_phase_0 <= eval_phase[0];
-        comb_phase_1 <= eval_phase[1];
-        comb_phase_2 <= eval_phase[2];
-        comb_header <= {free_slot, epoch, proc_block, eval_entry};
         comb_fill <= (eval_used[0] && eval_wrap[0]) || (eval_used[1] && eval_wrap[1]) || (eval_used[2] && eval_wrap[2]);
         comb_phase <= 2'd1;
         comb_reading <= 1'b1;
@@ -790,9 +824,25 @@ module scheduler (
     end
   end
 
-  always @(posedge clk or negedge rst_n) begin
+  wire left_mask_clk;
+
+  clock_gate u_left_mask_gate (
+    .clk     (clk),
+    .en      (swap),
+    .test_en (scan_en),
+    .gclk    (left_mask_clk)
+  );
+
+  always @(posedge left_mask_clk or negedge rst_n) begin
     if (!rst_n) begin
       left_mask <= 32'd0;
+    end else begin
+      left_mask <= left_now;
+    end
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       left_pending <= 1'b0;
       left_count <= 6'd0;
       left_ready <= 1'b0;
@@ -800,9 +850,6 @@ module scheduler (
       undecoded_count <= 6'd0;
     end else begin
       left_pending <= swap;
-      if (swap) begin
-        left_mask <= left_now;
-      end
       left_ready <= left_pending;
       if (left_pending) begin
         left_count <= popcount(left_mask);
