@@ -129,7 +129,7 @@ module spi_regs (
 
   clock_gate u_config_gate (
     .clk     (clk),
-    .en      (write_ctrl | write_irqen | write_align | write_scale | write_taddr),
+    .en      (write_ctrl | write_irqen | write_align | write_taddr),
     .test_en (scan_en),
     .gclk    (config_clk)
   );
@@ -139,7 +139,6 @@ module spi_regs (
       ctrl <= 4'd0;
       irq_enable <= 8'd0;
       align_slot <= 3'd0;
-      scale <= 8'd16;
       taddr <= 6'd0;
     end else begin
       if (write_ctrl) begin
@@ -151,12 +150,20 @@ module spi_regs (
       if (write_align) begin
         align_slot <= wr_data[2:0];
       end
-      if (write_scale) begin
-        scale <= wr_data[7:0];
-      end
       if (write_taddr) begin
         taddr <= wr_data[5:0];
       end
+    end
+  end
+
+  // scale stays on the free clock because its reset value is not zero
+  // The bench holds rst_n low from time zero, which gives no falling edge, so
+  // a gated flop would see its reset only on a clock edge that never comes.
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale <= 8'd16;
+    end else if (write_scale) begin
+      scale <= wr_data[7:0];
     end
   end
 
