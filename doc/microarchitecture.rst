@@ -110,6 +110,141 @@ In ``test_mode`` every reset output follows ``rst_n`` directly and every domain 
 ``clk_txdiv`` is the divider flop's output after a clock buffer and the test mux; it runs from the release of ``rst_n``.
 The core soft reset reaches the DCLK side through ``rst_dec_n``, so the slot state there is cleared with the core's.
 
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+Wide register groups that change in few cycles are clocked through a ``clock_gate`` of their own, in the clock domain of the group and with ``scan_en`` as test enable.
+The gate takes the place of the load enable in front of each flop: the registers load on every edge of the gated clock, so the enable is high in exactly the cycles in which the group loads, and a data mux remains only where a group has two sources.
+Where one gate serves registers with different loads (the table entries, the configuration registers, the longest passes), the per-register selects stay in front of the flops and the enable is the OR of their loads.
+A gate is clocked about one tree level ahead of its flops, so every enable is a register or one or two gates of logic after registers.
+The read registers of the SRAMs load in the cycle after the macro reads, which ``read_q`` in each bank and ``mem_read`` in the replica table mark.
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - flops
+     - enable
+     - enable duty
+     - Q change
+   * - ``u_store.g_bank[b].u_din_gate`` (8)
+     - ``din_q``
+     - 256
+     - ``take_w | take_k``, the next ``wen_q``
+     - 2.47%
+     - 17.6%
+   * - ``u_store.g_bank[b].u_dout_gate`` (8)
+     - ``dout_q``
+     - 256
+     - ``read_q``, ``ren_q`` a cycle later
+     - 3.15%
+     - 1.25%
+   * - ``u_table.u_entry_gate``
+     - ``g_entry[e].state``, ``slot``, ``hold``
+     - 384
+     - any of ``host_set_valid``, ``swap_clear``, ``dec_reset``, ``start_en``, ``result_en``, ``finish_en``, ``clear_holds``
+     - 0.14%
+     - 0%
+   * - ``u_table.u_write_data_gate``
+     - ``mem_din``
+     - 64
+     - ``pend_write``
+     - 0.015%
+     - 0%
+   * - ``u_table.u_read_word_gate``
+     - ``rd_word``
+     - 64
+     - ``mem_read``, a macro read a cycle before
+     - 0.24%
+     - 0.02%
+   * - ``u_tx_output.u_storage_gate``
+     - ``storage``
+     - 208
+     - ``write_en``
+     - 7.49%
+     - 0.22%
+   * - ``u_rx_writer.u_queue_gate``
+     - ``q_data``, ``q_addr``
+     - 72
+     - ``push``
+     - 11.3%
+     - 2.65%, 0.94%
+   * - ``u_rx_writer.u_prefix_gate``
+     - ``g_slot[g].prefix``
+     - 128
+     - ``swap | written``
+     - 11.3%
+     - 0.09%
+   * - ``u_spi_regs.u_config_gate``
+     - ``ctrl``, ``irq_enable``, ``align_slot``, ``taddr``
+     - 21
+     - a write to 0x01, 0x04, 0x05 or 0x08
+     - below 0.1%
+     - 0%
+   * - ``u_spi_regs.u_scratch_gate``
+     - ``scratch``
+     - 32
+     - ``write_scr``
+     - below 0.1%
+     - 0%
+   * - ``u_spi_regs.u_table_lo_gate``
+     - ``table_lo``
+     - 32
+     - ``table_rd_valid | write_tlo``
+     - below 0.1%
+     - 0.01%
+   * - ``u_spi_regs.u_table_hi_gate``
+     - ``table_hi``
+     - 32
+     - ``table_rd_valid | write_thi``
+     - below 0.1%
+     - 0%
+   * - ``u_spi_regs.u_rd_data_gate``
+     - ``rd_data``
+     - 32
+     - ``rd_request``
+     - 0.069%
+     - 0%
+   * - ``u_spi_regs.u_longest_gate``
+     - ``max_estimate``, ``max_cancel``
+     - 18
+     - ``ev_cancelled``
+     - 0.033%
+     - 0%
+   * - ``u_spi_regs.u_cnt_*.u_count_gate`` (10)
+     - ``count`` of each event counter
+     - 160
+     - a nonzero ``step``
+     - 0.033% or less
+     - 0%
+   * - ``u_scheduler.u_eval_gate``
+     - ``eval_pair``, ``eval_phase``
+     - 55
+     - ``eval_load`` (``S_WAIT`` with ``seq_count`` 0)
+     - 0.22%
+     - 0.01%
+   * - ``u_scheduler.u_comb_job_gate``
+     - ``comb_count``, ``comb_pair0_*``, ``comb_phase_*``, ``comb_header``
+     - 69
+     - ``comb_go``
+     - 0.015%
+     - 0%
+   * - ``u_scheduler.u_left_mask_gate``
+     - ``left_mask``
+     - 32
+     - ``swap``
+     - 0.006%
+     - 0%
+
+The enable duty is the share of CORE_CLK cycles in which the enable is high on the bench workload and the Q change the share in which a flop of the group changes.
+Both are taken from the gate-level activity of release 1.1's sign-off power run, the duty from the register that gives the enable or, for an OR of events, the sum of their duties, and both are therefore estimates for this design.
+The event counters of ``spi_regs`` each have a gate inside ``sat_counter``.
+``scale`` stays on the free clock because its reset value is 16: the bench holds ``rst_n`` low from time zero without a falling edge, and a gated flop would then see its reset only on a clock edge that never comes.
+
+Every SRAM enable is raised only on an access.
+On the bench workload ``A_MEN`` is high in 5.62% of cycles on each bank of the sample store, 0.25% on the replica table and 1.72% on the return buffer's write port, and ``B_MEN`` in 8.41% on its read port, which reads on every estimation and cancellation read of the canceller.
+
 Ports between units
 -------------------
 
@@ -145,6 +280,7 @@ A rotation counter ``t`` (modulo ``16/LANES``) runs from reset; requester ``r`` 
 
    module sample_store #(parameter LANES = 4) (
      input clk, input rst_n,                             // rst_dp_n
+     input scan_en,                                      // test enable of the bank register gates
      // W: RX writer, one word
      input w_valid, input [11:0] w_addr, input [31:0] w_data, output w_ready,
      // C, K, M stay inside the datapath, between sample_store, canceller and combiner
