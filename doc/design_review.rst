@@ -7,6 +7,7 @@ Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 Row DR-23 comes from the plan of release 1.1.
+Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 from a review of that plan (Specification, Clock power) against the requirements, made before the clock tree of release 2.0 was built. Release 2.0 has no release run yet, so the status of these rows is that of the runs named in them.
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -158,3 +159,87 @@ The last column gives the state of the covering test or run in the release run (
      - Fixed in release 1.1 by ``REV`` at 0x0D (15:8 major, 7:0 minor). It reads 0x0101, and release 1.0 reads 0 at that address. Each bit comes from a tie cell of its own with a spare of the other value beside it, so a metal-only release can step the minor number.
      - bench ``spi_map``
      - passes in the release 1.1 run (commit 5f7c816): ``spi_map`` reads ``ID`` and ``REV`` and checks that a write to ``REV`` is ignored, on the patched RTL and on the synthesized and final netlists, with all twelve sign-off runs, 98.69% of lines and 97.11% of branches covered, 27 of 30 mutants caught over all modules and 19 of 20 in control, and ``equiv`` and ``rtl`` passing on the final netlist
+   * - DR-24
+     - Locking the whole testbench before the power work would freeze the register-map case at ``REV`` 0x0101, so release 2.0's 0x0200 fails the bench, and a survivor on a new gate or enable could not get a better test.
+     - high
+     - Only the bench program and the workload's case files are locked. The register-map case reads 0x0200. Each new gate replaces its group's load enable. Survivors get tests in the open cases or RTL assertions.
+     - ``signoff`` lock, bench and mutants on release 2.0
+     - lock passes; ``make function`` at commit 168f15b passes all twelve bench runs on the gated RTL with 98.7% of lines and 97.1% of branches, 27 of 30 and 19 of 20 mutants. No mutant on a gate enable was drawn, and the shared gates keep their per-register selects, so a gate held open there changes no stored value (open)
+   * - DR-25
+     - Sizing every clock buffer to a new slew target would also resize the TX launch leaves and the ``tx_clk`` regenerator, whose matched delays hold TX skew at 0.381 / 0.414 ns against 0.8. The leaf of fifteen loads must also stay split under the fanout of 8.
+     - medium
+     - The TX launch leaves, their lane buffers, the buffer above both lanes and the regenerator keep release 1.1's cells and structure. ``flow/cts.tcl`` leaves them out of the sizing.
+     - per-lane report at slow and fast with 5% derate; ``signoff`` electrical
+     - not run on a routed release 2.0 database (open)
+   * - DR-26
+     - With ``REV`` folded into the RTL as a constant, synthesis folds it into the read mux and no tie cells remain, so the next metal-only release has nothing to reconnect.
+     - medium
+     - Each bit comes from the kept tie cell of its ``rev_bit`` wrapper. The placement stage keeps the sixteen ties through the tie fanout repair, which removed all of them before, and puts a tie of the other value beside each.
+     - ``make check-rev-ties`` and ``check-rev-ties-fault``
+     - pass on the placed database of commit eb3b0d2: sixteen pairs 1.92 to 3.78 um apart, and the fault case fails on a copy without the tie beside bit 9. Not run on a final database (open)
+   * - DR-27
+     - A ``sg13g2_slgcp_1`` that drives four leaf buffers (about 36 fF) takes 0.31 ns and gives 240 ps of slew at slow, over the 100 ps target. Balanced with the other sinks, its registers arrive about 0.55 ns late. Left early, its enable loses up to 2.2 ns (``u_comb_gate`` clocked at 0.88 ns against 2.92 ns at the launching flop in release 1.1).
+     - high
+     - Open. Each gate needs a clock-pin latency target, a load limit that holds GCLK within the slew target (a buffer level below the gate for larger groups) and an enable line in the timing budgets.
+     - a flow report of every gate's GCLK slew, offset and enable slack at slow; ``signoff`` setup
+     - open
+   * - DR-28
+     - Each SRAM clock pin is driven by a twin of the nearest leaf buffer. If that leaf is below a register-group gate, the bank is clocked only when the gate opens and writes are lost.
+     - high
+     - Open. SRAM twins must be taken only from ungated nets, and the clock tree stage must fail on a macro clock pin below a ``clock_gate``. The twin search keeps to nets named after the SRAM's own clock net, which the gated nets are not, but no check enforces it.
+     - a check in the clock tree stage; gate-level bench on the final netlist
+     - open
+   * - DR-29
+     - The largest candidates have one enable per entry (64 table entries, 16 TX FIFO words), so a gate per group either clocks every entry on any write or needs one gate per entry.
+     - medium
+     - One gate per group whose enable is the OR of the entries' loads, with the per-entry selects kept as data muxes (Microarchitecture, Register clock gates). The list of gates is in the microarchitecture.
+     - ``signoff`` power on the workload
+     - the RTL holds 41 gates (commit 168f15b); power not measured on a layout (open)
+   * - DR-30
+     - A trial sizing of release 1.1's tree to 100 ps gives 38.9 mW with placement parasitics before any gate, so the target does not depend on the gates, while the gates carry the risks of DR-27, DR-28 and DR-36.
+     - medium
+     - Accepted as the order of work: the sized tree is built and measured first, and each gate group is judged by its timing on a layout.
+     - ``signoff`` power; a run record of the sized tree
+     - the tree stage's sizing has been run on release 1.1's placement only (Runs, Release 2.0 progress) (open)
+   * - DR-31
+     - The plan quoted release 1.1's setup margin of 0.157 ns, which is the TX output path whose leaves are kept. The worst register-to-register path has 0.307 ns, and with 20 ps from the slew target and 0.15 ns of derate on 1.5 ns of uncommon path it keeps about 0.14 ns. Hold at fast has no budget line.
+     - medium
+     - Open. The specification is to quote the register-to-register margin and add a hold line at fast (uncommon insertion times 10%, plus the gate offset).
+     - ``signoff`` setup at slow and hold at fast in both modes
+     - open
+   * - DR-32
+     - The divider, its buffer, the test mux and the trunk to the TX parent lie above the kept TX buffers and are resized. TXCLK_DIV already reaches the launch flops 4.65 ns after the pad at slow.
+     - medium
+     - Open. Keep that segment at release 1.1's cells or give its latency a budget.
+     - clock report per clock; ``signoff`` setup and hold between CORE_CLK and TXCLK_DIV; per-lane TX report
+     - open
+   * - DR-33
+     - The DEC capture clocks arrive about 1.7 ns after the ``dclk`` pad in release 1.1, over the 1.1 ns cap of RX and DEC capture, while their hold slack is 0.847 ns, so the cap is not the figure that binds.
+     - medium
+     - Open. The capture branches are to be judged by the capture flops' hold slack and the per-lane spread, and the cap text corrected.
+     - per-lane report; ``signoff`` hold at fast
+     - open
+   * - DR-34
+     - A routing ECO can still reroute a net that carries the clock routing rule, the case that stopped release 1.0 with DRT-0206.
+     - medium
+     - The rule is spacing only at the default width, so pin access on Metal1 and Metal2 is unchanged, and the ECO's slew buffers skip nets that carry it. A routing ECO is to be rehearsed on the routed database before release.
+     - a rehearsal ECO on the routed release 2.0 database
+     - not run (open)
+   * - DR-35
+     - A scan chain step from a gated flop into an ungated one on the same tree gets no lockup latch, while the gate puts 0.2 to 0.55 ns between their clocks and release 1.1's shift hold at fast is 0.050 ns.
+     - medium
+     - Open. Stitch each gated group as one section, or add a lockup where the offset exceeds the hold margin.
+     - ``signoff`` hold in shift at fast; scan shift through every chain on the final netlist
+     - open
+   * - DR-36
+     - Every SRAM enable in the RTL is already an access strobe (store banks 5.62% of cycles, table 0.25%, return buffer 1.72% and 8.41%), so the SRAM enable item changes nothing.
+     - low
+     - No SRAM enable is changed (Runs, Power of release 1.1).
+     - ``signoff`` power
+     - closed
+   * - DR-37
+     - Synchronizer stages, Gray pointers and reset synchronizers have low activity and would be drawn onto a gate list made from activity alone. The RX FIFO bound ignores clock latency, so the later clock of gated storage is not counted in it.
+     - low
+     - No synchronizer, Gray pointer or reset synchronizer is gated. A bench case that writes the table in the first cycle after a core reset is still to be added.
+     - ``signoff`` crossings; bench
+     - crossings not run on a layout (open)

@@ -440,7 +440,7 @@ Clock-pin slew target
 The target is 100 ps at the slow corner on every register and SRAM clock pin, which gives about 70 ps at the typical corner against the 150 ps limit.
 It follows from the tables of ``sg13g2_sdfrbpq_1`` at the slow corner.
 Clock-to-output grows by 0.55 ps for each ps of clock slew (0.392 to 0.435 ns from 19 to 97 ps at 23 fF), and the setup time of D falls by 0.19 ps for each ps (0.318 to 0.222 ns from 19 to 516 ps).
-A register-to-register path therefore loses about 0.36 ps for each ps of clock slew, or 20 ps going from the 45 ps of release 1.1 to 100 ps, which the setup margin of 0.157 ns absorbs.
+A register-to-register path therefore loses about 0.36 ps for each ps of clock slew, or 20 ps going from the 45 ps of release 1.1 to 100 ps. The worst such path had 0.307 ns of setup slack at slow in release 1.1, and the TX output path, whose 0.157 ns is the smallest margin of the chip, keeps its leaves.
 Leaves of different load then see slews between about 40 and 100 ps, and the 0.55 ps/ps spread of clock-to-output turns this into at most 33 ps of extra skew, inside the 0.6 ns limit.
 
 Smaller buffers make the insertion deeper where they drive long wires, and the 5% late and early derates act on the part of each path below its common point.
@@ -454,7 +454,7 @@ The clock tree stage sizes every clock buffer after the tree is built and correc
 It takes the leaves first and then each level up, since a smaller leaf lightens the net above it.
 A leaf buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose worst sink slew stays within the target at the slow corner with placement parasitics.
 A branch or trunk buffer does the same from ``sg13g2_buf_4`` up, because a trial with ``sg13g2_buf_2`` on the branches put the latest CORE_CLK sink at 5.7 ns.
-The tree builder adds no dummy loads, and the balance adds buffers of the size of the driver they follow.
+Placement parasitics are estimated again after each trial size, because ``replace_cell`` drops them from the nets it touches, and a first trial that read the slews without them chose sizes that put the latest CORE_CLK sink at 4.5 ns. The tree builder adds no dummy loads, and the balance adds buffers of the size of the driver they follow.
 
 The TX launch leaves, the lane buffers above them, the buffer that feeds both lanes and the ``tx_clk`` regenerator keep the cells and structure of release 1.1 (``sg13g2_buf_16``, two lanes, the regenerator on the leaf of lane A).
 Their matched delays hold the TX skew (0.381 ns at slow and 0.414 ns at fast in release 1.1, against 0.8 ns), and a smaller size there would move the launch flops' clock-to-output and the regenerator's select-to-output apart.
@@ -463,7 +463,7 @@ Every TX leaf stays within the fanout of 8.
 Register clock gates
 ^^^^^^^^^^^^^^^^^^^^
 
-A register group that changes in few workload cycles gets a ``clock_gate`` of its own (Microarchitecture, Clock gates), with ``scan_en`` as its test enable.
+A register group that changes in few workload cycles gets a ``clock_gate`` of its own (Microarchitecture, Register clock gates), with ``scan_en`` as its test enable.
 The gate replaces the group's load enable, so its registers are written on every edge of the gated clock and the enable mux goes.
 A gate that is held open therefore changes the stored values, and the bench sees it.
 The tree builder treats each gate as a sink of the tree above it and builds the group's leaves below it, so the gate sits one level above its leaves and the leaves stop when the group is idle.
@@ -472,7 +472,7 @@ The gate's enable is timed against the gate's own clock pin, one leaf level ahea
 SRAM enables
 ^^^^^^^^^^^^
 
-An SRAM enable that is high on idle cycles is raised only on an access, where the workload shows such cycles (Runs, Power of release 1.1).
+Every SRAM enable is already raised only on an access (store banks 5.62% of the workload's cycles, replica table 0.25%, return buffer 1.72% on port A and 8.41% on port B), so none is changed (Runs, Power of release 1.1).
 
 Clock routing rule
 ^^^^^^^^^^^^^^^^^^

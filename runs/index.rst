@@ -273,6 +273,15 @@ and SRAMs over the core.
      - as :doc:`release_1_1`
      - as :doc:`release_1_1`
 
+   * - :doc:`release_2_0_progress`
+     - release 2.0 to the tree stage (commit 168f15b): clock buffers sized to 100 ps, CORE_CLK sinks 1.81 to 3.66 ns before the balance, not routed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - 51.2% in global placement
+
 .. toctree::
    :hidden:
 
@@ -298,3 +307,4 @@ and SRAMs over the core.
    repeatable_build
    release_1_1
    power_1_1
+   release_2_0_progress

@@ -12,6 +12,17 @@ Release 1.1 is commit 5f7c816. It is release 1.0's routed database with a functi
 
 Release 1.0 is commit a238368. Its SIGNOFF PASS was given in the clone that wrote the committed hand-off files: there, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS for `pamir` with nothing open, the lock compared and the committed hand-off files equal to the ones built, and every own report passed ([release run](runs/release.rst)). A clean checkout of commit 841750d, built with `make signoff` from an empty build folder at eight threads, did not sign off: it reached setup +0.155 ns and hold +0.044 ns, CORE_CLK 2.295 to 2.758 ns and the lane figures of release 1.0 to within 3 ps with every own report passing, but SIGNOFF FAIL on `rebuilt`, with 8 of the 10 committed hand-off files different from the ones it built (only the pad order and the LEF were equal). Both Liberty files differ on the DEC and `rst_n` constraint values (-0.31418 against -0.31082 ns on `dec_last` at slow, 1.03583 against 1.01306 ns on `rst_n`), both written SDC files name another reference pin for `irq` (`u_rx_writer/q_data[0][28]` in place of `u_store/g_bank[0].dout_q[31]`), the TX output tables and lane reports differ by a few ps, and the routed netlist's checksum differs from the one recorded for release 1.0. Two builds of one commit gave two layouts, so the delivered files of release 1.0 belong to one build that could not be made again at that commit. The cause is the order of the TX launch leaves in the clock-tree stage, taken from memory addresses ([repeatable build](runs/repeatable_build.rst)). The repository holds no tag; releases are named by their commits.
 
+## Release 2.0, in progress
+
+Release 2.0 is a new placement and clock tree of release 1.1's function that must draw at most 45.0 mW on the bench workload at the typical corner, against 53.44 mW in release 1.1, with every target below still met and the pinout unchanged (Specification, Clock power). It has not been built to a routed database or signed off, so main is not a release: release 1.1 (commit 5f7c816) is the signed-off chip, and `handoff/` still holds its files. What stands on main ([release 2.0 progress](runs/release_2_0_progress.rst)):
+
+- where release 1.1's power goes, from its sign-off run ([power of release 1.1](runs/power_1_1.rst)): clock network 24.85 mW, almost all of it in 1,655 `sg13g2_buf_16`, flops 15.59 mW, pads 8.64 mW, combinational 3.75 mW, SRAMs 0.61 mW;
+- `REV` folded into `rtl/`, reading 0x0000_0200, with the sixteen tie cells kept through placement and a tie of the other value beside each (`make check-rev-ties`);
+- 41 register clock gates in the RTL in place of the groups' load enables (Microarchitecture, Register clock gates); `make function` passes with all twelve bench runs, 98.7% of lines, 97.1% of branches and 27 of 30 and 19 of 20 mutants;
+- the clock tree stage sizes every clock buffer from its load to a clock-pin slew of 100 ps at slow, builds no dummy loads and keeps the TX launch buffers; trunk and branch nets get a double-spacing routing rule;
+- spare clusters and `REV` tie pairs placed in the placement stage, the ECO stage of release 1.1 removed, and every list that a flow script builds ordered by name;
+- the plan reviewed, with rows DR-24 to DR-37 in the design review; DR-27, DR-28, DR-31 to DR-35 and DR-37 are open.
+
 ## Targets and results
 
 Figures come from the release run of release 1.1 at commit 5f7c816 ([release 1.1](runs/release_1_1.rst)) unless a row says otherwise: sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
@@ -97,15 +108,16 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 - The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - Mutants: three survivors in the all-modules draw (a reset value that is always loaded before use, an idle bank read, and a two-edge shift of the LLR FIFO read reset seen only in shift) and one in control logic (an estimation pass is always 128 cycles).
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
-- The clock routing rule (`flow/clock_ndr.tcl`) is applied only with `CLOCK_NDR=1`, because the second ECO pass on a database that carried it stopped with DRT-0206 on clock nets. The ECO of release 1.1 rerouted no clock net, so it stays so.
+- The clock routing rule: release 1.0 and 1.1 route without it, because a rule of double width and spacing on every clock net stopped a routing ECO with DRT-0206. The flow of release 2.0 applies a second rule by default (`CLOCK_SPACED`, double spacing at the default width on trunk and branch nets only, `CLOCK_NDR=0` leaves it out); it has not been routed yet.
 - The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. They were run on release 1.0's GDS (863 rules, no marker, [release run](runs/release.rst)) and not on release 1.1's.
 - The release 1.1 run built its flow stages at commit bac2799, its ECO stage and hand-off files at 747ef36 and its sign-off at 5f7c816; no stage input changed between them, so the stage keys kept what was built. `make known-risks` and `make own-faults` were not run on the release 1.1 database.
+- Release 2.0: not built past the clock tree stage; no power, timing or sign-off figure of its own yet. Open review rows DR-27 (clock gate latency, slew and enable timing), DR-28 (no check that an SRAM clock is never below a register gate), DR-31 (hold budget at fast), DR-32 (TXCLK_DIV segment above the kept TX buffers), DR-33 (DEC capture cap text), DR-34 (rehearsal ECO with the routing rule), DR-35 (scan steps between gated and ungated flops) and DR-37 (a table write right after a core reset). The gates that several registers share keep their per-register selects, so a gate held open there changes no stored value, and no mutant on a gate enable has been drawn. `make known-risks`, `make own-faults`, the kit's extra DRC rules and two compared builds are still to run on a release 2.0 database.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `rtl/` | Verilog of release 1.0, one module per file; `pamir_chip` (pads) and `pamir_core` |
+| `rtl/` | Verilog of release 2.0 in progress (release 1.1's function with `REV` and the register clock gates), one module per file; `pamir_chip` (pads) and `pamir_core` |
 | `tb/`, `tests/cases/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`) |
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
