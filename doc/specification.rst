@@ -453,7 +453,7 @@ Buffer sizes
 The clock tree stage sizes every clock buffer after the tree is built and corrected, and before the skew balance.
 It takes the leaves first and then each level up, since a smaller leaf lightens the net above it.
 A leaf buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose worst sink slew stays within the target at the slow corner with placement parasitics.
-A branch or trunk buffer does the same from ``sg13g2_buf_4`` up, because a trial with ``sg13g2_buf_2`` on the branches put the latest CORE_CLK sink at 5.7 ns.
+A branch or trunk buffer does the same from ``sg13g2_buf_8`` up, because from ``sg13g2_buf_4`` the latest CORE_CLK sink of the gated design came at 3.66 ns before the skew balance, over the 3.5 ns limit, and from ``sg13g2_buf_8`` at 3.44 ns (Runs, Release 2.0 progress).
 Placement parasitics are estimated again after each trial size, because ``replace_cell`` drops them from the nets it touches, and a first trial that read the slews without them chose sizes that put the latest CORE_CLK sink at 4.5 ns. The tree builder adds no dummy loads, and the balance adds buffers of the size of the driver they follow.
 
 The TX launch leaves, the lane buffers above them, the buffer that feeds both lanes and the ``tx_clk`` regenerator keep the cells and structure of release 1.1 (``sg13g2_buf_16``, two lanes, the regenerator on the leaf of lane A).

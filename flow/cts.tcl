@@ -348,8 +348,9 @@ proc split_clock_fanout {limit} {
 # clock buffer sizing
 # Each clock buffer takes the smallest size whose worst output slew at this
 # corner stays within the target. Leaves go first, since a smaller leaf
-# lightens the net above it. Branch buffers start at sg13g2_buf_4, to keep
-# the insertion within its limit on the long branch wires.
+# lightens the net above it. Branch buffers start at sg13g2_buf_8: from
+# sg13g2_buf_4 the latest CORE_CLK sink of the gated design came at 3.66 ns
+# before the balance, over the 3.5 ns limit, and from sg13g2_buf_8 at 3.44.
 proc clock_buffer_height {inst} {
   if {[dict exists $::heights $inst]} {
     return [dict get $::heights $inst]
@@ -403,7 +404,7 @@ proc size_clock_buffers {target keep} {
     if {$height == 0} {
       set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     } else {
-      set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      set sizes {sg13g2_buf_8 sg13g2_buf_16}
     }
     set pending [lsort [dict get $levels $height]]
     foreach size $sizes {

@@ -274,7 +274,7 @@ and SRAMs over the core.
      - as :doc:`release_1_1`
 
    * - :doc:`release_2_0_progress`
-     - release 2.0 to the tree stage (commit 168f15b): clock buffers sized to 100 ps, CORE_CLK sinks 1.81 to 3.66 ns before the balance, not routed
+     - release 2.0 to the tree stage (commit 168f15b, then branch buffers from ``sg13g2_buf_8``): CORE_CLK sinks 2.92 to 3.44 ns after the balance with placement parasitics; the stage stopped at its leaf check on one DCLK leaf (160 um against 150); not routed
      - not timed
      - not timed
      - not timed

@@ -74,7 +74,10 @@ Commit 168f15b (41 register clock gates, the ``REV`` ties and the spare clusters
 Placement put 79 spare clusters (948 cells) on a 9 by 9 grid and reached 51.2% utilization in global placement.
 The sizing step chose 724, 240 and 129 leaves of ``sg13g2_buf_2``, ``_4`` and ``_8``.
 Before the balance the CORE_CLK sinks spread from 1.81 to 3.66 ns, against an insertion limit of 3.5 ns and a skew limit of 0.6 ns, so the balance, which only delays early sinks, cannot close CORE_CLK on this tree.
-The late sinks and the gated branches (design review DR-27) are the next work, ahead of routing.
+The same stage with branch buffers from ``sg13g2_buf_8`` up (225 of them at height 1 and 39 of ``sg13g2_buf_16``) put the latest sink at 3.44 ns and the earliest at 1.81 ns before the balance, and the flow now starts branches there.
+After twelve rounds of the balance the CORE_CLK sinks lay from 2.92 to 3.44 ns (0.52 ns) with placement parasitics, under both limits but without the margin that routed wires need.
+Both runs then stopped at the stage's leaf check, on one DCLK leaf that feeds an SRAM (``clknet_1_0__leaf_u_core/clk_dec_sram1``, 160 um to its farthest sink against 150 um), so no tree stage database of the gated design was written.
+The late sinks, the trunk wire after the ``core_clk`` pad and the gated branches (design review DR-27) are the next work, ahead of routing.
 
 Not done
 --------

@@ -111,7 +111,7 @@ No stage input changed from commit 31a02e0 to a238368, so the stage keys left th
 - The clock routing rule: release 1.0 and 1.1 route without it, because a rule of double width and spacing on every clock net stopped a routing ECO with DRT-0206. The flow of release 2.0 applies a second rule by default (`CLOCK_SPACED`, double spacing at the default width on trunk and branch nets only, `CLOCK_NDR=0` leaves it out); it has not been routed yet.
 - The release DRC leaves out the kit's extra rules, as `signoff` does for a release of over 10,000 cells. They were run on release 1.0's GDS (863 rules, no marker, [release run](runs/release.rst)) and not on release 1.1's.
 - The release 1.1 run built its flow stages at commit bac2799, its ECO stage and hand-off files at 747ef36 and its sign-off at 5f7c816; no stage input changed between them, so the stage keys kept what was built. `make known-risks` and `make own-faults` were not run on the release 1.1 database.
-- Release 2.0: not built past the clock tree stage; no power, timing or sign-off figure of its own yet. Open review rows DR-27 (clock gate latency, slew and enable timing), DR-28 (no check that an SRAM clock is never below a register gate), DR-31 (hold budget at fast), DR-32 (TXCLK_DIV segment above the kept TX buffers), DR-33 (DEC capture cap text), DR-34 (rehearsal ECO with the routing rule), DR-35 (scan steps between gated and ungated flops) and DR-37 (a table write right after a core reset). The gates that several registers share keep their per-register selects, so a gate held open there changes no stored value, and no mutant on a gate enable has been drawn. `make known-risks`, `make own-faults`, the kit's extra DRC rules and two compared builds are still to run on a release 2.0 database.
+- Release 2.0: its tree stage stops at the leaf check on one DCLK leaf that feeds an SRAM (160 um against 150 um), and CORE_CLK reaches 2.92 to 3.44 ns with placement parasitics, close to both limits ([release 2.0 progress](runs/release_2_0_progress.rst)); not built further, so no power, timing or sign-off figure of its own yet. Open review rows DR-27 (clock gate latency, slew and enable timing), DR-28 (no check that an SRAM clock is never below a register gate), DR-31 (hold budget at fast), DR-32 (TXCLK_DIV segment above the kept TX buffers), DR-33 (DEC capture cap text), DR-34 (rehearsal ECO with the routing rule), DR-35 (scan steps between gated and ungated flops) and DR-37 (a table write right after a core reset). The gates that several registers share keep their per-register selects, so a gate held open there changes no stored value, and no mutant on a gate enable has been drawn. `make known-risks`, `make own-faults`, the kit's extra DRC rules and two compared builds are still to run on a release 2.0 database.
 
 ## Layout of the repository
 
