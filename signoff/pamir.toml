@@ -43,6 +43,11 @@ synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
 odb = "build/flow/8_pamir.odb"
 gds = "build/flow/8_pamir.gds"
 
+# release 2.0 draws at most 45.0 mW on the bench workload at the typical corner
+[[goal]]
+figure = "power_mw"
+max = 45.0
+
 # hand-off views and reports committed under handoff/ from the release run
 # (make handoff-update); make signoff builds each of them before this run
 [[rebuilt]]
