@@ -2,7 +2,9 @@ PROJECT_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 export FLOW_BUILD := build/flow
-THREADS := 8
+# Runs repeat exactly at a fixed thread count. Seven threads let two builds
+# run side by side on the 15 cores of the build machine.
+THREADS := 7
 PYTHON_EXE ?= /opt/eda/bin/python3
 
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/ihp-sg13g2/pamir/base

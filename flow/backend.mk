@@ -1,4 +1,4 @@
-.PHONY: chains cts route eco sta gds clock-report clock-report-fault clock-slew-fault
+.PHONY: chains cts route eco sta gds clock-report clock-report-fault clock-slew-fault cts-check cts-check-fault
 
 chains: $(FLOW_BUILD)/5_5_chains.odb
 cts: $(FLOW_BUILD)/6_3_cts_shift.odb
@@ -59,6 +59,23 @@ $(FLOW_BUILD)/7_7_sta.log: $(FLOW_BUILD)/7_6_eco.odb flow/sta.tcl
 # final database, seal ring, metal fill and the stream
 $(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_6_eco.odb
 	$(call openroad_stage,flow/finish.tcl,8_finish)
+
+# The tree stage's own checks (leaf bounds, fanout, SRAM clocks below a
+# register clock gate) on the finished tree, and their run on a copy with
+# one SRAM clock pin moved below a gate, which must fail for that alone.
+cts-check: $(FLOW_BUILD)/6_3_cts_shift.odb
+	CTS_PASS=check CTS_ODB=$(FLOW_BUILD)/6_3_cts_shift.odb $(OPENROAD) flow/cts.tcl
+
+cts-check-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
+	ODB=$(FLOW_BUILD)/6_3_cts_shift.odb FAULT_ODB=$(FLOW_BUILD)/cts_check_fault.odb \
+	  $(OPENROAD) tests/cases/sram_clock_fault.tcl > $(FLOW_BUILD)/cts_check_fault_case.log 2>&1 || \
+	  { tail -5 $(FLOW_BUILD)/cts_check_fault_case.log; exit 1; }
+	@if CTS_PASS=check CTS_ODB=$(FLOW_BUILD)/cts_check_fault.odb $(OPENROAD) flow/cts.tcl \
+	    > $(FLOW_BUILD)/cts_check_fault.log 2>&1; then \
+	  echo "the tree check passed an SRAM clock below a clock gate"; exit 1; fi
+	@grep "^FAIL sram clock .* below clock gate" $(FLOW_BUILD)/cts_check_fault.log && \
+	  ! grep "^FAIL" $(FLOW_BUILD)/cts_check_fault.log | grep -v "^FAIL sram clock .* below clock gate" || \
+	  { echo "the tree check failed for another reason"; tail -5 $(FLOW_BUILD)/cts_check_fault.log; exit 1; }
 
 # insertion delay and skew per clock at both corners
 clock-report: $(FLOW_BUILD)/6_3_cts_shift.odb
@@ -209,7 +226,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 .PHONY: own-faults $(OWN_FAULTS)
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
-  antenna-strict-fault check-spares-fault check-rev-ties-fault
+  antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:

@@ -351,6 +351,8 @@ proc split_clock_fanout {limit} {
 # lightens the net above it. Branch buffers start at sg13g2_buf_8: from
 # sg13g2_buf_4 the latest CORE_CLK sink of the gated design came at 3.66 ns
 # before the balance, over the 3.5 ns limit, and from sg13g2_buf_8 at 3.44.
+# Leaves start at sg13g2_buf_4: an sg13g2_buf_2 with seven sinks took
+# 0.33 ns at slow on the latest CORE_CLK path of a trial.
 proc clock_buffer_height {inst} {
   if {[dict exists $::heights $inst]} {
     return [dict get $::heights $inst]
@@ -402,7 +404,7 @@ proc size_clock_buffers {target keep} {
   # replace_cell drops them from the nets that it touches.
   foreach height [lsort -integer [dict keys $levels]] {
     if {$height == 0} {
-      set sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+      set sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
     } else {
       set sizes {sg13g2_buf_8 sg13g2_buf_16}
     }
@@ -431,6 +433,149 @@ proc size_clock_buffers {target keep} {
       puts "clock buffers at height $height: [llength $pending] x [lindex $sizes end]"
     }
   }
+}
+
+# driving cells from a clock pin up to the first cell that is neither a
+# buffer nor a clock gate (a pad, a test clock mux or the divider)
+proc clock_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL" && $net ne ""} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    lappend path $inst
+    if {[string match sg13g2_buf* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[regexp {^sg13g2_s?lgcp} $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      break
+    }
+  }
+  return $path
+}
+
+# clock gate outputs
+# A sg13g2_slgcp_1 that drives several leaf buffers or sinks over a long
+# wire gives its group a clock-pin slew far over the target (240 ps for
+# four leaf buffers at slow, Design review DR-27). Such a gate gets one
+# buffer beside it that takes all its loads; the sizing below then gives
+# the buffer the size its loads need. A gate that drives one tree buffer
+# alone keeps it as its load, since a further buffer there only adds a
+# level (0.13 ns at slow on the canceller branch in a trial).
+proc buffer_gate_outputs {target} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] && [output_net $inst] ne ""} {
+      dict set gates [$inst getName] $inst
+    }
+  }
+  set count 0
+  foreach name [lsort [dict keys $gates]] {
+    set inst [dict get $gates $name]
+    set net [output_net $inst]
+    if {[fanout $net] == 1 && [llength [net_loads $net buffer]] == 1} {
+      continue
+    }
+    if {[worst_load_slew $net] <= $target} {
+      continue
+    }
+    incr count
+    lassign [$inst getLocation] x y
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name gclk_buf_$count
+    set net [output_net_any $inst]
+    $net setSigType CLOCK
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+        [output_net_any [$iterm getInst]] setSigType CLOCK
+      }
+    }
+    estimate_parasitics -placement
+  }
+  puts "clock gates given an output buffer: $count"
+}
+
+# output net of a cell, whatever its signal type
+proc output_net_any {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      return [$iterm getNet]
+    }
+  }
+  return ""
+}
+
+# clock gates at slow: output slew, offset of the gate's clock pin from
+# its group's sinks, and the slack of its enable
+proc report_clock_gates {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {[regexp {^sg13g2_s?lgcp} [[$inst getMaster] getName]] && [output_net $inst] ne ""} {
+      dict set gates [$inst getName] $inst
+    }
+  }
+  set ::arrivals [dict create]
+  foreach clock_name {CORE_CLK RXCLK DCLK SCK TXCLK_DIV} {
+    set ::arrivals [dict merge $::arrivals [sink_arrivals $clock_name]]
+  }
+  foreach name [lsort [dict keys $gates]] {
+    set inst [dict get $gates $name]
+    set net [output_net $inst]
+    set ::spans [dict create]
+    lassign [span $net] low high
+    set clock_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+    set enable [get_property [get_pins $name/GATE] slack_max]
+    if {$low eq ""} {
+      puts [format "clock gate %s: GCLK slew %.3f ns, no sinks, enable slack %s" $name [worst_load_slew $net] $enable]
+      continue
+    }
+    puts [format "clock gate %s: GCLK slew %.3f ns, clock %.3f ns, sinks %.3f to %.3f ns, enable slack %.3f ns" \
+      $name [worst_load_slew $net] $clock_arrival $low $high $enable]
+  }
+}
+
+# SRAM clock pins below a clock gate
+# An SRAM clocked below a register group's gate would only see edges while
+# that group is enabled, and lose its writes (Design review DR-28).
+proc check_sram_clocks {} {
+  set faults 0
+  set checked 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getName] ni {A_CLK B_CLK} || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      incr checked
+      set path [clock_path $iterm]
+      foreach cell $path {
+        if {[regexp {^sg13g2_s?lgcp} [[$cell getMaster] getName]]} {
+          puts "FAIL sram clock [pin_name $iterm] below clock gate [$cell getName]"
+          incr faults
+        }
+      }
+      set top [lindex $path end]
+      if {$top eq "" || [string match sg13g2_buf* [[$top getMaster] getName]]} {
+        puts "FAIL sram clock [pin_name $iterm] reaches no clock source"
+        incr faults
+      }
+    }
+  }
+  if {$checked == 0} {
+    puts "FAIL sram clock: no SRAM clock pin found"
+    incr faults
+  }
+  puts "sram clock pins: $checked checked, $faults faults"
+  return $faults
 }
 
 # loads on a clock net
@@ -814,6 +959,7 @@ proc check_leaves {far_limit hpwl_limit} {
     }
   }
   puts [format "clock leaves: longest half-perimeter %.0f um, %d faults" $longest $faults]
+  incr faults [check_sram_clocks]
   return $faults
 }
 
@@ -998,8 +1144,14 @@ if {$pass eq "tree"} {
     [$twin findITerm A] connect [[$buffer findITerm A] getNet]
     [$twin findITerm X] connect $twin_net
     $iterm connect $twin_net
+    # The twin stands on the way from the leaf buffer to the clock pin, at
+    # most 60 um from the pin, so that its own wire stays short; the leaf
+    # buffer's input net takes the rest of the distance.
     lassign [$buffer getLocation] buffer_x buffer_y
-    $twin setLocation $buffer_x $buffer_y
+    set pull [expr {$best > 0 ? max(0.0, 1.0 - [ord::microns_to_dbu 60.0] / double($best)) : 0.0}]
+    set twin_x [expr {round($x + ($buffer_x - $x) * (1.0 - $pull))}]
+    set twin_y [expr {round($y + ($buffer_y - $y) * (1.0 - $pull))}]
+    $twin setLocation $twin_x $twin_y
     $twin setPlacementStatus PLACED
     puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] beside [$leaf getName], [ord::dbu_to_microns $best] um"
   }
@@ -1036,6 +1188,40 @@ if {$pass eq "tree"} {
     $iterm connect $best
     puts "[[$iterm getInst] getName] [[$iterm getMTerm] getName] on [$best getName]"
   }
+  estimate_parasitics -placement
+
+  # main root on a trunk driver of its own
+  # The buffer after the core_clk pad drives the root of the register tree,
+  # the combiner gate and the test mux inputs over one wire, with 0.49 ns of
+  # slew at its loads in a trial, and the register tree's root came 0.53 ns
+  # after it. Each buffer load of that net gets a twin of the trunk buffer
+  # on the pad net, beside it, so that the long wire to the register tree
+  # carries no other branch.
+  set trunk_buffer [[net_driver $trunk] getInst]
+  set trunk_input [[$trunk_buffer findITerm A] getNet]
+  set trunk_twins 0
+  set trunk_loads [dict create]
+  foreach iterm [$trunk getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      dict set trunk_loads [pin_name $iterm] $iterm
+    }
+  }
+  foreach name [lsort [dict keys $trunk_loads]] {
+    set iterm [dict get $trunk_loads $name]
+    incr trunk_twins
+    set twin [odb::dbInst_create $block [$trunk_buffer getMaster] "[$trunk_buffer getName]_trunk$trunk_twins"]
+    set twin_net [odb::dbNet_create $block "[$trunk getName]_trunk$trunk_twins"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $trunk_input
+    [$twin findITerm X] connect $twin_net
+    $iterm disconnect
+    $iterm connect $twin_net
+    lassign [$trunk_buffer getLocation] trunk_x trunk_y
+    $twin setLocation $trunk_x $trunk_y
+    $twin setPlacementStatus PLACED
+    puts "trunk twin [$twin getName] drives $name"
+  }
+  global_connect
   estimate_parasitics -placement
 
   # leaf nets
@@ -1139,13 +1325,19 @@ if {$pass eq "tree"} {
     set leaf_buffer [[net_driver [[$inst findITerm CLK] getNet]] getInst]
     set lane_buffer [[net_driver [[$leaf_buffer findITerm A] getNet]] getInst]
     set launch_buffer [[net_driver [[$lane_buffer findITerm A] getNet]] getInst]
-    foreach kept [list $leaf_buffer $lane_buffer $launch_buffer] {
-      if {[lsearch -exact $tx_kept [$kept getName]] < 0} {
+    # The buffers above the launch parent, up to the divider's test mux,
+    # keep their size too (Design review DR-32), since TXCLK_DIV reaches
+    # the launch flops 4.65 ns after the pad and its timing against
+    # CORE_CLK was closed with them.
+    set above [clock_path [$launch_buffer findITerm A]]
+    foreach kept [concat [list $leaf_buffer $lane_buffer $launch_buffer] $above] {
+      if {[string match sg13g2_buf* [[$kept getMaster] getName]] && [lsearch -exact $tx_kept [$kept getName]] < 0} {
         lappend tx_kept [$kept getName]
       }
     }
   }
   puts "TX launch buffers kept: [lsort $tx_kept]"
+  buffer_gate_outputs $clock_slew_target
   size_clock_buffers $clock_slew_target $tx_kept
   estimate_parasitics -placement
 
@@ -1159,6 +1351,7 @@ if {$pass eq "tree"} {
     balance_clock $clock_name $root $window
   }
   report_clock_skew
+  report_clock_gates
 }
 
 # constraints with the tree
