@@ -125,6 +125,7 @@ ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
 .PHONY: bench-directed
 bench-directed:
 	scripts/bench_case.sh build/bench_directed late_cancel
+	scripts/bench_case.sh build/bench_directed table_after_reset
 
 # layout picture for the README, from the placed database
 picture: $(FLOW_BUILD)/5_2_place.odb scripts/layout_picture.py

@@ -1564,8 +1564,74 @@ def late_cancel():
     return run
 
 
+def table_after_reset():
+    run = Run("table_after_reset", 22)
+    base = first_block_entries(1)
+    bursts = [run.burst(base + 9, 1, [(1, 10, 60, 4.0), (4, 90, 200, 3.5)]),
+              run.burst(base + 17, 1, [(2, 50, 140, 4.0)]),
+              run.burst(base + 30, 1, [(6, 0, 15, 4.2), (0, 0, 99, 3.8), (3, 64, 230, 3.6)])]
+    for number, first in enumerate(bursts):
+        for second in bursts[number + 1:]:
+            check_order(first, second)
+    start(run, scale=32)
+
+    # table write on the first core edges out of a core reset
+    # CORE_CLK is stopped for each SPI transfer and then given a counted number of rising edges, because at the
+    # normal SPI pace a command reaches the core about 480 cycles after the release. The release reaches CTRL on
+    # the third edge and leaves the reset synchronizer on the fifth, and the table command is registered on the
+    # third edge after its own transfer. After 3, 4 or 5 edges the command therefore lands on the first, second or
+    # third edge out of reset, the word is registered two edges later and the entry state five edges after that.
+    # Each restart is 5 ps off the 10 ps grid of the bench clock, to avoid a clock edge in the step itself.
+    period = 8680
+    for edges, burst in zip((3, 4, 5), bursts):
+        run.wr(CTRL, CTRL_ENABLE | CTRL_CORE_RESET)
+        run.wr(TABLE_ADDR, burst.index)
+        run.wr(TABLE_LO, burst.word & 0xFFFFFFFF)
+        run.wr(TABLE_HI, burst.word >> 32)
+        run.op(OP_CLOCK, 0, 0)
+        run.op(OP_WAIT_PS, 0, 5)
+        run.wr(CTRL, CTRL_ENABLE)
+        run.op(OP_CLOCK, 0, 1)
+        run.op(OP_WAIT_PS, 0, edges * period - period // 4)
+        run.op(OP_CLOCK, 0, 0)
+        run.op(OP_WAIT_PS, 0, 5)
+        run.wr(TABLE_CMD, 5)
+        run.op(OP_CLOCK, 0, 1)
+
+        run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+        run.wr(TABLE_LO, 0)
+        run.wr(TABLE_HI, 0)
+        run.wr(TABLE_CMD, 2)
+        run.rd(TABLE_LO, burst.word & 0xFFFFFFFF)
+        run.rd(TABLE_HI, burst.word >> 32)
+        run.rd(IRQ_STATUS, 0)
+
+    # the later core resets returned the first two entries to IDLE and kept their words
+    for burst in bursts[:2]:
+        run.entry_state(burst, pm.STATE_IDLE)
+        run.set_valid(burst, address=False)
+        run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+
+    # every entry is combined, decoded and cancelled as usual
+    run.rx_symbols(pm.BLOCK_SYMBOLS + 600)
+    run.op(OP_RX_PLAY, 0, 0, len(run.rx))
+    for burst in bursts:
+        run.send(burst)
+    for burst in bursts:
+        run.cancel(burst)
+    run.poll(CNT_CANCELLED, 6, timeout_us=250)
+    run.op(OP_CHECK_SENDS, 0, 3)
+    run.rd(CNT_SENDS, 3)
+    run.rd(CNT_DECODED, 3)
+    for burst in bursts:
+        run.entry_state(burst, pm.STATE_DONE)
+    run.rd(IRQ_STATUS, IRQ_SWAP | IRQ_DECODED)
+    run.rd(RX_DROPPED, 0)
+    return run
+
+
 RUNS = [workload, reset_rx, reset_dec, reset_core, reset_chip, reset_min, dec_frames, swap, spi_map, wrap, rx_align,
-        overload, late_cancel]
+        overload, late_cancel, table_after_reset]
 
 
 def main():
