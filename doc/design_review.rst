@@ -242,4 +242,4 @@ The last column gives the state of the covering test or run in the release run (
      - low
      - No synchronizer, Gray pointer or reset synchronizer is gated. A bench case that writes the table in the first cycle after a core reset is still to be added.
      - ``signoff`` crossings; bench
-     - crossings not run on a layout (open)
+     - crossings not run on a layout (open); case ``table_after_reset`` passes on RTL (``make bench-directed``)
