@@ -240,6 +240,6 @@ The last column gives the state of the covering test or run in the release run (
    * - DR-37
      - Synchronizer stages, Gray pointers and reset synchronizers have low activity and would be drawn onto a gate list made from activity alone. The RX FIFO bound ignores clock latency, so the later clock of gated storage is not counted in it.
      - low
-     - No synchronizer, Gray pointer or reset synchronizer is gated. A bench case that writes the table in the first cycle after a core reset is still to be added.
-     - ``signoff`` crossings; bench
+     - No synchronizer, Gray pointer or reset synchronizer is gated. The directed case ``table_after_reset`` writes a table entry and sets it valid on the first, second and third core edge after a core reset (CORE_CLK stopped during the SPI transfers), reads the word back and then combines, decodes and cancels the three bursts. It fails on an RTL copy whose entry gate or staging gate stays closed for 16 edges after the reset, where ``reset_core`` still passes.
+     - ``signoff`` crossings; ``make bench-directed``
      - crossings not run on a layout (open); case ``table_after_reset`` passes on RTL (``make bench-directed``)

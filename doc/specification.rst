@@ -445,18 +445,25 @@ Leaves of different load then see slews between about 40 and 100 ps, and the 0.5
 
 Smaller buffers make the insertion deeper where they drive long wires, and the 5% late and early derates act on the part of each path below its common point.
 At 1.5 ns of uncommon clock path the derates take 0.15 ns, and each extra 0.1 ns of uncommon insertion costs 10 ps more.
-The insertion and skew limits stay as in the table above (CORE_CLK 3.5 and 0.6 ns, RXCLK and DCLK 3.0 and 0.5 ns, at slow and fast), and the RX and DEC capture latencies stay within the caps of RX and DEC capture.
+The insertion and skew limits stay as in the table above (CORE_CLK 3.5 and 0.6 ns, RXCLK and DCLK 3.0 and 0.5 ns, at slow and fast), and every RX and DEC capture flop keeps a positive hold slack after the hold uncertainty at fast, with its lane's spread within budget (RX and DEC capture).
+Hold at fast has a line of its own in the timing budgets below.
 
 Buffer sizes
 ^^^^^^^^^^^^
 
 The clock tree stage sizes every clock buffer after the tree is built and corrected, and before the skew balance.
 It takes the leaves first and then each level up, since a smaller leaf lightens the net above it.
-A leaf buffer takes the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` whose worst sink slew stays within the target at the slow corner with placement parasitics.
+A leaf buffer takes the smallest of ``sg13g2_buf_4``, ``_8`` and ``_16`` whose worst sink slew stays within the target at the slow corner with placement parasitics; ``sg13g2_buf_2`` is left out, since one with seven sinks took 0.33 ns on the latest CORE_CLK path of a trial.
 A branch or trunk buffer does the same from ``sg13g2_buf_8`` up, because from ``sg13g2_buf_4`` the latest CORE_CLK sink of the gated design came at 3.66 ns before the skew balance, over the 3.5 ns limit, and from ``sg13g2_buf_8`` at 3.44 ns (Runs, Release 2.0 progress).
+Three structural steps come before the sizing.
+The buffer after the ``core_clk`` pad drove the root of the register tree, the combiner gate and the test mux inputs over one wire, with 0.49 ns of slew at its loads; each buffer load of that net now gets a twin of it on the pad net, so that the wire to the register tree's root carries no other branch.
+A clock gate that drives several loads gets one buffer beside it for all of them, while a gate that drives one tree buffer keeps it alone, since a further buffer there adds only a level.
+Each SRAM clock pin hangs on a twin of the nearest register leaf buffer, placed on the way to the pin and at most 60 um from it, so that the twin's wire stays within the leaf bounds.
+With these steps and branches from ``sg13g2_buf_8``, the latest CORE_CLK sink came at 3.28 ns before the balance with placement parasitics, where release 1.1's tree stage read 3.25 ns for a routed and extracted 2.76 ns (Runs, Release 2.0 progress).
 Placement parasitics are estimated again after each trial size, because ``replace_cell`` drops them from the nets it touches, and a first trial that read the slews without them chose sizes that put the latest CORE_CLK sink at 4.5 ns. The tree builder adds no dummy loads, and the balance adds buffers of the size of the driver they follow.
 
 The TX launch leaves, the lane buffers above them, the buffer that feeds both lanes and the ``tx_clk`` regenerator keep the cells and structure of release 1.1 (``sg13g2_buf_16``, two lanes, the regenerator on the leaf of lane A).
+The buffers above them up to the divider's test mux, through which TXCLK_DIV reaches the launch flops about 4.65 ns after the ``core_clk`` pad at slow, keep the builder's size too, so that the divided clock's timing against CORE_CLK is not moved by the sizing.
 Their matched delays hold the TX skew (0.381 ns at slow and 0.414 ns at fast in release 1.1, against 0.8 ns), and a smaller size there would move the launch flops' clock-to-output and the regenerator's select-to-output apart.
 Every TX leaf stays within the fanout of 8.
 
@@ -468,6 +475,7 @@ The gate replaces the group's load enable, so its registers are written on every
 A gate that is held open therefore changes the stored values, and the bench sees it.
 The tree builder treats each gate as a sink of the tree above it and builds the group's leaves below it, so the gate sits one level above its leaves and the leaves stop when the group is idle.
 The gate's enable is timed against the gate's own clock pin, one leaf level ahead of the flops.
+The tree stage reports, for every gate at slow, the slew at its output, the arrival at its clock pin against the span of its sinks, and the slack of its enable; the SRAM clock pins must lie below no gate, and the stage fails if one does (``make cts-check``, with ``make cts-check-fault`` on a copy where one does).
 
 SRAM enables
 ^^^^^^^^^^^^
@@ -502,14 +510,17 @@ Timing budgets
      - 17.36 - 9.0 input delay - 0.5 uncertainty, for wire, pad mismatch and setup
      - about 7 ns
    * - RX capture, hold
-     - 2.0 input delay covers an RXCLK tree of up to 1.6 ns after its pad
-     - by tree length
+     - 2.0 input delay against the RXCLK tree after its pad, less the data pin's own pad and wire delay
+     - hold slack of each capture flop at fast (lane report)
    * - DEC capture, setup
      - 16.0 - 8.0 input delay - 0.5 uncertainty
      - about 7 ns
    * - DEC capture, hold
-     - 1.5 input delay covers a DCLK tree of up to 1.1 ns after its pad
-     - by tree length
+     - 1.5 input delay against the DCLK tree after its pad, less the data pin's own pad and wire delay; the tree may be longer than 1.1 ns (2.0 ns at slow in release 1.0, with 0.847 ns of hold slack)
+     - hold slack of each capture flop at fast (lane report)
+   * - register to register, hold at fast
+     - 0.05 uncertainty and 0.02 margin, plus 10% of the uncommon clock path (the 5% early and late derates) and, across a register clock gate, the offset of the gated sinks from the free ones
+     - by repair: hold buffers at the tree stage (0.1 ns margin), at global route (0.05 ns) and in the ECO stage on sign-off's parasitics
    * - TX setup at the decoder
      - 8.68 - 7.0 - 0.5 uncertainty - 0.4 derate - 0.5 skew
      - 0.28 ns

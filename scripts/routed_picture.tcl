@@ -73,22 +73,28 @@ foreach domain [dict keys $counts] {
 }
 puts "clock nets: $total, $routed of them with routed wires"
 
-# spare clusters and the REV tie pairs
-# Group 7 draws blue and group 5 dark green, and the REV tie pairs are also
-# labelled, since they are few and close together.
+# spare clusters, register clock gates and the REV tie pairs
+# Group 7 draws blue, group 6 dark magenta and group 5 dark green, and the
+# REV tie pairs are also labelled, since they are few and close together.
 set marked {
   spare {7 blue "spare clusters"}
+  gate {6 "#8b008b" "clock gates"}
   patch {5 "#00a000" "REV tie pairs"}
 }
 set block [ord::get_db_block]
-set members [dict create spare {} patch {}]
+set members [dict create spare {} gate {} patch {}]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[string match spare_* $name]} {
     dict lappend members spare $name
   } elseif {[regexp {^rev_spare_|u_rev_\d+} $name]} {
     dict lappend members patch $name
+  } elseif {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+    dict lappend members gate $name
   }
+}
+if {[llength [dict get $members gate]] == 0} {
+  error "routed_picture: no clock gate found"
 }
 foreach {kind style} $marked {
   foreach name [dict get $members $kind] {
@@ -125,10 +131,10 @@ foreach domain [dict keys $domains] {
   set legend_x [expr {$legend_x + $step}]
 }
 set legend_y [expr {$die_y0 - 0.7 * $legend_band}]
-set legend_x [expr {$die_x0 + 1.0 * $step}]
+set legend_x [expr {$die_x0 + 0.5 * $step}]
 foreach {kind style} $marked {
   add_label -position [list $legend_x $legend_y] -color [lindex $style 1] -size 20 [lindex $style 2]
-  set legend_x [expr {$legend_x + 2 * $step}]
+  set legend_x [expr {$legend_x + 1.6 * $step}]
 }
 
 # label beside the REV tie pairs
