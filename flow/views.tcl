@@ -58,11 +58,51 @@ proc publish {source target} {
   finish $target
 }
 
+# canonical order
+# OpenSTA writes the derates of the pad cells in the SDC, and the timing
+# groups of a pin that meets several clocks (rst_n) in the Liberty view, in
+# the order of their addresses in memory, so two builds of one database in
+# different environments gave the same lines in another order. Each run of
+# derate lines and each run of timing groups within a pin is sorted, since
+# neither depends on its order.
+proc sort_runs {path start_pattern group} {
+  set file [open $path]
+  set lines [split [string trimright [read $file] "\n"] "\n"]
+  close $file
+  set out {}
+  set run {}
+  set count [llength $lines]
+  for {set index 0} {$index < $count} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp $start_pattern $line -> indent]} {
+      set item [list $line]
+      if {$group} {
+        while {[incr index] < $count} {
+          set line [lindex $lines $index]
+          lappend item $line
+          if {$line eq "$indent\}"} {
+            break
+          }
+        }
+      }
+      lappend run [join $item "\n"]
+      continue
+    }
+    lappend out {*}[lsort $run] $line
+    set run {}
+  }
+  lappend out {*}[lsort $run]
+  set file [open $path w]
+  puts $file [join $out "\n"]
+  close $file
+}
+
 # constraints of the mode
 # Each session writes them and the slow one keeps them, since the setup
 # corner chooses the reference registers.
 set constraints $view_dir/${design}_$mode.sdc
 write_sdc -no_timestamp -digits 4 $constraints.$corner
+sort_runs $constraints.$corner {^()set_timing_derate } 0
 set written [open $constraints.$corner]
 set driving_cell [regexp {set_driving_cell} [read $written]]
 close $written
@@ -160,6 +200,7 @@ if {$mode eq "func"} {
   delete_clock [get_clocks TXCLK]
 
   write_timing_model -library_name ${design}_$corner -cell_name $design $view_dir/${design}_$corner.lib.tmp
+  sort_runs $view_dir/${design}_$corner.lib.tmp {^(\s*)timing\(\) \{$} 1
   finish $view_dir/${design}_$corner.lib
   # The extraction writes the time of the run into the SPEF header, which
   # would give each build of one database another checksum.
