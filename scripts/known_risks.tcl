@@ -221,9 +221,16 @@ proc network_delay {pin} {
   return [expr {min($rise, $fall)}]
 }
 
+# Spare flops have their clock pin tied until a metal change uses them, so
+# they are counted and left out.
 set sums [dict create]
 set counts [dict create]
+set spare_flops 0
 foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_full_name $pin]]} {
+    incr spare_flops
+    continue
+  }
   set clock [pin_clock $pin]
   set delay [network_delay $pin]
   if {$clock eq "" || $delay eq ""} {
@@ -236,6 +243,7 @@ foreach pin [all_registers -clock_pins] {
   }
   dict set sums $clock [expr {[dict get $sums $clock] + $delay}]
 }
+say "spare flops left out: $spare_flops"
 say [format "%-10s %6s %10s %8s" clock sinks "mean (ns)" "bound"]
 foreach clock [lsort [dict keys $counts]] {
   set means($clock) [expr {[dict get $sums $clock] / [dict get $counts $clock]}]
