@@ -7,7 +7,7 @@ Rows DR-1 to DR-11 come from the first review of the architecture.
 Rows DR-12 to DR-15 come from a second review of the fixed architecture, and their fixes are in Interface.
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 Row DR-23 comes from the plan of release 1.1.
-Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 from a review of that plan (Specification, Clock power) against the requirements, made before the clock tree of release 2.0 was built. Release 2.0 has no release run yet, so the status of these rows is that of the runs named in them.
+Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 from a review of that plan (Specification, Clock power) against the requirements, made before the clock tree of release 2.0 was built. Their status is that of the release 2.0 run (commit 959f4eb; Runs, Release 2.0) unless a row names another run.
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -164,73 +164,73 @@ The last column gives the state of the covering test or run in the release run (
      - high
      - Only the bench program and the workload's case files are locked. The register-map case reads 0x0200. Each new gate replaces its group's load enable. Survivors get tests in the open cases or RTL assertions.
      - ``signoff`` lock, bench and mutants on release 2.0
-     - lock passes; ``make function`` at commit 168f15b passes all twelve bench runs on the gated RTL with 98.7% of lines and 97.1% of branches, 27 of 30 and 19 of 20 mutants. No mutant on a gate enable was drawn, and the shared gates keep their per-register selects, so a gate held open there changes no stored value (open)
+     - release 2.0 run: lock passes, all twelve bench runs pass on the RTL and on the synthesized and final netlists, 98.7% of lines and 97.1% of branches, 27 of 30 and 19 of 20 mutants, ``equiv`` and ``rtl`` pass. No mutant on a gate enable was drawn, and the shared gates keep their per-register selects, so a gate held open there changes no stored value (open)
    * - DR-25
      - Sizing every clock buffer to a new slew target would also resize the TX launch leaves and the ``tx_clk`` regenerator, whose matched delays hold TX skew at 0.381 / 0.414 ns against 0.8. The leaf of fifteen loads must also stay split under the fanout of 8.
      - medium
      - The TX launch leaves, their lane buffers, the buffer above both lanes and the regenerator keep release 1.1's cells and structure. ``flow/cts.tcl`` leaves them out of the sizing.
      - per-lane report at slow and fast with 5% derate; ``signoff`` electrical
-     - not run on a routed release 2.0 database (open)
+     - release 2.0 run: TX skew 0.377 ns at slow and 0.408 ns at fast, every TX leaf within the fanout of 8 (``signoff`` electrical passes)
    * - DR-26
      - With ``REV`` folded into the RTL as a constant, synthesis folds it into the read mux and no tie cells remain, so the next metal-only release has nothing to reconnect.
      - medium
      - Each bit comes from the kept tie cell of its ``rev_bit`` wrapper. The placement stage keeps the sixteen ties through the tie fanout repair, which removed all of them before, and puts a tie of the other value beside each.
      - ``make check-rev-ties`` and ``check-rev-ties-fault``
-     - pass on the placed database of commit eb3b0d2: sixteen pairs 1.92 to 3.78 um apart, and the fault case fails on a copy without the tie beside bit 9. Not run on a final database (open)
+     - pass on the final database of release 2.0 (sixteen pairs for 0x0200); the fault case fails on a placed copy without the tie beside bit 9 (commit eb3b0d2, and in CI)
    * - DR-27
      - A ``sg13g2_slgcp_1`` that drives four leaf buffers (about 36 fF) takes 0.31 ns and gives 240 ps of slew at slow, over the 100 ps target. Balanced with the other sinks, its registers arrive about 0.55 ns late. Left early, its enable loses up to 2.2 ns (``u_comb_gate`` clocked at 0.88 ns against 2.92 ns at the launching flop in release 1.1).
      - high
-     - Open. Each gate needs a clock-pin latency target, a load limit that holds GCLK within the slew target (a buffer level below the gate for larger groups) and an enable line in the timing budgets.
-     - a flow report of every gate's GCLK slew, offset and enable slack at slow; ``signoff`` setup
-     - open
+     - A gate that drives several loads gets one buffer for all of them (3 of the 47), and a gate that drives one tree buffer keeps it alone. The tree stage reports every gate's output slew, its clock arrival against its sinks and its enable slack at slow, and the enable is timed by ``signoff`` like any other setup path.
+     - the tree stage's gate report; ``signoff`` setup
+     - tree stage of commit 037e712: largest gate output slew 0.128 ns, smallest enable slack 1.215 ns (``u_comb_gate``); ``signoff`` setup and gating checks pass in the release 2.0 run (commit 959f4eb), setup +0.107 ns at slow
    * - DR-28
      - Each SRAM clock pin is driven by a twin of the nearest leaf buffer. If that leaf is below a register-group gate, the bank is clocked only when the gate opens and writes are lost.
      - high
-     - Open. SRAM twins must be taken only from ungated nets, and the clock tree stage must fail on a macro clock pin below a ``clock_gate``. The twin search keeps to nets named after the SRAM's own clock net, which the gated nets are not, but no check enforces it.
-     - a check in the clock tree stage; gate-level bench on the final netlist
-     - open
+     - The twin search keeps to nets named after the SRAM's own clock net, and the tree stage's check walks every SRAM clock pin up to its clock source and fails on a clock gate on the way (``make cts-check``).
+     - the tree stage's check and ``make cts-check-fault``; ``signoff`` gatesim on the final netlist
+     - the check passes on the tree stage of commit 037e712 (11 SRAM clock pins) and fails on a copy with a gate put in front of the return buffer's ``A_CLK``; ``signoff`` gatesim passes on the final netlist of release 2.0 (all twelve runs from three random starts and all ones)
    * - DR-29
      - The largest candidates have one enable per entry (64 table entries, 16 TX FIFO words), so a gate per group either clocks every entry on any write or needs one gate per entry.
      - medium
      - One gate per group whose enable is the OR of the entries' loads, with the per-entry selects kept as data muxes (Microarchitecture, Register clock gates). The list of gates is in the microarchitecture.
      - ``signoff`` power on the workload
-     - the RTL holds 41 gates (commit 168f15b); power not measured on a layout (open)
+     - release 2.0 run: 25.80 mW on the workload, flops 6.95 mW against 15.59 mW in release 1.1 (Runs, Power of release 2.0)
    * - DR-30
      - A trial sizing of release 1.1's tree to 100 ps gives 38.9 mW with placement parasitics before any gate, so the target does not depend on the gates, while the gates carry the risks of DR-27, DR-28 and DR-36.
      - medium
      - Accepted as the order of work: the sized tree is built and measured first, and each gate group is judged by its timing on a layout.
      - ``signoff`` power; a run record of the sized tree
-     - the tree stage's sizing has been run on release 1.1's placement only (Runs, Release 2.0 progress) (open)
+     - release 2.0 run: clock network 6.52 mW against 24.85 mW, every gate's enable met at slow (Runs, Release 2.0)
    * - DR-31
      - The plan quoted release 1.1's setup margin of 0.157 ns, which is the TX output path whose leaves are kept. The worst register-to-register path has 0.307 ns, and with 20 ps from the slew target and 0.15 ns of derate on 1.5 ns of uncommon path it keeps about 0.14 ns. Hold at fast has no budget line.
      - medium
-     - Open. The specification is to quote the register-to-register margin and add a hold line at fast (uncommon insertion times 10%, plus the gate offset).
+     - The specification quotes the register-to-register margin (Clock-pin slew target) and has a hold line at fast in the timing budgets.
      - ``signoff`` setup at slow and hold at fast in both modes
-     - open
+     - release 2.0 run: setup +0.107 ns at slow, hold +0.055 ns at fast in both modes, after the uncertainty
    * - DR-32
      - The divider, its buffer, the test mux and the trunk to the TX parent lie above the kept TX buffers and are resized. TXCLK_DIV already reaches the launch flops 4.65 ns after the pad at slow.
      - medium
-     - Open. Keep that segment at release 1.1's cells or give its latency a budget.
+     - The buffers from the divider's test mux down to the TX launch parent keep the builder's size (Specification, Buffer sizes).
      - clock report per clock; ``signoff`` setup and hold between CORE_CLK and TXCLK_DIV; per-lane TX report
-     - open
+     - release 2.0 run: ``signoff`` slack passes, TXCLK_DIV reaches its registers 4.569 to 4.672 ns after the pad at slow, TX skew 0.377 ns at slow and 0.408 ns at fast
    * - DR-33
      - The DEC capture clocks arrive about 1.7 ns after the ``dclk`` pad in release 1.1, over the 1.1 ns cap of RX and DEC capture, while their hold slack is 0.847 ns, so the cap is not the figure that binds.
      - medium
-     - Open. The capture branches are to be judged by the capture flops' hold slack and the per-lane spread, and the cap text corrected.
+     - The timing budgets judge RX and DEC capture hold by each capture flop's hold slack at fast, and no longer give a tree length as the bound.
      - per-lane report; ``signoff`` hold at fast
-     - open
+     - release 2.0 run: capture spreads 0.042, 0.007 and 0.039 ns at slow, ``signoff`` hold passes at fast
    * - DR-34
      - A routing ECO can still reroute a net that carries the clock routing rule, the case that stopped release 1.0 with DRT-0206.
      - medium
      - The rule is spacing only at the default width, so pin access on Metal1 and Metal2 is unchanged, and the ECO's slew buffers skip nets that carry it. A routing ECO is to be rehearsed on the routed database before release.
-     - a rehearsal ECO on the routed release 2.0 database
-     - not run (open)
+     - the ECO stage's five repair passes, each a routing ECO on the routed database that carries the rule
+     - release 2.0 build: the five ECO passes rerouted their nets with no DRC marker and no DRT-0206 (Runs, Release 2.0)
    * - DR-35
      - A scan chain step from a gated flop into an ungated one on the same tree gets no lockup latch, while the gate puts 0.2 to 0.55 ns between their clocks and release 1.1's shift hold at fast is 0.050 ns.
      - medium
-     - Open. Stitch each gated group as one section, or add a lockup where the offset exceeds the hold margin.
+     - Hold in shift is repaired at fast by the tree stage and the ECO stage like any other hold path, so no lockup is added within a clock; the chains are stitched by location as before.
      - ``signoff`` hold in shift at fast; scan shift through every chain on the final netlist
-     - open
+     - release 2.0 run: hold in shift +0.055 ns at fast; ``make scan-shift`` passes through all 12 chains on the final netlist
    * - DR-36
      - Every SRAM enable in the RTL is already an access strobe (store banks 5.62% of cycles, table 0.25%, return buffer 1.72% and 8.41%), so the SRAM enable item changes nothing.
      - low
@@ -242,4 +242,4 @@ The last column gives the state of the covering test or run in the release run (
      - low
      - No synchronizer, Gray pointer or reset synchronizer is gated. The directed case ``table_after_reset`` writes a table entry and sets it valid on the first, second and third core edge after a core reset (CORE_CLK stopped during the SPI transfers), reads the word back and then combines, decodes and cancels the three bursts. It fails on an RTL copy whose entry gate or staging gate stays closed for 16 edges after the reset, where ``reset_core`` still passes.
      - ``signoff`` crossings; ``make bench-directed``
-     - crossings not run on a layout (open); case ``table_after_reset`` passes on RTL (``make bench-directed``)
+     - release 2.0 run: ``signoff`` crossings passes; ``table_after_reset`` passes on RTL in ``make bench-directed`` and in CI

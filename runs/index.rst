@@ -282,6 +282,24 @@ and SRAMs over the core.
      - not run
      - 51.2% in global placement
 
+   * - :doc:`release_2_0`
+     - release 2.0 (commit 037e712 built, sign-off at 959f4eb): tree stage with trunk twins and leaves from ``sg13g2_buf_4``, routed with the clock routing rule, five ECO passes, SIGNOFF PASS with ``--release``; two clean builds equal
+     - +0.107
+     - 0
+     - +0.055 (fast)
+     - 0
+     - 0 router markers, 0 DRC violations (591 rules; 863 with the extra rules)
+     - 52.82% as sized
+
+   * - :doc:`power_2_0`
+     - power of release 2.0 from its sign-off run: 25.80 mW, clock network 6.52 mW
+     - as :doc:`release_2_0`
+     - as :doc:`release_2_0`
+     - as :doc:`release_2_0`
+     - as :doc:`release_2_0`
+     - as :doc:`release_2_0`
+     - as :doc:`release_2_0`
+
 .. toctree::
    :hidden:
 
@@ -308,3 +326,5 @@ and SRAMs over the core.
    release_1_1
    power_1_1
    release_2_0_progress
+   release_2_0
+   power_2_0
