@@ -105,12 +105,13 @@ spares-placed: $(FLOW_BUILD)/5_2_place.odb
 
 ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault
 
-# function: bench, coverage and mutants
-function:
+# function: bench, coverage and mutants on the RTL of release 2.1, the
+# patched copy that design.json names
+function: eco-tree
 	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # four-state reset simulation
-reset-xcheck:
+reset-xcheck: eco-tree
 	scripts/reset_xcheck.sh
 
 # protocol models, outside CI
@@ -120,10 +121,11 @@ model:
 ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
 
 -include flow/backend.mk
+include flow/eco.mk
 
 # directed cases beside the sign-off bench, whose twelve runs are all taken
 .PHONY: bench-directed
-bench-directed:
+bench-directed: eco-tree
 	scripts/bench_case.sh build/bench_directed late_cancel
 	scripts/bench_case.sh build/bench_directed table_after_reset
 
