@@ -238,10 +238,40 @@ What each reset does alone:
 * Core datapath. Every entry returns to IDLE and every return-buffer slot is released on both sides, so no slot is left held.
   A TX burst in progress ends at once (``tx_a_valid`` falls), and a DEC frame in progress is dropped as after a DEC reset.
   Registers, counters, SRAM contents, the RX path and the block position are kept.
+  The replica table takes no command while the reset holds its entries (Table commands in the datapath reset, below).
   The host sets the entries valid again to resume.
 * Chip. All of the above, and every register returns to its reset value.
 
-Ports in reset: the RX capture takes no sample, the DEC capture takes no nibble, TX shows ``tx_a_valid`` and ``tx_b_sob`` low, and the SPI target ignores transfers while the core is in chip reset.
+Ports in reset: the RX capture takes no sample, the DEC capture takes no nibble, TX shows ``tx_a_valid`` and ``tx_b_sob`` low, the replica table refuses ``TABLE_CMD`` while the core datapath is in reset, and the SPI target ignores transfers while the core is in chip reset.
+Writes to every other register, ``TABLE_ADDR``, ``TABLE_LO``, ``TABLE_HI`` and ``CTRL`` among them, are taken during a datapath reset, because the logic behind them is reset by the chip reset only.
+
+Table commands in the datapath reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The command logic of the replica table is reset by the chip reset, and the entries by the datapath reset.
+It sees the datapath reset asserted from the CORE_CLK cycle after the one in which the ``CTRL`` write that sets ``core_reset`` is taken, until two cycles after the one in which the ``CTRL`` write that clears it is taken.
+In that time it carries out no command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - case
+     - outcome
+   * - ``TABLE_CMD`` written while the command logic sees the reset, with any of bits 0, 1 and 2
+     - refused: no SRAM write, no read into ``TABLE_LO`` and ``TABLE_HI``, no change of entry state; ``IRQ_STATUS.table_err`` is set
+   * - a command waiting for its turn, or under way, in the first cycle in which the command logic sees the reset
+     - dropped in that cycle, with ``table_err`` set; a word that it has already written to the SRAM stays there, and no other part is carried out
+   * - ``TABLE_CMD`` taken in cycle 2 or later, counting the cycle in which the ``CTRL`` write that clears ``core_reset`` is taken as cycle 0
+     - carried out as usual
+   * - ``TABLE_CMD`` taken in cycle 1 of that count
+     - refused, as in the reset
+   * - chip reset, alone or with the datapath reset
+     - every command is cleared without a flag, and ``table_err`` returns to 0 with the rest of ``IRQ_STATUS``
+
+A word is written to the SRAM in the cycle after its write command has had its turn, so a write with bit 0 can be dropped after its word is stored; the entry then reads IDLE and keeps the new word.
+During and after the reset ``ENTRY`` reads IDLE for every entry until the host sets it valid again, and ``TABLE_LO`` and ``TABLE_HI`` keep the last value that the host wrote or read.
+With CORE_CLK running, a command ends within 16 cycles and the next SPI write comes at least one transfer (about 460 cycles at 10 MHz) later, so a command is dropped only where CORE_CLK stops between the two writes or the chip starts from an unknown state.
 ``tx_clk`` runs whenever CORE_CLK runs and ``rst_n`` is high.
 
 Data formats
@@ -521,7 +551,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
    * - 0x0D
      - ``REV``
      - RO
-     - 0x0101
+     - 0x0201
      - release number: 15:8 major, 7:0 minor
    * - 0x10
      - ``CNT_DECODED``
@@ -584,11 +614,12 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - 0
      - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read
 
-``REV`` reads 0x0101 in release 1.1.
+``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0 and 0x0201 in release 2.1.
 Release 1.0 has no ``REV`` and reads 0 at 0x0D, as at any unlisted address, so software can tell it from every later release.
 A metal-only release steps the minor number.
 
 Table commands are carried out in the order received, one at a time.
+A command written while the core datapath is in reset is refused with ``table_err`` set, and one that has not finished when the reset is asserted is dropped with ``table_err`` set (Table commands in the datapath reset).
 Bit 0 and bit 2 are ignored, with ``table_err`` set, when the entry is not IDLE; bit 2 also needs a replica count of 1 to 3 in the stored word.
 Bit 1 may be given at any time.
 Bits 0 and 2 given together write the word and then set the entry valid.
