@@ -5,21 +5,21 @@
 ODB ?= $(FINAL_ODB)
 SPARES_ODB ?= $(ODB)
 
-# every placed cell within 250 um of a complete, tied cluster
+# every placed cell within 250 um of an unused spare of each kind
 check-spares:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/check_spares.tcl
 
-# The check must reject a copy without the cluster whose cells lie farthest
-# from the next one, and fail for the reach alone.
+# The check must reject a copy in which the NAND2s of a cluster and of its
+# neighbours are used, and fail for the NAND2 reach alone.
 check-spares-fault: check-spares
 	ODB=$(SPARES_ODB) FAULT_ODB=$(FLOW_BUILD)/spares_fault.odb $(OPENROAD) tests/cases/spares_fault.tcl \
 	  > $(FLOW_BUILD)/spares_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/spares_fault.log; exit 1; }
-	@grep "^removed" $(FLOW_BUILD)/spares_fault.log
+	@grep "^used " $(FLOW_BUILD)/spares_fault.log
 	@if ODB=$(FLOW_BUILD)/spares_fault.odb $(OPENROAD) scripts/check_spares.tcl \
 	    > $(FLOW_BUILD)/check_spares_fault.log 2>&1; then \
-	  echo "check_spares passed a database without a corner cluster"; exit 1; fi
-	@grep "^FAIL spares: .* over 250.0 um from a cluster" $(FLOW_BUILD)/check_spares_fault.log && \
-	  ! grep "^FAIL" $(FLOW_BUILD)/check_spares_fault.log | grep -v "over 250.0 um from a cluster" || \
+	  echo "check_spares passed a database without an unused NAND2 near one cluster"; exit 1; fi
+	@grep "^FAIL spares: .* over 250.0 um from a cluster with an unused sg13g2_nand2_1," $(FLOW_BUILD)/check_spares_fault.log && \
+	  ! grep "^FAIL" $(FLOW_BUILD)/check_spares_fault.log | grep -v "over 250.0 um from a cluster with an unused sg13g2_nand2_1," || \
 	  { echo "check_spares failed for another reason"; tail -5 $(FLOW_BUILD)/check_spares_fault.log; exit 1; }
 
 # table of the clusters for the documents, committed after a release run
