@@ -99,9 +99,11 @@ early: $(FLOW_BUILD)/5_2_place.odb
 	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
 
 # spare clusters and REV tie pairs on the placed design, with their faults
+# The placed design is release 2.0's, so its REV is that of rtl/.
 .PHONY: spares-placed
 spares-placed: $(FLOW_BUILD)/5_2_place.odb
-	$(MAKE) --no-print-directory check-spares-fault check-rev-ties-fault ODB=$(FLOW_BUILD)/5_2_place.odb
+	$(MAKE) --no-print-directory check-spares-fault check-rev-ties-fault ODB=$(FLOW_BUILD)/5_2_place.odb \
+	  SPI_REGS=rtl/spi_regs.v REV_OTHER=$(ECO_TREE)/rtl/spi_regs.v
 
 ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault
 

@@ -26,19 +26,32 @@ check-spares-fault: check-spares
 spare-table:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_table.tcl
 
-# sixteen REV tie cells, each with an open tie of the other value beside it
-check-rev-ties:
-	ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
+# REVISION comes from the register file that design.json lists (the patched
+# copy) unless SPI_REGS names another. The placed database is built from
+# rtl/, so CI checks it against rtl/spi_regs.v.
+SPI_REGS ?=
+REV_OTHER ?= rtl/spi_regs.v
+
+# sixteen REV tie pairs, each driving the bit of REVISION with the other tie open
+check-rev-ties: eco-tree
+	SPI_REGS=$(SPI_REGS) ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
 
 # The check must reject a copy without the open tie beside REV bit 9, and
-# fail for that bit alone.
+# fail for that bit alone. It must also reject the database against the
+# REVISION of the other release (REV_OTHER), which differs in bit 0 alone.
 check-rev-ties-fault: check-rev-ties
 	ODB=$(ODB) FAULT_ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) tests/cases/rev_ties_fault.tcl \
 	  > $(FLOW_BUILD)/rev_ties_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/rev_ties_fault.log; exit 1; }
 	@grep "^removed" $(FLOW_BUILD)/rev_ties_fault.log
-	@if ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) scripts/check_rev_ties.tcl \
+	@if SPI_REGS=$(SPI_REGS) ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) scripts/check_rev_ties.tcl \
 	    > $(FLOW_BUILD)/check_rev_ties_fault.log 2>&1; then \
 	  echo "check_rev_ties passed a database without the tie beside bit 9"; exit 1; fi
 	@grep "^FAIL rev ties: bit 9 has no open" $(FLOW_BUILD)/check_rev_ties_fault.log && \
 	  ! grep "^FAIL rev ties: bit" $(FLOW_BUILD)/check_rev_ties_fault.log | grep -v "bit 9 " || \
 	  { echo "check_rev_ties failed for another reason"; tail -5 $(FLOW_BUILD)/check_rev_ties_fault.log; exit 1; }
+	@if SPI_REGS=$(REV_OTHER) ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl \
+	    > $(FLOW_BUILD)/check_rev_ties_other.log 2>&1; then \
+	  echo "check_rev_ties passed the database against $(REV_OTHER)"; exit 1; fi
+	@grep "^FAIL rev ties: bit 0 is driven by" $(FLOW_BUILD)/check_rev_ties_other.log && \
+	  ! grep "^FAIL rev ties: bit" $(FLOW_BUILD)/check_rev_ties_other.log | grep -v "bit 0 " || \
+	  { echo "check_rev_ties failed for another reason"; tail -5 $(FLOW_BUILD)/check_rev_ties_other.log; exit 1; }

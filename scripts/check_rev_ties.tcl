@@ -5,14 +5,29 @@ proc fail {message} {
   exit 1
 }
 
-# REV value from the register file
-if {[catch {open rtl/spi_regs.v} file]} {
-  fail "cannot read rtl/spi_regs.v: $file"
+# register file of the release
+# It is the copy that design.json lists unless SPI_REGS names another, as it
+# does for the placed database, which is built from rtl/.
+if {[info exists ::env(SPI_REGS)] && $::env(SPI_REGS) ne ""} {
+  set source $::env(SPI_REGS)
+} else {
+  if {[catch {open design.json} file]} {
+    fail "cannot read design.json: $file"
+  }
+  set listed [regexp -all -inline {"[^"]*spi_regs\.v"} [read $file]]
+  close $file
+  if {[llength $listed] != 1} {
+    fail "design.json lists [llength $listed] spi_regs.v files, one expected"
+  }
+  set source [string trim [lindex $listed 0] {"}]
+}
+if {[catch {open $source} file]} {
+  fail "cannot read $source: $file"
 }
 set text [read $file]
 close $file
 if {![regexp {localparam\s+\[15:0\]\s+REVISION\s*=\s*16'h([0-9A-Fa-f_]+)\s*;} $text -> digits]} {
-  fail "no 16-bit REVISION in rtl/spi_regs.v"
+  fail "no 16-bit REVISION in $source"
 }
 set revision [scan [string map {_ {}} $digits] %x]
 
@@ -33,8 +48,13 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# ties of the other value with an open output, by name
-set open_ties [dict create sg13g2_tiehi {} sg13g2_tielo {}]
+proc output_net {tie} {
+  set pin [expr {[[$tie getMaster] getName] eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]
+  return [[$tie findITerm $pin] getNet]
+}
+
+# placed tie cells outside the spare clusters, by name
+set ties [dict create sg13g2_tiehi {} sg13g2_tielo {}]
 set names {}
 foreach inst [$block getInsts] {
   lappend names [$inst getName]
@@ -42,37 +62,31 @@ foreach inst [$block getInsts] {
 foreach name [lsort $names] {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  if {![dict exists $open_ties $master] || [$inst getPlacementStatus] in {NONE UNPLACED}} {
+  if {![dict exists $ties $master] || [$inst getPlacementStatus] in {NONE UNPLACED}
+      || [regexp {^spare_(c[0-9]+_[0-9]+|gap[0-9]+)_} $name]} {
     continue
   }
-  set output [$inst findITerm [expr {$master eq "sg13g2_tiehi" ? "L_HI" : "L_LO"}]]
-  if {[$output getNet] eq "NULL"} {
-    dict lappend open_ties $master $inst
-  }
+  dict lappend ties $master $inst
 }
 
 # one pair a bit
-# The kept tie must drive the bit's net alone and give the bit of REVISION.
-# The nearest open tie of the other value within reach is taken, and a tie
-# serves one bit only.
+# The pair is the kept tie cell and the nearest tie of the other value
+# within reach, each tie serving one bit. While the kept tie drives the bit,
+# its partner must be open. A metal-only change moves the bit's net to the
+# partner, so once the kept tie is open the partner must drive a net, and
+# that net is the bit's. It must then give the bit of REVISION, have loads
+# and no other driver.
 set faults 0
 set pairs 0
 set taken {}
 set limit [ord::microns_to_dbu $pair_reach]
-puts [format "%-4s %-6s %-13s %-14s %s" bit value kept other "distance (um)"]
+puts [format "%-4s %-6s %-44s %-44s %s" bit value driver open "distance (um)"]
 for {set bit 0} {$bit < 16} {incr bit} {
   set value [expr {($revision >> $bit) & 1}]
-  set name "u_core\\/u_spi_regs\\/u_rev_$bit\\/tie.u_cell"
-  set tie [$block findInst $name]
+  set expected [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+  set tie [$block findInst "u_core\\/u_spi_regs\\/u_rev_$bit\\/tie.u_cell"]
   if {$tie eq "NULL"} {
     puts "FAIL rev ties: bit $bit has no tie cell u_core/u_spi_regs/u_rev_$bit/tie.u_cell"
-    incr faults
-    continue
-  }
-  set master [[$tie getMaster] getName]
-  set expected [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  if {$master ne $expected} {
-    puts "FAIL rev ties: bit $bit is $master, REV $value needs $expected"
     incr faults
     continue
   }
@@ -80,55 +94,85 @@ for {set bit 0} {$bit < 16} {incr bit} {
     puts "FAIL rev ties: bit $bit tie cell is not dont_touch"
     incr faults
   }
-  set net [$block findNet "u_core\\/u_spi_regs\\/u_rev_$bit\\/value"]
-  set drivers {}
-  set loads 0
-  if {$net ne "NULL"} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        lappend drivers [[$iterm getInst] getName]
-      } elseif {[$iterm isInputSignal]} {
-        incr loads
-      }
-    }
-  }
-  if {$net eq "NULL" || $drivers ne [list [$tie getName]] || $loads == 0} {
-    puts "FAIL rev ties: net u_core/u_spi_regs/u_rev_$bit/value is not driven by the tie cell alone or has no load"
-    incr faults
-    continue
-  }
+  set master [[$tie getMaster] getName]
+  set other_master [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
+  set kept_drives [expr {[output_net $tie] ne "NULL"}]
 
-  set other_master [expr {$value ? "sg13g2_tielo" : "sg13g2_tiehi"}]
   lassign [centre $tie] x y
-  set best ""
-  set best_distance 0
-  foreach other [dict get $open_ties $other_master] {
+  set partner ""
+  set partner_distance 0
+  foreach other [dict get $ties $other_master] {
     if {[lsearch -exact $taken [$other getName]] >= 0} {
+      continue
+    }
+    if {([output_net $other] eq "NULL") != $kept_drives} {
       continue
     }
     lassign [centre $other] other_x other_y
     set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $other
-      set best_distance $distance
+    if {$partner eq "" || $distance < $partner_distance} {
+      set partner $other
+      set partner_distance $distance
     }
   }
-  if {$best eq "" || $best_distance > $limit} {
-    puts "FAIL rev ties: bit $bit has no open $other_master within $pair_reach um"
+  if {$partner eq "" || $partner_distance > $limit} {
+    if {$kept_drives} {
+      puts "FAIL rev ties: bit $bit has no open $other_master within $pair_reach um"
+    } else {
+      puts "FAIL rev ties: bit $bit tie cell is open and no $other_master within $pair_reach um drives a net"
+    }
     incr faults
     continue
   }
-  if {![$best isDoNotTouch]} {
-    puts "FAIL rev ties: bit $bit spare [$best getName] is not dont_touch"
+  lappend taken [$partner getName]
+  if {$kept_drives} {
+    set driver $tie
+    set open $partner
+  } else {
+    set driver $partner
+    set open $tie
+  }
+
+  # The move keeps the wrapper's net, so where that net is left it must be
+  # the one found.
+  set net [output_net $driver]
+  set wrapper_net [$block findNet "u_core\\/u_spi_regs\\/u_rev_$bit\\/value"]
+  if {$wrapper_net ne "NULL" && $wrapper_net ne $net} {
+    puts "FAIL rev ties: bit $bit net u_core/u_spi_regs/u_rev_$bit/value is not driven by [$driver getName]"
+    incr faults
+    continue
+  }
+  set drivers {}
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers [[$iterm getInst] getName]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  if {$drivers ne [list [$driver getName]] || $loads == 0} {
+    puts "FAIL rev ties: bit $bit net [$net getName] is not driven by [$driver getName] alone or has no load"
+    incr faults
+    continue
+  }
+  set driver_master [[$driver getMaster] getName]
+  if {$driver_master ne $expected} {
+    puts "FAIL rev ties: bit $bit is driven by [$driver getName] ($driver_master), REV $value needs $expected"
+    incr faults
+    continue
+  }
+  if {![$open isDoNotTouch]} {
+    puts "FAIL rev ties: bit $bit open tie [$open getName] is not dont_touch"
     incr faults
   }
-  lappend taken [$best getName]
   incr pairs
-  puts [format "%-4d %-6d %-13s %-14s %.2f" $bit $value $master [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "%-4d %-6d %-44s %-44s %.2f" $bit $value [$driver getName] [$open getName] \
+    [ord::dbu_to_microns $partner_distance]]
 }
 
 if {$faults > 0} {
-  puts "FAIL rev ties: $pairs of 16 pairs in $odb"
+  puts [format "FAIL rev ties: %d of 16 pairs for REV 0x%04X from %s in %s" $pairs $revision $source $odb]
   exit 1
 }
-puts [format "PASS rev ties: 16 pairs for REV 0x%04X in %s" $revision $odb]
+puts [format "PASS rev ties: 16 pairs for REV 0x%04X from %s in %s" $revision $source $odb]
