@@ -308,21 +308,49 @@ In release 1.1 the ECO stage placed them around the routed cells of release 1.0.
 Each cluster holds two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, two ``sg13g2_inv_1``, a ``sg13g2_mux2_1``, a ``sg13g2_a21oi_1``, a ``sg13g2_buf_4``, a scan flop with reset (``sg13g2_sdfrbpq_1``), a ``sg13g2_tiehi`` and a ``sg13g2_tielo``.
 The inputs are tied to the cluster's own tie cells at their non-controlling values (the NAND inputs and the AND inputs of the AOI high, all others low), and the outputs are open.
 The flop is held in reset with its clock, data and scan pins low, so it is no clock-tree sink.
-Every spare is marked dont_touch; a change that uses one runs ``unset_dont_touch`` on it first.
+Every spare is marked dont_touch, and a change that uses one runs ``unset_dont_touch`` on it first.
 
 The clusters stand on a 9 by 9 grid over the core at a pitch of 189.9 by 189.8 um.
 A grid point over an SRAM or its keep-out moves to the nearest 30 um bin with free sites for the cluster, and a cluster is added beside any cell still more than 200 um from one.
-``make check-spares`` (``scripts/check_spares.tcl``) measures the Manhattan distance from every placed standard cell to the centre of the nearest cluster and fails above 250 um, or if a cluster lacks a cell, has an input that is not tied within it, or a spare that is not dont_touch.
-``make check-spares-fault`` removes the cluster farthest from its neighbours from a copy of the database, and the check must then fail for the distance.
-The clusters of the final database, written by ``make spare-table`` (the table is still that of release 1.1):
+
+A metal-only release takes only NAND2, NOR2 and inverter spares, at most one of each kind from any cluster, and builds any other gate from them.
+Every cluster then keeps an unused cell of every kind, and the reach of release 2.0 (208.5 um) holds for each kind.
+A used spare has its dont_touch cleared and its inputs moved from the cluster's tie nets to logic.
+``make check-spares`` (``scripts/check_spares.tcl``) judges each cluster by the kinds that it still holds unused, and fails if any of the following is found:
+
+* a cluster lacks a cell of its contents, or a spare is unplaced or has an unconnected supply
+* an unused spare is not dont_touch or has an input that is not tied within its cluster
+* a used spare is still dont_touch, has an undriven input or drives no load
+* a placed standard cell lies more than 250 um (Manhattan distance to the centre of the cluster) from every cluster that holds an unused cell of one kind
+
+A spare counts as used once an input is driven from outside its cluster's tie cells or its output drives a load, and a tie cell once it drives a load outside its cluster.
+The check prints, for each kind, the clusters holding it unused, the used count and the worst distance, followed by the used cells and what they drive.
+``make check-spares-fault`` uses both NAND2 cells of the cluster nearest the core centre and of every cluster within 250 um of it in a copy of the database, which leaves the cells around that cluster about 400 um from an unused NAND2.
+The check must then fail for the NAND2 reach alone, on release 2.0's database and on the ECO's.
+
+The clusters of the final database are listed below, as written by ``make spare-table`` (``scripts/spare_table.tcl``).
+The table marks each used cell with the pins that it drives.
+It is that of release 2.0, in which no spare is used, and it is written again from the ECO database of release 2.1 once that database is final.
 
 .. include:: generated/spare_cells.rst
+
+REV tie pairs
+-------------
 
 Each bit of ``REV`` is driven by the kept tie cell of its wrapper (``u_core/u_spi_regs/u_rev_N/tie.u_cell``).
 The placement stage marks these sixteen cells dont_touch before it repairs the tie fanout, which would otherwise replace each of them by a copy beside its load.
 After legalization it places a tie cell of the other value beside each (``rev_spare_N``), with its output open and marked dont_touch, so that a metal-only release can change any bit by moving its net from one cell to the other.
-``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads the value of ``REVISION`` from ``rtl/spi_regs.v`` and fails unless every bit's net is driven by its own tie cell alone, of the value that ``REVISION`` gives, and an open tie of the other value lies within 10 um of it, each serving one bit.
+Release 2.1 moves bit 0 from its kept tie-low cell to the tie-high cell beside it, so ``REV`` reads 0x0201, and the kept cell is left open as the spare of the pair.
+
+``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads ``REVISION`` from the ``spi_regs.v`` that ``design.json`` lists, which is the patched copy of release 2.1 (``make eco-tree`` writes it).
+``SPI_REGS`` names another file, and CI checks the placed database against ``rtl/spi_regs.v`` because that database is built from ``rtl/``.
+Each bit's pair is its kept tie cell and the nearest tie of the other value within 10 um, each tie serving one bit.
+While the kept cell drives a net, its partner must be open.
+Once the kept cell is open, the partner must drive a net, and that net is taken as the bit's, so the check does not depend on where a change leaves the net's name.
+Where the wrapper's net (``u_core/u_spi_regs/u_rev_N/value``) is still present, it must be the net found.
+The bit's net must have loads and no other driver, its driver must give the bit of ``REVISION``, and the kept cell and the open tie of every pair must be dont_touch.
 ``make check-rev-ties-fault`` removes the open tie beside bit 9 from a copy, and the check must then fail for that bit alone.
+It also checks the database against the ``REVISION`` of the other release (``REV_OTHER``, by default ``rtl/spi_regs.v``), which differs in bit 0 only, and the check must then fail for bit 0 alone.
 
 Open items
 ----------

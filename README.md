@@ -99,5 +99,5 @@ The test command is `make ci`, which `.ci/run` calls:
 5. the floorplan and scan-target check, the spare-cluster and `REV` tie-pair checks on the placed database, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 6. the strict antenna check (`scripts/antenna_strict.sh`) on a layout with one gate on a 1,000 um wire, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, ECO, timing and finish, which write the final database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). Release 1.1's ECO stage on release 1.0's database is built from commit 5f7c816 and is no longer part of the flow. It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs (`ODB=...` points it and `check-spares` at another database), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, ECO, timing and finish, which write the final database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). Release 1.1's ECO stage on release 1.0's database is built from commit 5f7c816 and is no longer part of the flow. It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs against the `REVISION` of the register file that `design.json` lists (`ODB=...` points it and `check-spares` at another database, `SPI_REGS=...` at another register file), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
