@@ -345,9 +345,8 @@ Release 2.1 moves bit 0 from its kept tie-low cell to the tie-high cell beside i
 ``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads ``REVISION`` from the ``spi_regs.v`` that ``design.json`` lists, which is the patched copy of release 2.1 (``make eco-tree`` writes it).
 ``SPI_REGS`` names another file, and CI checks the placed database against ``rtl/spi_regs.v`` because that database is built from ``rtl/``.
 Each bit's pair is its kept tie cell and the nearest tie of the other value within 10 um, each tie serving one bit.
-While the kept cell drives a net, its partner must be open.
-Once the kept cell is open, the partner must drive a net, and that net is taken as the bit's, so the check does not depend on where a change leaves the net's name.
-Where the wrapper's net (``u_core/u_spi_regs/u_rev_N/value``) is still present, it must be the net found.
+While the kept cell drives a net, its partner must be open, and a pair in which both cells drive the net fails.
+Once the kept cell is open, the partner must drive the bit's net, which is the wrapper's net (``u_core/u_spi_regs/u_rev_N/value``) where the change kept it and otherwise the net that the partner drives.
 The bit's net must have loads and no other driver, its driver must give the bit of ``REVISION``, and the kept cell and the open tie of every pair must be dont_touch.
 ``make check-rev-ties-fault`` removes the open tie beside bit 9 from a copy, and the check must then fail for that bit alone.
 It also checks the database against the ``REVISION`` of the other release (``REV_OTHER``, by default ``rtl/spi_regs.v``), which differs in bit 0 only, and the check must then fail for bit 0 alone.

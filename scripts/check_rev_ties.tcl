@@ -73,9 +73,9 @@ foreach name [lsort $names] {
 # The pair is the kept tie cell and the nearest tie of the other value
 # within reach, each tie serving one bit. While the kept tie drives the bit,
 # its partner must be open. A metal-only change moves the bit's net to the
-# partner, so once the kept tie is open the partner must drive a net, and
-# that net is the bit's. It must then give the bit of REVISION, have loads
-# and no other driver.
+# partner, so once the kept tie is open the partner must drive the bit's
+# net. That is the wrapper's net where the change kept it, and otherwise the
+# net that the partner drives.
 set faults 0
 set pairs 0
 set taken {}
@@ -96,7 +96,8 @@ for {set bit 0} {$bit < 16} {incr bit} {
   }
   set master [[$tie getMaster] getName]
   set other_master [expr {$master eq "sg13g2_tiehi" ? "sg13g2_tielo" : "sg13g2_tiehi"}]
-  set kept_drives [expr {[output_net $tie] ne "NULL"}]
+  set kept_net [output_net $tie]
+  set wrapper_net [$block findNet "u_core\\/u_spi_regs\\/u_rev_$bit\\/value"]
 
   lassign [centre $tie] x y
   set partner ""
@@ -105,7 +106,12 @@ for {set bit 0} {$bit < 16} {incr bit} {
     if {[lsearch -exact $taken [$other getName]] >= 0} {
       continue
     }
-    if {([output_net $other] eq "NULL") != $kept_drives} {
+    set other_net [output_net $other]
+    if {$kept_net ne "NULL"} {
+      if {$other_net ne "NULL" && $other_net ne $kept_net} {
+        continue
+      }
+    } elseif {$other_net eq "NULL" || ($wrapper_net ne "NULL" && $other_net ne $wrapper_net)} {
       continue
     }
     lassign [centre $other] other_x other_y
@@ -116,16 +122,21 @@ for {set bit 0} {$bit < 16} {incr bit} {
     }
   }
   if {$partner eq "" || $partner_distance > $limit} {
-    if {$kept_drives} {
+    if {$kept_net ne "NULL"} {
       puts "FAIL rev ties: bit $bit has no open $other_master within $pair_reach um"
     } else {
-      puts "FAIL rev ties: bit $bit tie cell is open and no $other_master within $pair_reach um drives a net"
+      puts "FAIL rev ties: bit $bit tie cell is open and no $other_master within $pair_reach um drives the bit"
     }
     incr faults
     continue
   }
   lappend taken [$partner getName]
-  if {$kept_drives} {
+  if {$kept_net ne "NULL" && [output_net $partner] ne "NULL"} {
+    puts "FAIL rev ties: bit $bit net [$kept_net getName] is driven by both ties of its pair"
+    incr faults
+    continue
+  }
+  if {$kept_net ne "NULL"} {
     set driver $tie
     set open $partner
   } else {
@@ -133,10 +144,7 @@ for {set bit 0} {$bit < 16} {incr bit} {
     set open $tie
   }
 
-  # The move keeps the wrapper's net, so where that net is left it must be
-  # the one found.
   set net [output_net $driver]
-  set wrapper_net [$block findNet "u_core\\/u_spi_regs\\/u_rev_$bit\\/value"]
   if {$wrapper_net ne "NULL" && $wrapper_net ne $net} {
     puts "FAIL rev ties: bit $bit net u_core/u_spi_regs/u_rev_$bit/value is not driven by [$driver getName]"
     incr faults
