@@ -773,7 +773,7 @@ Release number
 
 The register ``REV`` gives the release of the chip, a major number in bits 15:8 and a minor number in bits 7:0 (Interface, Registers).
 A new placement steps the major number and clears the minor number, and an ECO on a released layout steps the minor number.
-Release 1.1, an ECO on release 1.0, reads 0x0101, and release 2.0, a new placement, reads 0x0200.
+Release 1.1, an ECO on release 1.0, reads 0x0101, release 2.0, a new placement, reads 0x0200, and release 2.1, a metal-only ECO on release 2.0, reads 0x0201.
 Release 1.0 has no ``REV`` and reads 0 at its address, so a host driver can tell release 1.0 from every later release and work round its behaviour.
 Bits 31:16 read 0.
 
@@ -783,3 +783,26 @@ The physical flow places a tie cell of the other value, unconnected, beside each
 A metal-only release changes a bit by moving its net from one cell to the other on the metal layers, and steps the minor number.
 Release 1.1 was made by an ECO on the routed database of release 1.0, which added the ``REV`` path and nothing else to the logic.
 From release 2.0 the ``REV`` path is part of the RTL, and the placement stage puts the tie cells of the other value beside the sixteen kept ones.
+In release 2.1 the net of bit 0 moves from its kept ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it, and the tie-low cell is left open.
+
+Release 2.1
+-----------
+
+Release 2.0 carried out a ``TABLE_CMD`` that the host wrote while ``CTRL.core_reset`` was asserted.
+The command logic of the replica table is reset by the chip reset, while the entries are held by the datapath reset, so a set-valid was lost without a flag and a write reached an SRAM word whose entry then read IDLE.
+Release 2.1 refuses such a command and sets ``IRQ_STATUS.table_err`` (Interface, Table commands in the datapath reset).
+``table_err`` is an existing W1C flag with an interrupt enable, so the change needs no new register bit and no new flop.
+
+The command logic takes the synchronized datapath reset ``rst_dp_n`` as data.
+While it is low, the next state of the pending and waiting flags (``pend_write``, ``pend_read``, ``pend_valid``, ``wait_read``, ``wait_valid``), of the read strobe ``table_rd_valid`` and of the SRAM write enable ``mem_wen`` is forced to 0, and ``table_err`` is set when a command is given or any flag is set.
+The old next state of ``table_err`` implies that condition, so its new next state is the old one ORed with the condition gated by the reset.
+The new paths start at CORE_CLK registers and at the datapath reset synchronizer and end at these eight flops, all in the CORE_CLK domain.
+
+Release 2.1 is a metal-only ECO on the routed database of release 2.0, because a released chip keeps its base layers.
+``rtl/`` stays at release 2.0, so that the flow rebuilds that database, and the RTL and test changes are the patch ``eco/table_reset.patch``, which ``make eco-tree`` applies to a copy under ``build/eco/tree``.
+The ECO stage maps the gates onto spare cells, moves the net of ``REV`` bit 0 and routes only the nets that it touched.
+No cell is added, removed, moved or resized, filler cells stay, and the clock tree, the pins, the pin order and the outline are those of release 2.0 (``[frozen]`` in ``signoff/pamir.toml``).
+
+Each cluster holds two NAND2, two NOR2 and two inverters and one cell of every other kind.
+The ECO takes only NAND2, NOR2 and inverters, at most one of each kind from any cluster, so that every cluster keeps a cell of every kind and the reach of every kind stays as in release 2.0 (Design review, DR-38).
+
