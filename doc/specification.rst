@@ -793,10 +793,15 @@ The command logic of the replica table is reset by the chip reset, while the ent
 Release 2.1 refuses such a command and sets ``IRQ_STATUS.table_err`` (Interface, Table commands in the datapath reset).
 ``table_err`` is an existing W1C flag with an interrupt enable, so the change needs no new register bit and no new flop.
 
-The command logic takes the synchronized datapath reset ``rst_dp_n`` as data.
-While it is low, the next state of the pending and waiting flags (``pend_write``, ``pend_read``, ``pend_valid``, ``wait_read``, ``wait_valid``), of the read strobe ``table_rd_valid`` and of the SRAM write enable ``mem_wen`` is forced to 0, and ``table_err`` is set when a command is given or any flag is set.
+The command logic takes the datapath reset as data, from two sources: the synchronizer's output ``rst_dp_n`` and the request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer.
+The request is needed for the assertion, because the synchronizer asserts its output through the flops' asynchronous clear, a path that static timing does not follow.
+At the slow corner that path reaches the command logic about 0.3 ns after the edge that ends the first reset cycle, so some command flops would see the reset a cycle later than others.
+The request comes from the ``CTRL`` register on CORE_CLK, so the assertion is timed like any other path, and the release still comes from the synchronizer's clocked output two cycles after the ``CTRL`` write.
+
+While either source shows the reset, the next state of the pending and waiting flags (``pend_write``, ``pend_read``, ``pend_valid``, ``wait_read``, ``wait_valid``), of the read strobe ``table_rd_valid`` and of the SRAM write enable ``mem_wen`` is forced to 0.
+``table_err`` is set when a command is given, any of these flags is set, or a set-valid is in its last cycle (``host_set_valid``), since the entry that it would have set is held in reset.
 The old next state of ``table_err`` implies that condition, so its new next state is the old one ORed with the condition gated by the reset.
-The new paths start at CORE_CLK registers and at the datapath reset synchronizer and end at these eight flops, all in the CORE_CLK domain.
+The new paths start at CORE_CLK registers (the command flags, ``table_cmd``, ``CTRL`` and the datapath reset synchronizer) and end at these eight flops.
 
 Release 2.1 is a metal-only ECO on the routed database of release 2.0, because a released chip keeps its base layers.
 ``rtl/`` stays at release 2.0, so that the flow rebuilds that database, and the RTL and test changes are the patch ``eco/table_reset.patch``, which ``make eco-tree`` applies to a copy under ``build/eco/tree``.
