@@ -274,6 +274,7 @@ A command with bits 0 and 2 can therefore be dropped after its word is stored, a
 A set-valid is under way until the cycle in which its entry takes PENDING, so one whose last cycle falls in the reset is dropped with ``table_err`` set.
 A read is finished once its word has left the SRAM, and that word reaches ``TABLE_LO`` and ``TABLE_HI`` on the next edge even where the reset is asserted by then.
 During and after the reset ``ENTRY`` reads IDLE for every entry until the host sets it valid again, and ``TABLE_LO`` and ``TABLE_HI`` keep the last value that the host wrote or read.
+The SPI target takes two writes at least three CORE_CLK cycles apart, so from the pins every ``TABLE_CMD`` written after the ``CTRL`` write that clears ``core_reset`` is carried out, and the cycle 1 row can only be reached inside the chip.
 With CORE_CLK running, a command ends within 16 cycles and the next SPI write comes at least one transfer (about 460 cycles at 10 MHz) later, so a command is dropped only where CORE_CLK stops between the two writes or the chip starts from an unknown state.
 ``tx_clk`` runs whenever CORE_CLK runs and ``rst_n`` is high.
 
