@@ -19,7 +19,7 @@ SDC := $(sort $(wildcard constraints/*.sdc))
 FLOW_COMMON := flow/settings.tcl flow/common.tcl $(SDC)
 
 .PHONY: synth floorplan pdn place report-place check-floorplan check-floorplan-fault \
-  early ci-flow ci function reset-xcheck model picture FORCE
+  early ci-flow ci function reset-xcheck table-reset-block table-reset-block-fault model picture FORCE
 
 synth: $(ORFS_RESULTS)/1_synth.odb
 floorplan: $(FLOW_BUILD)/3_scan.odb
@@ -116,11 +116,29 @@ function: eco-tree
 reset-xcheck: eco-tree
 	scripts/reset_xcheck.sh
 
+# replica table commands around the datapath reset, at block level
+table-reset-block: eco-tree
+	scripts/table_reset_block.sh
+
+# Release 2.0's replica_table, which rtl/ still holds, given a stub
+# dp_reset_request input, must fail in the bench itself and not in the build.
+TABLE_20 := build/table_reset_block/release_2_0
+
+table-reset-block-fault: eco-tree
+	mkdir -p $(TABLE_20)
+	sed 's/^  input  *rst_dp_n,$$/&\n  input              dp_reset_request,/' rtl/replica_table.v > $(TABLE_20)/replica_table.v
+	grep -q dp_reset_request $(TABLE_20)/replica_table.v
+	@if scripts/table_reset_block.sh --table $(TABLE_20)/replica_table.v --out $(TABLE_20) \
+	    > $(TABLE_20)/fault.log 2>&1; then \
+	  echo "table_reset_block passed release 2.0's replica_table"; exit 1; \
+	fi
+	@grep "^TABLE RESET BLOCK FAIL" $(TABLE_20)/fault.log || { tail -5 $(TABLE_20)/fault.log; exit 1; }
+
 # protocol models, outside CI
 model:
 	model/murphi/run.sh
 
-ci: function reset-xcheck bench-directed ci-flow antenna-strict-fault
+ci: function reset-xcheck table-reset-block table-reset-block-fault bench-directed ci-flow antenna-strict-fault
 
 -include flow/backend.mk
 include flow/eco.mk

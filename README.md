@@ -87,13 +87,13 @@ Open:
 
 ## Tools and commands
 
-The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog, KLayout's Python module and, for `make model` only, Debian's `rumur`.
+The project needs the installed `signoff` command (its sign-off), OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog (13 or later for `make table-reset-block`, because earlier versions leave the kit's delayed timing-check nets undriven and every clock gate closed), KLayout's Python module and, for `make model` only, Debian's `rumur`.
 The IHP SG13G2 kit is read from `$PDK_ROOT` (default `/opt/pdk`).
 
 The test command is `make ci`, which `.ci/run` calls:
 
 1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on `rtl/` and the bench
-2. the four-state reset simulation and the directed cases (`make bench-directed`)
+2. the four-state reset simulation, the block test of the replica table's commands around the datapath reset (`make table-reset-block`, and `make table-reset-block-fault`, in which release 2.0's `replica_table` must fail it) and the directed cases (`make bench-directed`)
 3. the flow through global placement and the scan chains, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, the spare-cluster and `REV` tie-pair checks on the placed database, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
