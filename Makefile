@@ -149,6 +149,19 @@ bench-directed: eco-tree
 	scripts/bench_case.sh build/bench_directed late_cancel
 	scripts/bench_case.sh build/bench_directed table_after_reset
 
+# equivalence proofs of mutants that no output can show, with the fault case
+# that must fail
+MUTANT_PROOFS := read_reset cancel_last max_estimate bank_read
+
+.PHONY: mutant-equiv mutant-equiv-fault
+mutant-equiv:
+	@for case in $(MUTANT_PROOFS); do scripts/mutant_equiv.sh tests/formal/$$case.patch || exit 1; done
+
+mutant-equiv-fault:
+	@if scripts/mutant_equiv.sh tests/formal/read_reset_shift.patch; then \
+	  echo "mutant_equiv passed a mutant that changes an output"; exit 1; \
+	fi
+
 # layout picture for the README, from the placed database
 picture: $(FLOW_BUILD)/5_2_place.odb scripts/layout_picture.py
 	mkdir -p build/picture

@@ -115,9 +115,27 @@ index b1b3098..f082680 100644
    // toggle handshake from the sck side
    wire [1:0] toggles;
 diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 33d74b4..b990690 100644
+index 33d74b4..d5b0939 100644
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
+@@ -522,7 +522,7 @@ def spi_map():
+ 
+     # identifier and release number
+     run.rd(ID, 0x50534943)
+-    run.rd(REV, 0x00000200)
++    run.rd(REV, 0x00000201)
+ 
+     # read-write registers
+     for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000001, 0x80000000, 0):
+@@ -564,7 +564,7 @@ def spi_map():
+         run.wr(address, 0xFFFF)
+         run.rd(address, 0)
+     run.wr(REV, 0xFFFFFFFF)
+-    run.rd(REV, 0x00000200)
++    run.rd(REV, 0x00000201)
+     run.wr(0x0E, 0xFFFFFFFF)
+     run.rd(0x0E, 0)
+ 
 @@ -959,6 +959,147 @@ def overload():
      return run
  
@@ -594,3 +612,25 @@ index a936b6f..d238bed 100644
  03000001000000070000000000000000
  07000000000000640000000000000000
  0400000100000000ffffffff00000000
+diff --git a/tests/cases/spi_map.script b/tests/cases/spi_map.script
+index d25baed..a943b83 100644
+--- a/tests/cases/spi_map.script
++++ b/tests/cases/spi_map.script
+@@ -33,7 +33,7 @@
+ 0400005500000000ffffffff00000000
+ 0400007f00000000ffffffff00000000
+ 0400000050534943ffffffff00000000
+-0400000d00000200ffffffff00000000
++0400000d00000201ffffffff00000000
+ 03000007a5a55a5a0000000000000000
+ 04000007a5a55a5affffffff00000000
+ 030000075a5aa5a50000000000000000
+@@ -90,7 +90,7 @@
+ 0300000c0000ffff0000000000000000
+ 0400000c00000000ffffffff00000000
+ 0300000dffffffff0000000000000000
+-0400000d00000200ffffffff00000000
++0400000d00000201ffffffff00000000
+ 0300000effffffff0000000000000000
+ 0400000e00000000ffffffff00000000
+ 03000007111111110000000000000000

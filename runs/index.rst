@@ -300,6 +300,15 @@ and SRAMs over the core.
      - as :doc:`release_2_0`
      - as :doc:`release_2_0`
 
+   * - :doc:`mutant_survivors_2_1`
+     - function checks of the release 2.1 RTL: bench, 98.72% of lines, 97.15% of branches, 27 of 30 and 19 of 20 mutants; equivalence runs of the four survivors undecided or failed
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - not measured
+
 .. toctree::
    :hidden:
 
@@ -328,3 +337,4 @@ and SRAMs over the core.
    release_2_0_progress
    release_2_0
    power_2_0
+   mutant_survivors_2_1
