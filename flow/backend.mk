@@ -106,8 +106,9 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # even after another has failed, and the target fails if any did. The strict
 # antenna check runs beside them, since it takes over an hour on the chip.
 SIGNOFF_OUT := build/signoff/pamir
-FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
-FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
+FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
+FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
+ECO_STA_LOG := $(FLOW_BUILD)/10_3_sta.log
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
   check-spares check-rev-ties path-wall
@@ -133,7 +134,7 @@ extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FINAL_GDS) $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(ECO_STA_LOG) $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \

@@ -38,10 +38,23 @@ sdc = ["constraints/pamir_func.sdc"]
 name = "shift"
 sdc = ["constraints/pamir_shift.sdc"]
 
+# Release 2.1 is a metal-only ECO on the routed database of release 2.0.
+# Its netlist of record is the synthesis of the patched RTL, and the final
+# database and stream are the ECO's. The ECO stage points final_odb at the
+# release 2.0 database to extract the parasitics that it starts from.
+[vars]
+final_odb = "build/flow/11_pamir.odb"
+final_gds = "build/flow/11_pamir.gds"
+
 [files]
-synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
-odb = "build/flow/8_pamir.odb"
-gds = "build/flow/8_pamir.gds"
+synth = "build/flow/eco_synth/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
+odb = "$final_odb"
+gds = "$final_gds"
+
+[frozen]
+start = "build/flow/8_pamir.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+reason = "release 2.1 is a metal-only ECO on the released chip of release 2.0: its base layers, placement, clock tree, pins, pin order and outline stay as released, and the change is made from spare cells and wires"
 
 # release 2.0 draws at most 45.0 mW on the bench workload at the typical corner
 [[goal]]
