@@ -152,6 +152,17 @@ set no_command [find_gate sg13g2_nor3_* $command]
 set not_busy [find_gate sg13g2_nor2_* [list [pin_net [flop u_core/u_table/wait_read] Q] [pin_net [flop u_core/u_table/wait_valid] Q]]]
 set no_pend_valid [find_gate sg13g2_inv_* [list [pin_net [flop u_core/u_table/pend_valid] Q]]]
 
+# slack of the command flops on sign-off's parasitics of the start
+proc report_flops {label} {
+  foreach name {pend_write pend_read pend_valid wait_read wait_valid table_rd_valid table_err mem_wen} {
+    set pin [get_pins "[plain_name [[flop u_core/u_table/$name] getName]]/D"]
+    puts [format "eco %s: %-15s setup %6.3f ns, hold %6.3f ns" $label $name \
+      [get_property $pin slack_max] [get_property $pin slack_min]]
+  }
+}
+report_flops start
+set start_cells [llength [$block getInsts]]
+
 # free spares
 set spare_masters {nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 inv sg13g2_inv_1}
 set spares {}

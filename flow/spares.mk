@@ -27,8 +27,10 @@ spare-table:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_table.tcl
 
 # sixteen REV tie cells, each with an open tie of the other value beside it
+# The ECO's database carries the REV of the patched RTL.
+REV_SOURCE ?= $(if $(filter $(FINAL_ODB),$(ODB)),$(ECO_TREE)/rtl/spi_regs.v,rtl/spi_regs.v)
 check-rev-ties:
-	ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
+	REV_SOURCE=$(REV_SOURCE) ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
 
 # The check must reject a copy without the open tie beside REV bit 9, and
 # fail for that bit alone.
@@ -36,7 +38,7 @@ check-rev-ties-fault: check-rev-ties
 	ODB=$(ODB) FAULT_ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) tests/cases/rev_ties_fault.tcl \
 	  > $(FLOW_BUILD)/rev_ties_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/rev_ties_fault.log; exit 1; }
 	@grep "^removed" $(FLOW_BUILD)/rev_ties_fault.log
-	@if ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) scripts/check_rev_ties.tcl \
+	@if REV_SOURCE=$(REV_SOURCE) ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) scripts/check_rev_ties.tcl \
 	    > $(FLOW_BUILD)/check_rev_ties_fault.log 2>&1; then \
 	  echo "check_rev_ties passed a database without the tie beside bit 9"; exit 1; fi
 	@grep "^FAIL rev ties: bit 9 has no open" $(FLOW_BUILD)/check_rev_ties_fault.log && \

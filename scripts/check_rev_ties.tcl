@@ -6,13 +6,18 @@ proc fail {message} {
 }
 
 # REV value from the register file
-if {[catch {open rtl/spi_regs.v} file]} {
-  fail "cannot read rtl/spi_regs.v: $file"
+# A metal-only release reads it from its patched copy of the RTL.
+set source rtl/spi_regs.v
+if {[info exists ::env(REV_SOURCE)]} {
+  set source $::env(REV_SOURCE)
+}
+if {[catch {open $source} file]} {
+  fail "cannot read $source: $file"
 }
 set text [read $file]
 close $file
 if {![regexp {localparam\s+\[15:0\]\s+REVISION\s*=\s*16'h([0-9A-Fa-f_]+)\s*;} $text -> digits]} {
-  fail "no 16-bit REVISION in rtl/spi_regs.v"
+  fail "no 16-bit REVISION in $source"
 }
 set revision [scan [string map {_ {}} $digits] %x]
 
@@ -53,8 +58,9 @@ foreach name [lsort $names] {
 
 # one pair a bit
 # The kept tie must drive the bit's net alone and give the bit of REVISION.
-# The nearest open tie of the other value within reach is taken, and a tie
-# serves one bit only.
+# It is the tie cell of the bit's rev_bit wrapper until a metal-only
+# release moves the net to the tie beside it. The nearest open tie of the
+# other value within reach is taken, and a tie serves one bit only.
 set faults 0
 set pairs 0
 set taken {}
@@ -62,40 +68,34 @@ set limit [ord::microns_to_dbu $pair_reach]
 puts [format "%-4s %-6s %-13s %-14s %s" bit value kept other "distance (um)"]
 for {set bit 0} {$bit < 16} {incr bit} {
   set value [expr {($revision >> $bit) & 1}]
-  set name "u_core\\/u_spi_regs\\/u_rev_$bit\\/tie.u_cell"
-  set tie [$block findInst $name]
-  if {$tie eq "NULL"} {
-    puts "FAIL rev ties: bit $bit has no tie cell u_core/u_spi_regs/u_rev_$bit/tie.u_cell"
-    incr faults
-    continue
-  }
-  set master [[$tie getMaster] getName]
   set expected [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
-  if {$master ne $expected} {
-    puts "FAIL rev ties: bit $bit is $master, REV $value needs $expected"
-    incr faults
-    continue
-  }
-  if {![$tie isDoNotTouch]} {
-    puts "FAIL rev ties: bit $bit tie cell is not dont_touch"
-    incr faults
-  }
   set net [$block findNet "u_core\\/u_spi_regs\\/u_rev_$bit\\/value"]
   set drivers {}
   set loads 0
   if {$net ne "NULL"} {
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
-        lappend drivers [[$iterm getInst] getName]
+        lappend drivers [$iterm getInst]
       } elseif {[$iterm isInputSignal]} {
         incr loads
       }
     }
   }
-  if {$net eq "NULL" || $drivers ne [list [$tie getName]] || $loads == 0} {
-    puts "FAIL rev ties: net u_core/u_spi_regs/u_rev_$bit/value is not driven by the tie cell alone or has no load"
+  if {$net eq "NULL" || [llength $drivers] != 1 || $loads == 0} {
+    puts "FAIL rev ties: net u_core/u_spi_regs/u_rev_$bit/value is not driven by one tie cell or has no load"
     incr faults
     continue
+  }
+  set tie [lindex $drivers 0]
+  set master [[$tie getMaster] getName]
+  if {$master ne $expected} {
+    puts "FAIL rev ties: bit $bit is driven by $master [$tie getName], REV $value needs $expected"
+    incr faults
+    continue
+  }
+  if {![$tie isDoNotTouch]} {
+    puts "FAIL rev ties: bit $bit tie cell is not dont_touch"
+    incr faults
   }
 
   set other_master [expr {$value ? "sg13g2_tielo" : "sg13g2_tiehi"}]

@@ -34,16 +34,43 @@ if {[dict size $clusters] == 0} {
 }
 
 # contents, ties and supplies
-# Every signal input must be driven by a tie cell of its own cluster.
+# Every signal input of a free spare must be driven by a tie cell of its own
+# cluster. A metal-only change may take NAND2s, NOR2s and inverters, which
+# then drive a load outside the cluster, but each cluster must still hold a
+# free cell of every kind, so that the reach below holds for each kind.
 set faults 0
 set centres {}
+set in_use 0
+set usable {sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_inv_1}
 dict for {cluster members} $clusters {
   set counts [dict create]
+  set free [dict create]
   set sum_x 0.0
   set sum_y 0.0
   foreach inst $members {
     set name [$inst getName]
-    dict incr counts [[$inst getMaster] getName]
+    set master_name [[$inst getMaster] getName]
+    dict incr counts $master_name
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other getIoType] eq "INPUT" && ![string match ${cluster}_* [[$other getInst] getName]]} {
+            set used 1
+          }
+        }
+      }
+    }
+    if {$used && $master_name ni $usable} {
+      puts "FAIL spares: $name ($master_name) is in use, only [join $usable {, }] may be taken"
+      incr faults
+    }
+    if {$used} {
+      incr in_use
+    } else {
+      dict incr free $master_name
+    }
     if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
       puts "FAIL spares: $name is not placed"
       incr faults
@@ -73,8 +100,11 @@ dict for {cluster members} $clusters {
           }
         }
       }
-      if {$driver eq "" || [[$driver getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}
-          || ![string match ${cluster}_* [$driver getName]]} {
+      if {$used && $driver eq ""} {
+        puts "FAIL spares: $name/$pin is in use and floating"
+        incr faults
+      } elseif {!$used && ($driver eq "" || [[$driver getMaster] getName] ni {sg13g2_tiehi sg13g2_tielo}
+          || ![string match ${cluster}_* [$driver getName]])} {
         puts "FAIL spares: $name/$pin is floating or not tied within $cluster"
         incr faults
       }
@@ -90,6 +120,10 @@ dict for {cluster members} $clusters {
     }
     if {$found < $count} {
       puts "FAIL spares: $cluster has $found $master of $count"
+      incr faults
+    }
+    if {$found > 0 && ![dict exists $free $master]} {
+      puts "FAIL spares: $cluster holds no free $master"
       incr faults
     }
   }
@@ -151,4 +185,4 @@ if {$over > 0} {
 if {$faults > 0} {
   exit 1
 }
-puts "PASS spares: [dict size $clusters] clusters, $cells cells within $reach um, $worst_text"
+puts "PASS spares: [dict size $clusters] clusters with every kind free, $in_use cells in use, $cells cells within $reach um, $worst_text"
