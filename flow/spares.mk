@@ -22,6 +22,21 @@ check-spares-fault: check-spares
 	  ! grep "^FAIL" $(FLOW_BUILD)/check_spares_fault.log | grep -v "over 250.0 um from a cluster" || \
 	  { echo "check_spares failed for another reason"; tail -5 $(FLOW_BUILD)/check_spares_fault.log; exit 1; }
 
+# The check must also reject a copy in which a cluster has given both of
+# its NAND2s to the logic, and fail for that alone.
+check-spares-fault: check-spares-taken-fault
+.PHONY: check-spares-taken-fault
+check-spares-taken-fault:
+	ODB=$(SPARES_ODB) FAULT_ODB=$(FLOW_BUILD)/spares_taken_fault.odb $(OPENROAD) tests/cases/spares_taken_fault.tcl \
+	  > $(FLOW_BUILD)/spares_taken_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/spares_taken_fault.log; exit 1; }
+	@grep "^taken" $(FLOW_BUILD)/spares_taken_fault.log
+	@if ODB=$(FLOW_BUILD)/spares_taken_fault.odb $(OPENROAD) scripts/check_spares.tcl \
+	    > $(FLOW_BUILD)/check_spares_taken_fault.log 2>&1; then \
+	  echo "check_spares passed a cluster without a free NAND2"; exit 1; fi
+	@grep "^FAIL spares: .* holds no free sg13g2_nand2_1" $(FLOW_BUILD)/check_spares_taken_fault.log && \
+	  ! grep "^FAIL" $(FLOW_BUILD)/check_spares_taken_fault.log | grep -v "holds no free sg13g2_nand2_1" || \
+	  { echo "check_spares failed for another reason"; tail -5 $(FLOW_BUILD)/check_spares_taken_fault.log; exit 1; }
+
 # table of the clusters for the documents, committed after a release run
 spare-table:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_table.tcl
