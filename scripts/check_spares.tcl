@@ -36,8 +36,9 @@ if {[dict size $clusters] == 0} {
 # contents, ties and supplies
 # Every signal input of a free spare must be driven by a tie cell of its own
 # cluster. A metal-only change may take NAND2s, NOR2s and inverters, which
-# then drive a load outside the cluster, but each cluster must still hold a
-# free cell of every kind, so that the reach below holds for each kind.
+# then drive a load other than the cluster's ties, but each cluster must
+# still hold a free cell of every kind, so that the reach below holds for
+# each kind.
 set faults 0
 set centres {}
 set in_use 0
@@ -54,9 +55,10 @@ dict for {cluster members} $clusters {
     set used 0
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"} {
+      if {[$iterm getIoType] eq "OUTPUT" && [$iterm getSigType] ni {POWER GROUND} && $net ne "NULL"
+          && [$net getName] ni [list ${cluster}_high ${cluster}_low]} {
         foreach other [$net getITerms] {
-          if {[$other getIoType] eq "INPUT" && ![string match ${cluster}_* [[$other getInst] getName]]} {
+          if {[$other getIoType] eq "INPUT"} {
             set used 1
           }
         }
