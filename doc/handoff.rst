@@ -9,7 +9,7 @@ Delivered files
 ---------------
 
 Every file is built by ``make`` into the build folder.
-The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that sign-off's own extraction wrote for it.
+The views are written from the final database and the parasitics that sign-off's own extraction wrote for it. In release 2.1 the final database is ``build/flow/11_pamir.odb``, the metal-only ECO of release 2.0's ``build/flow/8_pamir.odb``.
 The files under ``handoff/`` are still those of release 1.1, whose final database was the one that its ECO stage wrote.
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
@@ -312,8 +312,11 @@ Every spare is marked dont_touch; a change that uses one runs ``unset_dont_touch
 
 The clusters stand on a 9 by 9 grid over the core at a pitch of 189.9 by 189.8 um.
 A grid point over an SRAM or its keep-out moves to the nearest 30 um bin with free sites for the cluster, and a cluster is added beside any cell still more than 200 um from one.
-``make check-spares`` (``scripts/check_spares.tcl``) measures the Manhattan distance from every placed standard cell to the centre of the nearest cluster and fails above 250 um, or if a cluster lacks a cell, has an input that is not tied within it, or a spare that is not dont_touch.
+``make check-spares`` (``scripts/check_spares.tcl``) measures the Manhattan distance from every placed standard cell to the centre of the nearest cluster and fails above 250 um, or if a cluster lacks a cell, has a free cell with an input that is not tied within it, or a spare that is not dont_touch.
+A spare is in use once it drives anything but its own cluster's ties.
+Only NAND2s, NOR2s and inverters may be in use, and every cluster must still hold a free cell of every kind, so that the reach holds for each kind (design review DR-38).
 ``make check-spares-fault`` removes the cluster farthest from its neighbours from a copy of the database, and the check must then fail for the distance.
+It also gives both NAND2s of one cluster to the logic in another copy, and the check must then fail for that cluster alone.
 The clusters of the final database, written by ``make spare-table`` (the table is still that of release 1.1):
 
 .. include:: generated/spare_cells.rst
@@ -321,7 +324,8 @@ The clusters of the final database, written by ``make spare-table`` (the table i
 Each bit of ``REV`` is driven by the kept tie cell of its wrapper (``u_core/u_spi_regs/u_rev_N/tie.u_cell``).
 The placement stage marks these sixteen cells dont_touch before it repairs the tie fanout, which would otherwise replace each of them by a copy beside its load.
 After legalization it places a tie cell of the other value beside each (``rev_spare_N``), with its output open and marked dont_touch, so that a metal-only release can change any bit by moving its net from one cell to the other.
-``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads the value of ``REVISION`` from ``rtl/spi_regs.v`` and fails unless every bit's net is driven by its own tie cell alone, of the value that ``REVISION`` gives, and an open tie of the other value lies within 10 um of it, each serving one bit.
+``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads the value of ``REVISION`` from ``rtl/spi_regs.v``, or from the patched copy of the RTL for the ECO's database, and fails unless every bit's net is driven by one tie cell alone, of the value that ``REVISION`` gives, and an open tie of the other value lies within 10 um of it, each serving one bit.
+The driver is the wrapper's tie cell until a metal-only release moves the net to the tie beside it, as release 2.1 does for bit 0.
 ``make check-rev-ties-fault`` removes the open tie beside bit 9 from a copy, and the check must then fail for that bit alone.
 
 Open items
