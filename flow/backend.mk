@@ -376,8 +376,17 @@ known-risks-fault:
 # antenna check of the final GDS with a stricter copy of the kit's deck, in
 # which a diode counts only where it is joined below the metal judged
 .PHONY: antenna-strict antenna-strict-fault
-antenna-strict: $(FINAL_GDS)
-	sh scripts/antenna_strict.sh $(FINAL_GDS) build/antenna_strict
+# The check runs again only when the stream or the script changes, since it
+# takes over an hour on the chip.
+ANTENNA_STRICT := build/antenna_strict/check.log
+
+antenna-strict: $(ANTENNA_STRICT)
+	@tail -3 $(ANTENNA_STRICT)
+
+$(ANTENNA_STRICT): $(FINAL_GDS) scripts/antenna_strict.sh
+	@mkdir -p build/antenna_strict
+	sh scripts/antenna_strict.sh $(FINAL_GDS) build/antenna_strict > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
 
 # The check must reject one gate on a Metal1 wire 1,000 um long.
 antenna-strict-fault:

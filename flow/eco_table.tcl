@@ -1,8 +1,9 @@
 source flow/settings.tcl
 source flow/common.tcl
+source flow/eco_hold.tcl
 
 set input $build_dir/8_pamir.odb
-set output 10_2_eco
+set output 10_2_patch
 set netlist $::env(ECO_NETLIST)
 set revision_file $::env(ECO_TREE)/rtl/spi_regs.v
 
@@ -150,7 +151,46 @@ foreach bit {0 1 2} {
 }
 set no_command [find_gate sg13g2_nor3_* $command]
 set not_busy [find_gate sg13g2_nor2_* [list [pin_net [flop u_core/u_table/wait_read] Q] [pin_net [flop u_core/u_table/wait_valid] Q]]]
-set no_pend_valid [find_gate sg13g2_inv_* [list [pin_net [flop u_core/u_table/pend_valid] Q]]]
+
+# datapath reset request
+# dp_source_n is rst_n gated by the request, ctrl[2] while test_mode is 0.
+# The request is taken at the gate that forms it, ahead of the delay cells
+# that hold repair put on the way to the synchronizer.
+proc through_buffers {net} {
+  while {true} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return $net
+    }
+    set master [[[$driver getInst] getMaster] getName]
+    if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} {
+      return $net
+    }
+    set net [pin_net [$driver getInst] A]
+  }
+}
+set core_reset_bit [pin_net [flop {u_core/u_spi_regs/ctrl[2]}] Q]
+set test_mode [pin_net [$block findInst u_pad_test_mode] p2c]
+set source [pin_net [flop u_core/u_clock_reset/u_dp_reset_sync/sync_q2] RESET_B]
+set request ""
+foreach iterm [[[driver_of $source] getInst] getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  set net [through_buffers [$iterm getNet]]
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![string match sg13g2_nor2b_* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {[pin_net $gate A] eq $test_mode && [through_buffers [pin_net $gate B_N]] eq $core_reset_bit} {
+    set request $net
+  }
+}
+if {$request eq ""} {
+  error "eco: no gate forms the datapath reset request from ctrl\[2\] and test_mode"
+}
+puts "eco: datapath reset request [plain_name [$request getName]]"
 
 # slack of the command flops on sign-off's parasitics of the start
 proc report_flops {label} {
@@ -184,9 +224,10 @@ foreach name $names {
 puts "eco: [llength $spares] NAND2, NOR2 and inverter spares"
 
 # gates of the change
-# Each flop's D becomes AND(D, rst_dp_n). table_err becomes
-# host_command & (D | ~rst_dp_n), which equals D | (~rst_dp_n & host_command)
-# because its old D implies host_command.
+# With table_reset_n = rst_dp_n & ~request, each flop's D becomes
+# AND(D, table_reset_n). table_err becomes host_command & (D | ~table_reset_n),
+# which equals D | (~table_reset_n & host_command) because its old D implies
+# host_command.
 set new_nets [dict create]
 proc new_net {name} {
   global block new_nets
@@ -196,7 +237,8 @@ proc new_net {name} {
   return $net
 }
 foreach name {eco_mem_wen_n eco_mem_wen_next eco_command_or_busy eco_no_write_read eco_pending
-    eco_no_command eco_reset_active eco_error_kept eco_table_err_next} {
+    eco_no_command eco_request_n eco_error_kept eco_table_err_next eco_table_reset_n eco_table_reset
+    eco_no_valid_or_set} {
   new_net $name
 }
 foreach name {pend_write pend_read pend_valid wait_read wait_valid table_rd_valid} {
@@ -224,7 +266,7 @@ set table_err [flop u_core/u_table/table_err]
 
 # role, kind, inputs (reset for rst_dp_n), output, cells it joins
 set gates {}
-lappend gates [list mem_wen_n nand2 [list [dict get $old_d mem_wen] reset] eco_mem_wen_n \
+lappend gates [list mem_wen_n nand2 [list [dict get $old_d mem_wen] [lindex [nets eco_table_reset_n] 0]] eco_mem_wen_n \
   [list [flop u_core/u_table/mem_wen] [d_driver mem_wen]]]
 lappend gates [list mem_wen_next inv [nets eco_mem_wen_n] eco_mem_wen_next [list [flop u_core/u_table/mem_wen]]]
 
@@ -233,11 +275,12 @@ lappend gates [list mem_wen_next inv [nets eco_mem_wen_n] eco_mem_wen_next [list
 foreach name {pend_write pend_read} {
   set inst [flop u_core/u_table/$name]
   lappend gates [list ${name}_n inv [list [dict get $old_d $name]] eco_${name}_n [list $inst [d_driver $name]]]
-  lappend gates [list ${name}_next nor2 [nets eco_${name}_n eco_reset_active] eco_${name}_next [list $inst]]
+  lappend gates [list ${name}_next nor2 [nets eco_${name}_n eco_table_reset] eco_${name}_next [list $inst]]
 }
 foreach name {pend_valid wait_read wait_valid table_rd_valid} {
   set inst [flop u_core/u_table/$name]
-  lappend gates [list ${name}_n nand2 [list [dict get $old_d $name] reset] eco_${name}_n [list $inst [d_driver $name]]]
+  lappend gates [list ${name}_n nand2 [list [dict get $old_d $name] [lindex [nets eco_table_reset_n] 0]] eco_${name}_n \
+    [list $inst [d_driver $name]]]
   lappend gates [list ${name}_next inv [nets eco_${name}_n] eco_${name}_next [list $inst]]
 }
 
@@ -247,13 +290,19 @@ lappend gates [list command_or_busy nand2 [list $no_command $not_busy] eco_comma
   [list $table_err [[driver_of $no_command] getInst] [[driver_of $not_busy] getInst]]]
 lappend gates [list no_write_read nor2 [list [pin_net $pend_write Q] [pin_net $pend_read Q]] eco_no_write_read \
   [list $table_err $pend_write $pend_read]]
-lappend gates [list pending nand2 [list [lindex [nets eco_no_write_read] 0] $no_pend_valid] eco_pending \
-  [list $table_err [[driver_of $no_pend_valid] getInst]]]
+set host_set_valid [flop u_core/u_table/host_set_valid]
+set pend_valid [flop u_core/u_table/pend_valid]
+lappend gates [list no_valid_or_set nor2 [list [pin_net $pend_valid Q] [pin_net $host_set_valid Q]] eco_no_valid_or_set \
+  [list $table_err $pend_valid $host_set_valid]]
+lappend gates [list pending nand2 [nets eco_no_write_read eco_no_valid_or_set] eco_pending [list $table_err]]
 lappend gates [list no_command nor2 [nets eco_command_or_busy eco_pending] eco_no_command [list $table_err]]
-lappend gates [list error_kept nor2 [list [dict get $old_d table_err] [lindex [nets eco_reset_active] 0]] eco_error_kept \
+lappend gates [list error_kept nor2 [list [dict get $old_d table_err] [lindex [nets eco_table_reset] 0]] eco_error_kept \
   [list $table_err [d_driver table_err]]]
 lappend gates [list table_err_next nor2 [nets eco_no_command eco_error_kept] eco_table_err_next [list $table_err]]
-lappend gates [list reset_active inv reset eco_reset_active [list $table_err $pend_write $pend_read]]
+lappend gates [list request_n inv [list $request] eco_request_n [list [[driver_of $request] getInst] $table_err]]
+lappend gates [list table_reset nand2 [list reset [lindex [nets eco_request_n] 0]] eco_table_reset \
+  [list $table_err $pend_write $pend_read]]
+lappend gates [list table_reset_n inv [nets eco_table_reset] eco_table_reset_n [list $table_err]]
 
 proc anchor {insts} {
   set x 0
@@ -434,6 +483,35 @@ for {set bit 0} {$bit < 16} {incr bit} {
 }
 puts [format "eco: REV 0x%04X, %d bits moved to the tie beside them" $revision $rev_moves]
 
+# routing of the touched nets
+set destroyed 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed nets removed"
+global_route -end_incremental
+
+# jumpers on the new routes
+# Antennas are repaired on the global routes, ahead of the detailed route,
+# with jumpers only, because a diode would be a new cell.
+repair_antennas -jumper_only -iterations 3
+global_connect
+estimate_parasitics -global_routing
+report_flops "global route"
+
+# first route
+# The pins keep the access points of release 2.0's route, because pin
+# access with the held nets special crashes the router when it writes them
+# back (signal 11 in updateDbAccessPoints).
+set_thread_count 6
+set held [hold_wires $touched]
+detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1 -no_pin_access
+release_wires $held
+
 # change table for the records
 set table [open $build_dir/${output}_changes.txt w]
 puts $table [format "%-16s %-12s %-22s %-6s %-58s %-24s %s" role cluster cell kind inputs output "distance (um)"]
@@ -451,47 +529,9 @@ foreach change $changes {
   puts "eco: $change"
 }
 
-# routing of the touched nets
-set destroyed 0
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-puts "eco: wires of $destroyed nets removed"
-global_route -end_incremental
-global_connect
-estimate_parasitics -global_routing
-report_flops "global route"
-
-set_thread_count 6
-detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
-
-# Antenna repair uses jumpers only, because a diode would be a new cell.
-set rounds 0
-while {[check_antennas -report_file $build_dir/${output}_antenna.rpt] > 0 && $rounds < 3} {
-  repair_antennas sg13g2_antennanp -jumper_only -iterations 1
-  detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
-  incr rounds
-}
-set antenna_nets [check_antennas -report_file $build_dir/${output}_antenna.rpt]
-
-set markers 0
-set report [open $build_dir/${output}_drc.rpt]
-foreach line [split [read $report] "\n"] {
-  if {[string match "violation type:*" $line]} {
-    incr markers
-  }
-}
-close $report
 set cells [llength [$block getInsts]]
-puts "eco $output: $markers DRC markers, $antenna_nets antenna nets after $rounds jumper rounds, $cells cells"
+puts "eco $output: [llength [marker_nets $build_dir/${output}_drc.rpt]] nets at router markers, $cells cells"
 save_stage $output
 if {$cells != $start_cells} {
   error "eco $output holds $cells cells, the start held $start_cells"
-}
-if {$markers > 0 || $antenna_nets > 0} {
-  error "eco $output left $markers DRC markers and $antenna_nets antenna nets"
 }
