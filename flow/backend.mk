@@ -106,8 +106,9 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # even after another has failed, and the target fails if any did. The strict
 # antenna check runs beside them, since it takes over an hour on the chip.
 SIGNOFF_OUT := build/signoff/pamir
-FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
-FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
+FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
+FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
+ECO_STA_LOG := $(FLOW_BUILD)/10_3_sta.log
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
   check-spares check-rev-ties path-wall
@@ -133,7 +134,7 @@ extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FINAL_GDS) $(FLOW_BUILD)/7_7_sta.log $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(ECO_STA_LOG) $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \
@@ -375,8 +376,17 @@ known-risks-fault:
 # antenna check of the final GDS with a stricter copy of the kit's deck, in
 # which a diode counts only where it is joined below the metal judged
 .PHONY: antenna-strict antenna-strict-fault
-antenna-strict: $(FINAL_GDS)
-	sh scripts/antenna_strict.sh $(FINAL_GDS) build/antenna_strict
+# The check runs again only when the stream or the script changes, since it
+# takes over an hour on the chip.
+ANTENNA_STRICT := build/antenna_strict/check.log
+
+antenna-strict: $(ANTENNA_STRICT)
+	@tail -3 $(ANTENNA_STRICT)
+
+$(ANTENNA_STRICT): $(FINAL_GDS) scripts/antenna_strict.sh
+	@mkdir -p build/antenna_strict
+	sh scripts/antenna_strict.sh $(FINAL_GDS) build/antenna_strict > $@.new 2>&1 || { tail -5 $@.new; exit 1; }
+	mv $@.new $@
 
 # The check must reject one gate on a Metal1 wire 1,000 um long.
 antenna-strict-fault:
