@@ -58,8 +58,7 @@ eco-table: $(FLOW_BUILD)/10_2_eco.odb
 eco-sta: $(ECO_STA_LOG)
 eco-finish: $(FINAL_GDS)
 
-$(eval $(call stage_key,10_2_eco,$(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/10_1_synth.key flow/eco_table.tcl flow/eco_route.tcl \
-  flow/eco_hold.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,10_2_eco,$(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/10_1_synth.key flow/eco_table.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,11_finish,$(FLOW_BUILD)/10_2_eco.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
 
 $(ECO_START_SPEF) &: $(RELEASE_ODB)
@@ -70,9 +69,7 @@ $(ECO_START_SPEF) &: $(RELEASE_ODB)
 
 $(FLOW_BUILD)/10_2_eco.odb: $(FLOW_BUILD)/10_2_eco.key $(RELEASE_ODB) $(ECO_NETLIST) $(ECO_START_SPEF) | $(ECO_TREE)/.applied
 	ECO_NETLIST=$(ECO_NETLIST) ECO_TREE=$(ECO_TREE) ECO_SPEF_DIR=$(ECO_START)/parasitics \
-	  $(call openroad_stage,flow/eco_table.tcl,10_2_patch)
-	$(call openroad_stage,flow/eco_route.tcl,10_2_eco)
-	cp $(FLOW_BUILD)/10_2_patch_changes.txt $(FLOW_BUILD)/10_2_eco_changes.txt
+	  $(call openroad_stage,flow/eco_table.tcl,10_2_eco)
 
 # timing of the ECO database, one corner and mode a session
 $(ECO_STA_LOG): $(FLOW_BUILD)/10_2_eco.odb flow/sta.tcl

@@ -1,9 +1,8 @@
 source flow/settings.tcl
 source flow/common.tcl
-source flow/eco_hold.tcl
 
 set input $build_dir/8_pamir.odb
-set output 10_2_patch
+set output 10_2_eco
 set netlist $::env(ECO_NETLIST)
 set revision_file $::env(ECO_TREE)/rtl/spi_regs.v
 
@@ -503,14 +502,29 @@ global_connect
 estimate_parasitics -global_routing
 report_flops "global route"
 
-# first route
-# The pins keep the access points of release 2.0's route, because pin
-# access with the held nets special crashes the router when it writes them
-# back (signal 11 in updateDbAccessPoints).
+# detailed route
+# The router routes the touched nets and may move the wires of neighbours
+# that they meet, on the metal layers only.
 set_thread_count 6
-set held [hold_wires $touched]
-detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1 -no_pin_access
-release_wires $held
+detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
+
+# Jumpers are tried again where the detailed route still breaks the rule.
+set rounds 0
+while {[check_antennas -report_file $build_dir/${output}_antenna.rpt] > 0 && $rounds < 3} {
+  repair_antennas -jumper_only -iterations 1
+  detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
+  incr rounds
+}
+set antenna_nets [check_antennas -report_file $build_dir/${output}_antenna.rpt]
+
+# every touched net must carry wires
+set unrouted 0
+dict for {name net} $touched {
+  if {[llength [$net getITerms]] > 1 && [$net getWire] eq "NULL"} {
+    puts "eco: [plain_name $name] has no wire"
+    incr unrouted
+  }
+}
 
 # change table for the records
 set table [open $build_dir/${output}_changes.txt w]
@@ -529,9 +543,20 @@ foreach change $changes {
   puts "eco: $change"
 }
 
+set markers 0
+set report [open $build_dir/${output}_drc.rpt]
+foreach line [split [read $report] "\n"] {
+  if {[string match "violation type:*" $line]} {
+    incr markers
+  }
+}
+close $report
 set cells [llength [$block getInsts]]
-puts "eco $output: [llength [marker_nets $build_dir/${output}_drc.rpt]] nets at router markers, $cells cells"
+puts "eco $output: $markers DRC markers, $antenna_nets antenna nets after $rounds jumper rounds, $unrouted touched nets without wires, $cells cells"
 save_stage $output
 if {$cells != $start_cells} {
   error "eco $output holds $cells cells, the start held $start_cells"
+}
+if {$markers > 0 || $antenna_nets > 0 || $unrouted > 0} {
+  error "eco $output left $markers DRC markers, $antenna_nets antenna nets and $unrouted touched nets without wires"
 }
