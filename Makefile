@@ -138,7 +138,8 @@ table-reset-block-fault: eco-tree
 model:
 	model/murphi/run.sh
 
-ci: function reset-xcheck table-reset-block table-reset-block-fault bench-directed ci-flow antenna-strict-fault
+ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-proved mutant-equiv-fault bench-directed ci-flow \
+  antenna-strict-fault
 
 -include flow/backend.mk
 include flow/eco.mk
@@ -151,16 +152,23 @@ bench-directed: eco-tree
 
 # equivalence proofs of mutants that no output can show, with the fault case
 # that must fail
-MUTANT_PROOFS := read_reset cancel_last max_estimate bank_read
+# bank_read has no verdict yet, so mutant-equiv fails and CI runs the other
+# three alone.
+MUTANT_PROVED := read_reset cancel_last max_estimate
+MUTANT_PROOFS := $(MUTANT_PROVED) bank_read
 
-.PHONY: mutant-equiv mutant-equiv-fault
-mutant-equiv:
+.PHONY: mutant-equiv mutant-proved mutant-equiv-fault
+mutant-equiv: eco-tree
 	@for case in $(MUTANT_PROOFS); do scripts/mutant_equiv.sh tests/formal/$$case.patch || exit 1; done
 
-mutant-equiv-fault:
-	@if scripts/mutant_equiv.sh tests/formal/read_reset_shift.patch; then \
-	  echo "mutant_equiv passed a mutant that changes an output"; exit 1; \
-	fi
+mutant-proved: eco-tree
+	@for case in $(MUTANT_PROVED); do scripts/mutant_equiv.sh tests/formal/$$case.patch || exit 1; done
+
+# the fault case must end in a counterexample, not in a pass or no verdict
+mutant-equiv-fault: eco-tree
+	@scripts/mutant_equiv.sh tests/formal/read_reset_shift.patch 2>&1 | tee build/mutant_equiv_fault.log; \
+	grep -q "FAIL, an output differs" build/mutant_equiv_fault.log || \
+	  { echo "mutant_equiv did not show the fault case's difference"; exit 1; }
 
 # layout picture for the README, from the placed database
 picture: $(FLOW_BUILD)/5_2_place.odb scripts/layout_picture.py

@@ -43,9 +43,9 @@ module sg13g2_tielo (
 
 endmodule
 
-// The stored words are left out of the proofs. The word at the read address
-// comes from a cut instance, which gives both designs of a miter the same
-// value while their write pins and addresses agree.
+// The stored words are left out of the proofs. A harness deletes the cut
+// instance and feeds the word at the read address of both copies from one
+// free input, which holds while their write pins and addresses agree.
 (* blackbox *)
 module ram_word_512x32 (
   input         clk,
