@@ -1,8 +1,7 @@
-diff --git a/rtl/clock_reset.v b/rtl/clock_reset.v
-index 90f6d98..ad3a008 100644
+diff -ruN a/rtl/clock_reset.v b/rtl/clock_reset.v
 --- a/rtl/clock_reset.v
 +++ b/rtl/clock_reset.v
-@@ -8,6 +8,7 @@ module clock_reset (
+@@ -8,6 +8,7 @@
    input  soft_rx_reset,
    input  soft_dec_reset,
    input  soft_core_reset,
@@ -10,7 +9,7 @@ index 90f6d98..ad3a008 100644
    output clk_core,
    output clk_txdiv,
    output clk_rx,
-@@ -92,7 +93,8 @@ module clock_reset (
+@@ -92,7 +93,8 @@
    wire rx_source_n = rst_n & ~(soft_rx_reset & soft_enable);
    wire dec_core_source_n = rst_n & ~(soft_dec_reset & soft_enable);
    wire dec_source_n = rst_n & ~((soft_dec_reset | soft_core_reset) & soft_enable);
@@ -20,11 +19,10 @@ index 90f6d98..ad3a008 100644
  
    // RX path
    sync_2ff u_rx_core_reset_sync (
-diff --git a/rtl/pamir_core.v b/rtl/pamir_core.v
-index 2f63914..fb7dd25 100644
+diff -ruN a/rtl/pamir_core.v b/rtl/pamir_core.v
 --- a/rtl/pamir_core.v
 +++ b/rtl/pamir_core.v
-@@ -41,6 +41,7 @@ module pamir_core #(
+@@ -41,6 +41,7 @@
    wire rst_dec_core_n;
    wire rst_dec_n;
    wire rst_dp_n;
@@ -32,7 +30,7 @@ index 2f63914..fb7dd25 100644
    wire rst_txdiv_n;
    wire rst_sck_n;
    wire soft_rx_reset;
-@@ -57,6 +58,7 @@ module pamir_core #(
+@@ -57,6 +58,7 @@
      .soft_rx_reset   (soft_rx_reset),
      .soft_dec_reset  (soft_dec_reset),
      .soft_core_reset (soft_core_reset),
@@ -40,7 +38,7 @@ index 2f63914..fb7dd25 100644
      .clk_core        (clk_core),
      .clk_txdiv       (clk_txdiv),
      .clk_rx          (clk_rx),
-@@ -207,6 +209,7 @@ module pamir_core #(
+@@ -207,6 +209,7 @@
      .clk            (clk_core),
      .rst_core_n     (rst_core_n),
      .rst_dp_n       (rst_dp_n),
@@ -48,11 +46,10 @@ index 2f63914..fb7dd25 100644
      .scan_en        (scan_en),
      .sched_rd       (sched_rd),
      .sched_index    (sched_index),
-diff --git a/rtl/replica_table.v b/rtl/replica_table.v
-index d237060..d881c92 100644
+diff -ruN a/rtl/replica_table.v b/rtl/replica_table.v
 --- a/rtl/replica_table.v
 +++ b/rtl/replica_table.v
-@@ -2,6 +2,7 @@ module replica_table (
+@@ -2,6 +2,7 @@
    input              clk,
    input              rst_core_n,
    input              rst_dp_n,
@@ -60,7 +57,7 @@ index d237060..d881c92 100644
    input              scan_en,
  
    // scheduler reads, data on rd_word three cycles later
-@@ -59,6 +60,13 @@ module replica_table (
+@@ -59,6 +60,13 @@
    reg        host_set_valid;
    reg [5:0]  host_set_index;
  
@@ -74,7 +71,7 @@ index d237060..d881c92 100644
    always @(posedge clk or negedge rst_core_n) begin
      if (!rst_core_n) begin
        pend_write <= 1'b0;
-@@ -112,6 +120,17 @@ module replica_table (
+@@ -112,6 +120,17 @@
            wait_count <= 2'd2;
          end
        end
@@ -92,7 +89,7 @@ index d237060..d881c92 100644
      end
    end
  
-@@ -132,7 +151,7 @@ module replica_table (
+@@ -132,7 +151,7 @@
        mem_read <= 1'b0;
      end else begin
        mem_men <= sched_rd | host_write | host_read;
@@ -101,11 +98,10 @@ index d237060..d881c92 100644
        mem_addr <= sched_rd ? sched_index : table_addr;
        mem_read <= mem_men & ~mem_wen;
      end
-diff --git a/rtl/spi_regs.v b/rtl/spi_regs.v
-index b1b3098..f082680 100644
+diff -ruN a/rtl/spi_regs.v b/rtl/spi_regs.v
 --- a/rtl/spi_regs.v
 +++ b/rtl/spi_regs.v
-@@ -56,7 +56,7 @@ module spi_regs (
+@@ -56,7 +56,7 @@
  );
  
    localparam [31:0] CHIP_ID = 32'h50534943;
@@ -114,11 +110,22 @@ index b1b3098..f082680 100644
  
    // toggle handshake from the sck side
    wire [1:0] toggles;
-diff --git a/tests/cases/generate.py b/tests/cases/generate.py
-index 33d74b4..d5b0939 100644
+diff -ruN a/tb/pamir_tb.sv b/tb/pamir_tb.sv
+--- a/tb/pamir_tb.sv
++++ b/tb/pamir_tb.sv
+@@ -91,7 +91,7 @@
+     func_period = core_period;
+     verbose = $test$plusargs("verbose");
+     if (!$value$plusargs("cases=%s", cases))
+-      cases = "tests/cases";
++      cases = "build/eco/tree/tests/cases";
+     foreach (case_suffixes[k]) begin
+       case_file = $fopen({cases, "/", test, case_suffixes[k]}, "r");
+       if (case_file == 0) begin
+diff -ruN a/tests/cases/generate.py b/tests/cases/generate.py
 --- a/tests/cases/generate.py
 +++ b/tests/cases/generate.py
-@@ -522,7 +522,7 @@ def spi_map():
+@@ -522,7 +522,7 @@
  
      # identifier and release number
      run.rd(ID, 0x50534943)
@@ -127,7 +134,7 @@ index 33d74b4..d5b0939 100644
  
      # read-write registers
      for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000001, 0x80000000, 0):
-@@ -564,7 +564,7 @@ def spi_map():
+@@ -564,7 +564,7 @@
          run.wr(address, 0xFFFF)
          run.rd(address, 0)
      run.wr(REV, 0xFFFFFFFF)
@@ -136,7 +143,7 @@ index 33d74b4..d5b0939 100644
      run.wr(0x0E, 0xFFFFFFFF)
      run.rd(0x0E, 0)
  
-@@ -959,6 +959,147 @@ def overload():
+@@ -959,6 +959,147 @@
      return run
  
  
@@ -284,7 +291,7 @@ index 33d74b4..d5b0939 100644
  def reset_core():
      run = Run("reset_core", 7)
      base = first_block_entries(1)
-@@ -1014,6 +1155,8 @@ def reset_core():
+@@ -1014,6 +1155,8 @@
      run.rd(CNT_SENDS, 6)
      run.rd(CNT_DECODED, 5)
      run.rd(CNT_UNDECODED, 0)
@@ -293,7 +300,7 @@ index 33d74b4..d5b0939 100644
      return run
  
  
-@@ -1320,9 +1463,62 @@ def reset_chip():
+@@ -1320,9 +1463,62 @@
      return run
  
  
@@ -356,7 +363,7 @@ index 33d74b4..d5b0939 100644
      start(run, scale=32)
  
      # chip reset at random phases of the RX FIFO transfer
-@@ -1346,6 +1542,8 @@ def reset_min():
+@@ -1346,6 +1542,8 @@
          run.rd(STATUS, 0, 0xF << 9 | 3 << 16)
          run.rd(RX_DROPPED, 0)
  
@@ -365,7 +372,7 @@ index 33d74b4..d5b0939 100644
      # chip reset while every soft reset is asserted
      run.wr(CTRL, CTRL_RX_RESET | CTRL_DEC_RESET | CTRL_CORE_RESET)
      run.reset_chip(100)
-@@ -1577,10 +1775,10 @@ def table_after_reset():
+@@ -1577,10 +1775,10 @@
  
      # table write on the first core edges out of a core reset
      # CORE_CLK is stopped for each SPI transfer and then given a counted number of rising edges, because at the
@@ -380,8 +387,7 @@ index 33d74b4..d5b0939 100644
      # Each restart is 5 ps off the 10 ps grid of the bench clock, to avoid a clock edge in the step itself.
      period = 8680
      for edges, burst in zip((3, 4, 5), bursts):
-diff --git a/tests/cases/reset_core.script b/tests/cases/reset_core.script
-index 475bcf1..3c05ac0 100644
+diff -ruN a/tests/cases/reset_core.script b/tests/cases/reset_core.script
 --- a/tests/cases/reset_core.script
 +++ b/tests/cases/reset_core.script
 @@ -66,4 +66,156 @@
@@ -541,8 +547,7 @@ index 475bcf1..3c05ac0 100644
 +040000097cbaa0f7ffffffff00000000
 +0400000a00de5015ffffffff00000000
  00000000000000000000000000000000
-diff --git a/tests/cases/reset_min.script b/tests/cases/reset_min.script
-index a936b6f..d238bed 100644
+diff -ruN a/tests/cases/reset_min.script b/tests/cases/reset_min.script
 --- a/tests/cases/reset_min.script
 +++ b/tests/cases/reset_min.script
 @@ -1,6 +1,21 @@
@@ -612,8 +617,7 @@ index a936b6f..d238bed 100644
  03000001000000070000000000000000
  07000000000000640000000000000000
  0400000100000000ffffffff00000000
-diff --git a/tests/cases/spi_map.script b/tests/cases/spi_map.script
-index d25baed..a943b83 100644
+diff -ruN a/tests/cases/spi_map.script b/tests/cases/spi_map.script
 --- a/tests/cases/spi_map.script
 +++ b/tests/cases/spi_map.script
 @@ -33,7 +33,7 @@
