@@ -493,11 +493,6 @@ dict for {name net} $touched {
 }
 puts "eco: wires of $destroyed nets removed"
 global_route -end_incremental
-
-# jumpers on the new routes
-# Antennas are repaired on the global routes, ahead of the detailed route,
-# with jumpers only, because a diode would be a new cell.
-repair_antennas -jumper_only -iterations 3
 global_connect
 estimate_parasitics -global_routing
 report_flops "global route"
@@ -508,7 +503,9 @@ report_flops "global route"
 set_thread_count 6
 detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
 
-# Jumpers are tried again where the detailed route still breaks the rule.
+# Antennas are repaired with jumpers only, because a diode would be a new
+# cell. A jumper placed on the global routes before the detailed route left
+# the touched nets without wires, so the jumpers follow the detailed route.
 set rounds 0
 while {[check_antennas -report_file $build_dir/${output}_antenna.rpt] > 0 && $rounds < 3} {
   repair_antennas -jumper_only -iterations 1
