@@ -404,7 +404,6 @@ foreach gate $gates {
   set out [dict get $new_nets $net_name]
   [$inst findITerm Y] connect $out
   touch $out
-  $inst setDoNotTouch 1
   set input_names {}
   foreach net $resolved {
     lappend input_names [plain_name [$net getName]]
@@ -503,14 +502,128 @@ report_flops "global route"
 set_thread_count 6
 detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
 
-# Antennas are repaired with jumpers only, because a diode would be a new
-# cell. A jumper placed on the global routes before the detailed route left
-# the touched nets without wires, so the jumpers follow the detailed route.
+# antennas
+# A diode would be a new cell, and repair_antennas places no jumper once
+# the nets carry detailed routes (GRT-0121), and a net routed again alone
+# kept its path. A gate on a net that breaks the rule therefore moves to
+# the free spare of its kind nearest the far end of that net, its old spare
+# goes back to its cluster's ties, and the nets of both are routed again.
+proc antenna_pins {report} {
+  check_antennas -report_file $report
+  set pairs {}
+  set net ""
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {[regexp {^Net: (\S+)} $line -> net]} {
+      continue
+    }
+    if {$net ne "" && [regexp {^\s*Pin:\s+(\S+)/(\S+)\s} $line -> inst pin]} {
+      lappend pairs [list $net $inst]
+      set net ""
+    }
+  }
+  close $file
+  return $pairs
+}
+
+proc role_of {inst} {
+  global chosen
+  dict for {role choice} $chosen {
+    if {[lindex $choice 1] eq $inst} {
+      return $role
+    }
+  }
+  return ""
+}
+
+proc move_gate {role toward} {
+  global chosen used gates spares block touched retouched
+  lassign [dict get $chosen $role] cluster inst
+  set kind [lindex [lsearch -inline -index 0 $gates $role] 1]
+  lassign [centre $toward] x y
+  set best ""
+  foreach spare $spares {
+    lassign $spare other other_cluster other_kind
+    if {$other_kind ne $kind || [dict exists $used "$other_cluster $kind"]} {
+      continue
+    }
+    lassign [centre $other] other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $other
+      set best_cluster $other_cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no free $kind spare to move $role to"
+  }
+  set tie [$block findNet [expr {$kind eq "nand2" ? "${cluster}_high" : "${cluster}_low"}]]
+  if {$tie eq "NULL"} {
+    error "eco: no tie net of $cluster"
+  }
+  $best setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [[$iterm getMTerm] getName]
+    set net [$iterm getNet]
+    set target [$best findITerm $pin]
+    if {[$target getNet] ne "NULL"} {
+      dict set retouched [[$target getNet] getName] [$target getNet]
+      $target disconnect
+    }
+    $iterm disconnect
+    $target connect $net
+    dict set retouched [$net getName] $net
+    if {[$iterm isInputSignal]} {
+      $iterm connect $tie
+      dict set retouched [$tie getName] $tie
+    }
+  }
+  $inst setDoNotTouch 1
+  dict unset used "$cluster $kind"
+  dict set used "$best_cluster $kind" 1
+  dict set chosen $role [list $best_cluster $best]
+  puts "eco: $role moved from [plain_name [$inst getName]] to [plain_name [$best getName]]"
+  return [plain_name [$best getName]]
+}
+
 set rounds 0
-while {[check_antennas -report_file $build_dir/${output}_antenna.rpt] > 0 && $rounds < 3} {
-  repair_antennas -jumper_only -iterations 1
+set moved {}
+while {[llength [set pairs [antenna_pins $build_dir/${output}_antenna.rpt]]] > 0 && $rounds < 3} {
+  set retouched [dict create]
+  foreach pair $pairs {
+    lassign $pair name pin_inst
+    set net [$block findNet $name]
+    set sink [$block findInst $pin_inst]
+    set driver [driver_of $net]
+    set driver_inst [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
+    if {$driver_inst ne "" && [set role [role_of $driver_inst]] ne ""} {
+      lappend moved "$role to [move_gate $role $sink]"
+    } elseif {[set role [role_of $sink]] ne "" && $driver_inst ne ""} {
+      lappend moved "$role to [move_gate $role $driver_inst]"
+    } else {
+      error "eco: antenna on [plain_name $name] at $pin_inst, which no new gate drives or takes"
+    }
+  }
+  dict for {name net} $retouched {
+    dict set touched $name $net
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
   detailed_route -output_drc $build_dir/${output}_drc.rpt -verbose 1
   incr rounds
+}
+foreach role [dict keys $chosen] {
+  lassign [dict get $chosen $role] cluster inst
+  set index [lsearch -index 0 $changes $role]
+  if {$index >= 0} {
+    lset changes $index 1 $cluster
+    lset changes $index 2 [plain_name [$inst getName]]
+  }
 }
 set antenna_nets [check_antennas -report_file $build_dir/${output}_antenna.rpt]
 
@@ -549,7 +662,7 @@ foreach line [split [read $report] "\n"] {
 }
 close $report
 set cells [llength [$block getInsts]]
-puts "eco $output: $markers DRC markers, $antenna_nets antenna nets after $rounds jumper rounds, $unrouted touched nets without wires, $cells cells"
+puts "eco $output: $markers DRC markers, $antenna_nets antenna nets after $rounds antenna rounds (moved: [join $moved {; }]), $unrouted touched nets without wires, $cells cells"
 save_stage $output
 if {$cells != $start_cells} {
   error "eco $output holds $cells cells, the start held $start_cells"
