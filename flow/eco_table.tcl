@@ -316,7 +316,10 @@ proc anchor {insts} {
 
 # spares by distance
 # Each kind is matched on its own, nearest pairs of gate and spare first,
-# and a cluster gives at most one cell of a kind.
+# and a cluster gives at most one cell of a kind. The gates that form the
+# command logic's reset choose first, because their nets reach every gated
+# flop and the reset is the latest input of each.
+set later [ord::microns_to_dbu 10000.0]
 set pairs {}
 foreach gate $gates {
   lassign $gate role kind inputs net_name cells
@@ -325,7 +328,11 @@ foreach gate $gates {
     lassign $spare inst cluster spare_kind
     if {$spare_kind eq $kind} {
       lassign [centre $inst] spare_x spare_y
-      lappend pairs [list [expr {abs($spare_x - $x) + abs($spare_y - $y)}] $role $cluster $inst]
+      set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+      if {$role ni {request_n table_reset table_reset_n}} {
+        incr distance $later
+      }
+      lappend pairs [list $distance $role $cluster $inst]
     }
   }
 }
@@ -362,23 +369,18 @@ foreach gate $gates {
   lassign [anchor $cells] x y
   set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
 
-  # rst_dp_n from the nearest copy with room under the fanout limit of 8
+  # rst_dp_n from the reset tree
   set resolved {}
   foreach net $inputs {
     if {$net eq "reset"} {
+      # The copies are listed from the root of the reset tree down, and the
+      # one nearest the root with room under the fanout limit of 8 is taken,
+      # since each level of the tree adds about half a nanosecond.
       set net ""
-      set net_distance 0
       foreach copy $reset_nets {
-        if {[load_count $copy] >= 8} {
-          continue
-        }
-        foreach iterm [$copy getITerms] {
-          lassign [centre [$iterm getInst]] pin_x pin_y
-          set to_pin [expr {abs($pin_x - $spare_x) + abs($pin_y - $spare_y)}]
-          if {$net eq "" || $to_pin < $net_distance} {
-            set net $copy
-            set net_distance $to_pin
-          }
+        if {[load_count $copy] < 8} {
+          set net $copy
+          break
         }
       }
       if {$net eq ""} {
