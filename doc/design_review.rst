@@ -8,6 +8,9 @@ Rows DR-12 to DR-15 come from a second review of the fixed architecture, and the
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 Row DR-23 comes from the plan of release 1.1.
 Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 from a review of that plan (Specification, Clock power) against the requirements, made before the clock tree of release 2.0 was built. Their status is that of the release 2.0 run (commit 959f4eb; Runs, Release 2.0) unless a row names another run.
+Rows DR-38 and DR-39 come from the plan of release 2.1, and rows DR-40 to DR-42 from a review of the specification's change, the RTL change as drafted and the plan of the ECO (its spares and nets), made before the ECO stage was run on the change as fixed (Specification, Release 2.1).
+Rows DR-43 to DR-46 answer the four mutants that survived the bench of release 2.0 and still survive it in release 2.1 (the draw did not move).
+Their status is that of the release 2.1 run (Runs, Release 2.1) unless a row names another run.
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -243,3 +246,58 @@ The last column gives the state of the covering test or run in the release run (
      - No synchronizer, Gray pointer or reset synchronizer is gated. The directed case ``table_after_reset`` writes a table entry and sets it valid on the first, second and third core edge after a core reset (CORE_CLK stopped during the SPI transfers), reads the word back and then combines, decodes and cancels the three bursts. It fails on an RTL copy whose entry gate or staging gate stays closed for 16 edges after the reset, where ``reset_core`` still passes.
      - ``signoff`` crossings; ``make bench-directed``
      - release 2.0 run: ``signoff`` crossings passes; ``table_after_reset`` passes on RTL in ``make bench-directed`` and in CI
+   * - DR-38
+     - The ECO takes a cluster's only AOI21 or MUX2, or both of its NAND2s, near the command logic. A check that judges each cluster by the kinds it still holds then finds cells beside that cluster more than 250 um from the nearest unused cell of that kind, because the next cluster is one grid pitch (about 190 um) away, and a check that still counts the used cluster judges nothing.
+     - medium
+     - The ECO takes only NAND2, NOR2 and inverters, at most one of each kind from any cluster, so every cluster keeps one cell of every kind and the reach is unchanged. ``scripts/check_spares.tcl`` judges the reach of each kind from the clusters that still hold an unused cell of it.
+     - ``make check-spares`` on the ECO's database, and ``make check-spares-fault``, in which the NAND2s of the central cluster and its neighbours are taken
+     - DR38_STATUS
+   * - DR-39
+     - A set-valid has found its entry IDLE and will write the state a few cycles later. CORE_CLK stops, the host writes ``CTRL.core_reset`` = 1, the clock restarts and the datapath reset reaches the entries before the command ends, so the set-valid is lost with no flag.
+     - medium
+     - A command that has not finished when the command logic sees the reset is dropped in that cycle with ``table_err`` set; a word that it has already written to the SRAM stays and the entry reads IDLE (Interface, Table commands in the datapath reset).
+     - bench ``reset_core`` (``CTRL`` taken three cycles after a set-valid, a read with set-valid and a write with set-valid, CORE_CLK stopped between the writes) on the patched RTL and the synthesized and final netlists; ``make table-reset-block`` (the reset in every cycle of every command kind)
+     - DR39_STATUS
+   * - DR-40
+     - A set-valid whose last cycle (``host_set_valid``) falls in the first cycle of the reset is lost without a flag: the drafted condition for ``table_err`` covered the pending and waiting flags but not that cycle, and the entry it would set is held in reset. Bits 0 and 2 and bits 1 and 2 fail the same way.
+     - high
+     - ``host_set_valid`` is part of the condition that sets ``table_err`` in the reset; the ECO adds one NOR2 for it. The interface says when a set-valid and a read are finished.
+     - ``make table-reset-block`` (reset in the ``host_set_valid`` cycle of commands 4, 5 and 6); ``signoff`` equiv and rtl on the ECO's netlist
+     - DR40_STATUS
+   * - DR-41
+     - The synchronizer asserts ``rst_dp_n`` through its flops' asynchronous clear, which static timing does not follow. Launched by the ``CTRL`` write, it reaches the copies that the command logic would read 10.7 to 11.3 ns after the launching edge at slow, against required times of 10.4 to 10.7 ns at the capturing edge, so the flops would see the reset one cycle late and not all in the same cycle.
+     - high
+     - The command logic also takes the reset from its request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer, a path from a CORE_CLK register that ``signoff`` times; the release still comes from the synchronizer's clocked output (Specification, Release 2.1).
+     - ``signoff`` setup and hold on the ECO's database; ``signoff`` equiv and rtl
+     - DR41_STATUS
+   * - DR-42
+     - Once the net of ``REV`` bit 0 has moved to the tie-high beside its kept tie-low, the release 2.0 pair check fails whichever value it reads, because it expects the kept cell to drive the bit.
+     - low
+     - ``scripts/check_rev_ties.tcl`` finds each bit's net from its pair, takes the driving tie wherever it is and reads ``REVISION`` from the register file that ``design.json`` lists.
+     - ``make check-rev-ties`` on the ECO's database and ``make check-rev-ties-fault`` (tie beside bit 9 taken out, and the database checked against the other release's value)
+     - DR42_STATUS
+   * - DR-43
+     - Survivor of the release 2.0 draw: ``cancel_last`` inverted in ``rtl/scheduler.v``. The mutated register toggles in every cycle but is read only at the last write-back of a cancellation, 261 cycles after it is loaded, so its value there is the loaded one.
+     - low
+     - No bench run can show it, so it is answered by a proof. ``tests/formal/cancel_pass.sv`` keeps the scheduler, the canceller and the register file and proves by k-induction, with the canceller's pass invariants, that the inverted copy equals ``cancel_last`` at every finished cancellation.
+     - ``make mutant-proved`` (``scripts/mutant_equiv.sh tests/formal/cancel_last.patch``), in CI
+     - PASS by k-induction in about 15 s. The proof checks the design with the condition under which the mutated line gives the same next state, not a second copy of the mutant, so the step from that condition to the mutant's behaviour is argued and not proved.
+   * - DR-44
+     - Survivor of the release 2.0 draw: the ``scan_en`` select of the LLR FIFO read reset inverted in ``rtl/tx_output.v``. With ``scan_en`` at 0 the mutant takes the TX domain reset in place of the FIFO's read reset, which differs only while the FIFO is empty; with ``scan_en`` at 1 the netlists shift their chains, so the bench cannot raise it.
+     - low
+     - Answered by a proof in functional mode. ``tests/formal/read_reset.sv`` puts ``tx_output`` and its mutant behind one ``clock_reset`` with ``scan_en`` and ``test_mode`` at 0 (Interface, Clocks, modes and resets) and proves the TX outputs and ``llr_ready`` equal by k-induction. With ``scan_en`` free the same harness finds a difference at step 29, the fault case.
+     - ``make mutant-proved`` and ``make mutant-equiv-fault``, in CI
+     - PASS by k-induction in about 2 s; the fault case fails as it must. With ``test_mode`` free the induction fails on a state that only a switch of the clock muxes reaches, so the proof holds in functional mode only.
+   * - DR-45
+     - Survivor of the release 2.0 draw: ``m_valid`` stuck at 1 in the bank 4 take of ``rtl/sample_store.v``, an extra idle read of bank 4 whose data no unit uses.
+     - low
+     - A two-copy harness (``tests/formal/bank_read.sv``) with the sample store, canceller and combiner twice behind one scheduler was tried; it has no verdict yet.
+     - ``make mutant-equiv`` (not in CI)
+     - open: no verdict after 19 minutes of induction; a bounded check from reset found no difference in 18 core cycles (Runs, Mutant survivors of release 2.1)
+   * - DR-46
+     - Survivor of the release 2.0 draw: ``estimate_cycles > max_estimate`` stuck at 1 in ``rtl/spi_regs.v``. Every estimation pass takes 128 cycles, so the comparison never changes what ``MAX_ESTIMATE`` loads.
+     - low
+     - Answered by a proof: ``tests/formal/cancel_pass.sv`` proves by k-induction that at every edge of the register's gated clock the estimate is at least ``MAX_ESTIMATE``, with the canceller's invariants (the estimate is 0 or 128).
+     - ``make mutant-proved`` (``tests/formal/max_estimate.patch``), in CI
+     - PASS by k-induction in about 11 s, with the same caveat as DR-43: the design is checked against the condition, not a second copy of the mutant.
+

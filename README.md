@@ -8,11 +8,13 @@ It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad r
 
 Routed layout of release 2.0 ([release 2.0](runs/release_2_0.rst), the final database of the release clone) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta, the 47 clock gates in dark magenta, the spare clusters in blue and the `REV` tie pairs in dark green, labelled. Signal and power routing are not drawn. Made by `scripts/routed_picture.tcl` (`make picture-routed`) on the final database of the release clone.
 
-Release 2.0 is commit 959f4eb. It is a new placement and clock tree of release 1.1's function, with `REV` reading 0x0000_0200 and 41 register clock gates in place of the groups' load enables, and it draws 25.80 mW on the bench workload at the typical corner against 53.44 mW in release 1.1, under its goal of 45.0 mW, with the pad order and the LEF of release 1.1 unchanged. A clean checkout, built with `make gds sta` at commit 037e712 and pulled to 959f4eb (no stage input changed on the way), gave SIGNOFF PASS for `pamir` with `make signoff SIGNOFF_FLAGS=--release`: 31 checks passing, the `power_mw` goal, `lock`, `equiv`, `rtl`, `rebuilt` and `record` among them, `frozen`, `levels` and `faults` not applicable, and every own report passing, the strict antenna deck included. A second clean build, in another folder and environment, gave the same 39 stage outputs and hand-off files ([release 2.0](runs/release_2_0.rst)). `handoff/` holds its files.
+Release 2.0 is commit 959f4eb and the last signed-off release: a new placement and clock tree of release 1.1's function, with `REV` reading 0x0000_0200 and 41 register clock gates, drawing 25.80 mW on the bench workload against its goal of 45.0 mW, with SIGNOFF PASS for `pamir` under `--release` and every own report passing ([release 2.0](runs/release_2_0.rst)). `handoff/` holds its files.
+
+Release 2.1 is in work on main and is not signed off. It makes the replica table refuse a `TABLE_CMD` written while the core datapath reset is asserted, and drop a command left unfinished when the reset arrives, with `IRQ_STATUS.table_err` set (Interface, Table commands in the datapath reset), and `REV` reads 0x0000_0201. It is a metal-only ECO on release 2.0's routed database: `rtl/` stays at release 2.0, the RTL and test changes are `eco/table_reset.patch`, and `flow/eco_table.tcl` maps the change onto spare NAND2, NOR2 and inverter cells, at most one of a kind from any cluster, moves `REV` bit 0 to the tie-high beside it and routes the touched nets. On the patched RTL the bench, coverage, mutants, the reset simulation, the block test of the command logic and the mutant proofs pass in CI. The ECO's layouts so far keep the base layers, placement and clock tree (`frozen` passes) and prove equal to the patched RTL (`equiv`), but the last one checked by `signoff` missed setup by 1.559 ns at slow on the reset path into the command flops and left one net over the antenna ratio ([release 2.1](runs/release_2_1.rst)); both stand in `signoff/pending`.
 
 ## Targets and results
 
-Figures come from the release run of release 2.0 at commit 959f4eb ([release 2.0](runs/release_2_0.rst)): sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
+Figures come from the release run of release 2.0 at commit 959f4eb, the last signed-off release ([release 2.0](runs/release_2_0.rst)): sign-off's own extraction with maximum RC at the slow corner (1.08 V, 125 C) and minimum RC at the fast one (1.32 V, -40 C), 5% derates, propagated clocks.
 
 | target | requirement | release 2.0 | run |
 |---|---|---|---|
@@ -57,17 +59,21 @@ The release narratives are in [runs](runs/index.rst): [release 1.0](runs/release
 
 ## Closed and open
 
-Closed at release 2.0: every check of `signoff` with the release bars, the `power_mw` goal among them (SIGNOFF PASS with `--release` at 959f4eb); every own report and the strict antenna deck; two clean builds in different folders and environments that give the same stage outputs and hand-off files; the TX leaf order and every other list of the flow scripts taken by name ([repeatable build](runs/repeatable_build.rst), Release 2.0: orders by name); the clock routing rule, routed and carried through five routing ECOs; the checks that release 1.1 did not run (`make known-risks` and `make own-faults` on the release 2.0 database, and the kit's extra DRC rules on its GDS, 863 rules with no marker); design review rows DR-24 to DR-37 as their rows give. `signoff/pending` is empty.
+Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the release bars, the `power_mw` goal among them; every own report and the strict antenna deck; two clean builds that give the same stage outputs and hand-off files; `make known-risks`, `make own-faults` and the kit's extra DRC rules on its database ([release 2.0](runs/release_2_0.rst)).
+
+Closed for release 2.1 on main: the Interface chapter's rules for table commands in the datapath reset and the corrected `REV` row; design review rows DR-38 to DR-46 ([design review](doc/design_review.rst)), with the faults of the drafted patch fixed (a set-valid in its last cycle, and the synchronizer's untimed asynchronous assertion); the reset cases in the sign-off bench and the block test, each of which fails on release 2.0's `replica_table`; three of the four surviving mutants proved equivalent in functional mode; the spare check that judges each cluster by the kinds it still holds and its fault case; the `REV` tie-pair check for a moved bit.
 
 Open:
 
-- Mutants: three survivors in the all-modules draw and one in control logic: `cancel_last` inverted in the scheduler (no output shows it), the `scan_en` select of the LLR FIFO read reset inverted (seen only in shift), `m_valid` stuck at 1 on an idle bank read, and the longest-estimate compare stuck at 1 (an estimation pass is always 128 cycles). No mutant on a clock gate enable was drawn, and the gates that several registers share keep their per-register selects, so a gate held open there changes no stored value (design review DR-24).
-- A table command given while the core reset is asserted is lost without a flag, because the command logic runs on the chip reset while the entries are held; the Interface chapter does not say what such a command does. The directed case `table_after_reset` avoids it, and it relies on the present latencies of the `CTRL` write, the reset synchronizer and the table command to land its writes on the first edges after the reset.
+- Release 2.1 is not signed off. The clean-clone release run of `make signoff SIGNOFF_FLAGS=--release` has not finished, and the last ECO layout that `signoff` judged missed two checks, which stand in `signoff/pending`: setup at slow, -1.559 ns from the datapath reset synchronizer through the reset tree and four spare gates to `wait_valid`, and one antenna net (`eco_pend_write_next`, ratio 232.74 against 200). The spares lie up to about 330 um from the command flops, because only five clusters lie within 250 um of them and each gives one cell of a kind. The next layout takes the reset at the root of its tree and lets the reset gates choose their spares first, and a gate on a net over the antenna ratio moves to another spare ([release 2.1](runs/release_2_1.rst)).
+- `frozen` counts one cell added and one removed for the `REV` move: a tie cell counts only while its output is connected, and the two ties of bit 0 change roles without moving. The incremental detailed route also moves about ten wires of untouched nets, four of them clock nets, on the metal layers; holding the other wires left the touched nets without wires.
+- The idle bank read mutant (`m_valid` stuck at 1 on bank 4) has no proof yet (DR-45), and the proofs of `cancel_last` and the longest-estimate compare check the design against the condition under which the mutant gives the same next state, not a second copy of the mutant (DR-43, DR-46).
+- `handoff/` and `runs/signoff.csv` hold release 2.0's files; the hand-off files, the spare table and the layout picture of release 2.1 are written from its release run.
+- A second clean build of release 2.1, `make known-risks`, `make own-faults` and the strict antenna deck on its database have not been run.
 - The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
-- The detailed router runs at eight threads, as `flow/route.tcl` sets, while the other stages run at `THREADS` (seven). Both builds of release 2.0 ran so; another count may give another layout.
-- The clock tree's latency margins were judged at the tree stage with placement parasitics, which read the latest CORE_CLK sink about 0.5 ns later than sign-off's extraction did in release 1.1.
-- The locked limits set `cells` to 64,000, twice the requirements' estimate. It is the ceiling of the size check, which allows 1.5 times that figure, and not a restatement of the size, because synthesis settings alone (the ABC script, and whether its buffers are kept) move the count by about half.
+- The detailed router runs at eight threads in `flow/route.tcl` and at six in the ECO stage, while the other stages run at `THREADS` (seven); another count may give another layout.
+- The locked limits set `cells` to 64,000, twice the requirements' estimate. It is the ceiling of the size check, which allows 1.5 times that figure, and not a restatement of the size.
 - Releases 1.0 and 1.1 are rebuilt from their commits, which build at eight threads; release 1.0's build does not repeat between checkouts ([repeatable build](runs/repeatable_build.rst)).
 
 ## Layout of the repository
@@ -75,7 +81,8 @@ Open:
 | folder | contents |
 |---|---|
 | `rtl/` | Verilog of release 2.0 (release 1.1's function with `REV` and the register clock gates), one module per file; `pamir_chip` (pads) and `pamir_core` |
-| `tb/`, `tests/cases/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`) |
+| `eco/` | the RTL and test changes of release 2.1, applied by `make eco-tree` to a copy under `build/eco/tree`, which `design.json` names |
+| `tb/`, `tests/` | the self-checking testbench and its generated cases (`python3 tests/cases/generate.py`), the block test of the table commands and the mutant proofs (`tests/formal/`) |
 | `model/` | the bit-exact reference model and the Murphi protocol models |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/`, `Makefile` | ORFS synthesis and the project's own Tcl stages: floorplan, macros, scan, power grid, placement with the spare clusters and the `REV` tie pairs (`flow/spares.tcl`), chains, clock tree, route, ECO on sign-off's parasitics, finish, views |
@@ -92,12 +99,12 @@ The IHP SG13G2 kit is read from `$PDK_ROOT` (default `/opt/pdk`).
 
 The test command is `make ci`, which `.ci/run` calls:
 
-1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on `rtl/` and the bench
-2. the four-state reset simulation, the block test of the replica table's commands around the datapath reset (`make table-reset-block`, and `make table-reset-block-fault`, in which release 2.0's `replica_table` must fail it) and the directed cases (`make bench-directed`)
+1. `signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants` on the patched copy of `rtl/` and the bench (`make eco-tree`)
+2. the four-state reset simulation, the block test of the replica table's commands around the datapath reset (`make table-reset-block`, and `make table-reset-block-fault`, in which release 2.0's `replica_table` must fail it) the k-induction proofs of three surviving mutants with their fault case (`make mutant-proved mutant-equiv-fault`; `make mutant-equiv` adds the fourth, which has no verdict yet) and the directed cases (`make bench-directed`)
 3. the flow through global placement and the scan chains, which fails on an unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply
 4. `signoff run signoff/pamir.toml --early` on the placed database
 5. the floorplan and scan-target check, the spare-cluster and `REV` tie-pair checks on the placed database, the chain check and the shift simulation on the chain database, and their runs on damaged copies, which must fail
 6. the strict antenna check (`scripts/antenna_strict.sh`) on a layout with one gate on a 1,000 um wire, which must fail
 
-`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, ECO, timing and finish, which write the final database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). Release 1.1's ECO stage on release 1.0's database is built from commit 5f7c816 and is no longer part of the flow. It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs against the `REVISION` of the register file that `design.json` lists (`ODB=...` points it and `check-spares` at another database, `SPI_REGS=...` at another register file), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, repair and finish, which write release 2.0's database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). The ECO of release 2.1 follows (`flow/eco.mk`): the patched copy of the sources, its synthesis, the parasitics of release 2.0's database extracted by `signoff` with `final_odb` pointed at it, the ECO stage `flow/eco_table.tcl`, its timing (`build/flow/10_3_sta.log`) and finish, which write the final database `build/flow/11_pamir.odb` and its GDS. It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged, and runs again only when the GDS or the script changes. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs against the `REVISION` of the register file that `design.json` lists (`ODB=...` points it and `check-spares` at another database, `SPI_REGS=...` at another register file), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco`, `sta`, `gds`, `eco-tree`, `eco-synth`, `eco-table`, `eco-sta`, `eco-finish`, `views`, `model`, `picture`, `picture-routed`, and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
