@@ -102,14 +102,17 @@ while {true} {
   set net [pin_net [$driver getInst] A]
 }
 set reset_nets {}
-set queue [list $net]
+set reset_depth [dict create]
+set queue [list [list $net 0]]
 while {[llength $queue] > 0} {
-  set queue [lassign $queue net]
+  set queue [lassign $queue item]
+  lassign $item net depth
   lappend reset_nets $net
+  dict set reset_depth $net $depth
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      lappend queue [pin_net $inst X]
+      lappend queue [list [pin_net $inst X] [expr {$depth + 1}]]
     }
   }
 }
@@ -353,6 +356,86 @@ foreach gate $gates {
   }
 }
 
+# chains of new gates
+# A gate that feeds or is fed by another new gate is moved to the free spare
+# of its kind nearest all of its ends, over a few rounds, so that a chain
+# does not run back and forth between clusters. The longest wire counts
+# three times, since a long wire to a small gate breaks the antenna rule.
+set producer [dict create]
+foreach gate $gates {
+  dict set producer [lindex $gate 3] [lindex $gate 0]
+}
+set links [dict create]
+foreach gate $gates {
+  lassign $gate role kind inputs
+  dict set links $role {}
+}
+foreach gate $gates {
+  lassign $gate role kind inputs
+  foreach net $inputs {
+    if {$net ne "reset" && [dict exists $producer [$net getName]]} {
+      set other [dict get $producer [$net getName]]
+      dict lappend links $role $other
+      dict lappend links $other $role
+    }
+  }
+}
+set owner [dict create]
+dict for {role choice} $chosen {
+  lassign $choice cluster inst
+  set kind [lindex [lsearch -inline -index 0 $gates $role] 1]
+  dict set owner "$cluster $kind" $role
+}
+for {set round 0} {$round < 4} {incr round} {
+  set moves 0
+  foreach gate $gates {
+    lassign $gate role kind inputs net_name cells
+    set ends {}
+    foreach inst $cells {
+      lappend ends [centre $inst]
+    }
+    foreach other [dict get $links $role] {
+      lappend ends [centre [lindex [dict get $chosen $other] 1]]
+    }
+    set best ""
+    set best_cost 0
+    foreach spare $spares {
+      lassign $spare inst cluster spare_kind
+      if {$spare_kind ne $kind} {
+        continue
+      }
+      if {[dict exists $owner "$cluster $kind"] && [dict get $owner "$cluster $kind"] ne $role} {
+        continue
+      }
+      lassign [centre $inst] spare_x spare_y
+      set cost 0
+      set longest 0
+      foreach end $ends {
+        lassign $end x y
+        set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
+        incr cost $distance
+        set longest [expr {max($longest, $distance)}]
+      }
+      incr cost [expr {2 * $longest}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best [list $cluster $inst]
+        set best_cost $cost
+      }
+    }
+    if {[lindex $best 1] ne [lindex [dict get $chosen $role] 1]} {
+      dict unset owner "[lindex [dict get $chosen $role] 0] $kind"
+      dict set owner "[lindex $best 0] $kind" $role
+      dict set chosen $role $best
+      incr moves
+    }
+  }
+  puts "eco: chain round $round moved $moves gates"
+}
+set used [dict create]
+dict for {key role} $owner {
+  dict set used $key 1
+}
+
 global_route -start_incremental
 
 set touched [dict create]
@@ -373,14 +456,24 @@ foreach gate $gates {
   set resolved {}
   foreach net $inputs {
     if {$net eq "reset"} {
-      # The copies are listed from the root of the reset tree down, and the
-      # one nearest the root with room under the fanout limit of 8 is taken,
-      # since each level of the tree adds about half a nanosecond.
+      # A copy one or more buffers below the root is taken, since the root is
+      # an inverter that already drives the tree and a long wire there slowed
+      # every reset path (-0.875 ns at slow in a trial). Each further level
+      # counts as 150 um of wire.
       set net ""
+      set net_cost 0
       foreach copy $reset_nets {
-        if {[load_count $copy] < 8} {
-          set net $copy
-          break
+        set depth [dict get $reset_depth $copy]
+        if {$depth == 0 || [load_count $copy] >= 8} {
+          continue
+        }
+        foreach iterm [$copy getITerms] {
+          lassign [centre [$iterm getInst]] pin_x pin_y
+          set cost [expr {abs($pin_x - $spare_x) + abs($pin_y - $spare_y) + $depth * [ord::microns_to_dbu 150.0]}]
+          if {$net eq "" || $cost < $net_cost} {
+            set net $copy
+            set net_cost $cost
+          }
         }
       }
       if {$net eq ""} {
