@@ -251,31 +251,31 @@ The last column gives the state of the covering test or run in the release run (
      - medium
      - The ECO takes only NAND2, NOR2 and inverters, at most one of each kind from any cluster, so every cluster keeps one cell of every kind and the reach is unchanged. ``scripts/check_spares.tcl`` judges the reach of each kind from the clusters that still hold an unused cell of it.
      - ``make check-spares`` on the ECO's database, and ``make check-spares-fault``, in which the NAND2s of the central cluster and its neighbours are taken
-     - the check passes on release 2.0's database (79 clusters, 208.5 um per kind) and on the ECO's development layouts with their spares in use, and its fault case fails for the NAND2 reach alone (407.9 um); not yet run on a release build of release 2.1
+     - the check passes on the release clone's ECO database (79 clusters, 24 spares in use, 208.5 um for every kind); its fault case fails for the NAND2 reach alone (407.9 um) on release 2.0's database and in CI on the placed database, and was not run on the ECO's database
    * - DR-39
      - A set-valid has found its entry IDLE and will write the state a few cycles later. CORE_CLK stops, the host writes ``CTRL.core_reset`` = 1, the clock restarts and the datapath reset reaches the entries before the command ends, so the set-valid is lost with no flag.
      - medium
      - A command that has not finished when the command logic sees the reset is dropped in that cycle with ``table_err`` set; a word that it has already written to the SRAM stays and the entry reads IDLE (Interface, Table commands in the datapath reset).
      - bench ``reset_core`` (``CTRL`` taken three cycles after a set-valid, a read with set-valid and a write with set-valid, CORE_CLK stopped between the writes) on the patched RTL and the synthesized and final netlists; ``make table-reset-block`` (the reset in every cycle of every command kind)
-     - ``reset_core`` passes on the patched RTL in CI (commit f00694e) and fails on release 2.0's ``replica_table``; ``make table-reset-block`` passes (241 cases) and fails on release 2.0's in 78; the gate-level runs on the ECO's netlist passed in ``signoff`` on the development layout, not yet on a release build
+     - release run (Runs, Release 2.1): ``bench`` and ``gatesim`` pass, ``reset_core`` on the patched RTL and on the synthesized and final netlists from three random starts and all ones; it fails on release 2.0's ``replica_table``; ``make table-reset-block`` passes in CI (241 cases) and fails on release 2.0's in 78
    * - DR-40
      - A set-valid whose last cycle (``host_set_valid``) falls in the first cycle of the reset is lost without a flag: the drafted condition for ``table_err`` covered the pending and waiting flags but not that cycle, and the entry it would set is held in reset. Bits 0 and 2 and bits 1 and 2 fail the same way.
      - high
      - ``host_set_valid`` is part of the condition that sets ``table_err`` in the reset; the ECO adds one NOR2 for it. The interface says when a set-valid and a read are finished.
      - ``make table-reset-block`` (reset in the ``host_set_valid`` cycle of commands 4, 5 and 6); ``signoff`` equiv and rtl on the ECO's netlist
-     - ``make table-reset-block`` passes in CI, and failed on the drafted patch in the four cases that end in a set-valid; ``equiv`` passes on the ECO's development layout
+     - ``make table-reset-block`` passes in CI, and failed on the drafted patch in the four cases that end in a set-valid; ``equiv`` and ``rtl`` pass in the release run
    * - DR-41
      - The synchronizer asserts ``rst_dp_n`` through its flops' asynchronous clear, which static timing does not follow. Launched by the ``CTRL`` write, it reaches the copies that the command logic would read 10.7 to 11.3 ns after the launching edge at slow, against required times of 10.4 to 10.7 ns at the capturing edge, so the flops would see the reset one cycle late and not all in the same cycle.
      - high
      - The command logic also takes the reset from its request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer, a path from a CORE_CLK register that ``signoff`` times; the release still comes from the synchronizer's clocked output (Specification, Release 2.1).
      - ``signoff`` setup and hold on the ECO's database; ``signoff`` equiv and rtl
-     - open: the development layout missed setup at slow by 1.559 ns on the reset path into ``wait_valid``, through four levels of the reset tree and four spare gates (``signoff/pending``); the next layout takes the reset at the root of its tree
+     - release run: ``slack`` passes, setup +0.107 ns at slow (release 2.0's worst path) with the command flops at +0.292 ns or more in the flow's timing; two earlier layouts missed by 1.559 ns and 0.874 ns until the stage took the reset one or more buffers below the root of its tree and kept chains of new gates together (Runs, Release 2.1)
    * - DR-42
      - Once the net of ``REV`` bit 0 has moved to the tie-high beside its kept tie-low, the release 2.0 pair check fails whichever value it reads, because it expects the kept cell to drive the bit.
      - low
      - ``scripts/check_rev_ties.tcl`` finds each bit's net from its pair, takes the driving tie wherever it is and reads ``REVISION`` from the register file that ``design.json`` lists.
      - ``make check-rev-ties`` on the ECO's database and ``make check-rev-ties-fault`` (tie beside bit 9 taken out, and the database checked against the other release's value)
-     - the check counts sixteen pairs for 0x0201 on a test copy with bit 0 moved and for 0x0200 on release 2.0's database, and fails on both fault cases
+     - the check counts sixteen pairs for 0x0201 on the release clone's ECO database and for 0x0200 on release 2.0's, and fails on both fault cases (in CI on the placed database)
    * - DR-43
      - Survivor of the release 2.0 draw: ``cancel_last`` inverted in ``rtl/scheduler.v``. The mutated register toggles in every cycle but is read only at the last write-back of a cancellation, 261 cycles after it is loaded, so its value there is the loaded one.
      - low

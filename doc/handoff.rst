@@ -9,8 +9,8 @@ Delivered files
 ---------------
 
 Every file is built by ``make`` into the build folder.
-The views are written from the final database (``build/flow/8_pamir.odb``) and the parasitics that sign-off's own extraction wrote for it.
-The files under ``handoff/`` are still those of release 1.1, whose final database was the one that its ECO stage wrote.
+The views are written from the final database, which for release 2.1 is the ECO's ``build/flow/11_pamir.odb``, and the parasitics that sign-off's own extraction wrote for it.
+The files under ``handoff/`` are those of release 2.1, written from the release clone's ECO database (Runs, Release 2.1).
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
 The layout, the netlists and the parasitics are not committed; their checksums are.
@@ -98,7 +98,7 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
-The file of the release 1.1 build is committed as ``handoff/checksums.txt`` (Runs, Release 1.1).
+The file of the release 2.1 build is committed as ``handoff/checksums.txt`` (Runs, Release 2.1).
 Its layout and netlists are:
 
 .. list-table::
@@ -108,11 +108,11 @@ Its layout and netlists are:
    * - file
      - SHA-256
    * - ``pamir_chip.gds``
-     - ``bda77da8e683c41b89aba3f0010086a2c82e528e997ab818fd8641b95f19df2d``
+     - ``b5b050777ee434e86d25bbf6bbd3b5d57316d4de40cc5a64f7b522dffff8c247``
    * - ``pamir_chip.v``
-     - ``99ec5fa7acc0923393c4b485e3967a056f29cf441a2495b746cb645952a13f50``
+     - ``aa57bab6a64883f290504e4279b2dd1e6b676c3d4d4c267ab89146fba4c63688``
    * - ``pamir_chip_pg.v``
-     - ``24d175568dc047dc2a872f33658f33a22a76157efd78f81877477661edeb7e13``
+     - ``b578be1c59f2e6edd60516df3900911a08b9e193c07f872cbc87d31906967af9``
 
 The stream is written without timestamps and the SPEF views without the extraction's date, so a second build of the same commit gives the same checksums (Runs, Release 1.1).
 Release 1.0's file, at commit a238368, belongs to a build that could not be made again (Runs, Repeatable build).

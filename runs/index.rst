@@ -301,13 +301,22 @@ and SRAMs over the core.
      - as :doc:`release_2_0`
 
    * - :doc:`mutant_survivors_2_1`
-     - function checks of the release 2.1 RTL: bench, 98.72% of lines, 97.15% of branches, 27 of 30 and 19 of 20 mutants; equivalence runs of the four survivors undecided or failed
+     - function checks of the release 2.1 RTL: bench, 98.72% of lines, 97.15% of branches, 27 of 30 and 19 of 20 mutants; three of the four survivors proved by k-induction, the idle bank read without a verdict
      - not timed
      - not timed
      - not timed
      - not routed
      - not run
      - not measured
+
+   * - :doc:`release_2_1`
+     - release 2.1, metal-only ECO on release 2.0's database (clean clone of b5a03f9, ECO stage of 9259ff4, sign-off at 5075814): 24 spares, 70 nets rerouted, ``frozen`` passes; SIGNOFF FAIL on ``record`` alone (31 passed with ``--release``); two earlier layouts missed setup (-1.559, -0.874 ns) and one left an antenna net
+     - +0.107
+     - 0
+     - +0.054 (fast)
+     - 0
+     - 0 router markers, 0 DRC violations
+     - 52.82% as sized
 
 .. toctree::
    :hidden:
@@ -338,3 +347,4 @@ and SRAMs over the core.
    release_2_0
    power_2_0
    mutant_survivors_2_1
+   release_2_1

@@ -4,13 +4,13 @@ Pamir-SIC is the interference canceller and replica combiner of a DVB-RCS2 rando
 It stores the demodulator's soft symbols in two ping-pong blocks, combines the replicas of each pending burst into LLRs for the turbo decoder, and cancels every replica of each burst that the decoder returns.
 It is one flat chip on IHP SG13G2 (level `pamir`, top `pamir_chip`) with a pad ring, ten SRAMs and about 36,200 logic cells, clocked at 115.2 MHz (8.68 ns).
 
-<img src="doc/images/routed.png" width="450" alt="routed layout of release 2.0 with every clock net, the register clock gates and the spare clusters drawn over the placed cells">
+<img src="doc/images/routed.png" width="450" alt="routed layout of release 2.1 with every clock net, the register clock gates and the spare clusters drawn over the placed cells">
 
-Routed layout of release 2.0 ([release 2.0](runs/release_2_0.rst), the final database of the release clone) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta, the 47 clock gates in dark magenta, the spare clusters in blue and the `REV` tie pairs in dark green, labelled. Signal and power routing are not drawn. Made by `scripts/routed_picture.tcl` (`make picture-routed`) on the final database of the release clone.
+Routed layout of release 2.1 ([release 2.1](runs/release_2_1.rst), the ECO's final database in the release clone) with every clock net drawn over the placed cells: CORE_CLK and its gated branches in red, RXCLK cyan, DCLK yellow, SCK green and TXCLK_DIV magenta, the 47 clock gates in dark magenta, the spare clusters in blue and the `REV` tie pairs in dark green, labelled. Signal and power routing are not drawn. Made by `scripts/routed_picture.tcl` (`make picture-routed`) on the final database of the release clone.
 
-Release 2.0 is commit 959f4eb and the last signed-off release: a new placement and clock tree of release 1.1's function, with `REV` reading 0x0000_0200 and 41 register clock gates, drawing 25.80 mW on the bench workload against its goal of 45.0 mW, with SIGNOFF PASS for `pamir` under `--release` and every own report passing ([release 2.0](runs/release_2_0.rst)). `handoff/` holds its files.
+Release 2.0 is commit 959f4eb and the last release with SIGNOFF PASS: a new placement and clock tree of release 1.1's function, with `REV` reading 0x0000_0200 and 41 register clock gates, drawing 25.80 mW on the bench workload against its goal of 45.0 mW, with SIGNOFF PASS for `pamir` under `--release` and every own report passing ([release 2.0](runs/release_2_0.rst)). `handoff/` holds its files.
 
-Release 2.1 is in work on main and is not signed off. It makes the replica table refuse a `TABLE_CMD` written while the core datapath reset is asserted, and drop a command left unfinished when the reset arrives, with `IRQ_STATUS.table_err` set (Interface, Table commands in the datapath reset), and `REV` reads 0x0000_0201. It is a metal-only ECO on release 2.0's routed database: `rtl/` stays at release 2.0, the RTL and test changes are `eco/table_reset.patch`, and `flow/eco_table.tcl` maps the change onto spare NAND2, NOR2 and inverter cells, at most one of a kind from any cluster, moves `REV` bit 0 to the tie-high beside it and routes the touched nets. On the patched RTL the bench, coverage, mutants, the reset simulation, the block test of the command logic and the mutant proofs pass in CI. The ECO's layouts so far keep the base layers, placement and clock tree (`frozen` passes) and prove equal to the patched RTL (`equiv`), but the last one checked by `signoff` missed setup by 1.559 ns at slow on the reset path into the command flops and left one net over the antenna ratio ([release 2.1](runs/release_2_1.rst)); both stand in `signoff/pending`.
+Release 2.1 (commit 5075814) makes the replica table refuse a `TABLE_CMD` written while the core datapath reset is asserted, and drop a command left unfinished when the reset arrives, with `IRQ_STATUS.table_err` set (Interface, Table commands in the datapath reset); `REV` reads 0x0000_0201. It is a metal-only ECO on release 2.0's routed database: `rtl/` stays at release 2.0, the RTL and test changes are `eco/table_reset.patch`, and `flow/eco_table.tcl` maps the change onto 24 spare NAND2, NOR2 and inverter cells of 10 clusters, at most one of a kind from any cluster, moves `REV` bit 0 to the tie-high beside it and routes the touched nets. A clean clone of b5a03f9 rebuilt release 2.0's database (`make gds sta`), was pulled to 5075814 (no stage of release 2.0 ran again), built the ECO, and ran `make signoff-run SIGNOFF_FLAGS=--release`: 31 checks passed, `frozen`, `equiv`, `rtl`, `slack`, `drc`, `lvs`, `antenna`, `rebuilt` and the `power_mw` goal (25.80 mW against at most 45.0) among them, and the verdict was SIGNOFF FAIL on `record` alone, because `runs/signoff.csv` still held release 2.0's count of endpoints under exceptions (4,641 against 4,657). The CSV was then renewed with `--record` on the same database; the release run has not been repeated, so release 2.1 is not signed off yet ([release 2.1](runs/release_2_1.rst)). `handoff/` holds release 2.1's files.
 
 ## Targets and results
 
@@ -54,22 +54,24 @@ Figures come from the release run of release 2.0 at commit 959f4eb, the last sig
 | 1.0 | a238368 | first sign-off | 53.44 mW | +0.157 ns | +0.044 ns | 0.468 ns | 0.381, 0.414 ns | `make signoff SIGNOFF_FLAGS=--release` at a238368 ([release run](runs/release.rst)); a clean checkout of that commit gave another layout ([repeatable build](runs/repeatable_build.rst)) |
 | 1.1 | 5f7c816 | release 1.0's layout with `REV` at 0x0101 and 81 spare clusters, by ECO | 53.44 mW | +0.157 ns | +0.050 ns | 0.468 ns | 0.381, 0.414 ns | `make signoff SIGNOFF_FLAGS=--release` at 5f7c816 ([release 1.1](runs/release_1_1.rst)) |
 | 2.0 | 959f4eb | new placement and clock tree, `REV` at 0x0200, 41 register clock gates | 25.80 mW | +0.107 ns | +0.055 ns | 0.447 ns | 0.377, 0.408 ns | `make signoff SIGNOFF_FLAGS=--release` at 959f4eb ([release 2.0](runs/release_2_0.rst)) |
+| 2.1 | 5075814 | release 2.0's layout with table commands refused in the datapath reset and `REV` at 0x0201, by a metal-only ECO from 24 spares | 25.80 mW | +0.107 ns | +0.054 ns | 0.447 ns | 0.377, 0.408 ns | the release clone's steps in [release 2.1](runs/release_2_1.rst): `make gds sta` at b5a03f9, the ECO stage and `make signoff-run SIGNOFF_FLAGS=--release` at 5075814 |
 
-The release narratives are in [runs](runs/index.rst): [release 1.0](runs/release.rst), [release 1.1](runs/release_1_1.rst), [release 2.0](runs/release_2_0.rst) and the power of [release 1.1](runs/power_1_1.rst) and [release 2.0](runs/power_2_0.rst). The repository holds no tag; releases are named by their commits.
+The release narratives are in [runs](runs/index.rst): [release 1.0](runs/release.rst), [release 1.1](runs/release_1_1.rst), [release 2.0](runs/release_2_0.rst), [release 2.1](runs/release_2_1.rst) and the power of [release 1.1](runs/power_1_1.rst) and [release 2.0](runs/power_2_0.rst). The repository holds no tag; releases are named by their commits.
 
 ## Closed and open
 
-Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the release bars, the `power_mw` goal among them; every own report and the strict antenna deck; two clean builds that give the same stage outputs and hand-off files; `make known-risks`, `make own-faults` and the kit's extra DRC rules on its database ([release 2.0](runs/release_2_0.rst)).
+Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the release bars, every own report and the strict antenna deck, two clean builds with the same stage outputs and hand-off files, `make known-risks`, `make own-faults` and the kit's extra DRC rules ([release 2.0](runs/release_2_0.rst)).
 
-Closed for release 2.1 on main: the Interface chapter's rules for table commands in the datapath reset and the corrected `REV` row; design review rows DR-38 to DR-46 ([design review](doc/design_review.rst)), with the faults of the drafted patch fixed (a set-valid in its last cycle, and the synchronizer's untimed asynchronous assertion); the reset cases in the sign-off bench and the block test, each of which fails on release 2.0's `replica_table`; three of the four surviving mutants proved equivalent in functional mode; the spare check that judges each cluster by the kinds it still holds and its fault case; the `REV` tie-pair check for a moved bit.
+Closed at release 2.1 (ECO stage of commit 9259ff4, records at the commit that carries this README): the Interface chapter's rules for table commands in the datapath reset and the corrected `REV` row; design review rows DR-38 to DR-46 ([design review](doc/design_review.rst)), with the faults of the drafted patch fixed (a set-valid in its last cycle, and the synchronizer's untimed asynchronous assertion); the reset cases in the sign-off bench and the block test, each of which fails on release 2.0's `replica_table`; three of the four surviving mutants proved equivalent in functional mode; the metal-only ECO from NAND2, NOR2 and inverter spares with `frozen` keeping the base layers; the release run's checks other than `record` (31 passed with `--release`), with setup +0.107 ns at slow, hold +0.054 ns at fast and the clock and lane figures of release 2.0 within 1 ps; every own report of `make signoff`; the spare check judged by the kinds each cluster still holds, with its fault case; sixteen `REV` tie pairs for 0x0201. `signoff/pending` is empty.
 
 Open:
 
-- Release 2.1 is not signed off. The clean-clone release run of `make signoff SIGNOFF_FLAGS=--release` has not finished, and the last ECO layout that `signoff` judged missed two checks, which stand in `signoff/pending`: setup at slow, -1.559 ns from the datapath reset synchronizer through the reset tree and four spare gates to `wait_valid`, and one antenna net (`eco_pend_write_next`, ratio 232.74 against 200). The spares lie up to about 330 um from the command flops, because only five clusters lie within 250 um of them and each gives one cell of a kind. The next layout takes the reset at the root of its tree and lets the reset gates choose their spares first, and a gate on a net over the antenna ratio moves to another spare ([release 2.1](runs/release_2_1.rst)).
-- `frozen` counts one cell added and one removed for the `REV` move: a tie cell counts only while its output is connected, and the two ties of bit 0 change roles without moving. The incremental detailed route also moves about ten wires of untouched nets, four of them clock nets, on the metal layers; holding the other wires left the touched nets without wires.
+- Release 2.1 has no SIGNOFF PASS: the release run failed `record` alone, and it has not been repeated with the renewed `runs/signoff.csv`.
+- The strict antenna deck (`make antenna-strict`) on release 2.1's GDS had not finished when these records were written, and a second clean build of release 2.1, `make known-risks`, `make own-faults` and the kit's extra DRC rules were not run on its database.
+- `frozen` counts one cell added and one removed for the `REV` move: a tie cell counts only while its output is connected, and the two ties of bit 0 change roles in place. The incremental detailed route moved about ten wires of untouched nets, four of them clock nets, on the metal layers (clock figures within 1 ps); holding the other wires left the touched nets without wires.
 - The idle bank read mutant (`m_valid` stuck at 1 on bank 4) has no proof yet (DR-45), and the proofs of `cancel_last` and the longest-estimate compare check the design against the condition under which the mutant gives the same next state, not a second copy of the mutant (DR-43, DR-46).
-- `handoff/` and `runs/signoff.csv` hold release 2.0's files; the hand-off files, the spare table and the layout picture of release 2.1 are written from its release run.
-- A second clean build of release 2.1, `make known-risks`, `make own-faults` and the strict antenna deck on its database have not been run.
+- The ECO's spares lie up to about 360 um from the command flops, because only five clusters lie within 250 um of them and each gives one cell of a kind; the command flops keep +0.29 ns of setup at slow, and a later change of this logic will find fewer spares nearby.
+- `make signoff` was not run as one command on release 2.1: its views came from a start that was stopped for the hand-off files, and the sign-off command and the own reports were then run on their own (runs/release_2_1.rst).
 - The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
 - The detailed router runs at eight threads in `flow/route.tcl` and at six in the ECO stage, while the other stages run at `THREADS` (seven); another count may give another layout.
