@@ -1,30 +1,30 @@
 {
   "top": "pamir_chip",
   "files": [
-    "build/eco/tree/rtl/pamir_chip.v",
-    "build/eco/tree/rtl/pamir_core.v",
-    "build/eco/tree/rtl/clock_reset.v",
-    "build/eco/tree/rtl/clock_gate.v",
-    "build/eco/tree/rtl/clock_mux.v",
-    "build/eco/tree/rtl/sync_2ff.v",
-    "build/eco/tree/rtl/sat_counter.v",
-    "build/eco/tree/rtl/rx_capture.v",
-    "build/eco/tree/rtl/rx_writer.v",
-    "build/eco/tree/rtl/sample_store.v",
-    "build/eco/tree/rtl/sram_512x32.v",
-    "build/eco/tree/rtl/replica_table.v",
-    "build/eco/tree/rtl/sram_64x64.v",
-    "build/eco/tree/rtl/dec_capture.v",
-    "build/eco/tree/rtl/return_buffer.v",
-    "build/eco/tree/rtl/sram_2p_256x16.v",
-    "build/eco/tree/rtl/canceller.v",
-    "build/eco/tree/rtl/combiner.v",
-    "build/eco/tree/rtl/sine_table.v",
-    "build/eco/tree/rtl/tx_output.v",
-    "build/eco/tree/rtl/scheduler.v",
-    "build/eco/tree/rtl/spi_slave.v",
-    "build/eco/tree/rtl/spi_regs.v",
-    "build/eco/tree/rtl/rev_bit.v"
+    "rtl/pamir_chip.v",
+    "rtl/pamir_core.v",
+    "rtl/clock_reset.v",
+    "rtl/clock_gate.v",
+    "rtl/clock_mux.v",
+    "rtl/sync_2ff.v",
+    "rtl/sat_counter.v",
+    "rtl/rx_capture.v",
+    "rtl/rx_writer.v",
+    "rtl/sample_store.v",
+    "rtl/sram_512x32.v",
+    "rtl/replica_table.v",
+    "rtl/sram_64x64.v",
+    "rtl/dec_capture.v",
+    "rtl/return_buffer.v",
+    "rtl/sram_2p_256x16.v",
+    "rtl/canceller.v",
+    "rtl/combiner.v",
+    "rtl/sine_table.v",
+    "rtl/tx_output.v",
+    "rtl/scheduler.v",
+    "rtl/spi_slave.v",
+    "rtl/spi_regs.v",
+    "rtl/rev_bit.v"
   ],
   "inc": [],
   "clocks": [
@@ -57,11 +57,11 @@
   "bench": {
     "top": "pamir_tb",
     "files": [
-      "build/eco/tree/tb/pamir_tb.sv"
+      "tb/pamir_tb.sv"
     ],
     "inc": [],
     "data": [
-      "build/eco/tree/tests/cases"
+      "tests/cases"
     ],
     "timescale": "1ns/1ps",
     "seconds": 5,

@@ -8,6 +8,7 @@ module clock_reset (
   input  soft_rx_reset,
   input  soft_dec_reset,
   input  soft_core_reset,
+  output dp_reset_request,
   output clk_core,
   output clk_txdiv,
   output clk_rx,
@@ -92,7 +93,8 @@ module clock_reset (
   wire rx_source_n = rst_n & ~(soft_rx_reset & soft_enable);
   wire dec_core_source_n = rst_n & ~(soft_dec_reset & soft_enable);
   wire dec_source_n = rst_n & ~((soft_dec_reset | soft_core_reset) & soft_enable);
-  wire dp_source_n = rst_n & ~(soft_core_reset & soft_enable);
+  assign dp_reset_request = soft_core_reset & soft_enable;
+  wire dp_source_n = rst_n & ~dp_reset_request;
 
   // RX path
   sync_2ff u_rx_core_reset_sync (

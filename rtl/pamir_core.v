@@ -41,6 +41,7 @@ module pamir_core #(
   wire rst_dec_core_n;
   wire rst_dec_n;
   wire rst_dp_n;
+  wire dp_reset_request;
   wire rst_txdiv_n;
   wire rst_sck_n;
   wire soft_rx_reset;
@@ -57,6 +58,7 @@ module pamir_core #(
     .soft_rx_reset   (soft_rx_reset),
     .soft_dec_reset  (soft_dec_reset),
     .soft_core_reset (soft_core_reset),
+    .dp_reset_request (dp_reset_request),
     .clk_core        (clk_core),
     .clk_txdiv       (clk_txdiv),
     .clk_rx          (clk_rx),
@@ -207,6 +209,7 @@ module pamir_core #(
     .clk            (clk_core),
     .rst_core_n     (rst_core_n),
     .rst_dp_n       (rst_dp_n),
+    .dp_reset_request (dp_reset_request),
     .scan_en        (scan_en),
     .sched_rd       (sched_rd),
     .sched_index    (sched_index),

@@ -2,6 +2,7 @@ module replica_table (
   input              clk,
   input              rst_core_n,
   input              rst_dp_n,
+  input              dp_reset_request,
   input              scan_en,
 
   // scheduler reads, data on rd_word three cycles later
@@ -59,6 +60,13 @@ module replica_table (
   reg        host_set_valid;
   reg [5:0]  host_set_index;
 
+  // A command given or unfinished while the datapath reset holds the entries
+  // is dropped and flagged, since the entries could not take its result. The
+  // reset is also taken from its request, because its asynchronous assertion
+  // through the synchronizer is not timed to these flops.
+  wire       table_reset_n = rst_dp_n & ~dp_reset_request;
+  wire       host_command = (table_cmd != 3'd0) | pend_write | pend_read | pend_valid | host_busy | host_set_valid;
+
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pend_write <= 1'b0;
@@ -112,6 +120,17 @@ module replica_table (
           wait_count <= 2'd2;
         end
       end
+
+      // commands refused in datapath reset
+      if (!table_reset_n) begin
+        pend_write <= 1'b0;
+        pend_read <= 1'b0;
+        pend_valid <= 1'b0;
+        wait_read <= 1'b0;
+        wait_valid <= 1'b0;
+        table_rd_valid <= 1'b0;
+        table_err <= host_command;
+      end
     end
   end
 
@@ -132,7 +151,7 @@ module replica_table (
       mem_read <= 1'b0;
     end else begin
       mem_men <= sched_rd | host_write | host_read;
-      mem_wen <= host_write;
+      mem_wen <= host_write & table_reset_n;
       mem_addr <= sched_rd ? sched_index : table_addr;
       mem_read <= mem_men & ~mem_wen;
     end

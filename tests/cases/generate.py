@@ -522,7 +522,7 @@ def spi_map():
 
     # identifier and release number
     run.rd(ID, 0x50534943)
-    run.rd(REV, 0x00000200)
+    run.rd(REV, 0x00000201)
 
     # read-write registers
     for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000001, 0x80000000, 0):
@@ -564,7 +564,7 @@ def spi_map():
         run.wr(address, 0xFFFF)
         run.rd(address, 0)
     run.wr(REV, 0xFFFFFFFF)
-    run.rd(REV, 0x00000200)
+    run.rd(REV, 0x00000201)
     run.wr(0x0E, 0xFFFFFFFF)
     run.rd(0x0E, 0)
 
@@ -959,6 +959,147 @@ def overload():
     return run
 
 
+CORE_PERIOD_PS = 8680
+
+# entry words with three replicas, so that both halves differ from word to word
+TABLE_WORDS = [pm.entry_word([(1, 10, 60), (4, 90, 200), (6, 3, 17)]),
+               pm.entry_word([(0, 127, 255), (7, 1, 128), (2, 64, 9)]),
+               pm.entry_word([(3, 33, 44), (5, 55, 66), (7, 77, 88)]),
+               pm.entry_word([(2, 100, 31), (6, 12, 240), (1, 99, 5)]),
+               pm.entry_word([(5, 7, 170), (3, 121, 85), (0, 40, 222)])]
+
+
+def clock_edges(run, edges):
+    # CORE_CLK gives a counted number of rising edges and stops low, 5 ps off the 10 ps grid of the bench clock
+    # so that no later step lands on an edge
+    run.op(OP_CLOCK, 0, 1)
+    run.op(OP_WAIT_PS, 0, edges * CORE_PERIOD_PS - CORE_PERIOD_PS // 4)
+    run.op(OP_CLOCK, 0, 0)
+    run.op(OP_WAIT_PS, 0, 5)
+
+
+def placed_writes(run, first, second, cycles):
+    # Both writes are sent with CORE_CLK stopped and are taken the same number of edges after the restart, so
+    # they are taken exactly the given number of cycles apart. The first must be taken before the second transfer
+    # replaces the held address, so the spacing is at least three cycles.
+    run.op(OP_CLOCK, 0, 0)
+    run.op(OP_WAIT_PS, 0, 5)
+    run.wr(*first)
+    clock_edges(run, cycles)
+    run.wr(*second)
+    run.op(OP_CLOCK, 0, 1)
+
+
+def load_word(run, word):
+    run.wr(TABLE_LO, word & 0xFFFFFFFF)
+    run.wr(TABLE_HI, word >> 32)
+
+
+def stored_word(run, word):
+    run.wr(TABLE_LO, 0)
+    run.wr(TABLE_HI, 0)
+    run.wr(TABLE_CMD, 2)
+    run.rd(TABLE_LO, word & 0xFFFFFFFF)
+    run.rd(TABLE_HI, word >> 32)
+
+
+def table_error(run, flagged, clear=True):
+    run.rd(IRQ_STATUS, IRQ_TABLE_ERR if flagged else 0, IRQ_TABLE_ERR)
+    if flagged and clear:
+        run.wr(IRQ_STATUS, IRQ_TABLE_ERR)
+
+
+def table_commands_in_core_reset(run, index):
+    old, new, kept, late, placed = TABLE_WORDS
+    run.wr(CTRL, 0)
+    run.wr(IRQ_STATUS, 0xFF)
+    run.wr(IRQ_ENABLE, IRQ_TABLE_ERR)
+    run.wr(TABLE_ADDR, index)
+    load_word(run, old)
+    run.wr(TABLE_CMD, 1)
+    run.wr(TABLE_CMD, 4)
+    run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+    table_error(run, False)
+
+    # every command bit refused in the reset, while the other table registers are written
+    run.wr(CTRL, CTRL_CORE_RESET)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    load_word(run, new)
+    run.wr(TABLE_CMD, 2)
+    run.rd(IRQ_STATUS, IRQ_TABLE_ERR, IRQ_TABLE_ERR)
+    run.op(OP_IRQ_IS, 0, 1)
+    run.wr(IRQ_STATUS, IRQ_TABLE_ERR)
+    run.op(OP_IRQ_IS, 0, 0)
+    for command in (4, 5):
+        run.wr(TABLE_CMD, command)
+        table_error(run, True)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.rd(TABLE_LO, new & 0xFFFFFFFF)
+    run.rd(TABLE_HI, new >> 32)
+
+    # last command before the release refused, first after it carried out, CORE_CLK running
+    run.wr(TABLE_CMD, 1)
+    run.wr(CTRL, 0)
+    run.wr(TABLE_CMD, 2)
+    run.rd(TABLE_LO, old & 0xFFFFFFFF)
+    run.rd(TABLE_HI, old >> 32)
+    table_error(run, True)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.wr(TABLE_CMD, 4)
+    run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+    table_error(run, False)
+    run.wr(IRQ_ENABLE, 0)
+    run.wr(CTRL, CTRL_CORE_RESET)
+    run.wr(CTRL, 0)
+
+    # commands under way or waiting when core_reset is taken three cycles after them
+    placed_writes(run, (TABLE_CMD, 4), (CTRL, CTRL_CORE_RESET), 3)
+    table_error(run, True)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.wr(CTRL, 0)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+
+    run.wr(TABLE_LO, 0)
+    run.wr(TABLE_HI, 0)
+    placed_writes(run, (TABLE_CMD, 6), (CTRL, CTRL_CORE_RESET), 3)
+    table_error(run, True)
+    run.rd(TABLE_LO, 0)
+    run.rd(TABLE_HI, 0)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.wr(CTRL, 0)
+
+    load_word(run, kept)
+    placed_writes(run, (TABLE_CMD, 5), (CTRL, CTRL_CORE_RESET), 3)
+    table_error(run, True)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.wr(CTRL, 0)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    stored_word(run, kept)
+
+    # a command ends within 16 cycles, so this one is finished before the reset
+    load_word(run, late)
+    placed_writes(run, (TABLE_CMD, 5), (CTRL, CTRL_CORE_RESET), 16)
+    table_error(run, False)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.wr(CTRL, 0)
+    stored_word(run, late)
+
+    # closest commands to the release that two writes can reach, three cycles before and after it
+    run.wr(CTRL, CTRL_CORE_RESET)
+    load_word(run, placed)
+    placed_writes(run, (TABLE_CMD, 5), (CTRL, 0), 3)
+    table_error(run, True)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    stored_word(run, late)
+
+    run.wr(CTRL, CTRL_CORE_RESET)
+    load_word(run, placed)
+    placed_writes(run, (CTRL, 0), (TABLE_CMD, 5), 3)
+    run.rd(ENTRY, pm.STATE_PENDING, 0x7)
+    table_error(run, False)
+    stored_word(run, placed)
+
+
 def reset_core():
     run = Run("reset_core", 7)
     base = first_block_entries(1)
@@ -1014,6 +1155,8 @@ def reset_core():
     run.rd(CNT_SENDS, 6)
     run.rd(CNT_DECODED, 5)
     run.rd(CNT_UNDECODED, 0)
+
+    table_commands_in_core_reset(run, first_block_entries(2) + 8)
     return run
 
 
@@ -1320,9 +1463,62 @@ def reset_chip():
     return run
 
 
+def table_command_at_power_up(run):
+    # first transfers after power-up, on entry 0 at the reset value of TABLE_ADDR
+    run.wait_ns(50)
+    run.reset_chip(100)
+    run.rd(IRQ_STATUS, 0)
+    run.wr(CTRL, CTRL_CORE_RESET)
+    run.wr(TABLE_CMD, 2)
+    table_error(run, True)
+    run.rd(TABLE_LO, 0)
+    run.rd(TABLE_HI, 0)
+    run.wr(TABLE_CMD, 4)
+    table_error(run, True, clear=False)
+    run.wr(CTRL, 0)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    run.reset_chip(100)
+    run.rd(IRQ_STATUS, 0)
+
+
+def table_commands_at_chip_reset(run, index):
+    stored, refused = TABLE_WORDS[:2]
+
+    # The command is taken on the third edge after the restart and has three cycles of its own, so its word is
+    # stored and the set-valid is under way when the chip reset comes.
+    run.wr(CTRL, 0)
+    run.wr(TABLE_ADDR, index)
+    load_word(run, stored)
+    run.op(OP_CLOCK, 0, 0)
+    run.op(OP_WAIT_PS, 0, 5)
+    run.wr(TABLE_CMD, 5)
+    clock_edges(run, 6)
+    run.reset_chip(100)
+    run.op(OP_CLOCK, 0, 1)
+    run.rd(IRQ_STATUS, 0, 0x7F)
+    run.wr(TABLE_ADDR, index)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    stored_word(run, stored)
+
+    # chip reset with the datapath reset, after a refused command
+    run.wr(CTRL, CTRL_CORE_RESET)
+    load_word(run, refused)
+    run.wr(TABLE_CMD, 5)
+    table_error(run, True, clear=False)
+    run.reset_chip(100)
+    run.rd(IRQ_STATUS, 0, 0x7F)
+    run.rd(CTRL, 0)
+    run.rd(TABLE_LO, 0)
+    run.rd(TABLE_HI, 0)
+    run.wr(TABLE_ADDR, index)
+    run.rd(ENTRY, pm.STATE_IDLE, 0x7)
+    stored_word(run, stored)
+
+
 def reset_min():
     run = Run("reset_min", 11)
     base = first_block_entries(1)
+    table_command_at_power_up(run)
     start(run, scale=32)
 
     # chip reset at random phases of the RX FIFO transfer
@@ -1345,6 +1541,8 @@ def reset_min():
         run.wr(CTRL, CTRL_ENABLE)
         run.rd(STATUS, 0, 0xF << 9 | 3 << 16)
         run.rd(RX_DROPPED, 0)
+
+    table_commands_at_chip_reset(run, first_block_entries(2) + 8)
 
     # chip reset while every soft reset is asserted
     run.wr(CTRL, CTRL_RX_RESET | CTRL_DEC_RESET | CTRL_CORE_RESET)
@@ -1577,10 +1775,10 @@ def table_after_reset():
 
     # table write on the first core edges out of a core reset
     # CORE_CLK is stopped for each SPI transfer and then given a counted number of rising edges, because at the
-    # normal SPI pace a command reaches the core about 480 cycles after the release. The release reaches CTRL on
-    # the third edge and leaves the reset synchronizer on the fifth, and the table command is registered on the
-    # third edge after its own transfer. After 3, 4 or 5 edges the command therefore lands on the first, second or
-    # third edge out of reset, the word is registered two edges later and the entry state five edges after that.
+    # normal SPI pace a command reaches the core about 480 cycles after the release. Every write is taken on the
+    # third edge after its own transfer, so after 3, 4 or 5 edges the command is taken in cycle 3, 4 or 5 counted
+    # from the CTRL write that clears core_reset. These are the first cycles that two writes can reach, and each is
+    # carried out. The word is registered two edges later and the entry state five edges after that.
     # Each restart is 5 ps off the 10 ps grid of the bench clock, to avoid a clock edge in the step itself.
     period = 8680
     for edges, burst in zip((3, 4, 5), bursts):
