@@ -199,7 +199,7 @@ Clocks and modes
      - ``dclk``
      - 16.0 ns or longer
      - CORE_CLK
-     - asynchronous
+     - asynchronous, runs continuously
    * - SCK
      - ``spi_sck``
      - 100 ns or longer
@@ -232,7 +232,7 @@ The chip is started in functional mode, with ``test_mode`` and ``scan_en`` low:
 
 #. ``rst_n`` is held low for at least 100 ns while ``core_clk``, ``rx_clk`` and ``dclk`` run.
 #. ``rst_n`` is released. Every domain leaves reset on its own clock, and ``tx_clk`` starts.
-#. SPI transfers may start at once. A transfer whose ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end.
+#. SPI transfers may start at once. A transfer whose ``spi_cs_n`` fell more than one CORE_CLK period before ``rst_n`` rose is ignored to its end, and one that fell later may be taken.
 #. The host writes the control registers and sets ``CTRL.enable``, which lets the scheduler start work.
 
 After the release the RX writer is unaligned and takes the first ``rx_q_sob`` as slot ``RX_ALIGN.slot`` of block 0.

@@ -180,7 +180,7 @@ Clocks, modes and resets
    * - DCLK
      - ``dclk``
      - 16.0 ns or longer
-     - asynchronous
+     - asynchronous, runs continuously
    * - SCK
      - ``spi_sck``
      - 100 ns or longer
@@ -228,6 +228,7 @@ A soft reset is asserted while its register bit is 1, so a write of 1 followed b
 What each reset does alone:
 
 * RX path. Samples arriving while the reset is asserted are not captured.
+  Samples in the RX FIFO, and a symbol that waits in the writer for the other symbol of its word, are discarded.
   After the release the writer is unaligned and discards samples until the first ``rx_q_sob``; these samples are counted in ``RX_SKIPPED``, not in ``RX_DROPPED``.
   The first start-of-burst after the release is slot ``RX_ALIGN.slot`` of the filling block.
   Every replica of the processing block that reaches into the filling block becomes ineligible until the next block swap, and the writer does not write until every pass in flight that reads the filling block has ended (it keeps discarding and counting ``RX_SKIPPED`` meanwhile, and keeps counting start-of-burst pulses, so slot numbering is not lost).
@@ -235,8 +236,10 @@ What each reset does alone:
   Every slot that was waiting for a frame is released, and its entry returns from SENT to PENDING.
   Slots that hold decoded bits for a pending cancellation are kept.
   After the release the next valid nibble starts a frame, so a frame cut by the reset fails the length check and is dropped.
+  No combine starts while the DEC reset is asserted.
 * Core datapath. Every entry returns to IDLE and every return-buffer slot is released on both sides, so no slot is left held.
-  A TX burst in progress ends at once (``tx_a_valid`` falls), and a DEC frame in progress is dropped as after a DEC reset.
+  A TX burst in progress ends at once (``tx_a_valid`` falls), asynchronously to ``tx_clk``, so the last symbol of a cut burst is not held to the decoder's setup and hold.
+  A DEC frame in progress is dropped as after a DEC reset.
   Registers, counters, SRAM contents, the RX path and the block position are kept.
   The replica table takes no command while the reset holds its entries (Table commands in the datapath reset, below).
   The host sets the entries valid again to resume.
@@ -274,8 +277,9 @@ A command with bits 0 and 2 can therefore be dropped after its word is stored, a
 A set-valid is under way until the cycle in which its entry takes PENDING, so one whose last cycle falls in the reset is dropped with ``table_err`` set.
 A read is finished once its word has left the SRAM, and that word reaches ``TABLE_LO`` and ``TABLE_HI`` on the next edge even where the reset is asserted by then.
 During and after the reset ``ENTRY`` reads IDLE for every entry until the host sets it valid again, and ``TABLE_LO`` and ``TABLE_HI`` keep the last value that the host wrote or read.
-The SPI target takes two writes at least three CORE_CLK cycles apart, so from the pins every ``TABLE_CMD`` written after the ``CTRL`` write that clears ``core_reset`` is carried out, and the cycle 1 row can only be reached inside the chip.
-With CORE_CLK running, a command ends within 16 cycles and the next SPI write comes at least one transfer (about 460 cycles at 10 MHz) later, so a command is dropped only where CORE_CLK stops between the two writes or the chip starts from an unknown state.
+CORE_CLK must run during SPI transfers.
+A write takes effect on the third or fourth rising edge of CORE_CLK after the falling edge of ``spi_sck`` that follows its 40th bit, and the next transfer must not reach the falling edge after its 8th bit before then.
+A command ends within 16 cycles and the next write takes effect at least one transfer (about 460 cycles at 10 MHz) later, so from the pins the cycle 1 row is never reached and a command is dropped only where the chip starts from an unknown state.
 ``tx_clk`` runs whenever CORE_CLK runs and ``rst_n`` is high.
 
 Data formats
@@ -290,7 +294,7 @@ Symbol ``n`` of the store (0 to 8191, block 1 from 4096) is symbol ``n mod 512``
 One block is filling while the other is processed.
 After a chip reset block 0 fills first, and block 1 is the (empty) processing block of epoch 0.
 When the writer has stored the last symbol of slot 7 of the filling block, the blocks swap: the filled block becomes the processing block, the epoch counter advances by one (modulo 16), and the writer continues with slot 0 of the other block.
-At the swap every entry of the block that was processed returns to IDLE, and those that were not DONE are counted in ``CNT_UNDECODED``.
+At the swap every entry of the block that was processed returns to IDLE, and those that were PENDING, SENT or DECODED are counted in ``CNT_UNDECODED``.
 
 A stored sample is the received 6-bit value times four, an 8-bit two's complement number (so -128 to 124).
 
@@ -362,13 +366,15 @@ Nibbles 4 to 259 are the 1024 re-encoded bits, nibble ``4 + m`` carrying bits ``
 
 Re-encoded bit ``2j`` of a burst gives the in-phase sign of symbol ``j`` and bit ``2j+1`` its quadrature sign: bit 0 is +1 and bit 1 is -1.
 
-A frame is accepted when, at its ``dec_last``, all of these hold:
+A frame is accepted when all of these hold:
 
 #. it has exactly 260 nibbles and its reserved bits are 0;
 #. its slot was opened by a TX burst whose header carried the same table index and epoch, and no frame has completed in that slot since;
 #. the slot has not been released (by a block swap, a DEC reset or a core reset) since the header was checked;
 #. the entry named is still SENT with that slot, and the epoch is still current.
 
+The conditions are checked when the frame's completion reaches the core, three DCLK edges after the edge that samples ``dec_last`` and then in the CORE_CLK cycle that begins on the third or fourth rising edge of CORE_CLK after that.
+A block swap, DEC reset or core reset that comes first drops the frame.
 Any other frame is dropped and counted in ``CNT_DEC_DROPPED`` (interrupt ``dec_drop``): a late frame whose block has swapped, a stale epoch, a wrong index or slot, a wrong length and a reserved bit set.
 A frame that straddles a block swap therefore fails rule 3 or 4 and is dropped, even if its header passed before the swap.
 An accepted frame with status 1 moves its entry to DECODED; with status 0 the entry returns to PENDING, is counted in ``CNT_DEC_FAILED``, and is not sent again until at least one replica of another burst has been cancelled.
@@ -428,8 +434,9 @@ In each cycle it considers, in this order:
 
 Only one cancellation (one replica) and one combine are in flight at a time.
 A cancellation does not start while a combine in flight has a replica whose symbol range overlaps the replica to be cancelled and has not made its last read, and a combine does not start while a cancellation in flight overlaps any of its replicas.
-Neither starts unless it can end before the swap: at full RX rate a cancellation needs 272 core cycles and a combine 1120, so a cancellation starts only while at least 136 symbols remain to be written to the filling block, and a combine only while at least 560 remain.
-The writer can drain a backlog faster than the symbol rate, so these margins count the symbols still to be received at the pins, with every sample held in the RX FIFO or the writer counted as received.
+Neither starts unless it can end before the swap.
+At full RX rate a cancellation needs 272 core cycles, the time of 136 symbols, and a combine 1120, the time of 560.
+Because the writer can drain a backlog faster than the symbol rate, the guard counts the nine samples that the RX FIFO and the writer can hold as received, so with them empty a cancellation starts only while at least 145 symbols remain to be received and a combine only while 569 remain.
 An entry is DONE when its last replica has been cancelled, and its slot is then free.
 
 Where requests meet
@@ -458,7 +465,9 @@ Where requests meet
    * - a DEC frame and a release of its slot
      - the frame is dropped; the slot is reused only after the DEC side confirms
    * - a block swap and unfinished work
-     - no pass that could not end is started; every entry of the old block returns to IDLE, and those not DONE count as undecoded
+     - no pass that could not end is started; every entry of the old block returns to IDLE, and those PENDING, SENT or DECODED count as undecoded
+   * - a block swap within a few cycles of a core reset
+     - the entries that the reset has already returned to IDLE are not counted in ``CNT_UNDECODED``, and ``undecoded`` is set only if some are counted
 
 SPI
 ---
@@ -468,14 +477,15 @@ A transfer starts with ``spi_cs_n`` falling and ends with it rising.
 Its first byte is a command: bit 7 is 1 for a read and 0 for a write, bits 6 to 0 the register address.
 
 * A write sends four data bytes after the command. The register is written when the 40th bit has been received; a shorter transfer writes nothing.
-* A read is followed by one turnaround byte, during which ``spi_miso`` is 0, and then four data bytes. The value is that of the register at the end of the command byte.
+* A read is followed by one turnaround byte, during which ``spi_miso`` is 0, and then four data bytes. The value is that of the register at a rising edge of CORE_CLK two to four cycles after the falling edge of ``spi_sck`` that follows the 8th bit.
 * Bits after the 40th of a write, or the 48th of a read, are ignored.
-* A transfer in which ``spi_cs_n`` fell before ``rst_n`` rose is ignored to its end. A transfer may start as soon as ``rst_n`` has risen.
+* A transfer in which ``spi_cs_n`` fell more than one CORE_CLK period before ``rst_n`` rose is ignored to its end, and one that fell later may be taken. A transfer may start as soon as ``rst_n`` has risen.
 
 Registers
 ---------
 
 All registers are 32 bits. Unlisted addresses read 0 and ignore writes.
+Bits that a register does not list read 0 and ignore writes.
 RW registers read back what was written in their defined bits, W1C bits clear where a 1 is written, and counters saturate at 65535 and clear on chip reset only.
 
 .. list-table::
@@ -501,7 +511,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``STATUS``
      - RO
      - 0x10
-     - 3:0 epoch, 4 processing block, 7:5 filling slot, 8 writer aligned, 12:9 slots held, 16 combine busy, 17 cancel busy
+     - 3:0 epoch, 4 processing block, 7:5 filling slot, 8 writer aligned, 12:9 slots held (bit s is set from the send that takes return-buffer slot s until the DEC side confirms its release), 16 combine busy, 17 cancel busy
    * - 0x03
      - ``IRQ_STATUS``
      - W1C
@@ -546,7 +556,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``TABLE_CMD``
      - WO
      - 
-     - 0 write the word to entry ``TABLE_ADDR``, 1 read the entry into ``TABLE_LO`` and ``TABLE_HI``, 2 set the entry valid (IDLE to PENDING)
+     - 0 write the word to entry ``TABLE_ADDR``, 1 read the entry into ``TABLE_LO`` and ``TABLE_HI``, 2 set the entry valid (IDLE to PENDING). Reads 0.
    * - 0x0C
      - ``ENTRY``
      - RO
@@ -566,7 +576,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``CNT_UNDECODED``
      - RO
      - 0
-     - entries not DONE at a swap
+     - entries PENDING, SENT or DECODED at a swap
    * - 0x12
      - ``CNT_DEC_DROPPED``
      - RO
@@ -596,7 +606,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``CNT_SENDS``
      - RO
      - 0
-     - TX bursts started
+     - combines started; a combine cut by a core reset before its header leaves is counted
    * - 0x18
      - ``CNT_CANCELLED``
      - RO
@@ -618,14 +628,19 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - 0
      - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read
 
+Each bit of ``IRQ_STATUS`` is set by the event that steps the counter of its name (``swap`` ``CNT_SWAPS``, ``decoded`` ``CNT_DECODED``, ``undecoded`` ``CNT_UNDECODED``, ``dec_drop`` ``CNT_DEC_DROPPED``, ``rx_align`` ``CNT_RX_ALIGN_ERR``, ``rx_overflow`` ``RX_DROPPED``, ``rx_skip`` ``RX_SKIPPED``), and ``table_err`` by a refused, dropped or ignored table command.
+An event in the cycle of the write that clears its bit sets it again.
+
 ``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0 and 0x0201 in release 2.1.
 Release 1.0 has no ``REV`` and reads 0 at 0x0D, as at any unlisted address, so software can tell it from every later release.
 A metal-only release steps the minor number.
 
 Table commands are carried out in the order received, one at a time.
 A command written while the core datapath is in reset is refused with ``table_err`` set, and one that has not finished when the reset is asserted is dropped with ``table_err`` set (Table commands in the datapath reset).
-Bit 0 and bit 2 are ignored, with ``table_err`` set, when the entry is not IDLE; bit 2 also needs a replica count of 1 to 3 in the stored word.
+Bit 0 and bit 2 are ignored, with ``table_err`` set, when the entry is not IDLE.
+Bit 2 is also ignored, with ``table_err`` set, when the stored word's replica count is 0.
 Bit 1 may be given at any time.
+Bits 0 and 1 together write the word and then read the entry.
 Bits 0 and 2 given together write the word and then set the entry valid.
 The host should write the entry with bit 0, then set it valid with bit 2.
 

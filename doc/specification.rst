@@ -221,7 +221,7 @@ An entry moves through these states:
    * - DECODED
      - DONE
      - its last replica is cancelled, which frees the slot
-   * - any but DONE
+   * - any
      - IDLE
      - the swap that ends the processing of its block
    * - any
@@ -234,7 +234,7 @@ A released slot is reused only after the DEC side acknowledges the release, and 
 The slot protocol and the store pipeline are model-checked, and the models are described in Protocol models.
 
 Processing of a block ends at the swap.
-The scheduler starts no pass that cannot end before it, and every entry not DONE at the swap is counted as undecoded, so RX never stalls and ``RX_DROPPED`` stays 0 at any workload.
+The scheduler starts no pass that cannot end before it, and every entry left PENDING, SENT or DECODED at the swap is counted as undecoded, so RX never stalls and ``RX_DROPPED`` stays 0 at any workload.
 
 The capacity is the number of bursts of one block that can be sent, decoded and cancelled within its block period of 8192 core cycles.
 Three limits apply:
