@@ -8,6 +8,8 @@ module clock_reset (
   input  soft_rx_reset,
   input  soft_dec_reset,
   input  soft_core_reset,
+  output rx_reset_request,
+  output dec_reset_request,
   output dp_reset_request,
   output clk_core,
   output clk_txdiv,
@@ -89,12 +91,28 @@ module clock_reset (
   // Each source is rst_n gated by flop outputs of the register file, so it
   // can only fall while rst_n is high and never glitches. In test mode the
   // soft resets are ignored, because their flops carry scan data in shift.
+  // A soft reset clears the synchronizers of its own clock domain at once.
+  // Registers that it does not clear take the request itself, which is
+  // timed, wherever they meet data that it clears.
   wire soft_enable = ~test_mode;
-  wire rx_source_n = rst_n & ~(soft_rx_reset & soft_enable);
-  wire dec_core_source_n = rst_n & ~(soft_dec_reset & soft_enable);
-  wire dec_source_n = rst_n & ~((soft_dec_reset | soft_core_reset) & soft_enable);
+  assign rx_reset_request = soft_rx_reset & soft_enable;
+  assign dec_reset_request = soft_dec_reset & soft_enable;
   assign dp_reset_request = soft_core_reset & soft_enable;
+  wire rx_source_n = rst_n & ~rx_reset_request;
+  wire dec_core_source_n = rst_n & ~dec_reset_request;
   wire dp_source_n = rst_n & ~dp_reset_request;
+
+  // The DEC side keeps decoded bits in the return buffer through a DEC or
+  // core reset, so its reset asserts on a DCLK edge: the request is
+  // registered and passed through the synchronizer as data.
+  reg dec_side_request;
+
+  always @(posedge core_clk or negedge rst_core_n) begin
+    if (!rst_core_n)
+      dec_side_request <= 1'b0;
+    else
+      dec_side_request <= dec_reset_request | dp_reset_request;
+  end
 
   // RX path
   sync_2ff u_rx_core_reset_sync (
@@ -124,8 +142,8 @@ module clock_reset (
 
   sync_2ff u_dec_reset_sync (
     .clk   (clk_dec),
-    .rst_n (dec_source_n),
-    .d     (1'b1),
+    .rst_n (rst_n),
+    .d     (~dec_side_request),
     .q     (dec_reset_q)
   );
 

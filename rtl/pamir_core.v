@@ -41,6 +41,8 @@ module pamir_core #(
   wire rst_dec_core_n;
   wire rst_dec_n;
   wire rst_dp_n;
+  wire rx_reset_request;
+  wire dec_reset_request;
   wire dp_reset_request;
   wire rst_txdiv_n;
   wire rst_sck_n;
@@ -58,6 +60,8 @@ module pamir_core #(
     .soft_rx_reset   (soft_rx_reset),
     .soft_dec_reset  (soft_dec_reset),
     .soft_core_reset (soft_core_reset),
+    .rx_reset_request (rx_reset_request),
+    .dec_reset_request (dec_reset_request),
     .dp_reset_request (dp_reset_request),
     .clk_core        (clk_core),
     .clk_txdiv       (clk_txdiv),
@@ -76,6 +80,11 @@ module pamir_core #(
 
   // the core side of the slot handshakes is cleared by a core or a dec reset because the dec side is cleared by both
   wire rst_slot_n = rst_dp_n & rst_dec_core_n;
+
+  // A soft reset's clear reaches its registers at an untimed moment, so
+  // what they pass to registers that it keeps is held off by its request.
+  wire rx_run = ~rx_reset_request;
+  wire core_run = ~dp_reset_request;
   wire dec_reset;
 
   // rx path
@@ -121,6 +130,7 @@ module pamir_core #(
     .clk              (clk_core),
     .rst_core_n       (rst_core_n),
     .rst_rx_core_n    (rst_rx_core_n),
+    .rx_hold          (rx_reset_request),
     .scan_en          (scan_en),
     .fifo_valid       (fifo_valid),
     .fifo_data        (fifo_data),
@@ -130,7 +140,7 @@ module pamir_core #(
     .w_data           (w_data),
     .w_ready          (w_ready),
     .align_slot       (rx_align_slot),
-    .fill_reader_busy (fill_reader_busy),
+    .fill_reader_busy (fill_reader_busy & core_run),
     .swap             (swap),
     .fill_block       (fill_block),
     .epoch            (epoch),
@@ -161,6 +171,8 @@ module pamir_core #(
   sample_store #(.LANES(LANES)) u_store (
     .clk          (clk_core),
     .rst_n        (rst_core_n),
+    .rx_hold      (rx_reset_request),
+    .dp_hold      (dp_reset_request),
     .scan_en      (scan_en),
     .w_valid      (w_valid),
     .w_addr       (w_addr),
@@ -409,11 +421,12 @@ module pamir_core #(
   wire        cancel_active;
   wire        enable;
 
-  scheduler u_scheduler (
+  scheduler #(.LANES(LANES)) u_scheduler (
     .clk                    (clk_core),
     .rst_n                  (rst_dp_n),
     .rst_slot_n             (rst_slot_n),
     .rst_dec_core_n         (rst_dec_core_n),
+    .dec_reset_request      (dec_reset_request),
     .scan_en                (scan_en),
     .dec_reset              (dec_reset),
     .enable                 (enable),
@@ -422,7 +435,7 @@ module pamir_core #(
     .epoch                  (epoch),
     .remaining              (remaining),
     .slot_written           (slot_written),
-    .tail_ok                (tail_ok),
+    .tail_ok                (tail_ok & rx_run),
     .fill_reader_busy       (fill_reader_busy),
     .sched_rd               (sched_rd),
     .sched_index            (sched_index),
@@ -531,24 +544,24 @@ module pamir_core #(
     .entry_slot      (entry_slot),
     .epoch           (epoch),
     .proc_block      (~fill_block),
-    .fill_slot       (fill_slot),
-    .writer_aligned  (writer_aligned),
-    .slots_held      (slots_held),
-    .combine_busy    (combine_active),
-    .cancel_busy     (cancel_active),
+    .fill_slot       (fill_slot & {3{rx_run}}),
+    .writer_aligned  (writer_aligned & rx_run),
+    .slots_held      (slots_held & {4{core_run}}),
+    .combine_busy    (combine_active & core_run),
+    .cancel_busy     (cancel_active & core_run),
     .ev_swap         (swap),
-    .ev_decoded      (ev_decoded),
-    .ev_undecoded    (ev_undecoded),
-    .undecoded_count (undecoded_count),
-    .ev_dec_drop     (ev_dec_drop),
-    .ev_dec_failed   (ev_dec_failed),
-    .ev_rx_overflow  (rx_overflow),
-    .ev_rx_skip      (ev_rx_skip),
-    .ev_rx_align     (ev_rx_align),
-    .ev_send         (ev_send),
-    .ev_cancelled    (ev_cancelled),
-    .estimate_cycles (estimate_cycles),
-    .cancel_cycles   (cancel_cycles),
+    .ev_decoded      (ev_decoded & core_run),
+    .ev_undecoded    (ev_undecoded & core_run),
+    .undecoded_count (undecoded_count & {6{core_run}}),
+    .ev_dec_drop     (ev_dec_drop & core_run),
+    .ev_dec_failed   (ev_dec_failed & core_run),
+    .ev_rx_overflow  (rx_overflow & rx_run),
+    .ev_rx_skip      (ev_rx_skip & rx_run),
+    .ev_rx_align     (ev_rx_align & rx_run),
+    .ev_send         (ev_send & core_run),
+    .ev_cancelled    (ev_cancelled & core_run),
+    .estimate_cycles (estimate_cycles & {9{core_run}}),
+    .cancel_cycles   (cancel_cycles & {9{core_run}}),
     .ev_table_err    (ev_table_err)
   );
 

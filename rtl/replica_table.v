@@ -32,7 +32,7 @@ module replica_table (
   input      [2:0]   table_cmd,
   input      [5:0]   table_addr,
   input      [63:0]  table_word,
-  output reg         table_rd_valid,
+  output             table_rd_valid,
   output reg [2:0]   entry_state,
   output reg [1:0]   entry_slot,
   output reg         table_err
@@ -53,8 +53,9 @@ module replica_table (
   reg        wait_valid;
   reg        host_idle;
   wire       host_busy = wait_read | wait_valid;
-  wire       host_write = pend_write & host_idle & ~sched_rd;
-  wire       host_read = ~pend_write & ~host_busy & (pend_read | (pend_valid & host_idle)) & ~sched_rd;
+  wire       sched_read = sched_rd & ~dp_reset_request;
+  wire       host_write = pend_write & host_idle & ~sched_read;
+  wire       host_read = ~pend_write & ~host_busy & (pend_read | (pend_valid & host_idle)) & ~sched_read;
   wire       word_ready = host_busy && wait_count == 2'd0;
   wire       set_valid = word_ready & wait_valid & host_idle & (rd_word[1:0] != 2'd0);
   reg        host_set_valid;
@@ -67,6 +68,11 @@ module replica_table (
   wire       table_reset_n = rst_dp_n & ~dp_reset_request;
   wire       host_command = (table_cmd != 3'd0) | pend_write | pend_read | pend_valid | host_busy | host_set_valid;
 
+  // A host read is handed to TABLE_LO and TABLE_HI in the one cycle in which
+  // rd_word surely holds its word: a scheduler read issued in the next cycle
+  // replaces rd_word a cycle later.
+  assign     table_rd_valid = word_ready & wait_read & table_reset_n;
+
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       pend_write <= 1'b0;
@@ -77,10 +83,8 @@ module replica_table (
       wait_count <= 2'd0;
       wait_read <= 1'b0;
       wait_valid <= 1'b0;
-      table_rd_valid <= 1'b0;
       table_err <= 1'b0;
     end else begin
-      table_rd_valid <= 1'b0;
       table_err <= 1'b0;
       host_set_valid <= set_valid;
       host_set_index <= table_addr;
@@ -101,7 +105,6 @@ module replica_table (
         if (word_ready) begin
           wait_read <= 1'b0;
           wait_valid <= 1'b0;
-          table_rd_valid <= wait_read;
           table_err <= wait_valid & ~set_valid;
         end
       end else if (pend_read) begin
@@ -128,7 +131,7 @@ module replica_table (
         pend_valid <= 1'b0;
         wait_read <= 1'b0;
         wait_valid <= 1'b0;
-        table_rd_valid <= 1'b0;
+        wait_count <= 2'd0;
         table_err <= host_command;
       end
     end
@@ -150,9 +153,9 @@ module replica_table (
       mem_addr <= 6'd0;
       mem_read <= 1'b0;
     end else begin
-      mem_men <= sched_rd | host_write | host_read;
+      mem_men <= sched_read | host_write | host_read;
       mem_wen <= host_write & table_reset_n;
-      mem_addr <= sched_rd ? sched_index : table_addr;
+      mem_addr <= ({6{sched_read}} & sched_index) | ({6{~sched_read}} & table_addr);
       mem_read <= mem_men & ~mem_wen;
     end
   end
@@ -231,14 +234,16 @@ module replica_table (
             hold <= 1'b0;
           end else if (in_swap) begin
             state <= IDLE;
+          end else if (result_en && result_index == e) begin
+            // a frame that the scheduler accepted before the DEC reset reached
+            // it is taken, as the scheduler takes it
+            state <= result_decoded ? DECODED : PENDING;
+            hold <= ~result_decoded;
           end else if (dec_reset && state == SENT) begin
             state <= PENDING;
           end else if (start_en && start_index == e) begin
             state <= SENT;
             slot <= start_slot;
-          end else if (result_en && result_index == e) begin
-            state <= result_decoded ? DECODED : PENDING;
-            hold <= ~result_decoded;
           end else if (finish_en && finish_index == e) begin
             state <= DONE;
           end
@@ -256,7 +261,10 @@ module replica_table (
   endgenerate
 
   // state of the addressed entry, for the commands and the ENTRY register
-  wire [2:0] host_state = state_flat[3*table_addr +: 3];
+  // the entries' clear reaches these registers at an untimed moment, so
+  // they read IDLE from the datapath reset's request on
+  wire [2:0] host_state = state_flat[3*table_addr +: 3] & {3{~dp_reset_request}};
+  wire [1:0] host_slot = slot_flat[2*table_addr +: 2] & {2{~dp_reset_request}};
 
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
@@ -266,7 +274,7 @@ module replica_table (
     end else begin
       host_idle <= host_state == IDLE;
       entry_state <= host_state;
-      entry_slot <= (host_state == SENT || host_state == DECODED) ? slot_flat[2*table_addr +: 2] : 2'd0;
+      entry_slot <= (host_state == SENT || host_state == DECODED) ? host_slot : 2'd0;
     end
   end
 

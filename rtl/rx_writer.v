@@ -2,6 +2,7 @@ module rx_writer (
   input              clk,
   input              rst_core_n,
   input              rst_rx_core_n,
+  input              rx_hold,
   input              scan_en,
 
   // rx fifo
@@ -146,13 +147,13 @@ module rx_writer (
       written <= 1'b0;
       written_addr <= 12'd0;
     end else begin
-      written <= write_fire;
-      written_addr <= head_addr;
+      written <= write_fire & ~rx_hold;
+      written_addr <= head_addr & {12{~rx_hold}};
     end
   end
 
   wire swap_now = (written && written_addr[10:0] == 11'h7FF)
-               || (take && placed && !write_this && block_end && cur_block == fill_block);
+               || (take && placed && !write_this && block_end && cur_block == fill_block && !rx_hold);
 
   // alignment and position
   always @(posedge clk or negedge rst_rx_core_n) begin
@@ -192,6 +193,8 @@ module rx_writer (
   end
 
   // blocks and epoch are kept through an rx reset
+  // The rx reset's clear reaches the queue and the position at an untimed
+  // moment, so these registers take its request instead.
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       swap <= 1'b0;
@@ -209,13 +212,14 @@ module rx_writer (
   // symbols still to arrive before the swap, taken from the aligned slot while unaligned
   // up to nine symbols can wait in the fifo and the input register and be drained faster than
   // the symbol rate, so they are counted as arrived
-  wire [11:0] position = aligned ? {pos_slot, pos_sym} : {align_slot, 9'd0};
+  wire        located = aligned & ~rx_hold;
+  wire [11:0] position = located ? {pos_slot, pos_sym} : {align_slot, 9'd0};
   wire [12:0] unread = 13'd4096 - {1'b0, position};
 
   always @(posedge clk or negedge rst_core_n) begin
     if (!rst_core_n) begin
       remaining <= 13'd0;
-    end else if (aligned && pos_block != fill_block) begin
+    end else if (located && pos_block != fill_block) begin
       remaining <= 13'd0;
     end else begin
       remaining <= (unread > 13'd9) ? unread - 13'd9 : 13'd0;

@@ -3,6 +3,8 @@ module sample_store #(
 ) (
   input                             clk,
   input                             rst_n,
+  input                             rx_hold,
+  input                             dp_hold,
   input                             scan_en,
 
   input                             w_valid,
@@ -67,6 +69,12 @@ module sample_store #(
     end
   endgenerate
 
+  // requesters in reset are not served
+  wire [GROUPS-1:0] sel_c = own_c & {GROUPS{~dp_hold}};
+  wire [GROUPS-1:0] sel_m = own_m & {GROUPS{~dp_hold}};
+  wire [GROUPS-1:0] sel_w = own_w & {GROUPS{~rx_hold}};
+  wire [GROUPS-1:0] sel_k = own_k & {GROUPS{~dp_hold}};
+
   wire [GROUP_BITS-1:0] w_group = w_addr[2:3-GROUP_BITS];
 
   assign w_ready = own_w[w_group];
@@ -86,10 +94,10 @@ module sample_store #(
       localparam GROUP = b / BANKS_PER_GROUP;
       localparam WORD = b % BANKS_PER_GROUP;
 
-      wire take_c = own_c[GROUP] & c_valid;
-      wire take_m = own_m[GROUP] & m_valid;
-      wire take_w = own_w[GROUP] & w_valid & (w_addr[2:0] == b);
-      wire take_k = own_k[GROUP] & k_valid;
+      wire take_c = sel_c[GROUP] & c_valid;
+      wire take_m = sel_m[GROUP] & m_valid;
+      wire take_w = sel_w[GROUP] & w_valid & (w_addr[2:0] == b);
+      wire take_k = sel_k[GROUP] & k_valid;
 
       reg        men_q;
       reg        wen_q;
@@ -114,10 +122,10 @@ module sample_store #(
       end
 
       always @(posedge clk) begin
-        addr_q <= ({9{own_c[GROUP]}} & c_row)
-                | ({9{own_m[GROUP]}} & m_row)
-                | ({9{own_w[GROUP]}} & w_addr[11:3])
-                | ({9{own_k[GROUP]}} & k_row);
+        addr_q <= ({9{sel_c[GROUP]}} & c_row)
+                | ({9{sel_m[GROUP]}} & m_row)
+                | ({9{sel_w[GROUP]}} & w_addr[11:3])
+                | ({9{sel_k[GROUP]}} & k_row);
       end
 
       // write data, clocked only for a write
@@ -131,7 +139,7 @@ module sample_store #(
       );
 
       always @(posedge din_clk) begin
-        din_q <= own_w[GROUP] ? w_data : k_wdata[32*WORD +: 32];
+        din_q <= ({32{sel_w[GROUP]}} & w_data) | ({32{sel_k[GROUP]}} & k_wdata[32*WORD +: 32]);
       end
 
       // read data, clocked only in the cycle after the macro reads

@@ -1,10 +1,13 @@
-module scheduler (
+module scheduler #(
+  parameter LANES = 4
+) (
   input              clk,
   input              rst_n,
   input              rst_slot_n,
   input              rst_dec_core_n,
+  input              dec_reset_request,
   input              scan_en,
-  output reg         dec_reset,
+  output             dec_reset,
   input              enable,
 
   // block position from the rx writer
@@ -84,6 +87,13 @@ module scheduler (
   output             cancel_active
 );
 
+  // A cancellation reads 1024/LANES units and ends a few cycles after its last
+  // read; at full RX rate a symbol comes every two core cycles. The room is
+  // counted in symbols still to be received: 136 at four lanes, 264 at two.
+  // A combine is paced by TX whatever LANES is, so its room is fixed.
+  localparam [12:0] CANCEL_ROOM = 512 / LANES + 8;
+  localparam [12:0] COMB_ROOM = 13'd560;
+
   localparam [2:0] PENDING = 3'd1;
   localparam [2:0] SENT    = 3'd2;
   localparam [2:0] DECODED = 3'd3;
@@ -125,13 +135,19 @@ module scheduler (
   wire proc_block = ~fill_block;
 
   // dec reset as a level
+  // The request holds it from the CTRL write on, since the synchronizer's
+  // clear reaches this flop and the dec side toggles at an untimed moment.
+  reg dec_reset_held;
+
   always @(posedge clk or negedge rst_dec_core_n) begin
     if (!rst_dec_core_n) begin
-      dec_reset <= 1'b1;
+      dec_reset_held <= 1'b1;
     end else begin
-      dec_reset <= 1'b0;
+      dec_reset_held <= 1'b0;
     end
   end
+
+  assign dec_reset = dec_reset_held | dec_reset_request;
 
   // slot registers
   reg [1:0] slot_state [0:3];
@@ -173,9 +189,9 @@ module scheduler (
     end
   end
 
-  wire [3:0] done_event = dec_toggles[3:0] ^ done_seen;
-  wire [3:0] ack_event = dec_toggles[7:4] ^ ack_seen;
-  wire       drop_event = dec_toggles[8] ^ drop_seen;
+  wire [3:0] done_event = (dec_toggles[3:0] ^ done_seen) & {4{~dec_reset}};
+  wire [3:0] ack_event = (dec_toggles[7:4] ^ ack_seen) & {4{~dec_reset}};
+  wire       drop_event = (dec_toggles[8] ^ drop_seen) & ~dec_reset;
 
   // a completed frame still needs its entry SENT in that slot and the epoch current
   // the check is registered, and a swap or dec reset in the following cycle still drops the frame
@@ -280,8 +296,8 @@ module scheduler (
       cancel_cand_valid <= cancel_pick_valid;
       free_slot <= free_pick;
       free_valid <= free_pick_valid;
-      cancel_room <= remaining >= 13'd136;
-      comb_room <= remaining >= 13'd560;
+      cancel_room <= remaining >= CANCEL_ROOM;
+      comb_room <= remaining >= COMB_ROOM;
     end
   end
 

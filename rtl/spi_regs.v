@@ -56,7 +56,7 @@ module spi_regs (
 );
 
   localparam [31:0] CHIP_ID = 32'h50534943;
-  localparam [15:0] REVISION = 16'h0201;
+  localparam [15:0] REVISION = 16'h0300;
 
   // toggle handshake from the sck side
   wire [1:0] toggles;

@@ -522,7 +522,7 @@ def spi_map():
 
     # identifier and release number
     run.rd(ID, 0x50534943)
-    run.rd(REV, 0x00000201)
+    run.rd(REV, 0x00000300)
 
     # read-write registers
     for value in (0xA5A55A5A, 0x5A5AA5A5, 0xFFFFFFFF, 0x00000001, 0x80000000, 0):
@@ -564,7 +564,7 @@ def spi_map():
         run.wr(address, 0xFFFF)
         run.rd(address, 0)
     run.wr(REV, 0xFFFFFFFF)
-    run.rd(REV, 0x00000201)
+    run.rd(REV, 0x00000300)
     run.wr(0x0E, 0xFFFFFFFF)
     run.rd(0x0E, 0)
 
