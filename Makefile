@@ -99,34 +99,39 @@ early: $(FLOW_BUILD)/5_2_place.odb
 	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
 
 # spare clusters and REV tie pairs on the placed design, with their faults
-# The placed design is release 2.0's, so its REV is that of rtl/.
 .PHONY: spares-placed
 spares-placed: $(FLOW_BUILD)/5_2_place.odb
-	$(MAKE) --no-print-directory check-spares-fault check-rev-ties-fault ODB=$(FLOW_BUILD)/5_2_place.odb \
-	  SPI_REGS=rtl/spi_regs.v REV_OTHER=$(ECO_TREE)/rtl/spi_regs.v
+	$(MAKE) --no-print-directory check-spares-fault check-rev-ties-fault ODB=$(FLOW_BUILD)/5_2_place.odb
 
-ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault
+# soft resets against the registers that they keep, on the placed design,
+# with the fault
+.PHONY: reset-paths-placed
+reset-paths-placed: $(FLOW_BUILD)/5_2_place.odb
+	ODB=$(FLOW_BUILD)/5_2_place.odb REPORT_NAME=placed $(OPENROAD) scripts/reset_paths.tcl
+	$(MAKE) --no-print-directory reset-paths-fault RESET_PATHS_ODB=$(FLOW_BUILD)/5_2_place.odb
 
-# function: bench, coverage and mutants on the RTL of release 2.1, the
-# patched copy that design.json names
-function: eco-tree
+ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault \
+  reset-paths-placed
+
+# function: bench, coverage and mutants on the RTL
+function:
 	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # four-state reset simulation
-reset-xcheck: eco-tree
+reset-xcheck:
 	scripts/reset_xcheck.sh
 
 # replica table commands around the datapath reset, at block level
-table-reset-block: eco-tree
+table-reset-block:
 	scripts/table_reset_block.sh
 
-# Release 2.0's replica_table, which rtl/ still holds, given a stub
+# Release 2.0's replica_table, kept under tests/faults, given a stub
 # dp_reset_request input, must fail in the bench itself and not in the build.
 TABLE_20 := build/table_reset_block/release_2_0
 
-table-reset-block-fault: eco-tree
+table-reset-block-fault:
 	mkdir -p $(TABLE_20)
-	sed 's/^  input  *rst_dp_n,$$/&\n  input              dp_reset_request,/' rtl/replica_table.v > $(TABLE_20)/replica_table.v
+	sed 's/^  input  *rst_dp_n,$$/&\n  input              dp_reset_request,/' tests/faults/replica_table_2_0.v > $(TABLE_20)/replica_table.v
 	grep -q dp_reset_request $(TABLE_20)/replica_table.v
 	@if scripts/table_reset_block.sh --table $(TABLE_20)/replica_table.v --out $(TABLE_20) \
 	    > $(TABLE_20)/fault.log 2>&1; then \
@@ -142,11 +147,11 @@ ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-prove
   antenna-strict-fault
 
 -include flow/backend.mk
-include flow/eco.mk
+-include tests/rules.mk
 
 # directed cases beside the sign-off bench, whose twelve runs are all taken
 .PHONY: bench-directed
-bench-directed: eco-tree
+bench-directed:
 	scripts/bench_case.sh build/bench_directed late_cancel
 	scripts/bench_case.sh build/bench_directed table_after_reset
 
@@ -158,14 +163,14 @@ MUTANT_PROVED := read_reset cancel_last max_estimate
 MUTANT_PROOFS := $(MUTANT_PROVED) bank_read
 
 .PHONY: mutant-equiv mutant-proved mutant-equiv-fault
-mutant-equiv: eco-tree
+mutant-equiv:
 	@for case in $(MUTANT_PROOFS); do scripts/mutant_equiv.sh tests/formal/$$case.patch || exit 1; done
 
-mutant-proved: eco-tree
+mutant-proved:
 	@for case in $(MUTANT_PROVED); do scripts/mutant_equiv.sh tests/formal/$$case.patch || exit 1; done
 
 # the fault case must end in a counterexample, not in a pass or no verdict
-mutant-equiv-fault: eco-tree
+mutant-equiv-fault:
 	@scripts/mutant_equiv.sh tests/formal/read_reset_shift.patch 2>&1 | tee build/mutant_equiv_fault.log; \
 	grep -q "FAIL, an output differs" build/mutant_equiv_fault.log || \
 	  { echo "mutant_equiv did not show the fault case's difference"; exit 1; }

@@ -116,7 +116,7 @@ set_false_path -hold -from [get_clocks CORE_CLK] -to [get_clocks RXCLK]
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks DCLK] -to [get_clocks CORE_CLK]
 # DCLK to CORE_CLK is asynchronous, with no hold relation.
 set_false_path -hold -from [get_clocks DCLK] -to [get_clocks CORE_CLK]
-# Slot arm and release toggles and the core soft reset reach the DCLK side
+# Slot arm and release toggles and the DEC side's reset request reach the DCLK side
 # through synchronizers.
 set_max_delay 8.68 -ignore_clock_latency -from [get_clocks CORE_CLK] -to [get_clocks DCLK]
 # CORE_CLK to DCLK is asynchronous, with no hold relation.

@@ -106,12 +106,12 @@ clock-slew-fault: $(FLOW_BUILD)/6_3_cts_shift.odb
 # even after another has failed, and the target fails if any did. The strict
 # antenna check runs beside them, since it takes over an hour on the chip.
 SIGNOFF_OUT := build/signoff/pamir
-FINAL_ODB := $(FLOW_BUILD)/11_pamir.odb
-FINAL_GDS := $(FLOW_BUILD)/11_pamir.gds
-ECO_STA_LOG := $(FLOW_BUILD)/10_3_sta.log
+FINAL_ODB := $(FLOW_BUILD)/8_pamir.odb
+FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
+STA_LOG := $(FLOW_BUILD)/7_7_sta.log
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
-  check-spares check-rev-ties path-wall
+  check-spares check-rev-ties path-wall reset-paths
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -128,13 +128,13 @@ $(SPEF_FILES) &: $(FINAL_GDS) $(FINAL_ODB)
 	@tail -1 build/signoff/extract.log
 	@for f in $(SPEF_FILES); do test -s $$f || { echo "$$f is missing after the extraction run"; exit 1; }; done
 
-.PHONY: signoff signoff-run extract $(OWN_REPORTS)
+.PHONY: signoff signoff-run extract $(OWN_REPORTS) reset-paths-fault
 
 extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FINAL_GDS) $(ECO_STA_LOG) $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(STA_LOG) $(VIEWS)/check.log
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \
@@ -212,6 +212,23 @@ chains-fault: check-chains-placed
 current-density:
 	$(PYTHON_EXE) scripts/current_density.py $(SIGNOFF_OUT)
 
+# soft resets against the registers that they keep
+reset-paths:
+	ODB=$(FINAL_ODB) $(OPENROAD) scripts/reset_paths.tcl
+
+# The check must reject the design with the core reset's request taken
+# from CTRL.enable, which holds none of its masks, and fail for that alone.
+RESET_PATHS_ODB ?= $(FINAL_ODB)
+
+reset-paths-fault:
+	@if RESET_HOLDS="core {u_core/u_spi_regs/ctrl[3]}" REPORT_NAME=fault ODB=$(RESET_PATHS_ODB) \
+	    $(OPENROAD) scripts/reset_paths.tcl > $(FLOW_BUILD)/reset_paths_fault.log 2>&1; then \
+	  echo "reset_paths passed the core reset held by CTRL.enable"; exit 1; fi
+	@grep -m 3 "^FAIL core: .* takes data from a register that the reset clears at an untimed moment" \
+	    $(FLOW_BUILD)/reset_paths_fault.log && \
+	  ! grep "^FAIL" $(FLOW_BUILD)/reset_paths_fault.log | grep -v "^FAIL core: .* takes data from a register that the reset clears" || \
+	  { echo "reset_paths failed for another reason"; tail -5 $(FLOW_BUILD)/reset_paths_fault.log; exit 1; }
+
 # power breakdown
 # Not an own report: it judges nothing and writes the tables of a power
 # record from a finished sign-off run.
@@ -227,7 +244,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 .PHONY: own-faults $(OWN_FAULTS)
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
-  antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault
+  antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault reset-paths-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:

@@ -26,20 +26,29 @@ check-spares-fault: check-spares
 spare-table:
 	ODB=$(SPARES_ODB) $(OPENROAD) scripts/spare_table.tcl
 
-# REVISION comes from the register file that design.json lists (the patched
-# copy) unless SPI_REGS names another. The placed database is built from
-# rtl/, so CI checks it against rtl/spi_regs.v.
+# REVISION comes from the register file that design.json lists unless
+# SPI_REGS names another. REV_OTHER is a copy of it with bit 0 of REVISION
+# flipped, which the database must fail.
 SPI_REGS ?=
-REV_OTHER ?= rtl/spi_regs.v
+REV_OTHER := build/rev_other/spi_regs.v
+
+$(REV_OTHER): rtl/spi_regs.v
+	mkdir -p $(dir $@)
+	python3 -c "import re, sys; text = open('rtl/spi_regs.v').read(); \
+	  value = re.search(r\"REVISION = 16'h([0-9A-Fa-f]{4});\", text); \
+	  value or sys.exit('no REVISION in rtl/spi_regs.v'); \
+	  other = '%04X' % (int(value.group(1), 16) ^ 1); \
+	  open('$@', 'w').write(text.replace(value.group(0), \"REVISION = 16'h\" + other + ';'))"
+	! cmp -s rtl/spi_regs.v $@
 
 # sixteen REV tie pairs, each driving the bit of REVISION with the other tie open
-check-rev-ties: eco-tree
+check-rev-ties:
 	SPI_REGS=$(SPI_REGS) ODB=$(ODB) $(OPENROAD) scripts/check_rev_ties.tcl
 
 # The check must reject a copy without the open tie beside REV bit 9, and
 # fail for that bit alone. It must also reject the database against the
 # REVISION of the other release (REV_OTHER), which differs in bit 0 alone.
-check-rev-ties-fault: check-rev-ties
+check-rev-ties-fault: check-rev-ties $(REV_OTHER)
 	ODB=$(ODB) FAULT_ODB=$(FLOW_BUILD)/rev_ties_fault.odb $(OPENROAD) tests/cases/rev_ties_fault.tcl \
 	  > $(FLOW_BUILD)/rev_ties_fault.log 2>&1 || { tail -5 $(FLOW_BUILD)/rev_ties_fault.log; exit 1; }
 	@grep "^removed" $(FLOW_BUILD)/rev_ties_fault.log

@@ -17,7 +17,6 @@ report=$out/report.txt
 # Every database that either build wrote is compared, so a stage that only
 # one of them ran shows as missing.
 synth=flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v
-eco_synth=flow/eco_synth/results/ihp-sg13g2/pamir/base/1_2_yosys.v
 # patterns expand inside each build
 listed() {
   for pattern in "$@"; do
@@ -28,13 +27,9 @@ listed() {
 databases=$(listed flow/*.odb | sort -V)
 stages="
 $synth
-$(echo "$databases" | grep -v '^flow/1[01]_')
+$databases
 flow/7_7_sta.log
 flow/8_pamir.gds
-$eco_synth
-$(echo "$databases" | grep '^flow/1[01]_')
-flow/10_3_sta.log
-flow/11_pamir.gds
 $(listed flow/views/* handoff/*)
 "
 

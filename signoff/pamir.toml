@@ -38,25 +38,17 @@ sdc = ["constraints/pamir_func.sdc"]
 name = "shift"
 sdc = ["constraints/pamir_shift.sdc"]
 
-# Release 2.1 is a metal-only ECO on the routed database of release 2.0.
-# Its netlist of record is the synthesis of the patched RTL, and the final
-# database and stream are the ECO's. The ECO stage points final_odb at the
-# release 2.0 database to extract the parasitics that it starts from.
+# physical flow's results
 [vars]
-final_odb = "build/flow/11_pamir.odb"
-final_gds = "build/flow/11_pamir.gds"
+final_odb = "build/flow/8_pamir.odb"
+final_gds = "build/flow/8_pamir.gds"
 
 [files]
-synth = "build/flow/eco_synth/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
+synth = "build/flow/orfs/results/ihp-sg13g2/pamir/base/1_2_yosys.v"
 odb = "$final_odb"
 gds = "$final_gds"
 
-[frozen]
-start = "build/flow/8_pamir.odb"
-keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
-reason = "release 2.1 is a metal-only ECO on the released chip of release 2.0: its base layers, placement, clock tree, pins, pin order and outline stay as released, and the change is made from spare cells and wires"
-
-# release 2.0 draws at most 45.0 mW on the bench workload at the typical corner
+# the chip draws at most 45.0 mW on the bench workload at the typical corner
 [[goal]]
 figure = "power_mw"
 max = 45.0
@@ -118,8 +110,21 @@ reason = "test mode bypasses the reset synchronizers; rst_n is held inactive dur
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["rst_n", "u_core.u_clock_reset.u_rx_core_reset_sync.sync_q2", "u_core.u_clock_reset.u_rx_reset_sync.sync_q2", "u_core.u_rx_capture.u_read_reset_sync.sync_q2", "u_core.u_spi_regs.ctrl"]
-reason = "chip and soft resets are asserted asynchronously and released through a reset synchronizer in each receiving domain"
+from = ["rst_n", "u_core.u_clock_reset.u_rx_core_reset_sync.sync_q2", "u_core.u_clock_reset.u_rx_reset_sync.sync_q2", "u_core.u_rx_capture.u_read_reset_sync.sync_q2"]
+reason = "the chip reset and the RX path's resets are asserted asynchronously and released through a reset synchronizer in each receiving domain; the RX FIFO's words are read only below the write pointer, which these resets clear on both sides"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["u_core.u_spi_regs.ctrl"]
+to = ["u_core.u_clock_reset.u_rx_reset_sync.sync_q1", "u_core.u_clock_reset.u_rx_reset_sync.sync_q2"]
+reason = "the RX reset request clears the RXCLK side's reset synchronizer, and the registers below it hold no data that the reset keeps (make reset-paths)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_clock_reset.dec_side_request"]
+to = ["u_core.u_clock_reset.u_dec_reset_sync.sync_q1"]
+reason = "the DEC and core reset requests reach the DCLK side as data through a two-flop synchronizer, so the DEC side's reset asserts on a DCLK edge and the return buffer's write port keeps its held slots"
 
 [[crossing]]
 scheme = "synchroniser"
