@@ -143,11 +143,11 @@ table-reset-block-fault:
 model:
 	model/murphi/run.sh
 
-ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-proved mutant-equiv-fault bench-directed ci-flow \
+ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-proved mutant-equiv-fault bench-directed rtl-faults ci-flow \
   antenna-strict-fault
 
 -include flow/backend.mk
--include tests/rules.mk
+include tests/rules.mk
 
 # directed cases beside the sign-off bench, whose twelve runs are all taken
 .PHONY: bench-directed

@@ -483,7 +483,7 @@ module table_reset_tb;
     // assertion and every stage of a command under way
     // The command logic first sees the reset in cycle offset + 1 of the
     // command's count. A part is finished once its word is written, its word
-    // is presented for TABLE_LO/HI, or its entry has taken PENDING. An entry
+    // has reached TABLE_LO/HI, or its entry has taken PENDING. An entry
     // that takes PENDING at the edge where the reset is asserted shows it for
     // no sampled cycle, so only the missing flag tells that it finished.
     for (kind = 1; kind < 8; kind = kind + 1) begin
@@ -494,7 +494,7 @@ module table_reset_tb;
       for (offset = -1; offset <= last; offset = offset + 1) begin
         seen = offset + 1;
         written = has_write(kind) && seen >= write_at[kind];
-        loaded = has_read(kind) && seen >= read_at[kind];
+        loaded = has_read(kind) && seen > read_at[kind];
         pending = has_valid(kind) && seen > pending_at[kind];
         prepare;
         drive(kind, offset, 1'b1, NEVER, NEVER, NEVER);
