@@ -8,9 +8,10 @@ Rows DR-12 to DR-15 come from a second review of the fixed architecture, and the
 Rows DR-16 to DR-22 come from the closure runs and from the directed cases written for them.
 Row DR-23 comes from the plan of release 1.1.
 Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 from a review of that plan (Specification, Clock power) against the requirements, made before the clock tree of release 2.0 was built. Their status is that of the release 2.0 run (commit 959f4eb; Runs, Release 2.0) unless a row names another run.
-Rows DR-38 and DR-39 come from the plan of release 2.1, and rows DR-40 to DR-42 from a review of the specification's change, the RTL change as drafted and the plan of the ECO (its spares and nets), made before the ECO stage was run on the change as fixed (Specification, Release 2.1).
+Rows DR-38 and DR-39 come from the plan of release 2.1, and rows DR-40 to DR-42 from a review of the specification's change, the RTL change as drafted and the plan of the ECO (its spares and nets), made before the ECO stage was run on the change as fixed (Runs, Release 2.1).
 Rows DR-43 to DR-46 answer the four mutants that survived the bench of release 2.0 and still survive it in release 2.1 (the draw did not move).
 Their status is that of the release 2.1 run (Runs, Release 2.1) unless a row names another run.
+Rows DR-47 to DR-51 are faults of release 2.1 that were seen at the ports of its RTL or follow from its structure and its timing figures; release 3.0 mends them in a new placement, and their status is that of the release 3.0 run (Runs, Release 3.0).
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -267,7 +268,7 @@ The last column gives the state of the covering test or run in the release run (
    * - DR-41
      - The synchronizer asserts ``rst_dp_n`` through its flops' asynchronous clear, which static timing does not follow. Launched by the ``CTRL`` write, it reaches the copies that the command logic would read 10.7 to 11.3 ns after the launching edge at slow, against required times of 10.4 to 10.7 ns at the capturing edge, so the flops would see the reset one cycle late and not all in the same cycle.
      - high
-     - The command logic also takes the reset from its request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer, a path from a CORE_CLK register that ``signoff`` times; the release still comes from the synchronizer's clocked output (Specification, Release 2.1).
+     - The command logic also takes the reset from its request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer, a path from a CORE_CLK register that ``signoff`` times; the release still comes from the synchronizer's clocked output (Specification, Registers kept through a soft reset).
      - ``signoff`` setup and hold on the ECO's database; ``signoff`` equiv and rtl
      - release run: ``slack`` passes, setup +0.107 ns at slow (release 2.0's worst path) with the command flops at +0.292 ns or more in the flow's timing; two earlier layouts missed by 1.559 ns and 0.874 ns until the stage took the reset one or more buffers below the root of its tree and kept chains of new gates together (Runs, Release 2.1)
    * - DR-42
@@ -300,4 +301,33 @@ The last column gives the state of the covering test or run in the release run (
      - Answered by a proof: ``tests/formal/cancel_pass.sv`` proves by k-induction that at every edge of the register's gated clock the estimate is at least ``MAX_ESTIMATE``, with the canceller's invariants (the estimate is 0 or 128).
      - ``make mutant-proved`` (``tests/formal/max_estimate.patch``), in CI
      - PASS by k-induction in about 11 s, with the same caveat as DR-43: the design is checked against the condition, not a second copy of the mutant.
-
+   * - DR-47
+     - With the scheduler reading the table, a host read (``TABLE_CMD`` bit 1) returned another entry's word in about 8% of reads: ``table_rd_valid`` came a cycle after the only cycle in which ``rd_word`` surely held the host's word, and a scheduler read issued in the cycle after the host read replaced it.
+     - high
+     - The read is handed to ``TABLE_LO`` and ``TABLE_HI`` in the cycle in which ``rd_word`` holds its word (``table_rd_valid`` is the word-ready condition itself). The reset boundary of a read is unchanged: one that the command logic sees the reset before the word reaches ``TABLE_LO`` and ``TABLE_HI`` is dropped (Interface, Table commands in the datapath reset).
+     - ``make table-read-race`` (chip level, host reads while the scheduler reads its entries) and ``make table-read-race-fault`` (release 2.1's RTL must return another entry's word); ``make table-reset-block``
+     - see Runs, Release 3.0
+   * - DR-48
+     - A DEC reset whose ``CTRL`` write came 6 to 15 ns after a frame's ``dec_last`` (DCLK at 16 ns) left the frame counted in ``CNT_DECODED`` and its slot held, while its entry went back to PENDING: the scheduler accepted the frame in the cycle before ``dec_reset`` rose, and the table tested ``dec_reset`` ahead of the result.
+     - high
+     - An entry takes a result ahead of the DEC reset, as the scheduler does, so a frame accepted before the reset reached the scheduler is taken and one after it is dropped.
+     - ``make dec-reset-frame`` (a sweep of the ``CTRL`` write across the frame's end, each point one of the two outcomes) and ``make dec-reset-frame-fault``
+     - see Runs, Release 3.0
+   * - DR-49
+     - At ``LANES`` = 2 a cancellation started with 150 to 190 symbols left ran about 516 cycles, past the swap, and wrote back into slot 0 of the new filling block over samples already stored: the start guard was fixed at the four-lane figure of 136 symbols.
+     - medium
+     - The guard follows ``LANES`` (512/``LANES`` + 8 symbols: 136 at four lanes, 264 at two). A combine is paced by TX at either lane count, so its guard stays at 560 (Specification, Choice of LANES).
+     - ``make two-lane-room`` (``pamir_core`` at ``LANES`` = 2, cancellations and combines near their guards) and ``make two-lane-room-fault``
+     - see Runs, Release 3.0
+   * - DR-50
+     - The DEC reset cleared the return buffer's write-port registers through the DCLK synchronizer's asynchronous clear, launched from the ``CTRL`` register on CORE_CLK, so the clear could land in the setup and hold window of the macro's ``A_CLK`` and write a partly cleared address or word into a slot that holds decoded bits. The ``reset`` crossing entry named ``ctrl`` with a reason that covered only the release.
+     - high
+     - The DEC and core requests are registered on CORE_CLK and reach the DCLK synchronizer as data, so the DEC side enters reset on a DCLK edge and the write port changes only in step with DCLK. The ``reset`` crossing entry for ``ctrl`` now covers the RXCLK synchronizer alone, and ``dec_side_request`` is a listed synchroniser.
+     - ``signoff`` crossings (fails on the RTL of release 2.1 with the DCLK synchronizer's clear unlisted); ``make reset-paths`` (times the DCLK side's clear-to-output paths to the macro's pins)
+     - see Runs, Release 3.0
+   * - DR-51
+     - Each soft reset clears its registers through a synchronizer's asynchronous clear, so its assertion reached registers that it keeps (the store's bank enables, the writer's block position, ``IRQ_STATUS``, the event counters, ``MAX_ESTIMATE`` and ``MAX_CANCEL``, the table's entries under a DEC reset) through logic at a moment that static timing does not follow; DR-41 had mended this for the table's command logic alone.
+     - high
+     - Every register that a soft reset keeps takes the reset's request, a timed path from the ``CTRL`` register, wherever it meets data that the reset clears, and the inputs from the reset's registers are held at their reset values while the request is asserted (Specification, Registers kept through a soft reset).
+     - ``make reset-paths`` (every request held by case analysis, no timing path from a register that the reset clears to one that it keeps), in CI on the placed database with ``make reset-paths-fault``; it fails on the placed database of release 2.1's RTL with 1,002 registers
+     - see Runs, Release 3.0

@@ -220,8 +220,9 @@ A structure that spans two clocks is reset in both, and its port accepts a trans
      - scheduler, canceller, combiner, store pipeline, LLR FIFO and TX output, every entry's state, every return-buffer slot on both sides and the DEC frame capture
      - 1 us
 
-Every reset takes effect without a clock, because it is asserted asynchronously in each domain that it reaches.
-The minimum lengths leave a wide margin over the cells' reset pulse width and over the four CORE_CLK cycles that a soft reset bit needs to reach every domain.
+The chip reset, and every soft reset in the CORE_CLK, RXCLK and TXCLK domains, take effect without a clock, because they are asserted asynchronously.
+The DEC and core resets reach the DCLK side on DCLK edges: that side enters and leaves reset on the second or third rising DCLK edge after the CORE_CLK edge that follows the ``CTRL`` write, so that the return buffer is written only in step with DCLK and keeps the slots that hold decoded bits.
+The minimum lengths leave a wide margin over the cells' reset pulse width, over the four CORE_CLK cycles that a soft reset bit needs to reach every domain and over the three DCLK cycles of the DEC side.
 A domain whose clock is stopped leaves reset at its first clock edges after the release, and the ports that it shares stay closed until then.
 A soft reset is asserted while its register bit is 1, so a write of 1 followed by a write of 0 gives a pulse of at least one SPI transfer (4 us at 10 MHz), which is longer than the minimum.
 
@@ -232,10 +233,11 @@ What each reset does alone:
   After the release the writer is unaligned and discards samples until the first ``rx_q_sob``; these samples are counted in ``RX_SKIPPED``, not in ``RX_DROPPED``.
   The first start-of-burst after the release is slot ``RX_ALIGN.slot`` of the filling block.
   Every replica of the processing block that reaches into the filling block becomes ineligible until the next block swap, and the writer does not write until every pass in flight that reads the filling block has ended (it keeps discarding and counting ``RX_SKIPPED`` meanwhile, and keeps counting start-of-burst pulses, so slot numbering is not lost).
-* DEC path. Nibbles arriving while the reset is asserted are not captured.
+* DEC path. Nibbles arriving while the DCLK side is in reset are not captured.
   Every slot that was waiting for a frame is released, and its entry returns from SENT to PENDING.
   Slots that hold decoded bits for a pending cancellation are kept.
   After the release the next valid nibble starts a frame, so a frame cut by the reset fails the length check and is dropped.
+  A frame whose completion reaches the core (DEC frames, below) after the ``CTRL`` write that sets ``dec_reset`` is taken is lost: it is neither taken nor counted, and its entry is sent again.
   No combine starts while the DEC reset is asserted.
 * Core datapath. Every entry returns to IDLE and every return-buffer slot is released on both sides, so no slot is left held.
   A TX burst in progress ends at once (``tx_a_valid`` falls), asynchronously to ``tx_clk``, so the last symbol of a cut burst is not held to the decoder's setup and hold.
@@ -275,7 +277,7 @@ In that time it carries out no command.
 A word is written to the SRAM in the cycle after its write has had its turn, and a command with bit 0 alone is finished then.
 A command with bits 0 and 2 can therefore be dropped after its word is stored, and the entry then reads IDLE with the new word in the SRAM.
 A set-valid is under way until the cycle in which its entry takes PENDING, so one whose last cycle falls in the reset is dropped with ``table_err`` set.
-A read is finished once its word has left the SRAM, and that word reaches ``TABLE_LO`` and ``TABLE_HI`` on the next edge even where the reset is asserted by then.
+A read is finished at the edge at which its word reaches ``TABLE_LO`` and ``TABLE_HI``, so it is dropped if the command logic sees the reset in the cycle before that edge.
 During and after the reset ``ENTRY`` reads IDLE for every entry until the host sets it valid again, and ``TABLE_LO`` and ``TABLE_HI`` keep the last value that the host wrote or read.
 CORE_CLK must run during SPI transfers.
 A write takes effect on the third or fourth rising edge of CORE_CLK after the falling edge of ``spi_sck`` that follows its 40th bit, and the next transfer must not reach the falling edge after its 8th bit before then.
@@ -565,7 +567,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
    * - 0x0D
      - ``REV``
      - RO
-     - 0x0201
+     - 0x0300
      - release number: 15:8 major, 7:0 minor
    * - 0x10
      - ``CNT_DECODED``
@@ -631,7 +633,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
 Each bit of ``IRQ_STATUS`` is set by the event that steps the counter of its name (``swap`` ``CNT_SWAPS``, ``decoded`` ``CNT_DECODED``, ``undecoded`` ``CNT_UNDECODED``, ``dec_drop`` ``CNT_DEC_DROPPED``, ``rx_align`` ``CNT_RX_ALIGN_ERR``, ``rx_overflow`` ``RX_DROPPED``, ``rx_skip`` ``RX_SKIPPED``), and ``table_err`` by a refused, dropped or ignored table command.
 An event in the cycle of the write that clears its bit sets it again.
 
-``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0 and 0x0201 in release 2.1.
+``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0, 0x0201 in release 2.1 and 0x0300 in release 3.0.
 Release 1.0 has no ``REV`` and reads 0 at 0x0D, as at any unlisted address, so software can tell it from every later release.
 A metal-only release steps the minor number.
 

@@ -550,6 +550,8 @@ There is one chip reset (``rst_n``) and three soft resets in ``CTRL`` for the RX
 Their pin-visible behaviour and minimum lengths are given in Interface, Clocks, modes and resets.
 
 Each reset asserts asynchronously and releases after two edges of the clock of the domain it reaches, through a synchronizer in ``clock_reset``.
+The DCLK side is the exception: the DEC and core requests are registered on CORE_CLK (``dec_side_request``) and pass through its synchronizer as data, so that side enters and leaves reset on DCLK edges.
+The return buffer's write port is registered on DCLK and cleared by that reset, so its inputs change only in step with DCLK, and a DEC or core reset cannot write into a slot that holds decoded bits.
 SCK has no synchronizer, because its clock stops between transfers and a clocked release would swallow the first edges of a transfer.
 Its bit counter and shift register are cleared asynchronously while ``spi_cs_n`` is high, and the core side ignores requests during a chip reset.
 
@@ -560,6 +562,57 @@ The valid bit, state and slot of every table entry are reset flops, so a core re
 
 After an RX reset the writer is unaligned until the first ``rx_q_sob``, which is taken as slot ``RX_ALIGN.slot``.
 Replicas of the processing block that reach into the filling block become ineligible until the next swap, and the writer does not write while a pass that reads the filling block is in flight.
+
+Registers kept through a soft reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A soft reset in the CORE_CLK domain clears its registers through the asynchronous clear of its synchronizer, a path that static timing does not follow.
+Its clear therefore reaches them at an unknown point of the cycle, and a register that the reset keeps must not take data from them meanwhile.
+Each such register takes the request instead: the ``CTRL`` bit while ``test_mode`` is 0, which is a CORE_CLK register, so the path is timed.
+From the CORE_CLK edge of the ``CTRL`` write on, the inputs that come from the reset's registers are held at their reset values, ahead of the synchronizer's clear.
+The release still comes from the synchronizer two cycles after the request falls, and the held inputs show reset values throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 60
+
+   * - reset
+     - kept registers
+     - inputs held by the request
+   * - RX
+     - sample store
+     - the writer's requests
+   * - RX
+     - RX writer
+     - the written word and its address, the block end while discarding, and the position that ``remaining`` counts from
+   * - RX
+     - register file
+     - ``rx_skip``, ``rx_align`` and ``rx_overflow`` events, ``STATUS`` filling slot and writer aligned
+   * - RX
+     - scheduler
+     - ``tail_ok``
+   * - core
+     - sample store
+     - the canceller's and the combiner's requests
+   * - core
+     - RX writer
+     - ``fill_reader_busy``
+   * - core
+     - replica table
+     - scheduler reads, and the state and slot of the addressed entry
+   * - core
+     - register file
+     - ``decoded``, ``undecoded``, ``dec_drop``, ``dec_failed``, send and cancel events, the longest-pass figures, ``STATUS`` slots held and busy bits
+   * - DEC
+     - scheduler and entries
+     - the DEC reset level, ORed with the request, and the done, acknowledge and drop events
+
+The replica table's command logic takes the datapath reset from the same two sources, the synchronizer's output ``rst_dp_n`` and the request.
+While either shows the reset, the next state of the pending and waiting flags, of the read strobe and of the SRAM write enable is forced to 0, and ``table_err`` is set when a command is given or under way (Interface, Table commands in the datapath reset).
+
+``make reset-paths`` holds each request by case analysis and fails on any timing path from a register that the reset clears to one that it keeps.
+Registers without a reset count with their unit where every reset register of that unit is cleared, clock gates count with the registers that they clock, and the read port of the return buffer, whose write enable is tied low, keeps no state.
+For the DCLK side, whose reset asserts on a clock edge, it enables the clear-to-output arcs and times every path from the synchronizer to a register or SRAM pin that the reset keeps.
 
 Test
 ----
@@ -768,12 +821,16 @@ The first synthesis at four lanes gave 36,650 logic cells (534,513 um2) with the
 Two lanes would save about 2,500 cells, because the combiner then needs a second accumulator bank, and would break the 128 and 260 cycle figures, so ``LANES`` stays at 4.
 The count and its run are recorded in the run record of the first synthesis.
 
+The scheduler's start guard follows ``LANES``: a cancellation reads 1024/``LANES`` words and ends a few cycles after its last read, so it starts only while at least 512/``LANES`` + 8 symbols remain to be received (136 at four lanes, 264 at two), with the FIFO's nine samples counted as received (Interface, Order of work).
+A combine is paced by TX at either lane count, so its guard of 560 symbols is the same at both.
+At two lanes a cancellation takes about 517 cycles, beyond the 511 that the 9-bit ``MAX_CANCEL`` holds, so that register saturates.
+
 Release number
 --------------
 
 The register ``REV`` gives the release of the chip, a major number in bits 15:8 and a minor number in bits 7:0 (Interface, Registers).
 A new placement steps the major number and clears the minor number, and an ECO on a released layout steps the minor number.
-Release 1.1, an ECO on release 1.0, reads 0x0101, release 2.0, a new placement, reads 0x0200, and release 2.1, a metal-only ECO on release 2.0, reads 0x0201.
+Release 1.1, an ECO on release 1.0, reads 0x0101, release 2.0, a new placement, reads 0x0200, release 2.1, a metal-only ECO on release 2.0, reads 0x0201, and release 3.0, a new placement, reads 0x0300.
 Release 1.0 has no ``REV`` and reads 0 at its address, so a host driver can tell release 1.0 from every later release and work round its behaviour.
 Bits 31:16 read 0.
 
@@ -783,31 +840,4 @@ The physical flow places a tie cell of the other value, unconnected, beside each
 A metal-only release changes a bit by moving its net from one cell to the other on the metal layers, and steps the minor number.
 Release 1.1 was made by an ECO on the routed database of release 1.0, which added the ``REV`` path and nothing else to the logic.
 From release 2.0 the ``REV`` path is part of the RTL, and the placement stage puts the tie cells of the other value beside the sixteen kept ones.
-In release 2.1 the net of bit 0 moves from its kept ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it, and the tie-low cell is left open.
-
-Release 2.1
------------
-
-Release 2.0 carried out a ``TABLE_CMD`` that the host wrote while ``CTRL.core_reset`` was asserted.
-The command logic of the replica table is reset by the chip reset, while the entries are held by the datapath reset, so a set-valid was lost without a flag and a write reached an SRAM word whose entry then read IDLE.
-Release 2.1 refuses such a command and sets ``IRQ_STATUS.table_err`` (Interface, Table commands in the datapath reset).
-``table_err`` is an existing W1C flag with an interrupt enable, so the change needs no new register bit and no new flop.
-
-The command logic takes the datapath reset as data, from two sources: the synchronizer's output ``rst_dp_n`` and the request ``dp_reset_request`` (``CTRL.core_reset`` while ``test_mode`` is 0) ahead of the synchronizer.
-The request is needed for the assertion, because the synchronizer asserts its output through the flops' asynchronous clear, a path that static timing does not follow.
-At the slow corner that path reaches the command logic about 0.3 ns after the edge that ends the first reset cycle, so some command flops would see the reset a cycle later than others.
-The request comes from the ``CTRL`` register on CORE_CLK, so the assertion is timed like any other path, and the release still comes from the synchronizer's clocked output two cycles after the ``CTRL`` write.
-
-While either source shows the reset, the next state of the pending and waiting flags (``pend_write``, ``pend_read``, ``pend_valid``, ``wait_read``, ``wait_valid``), of the read strobe ``table_rd_valid`` and of the SRAM write enable ``mem_wen`` is forced to 0.
-``table_err`` is set when a command is given, any of these flags is set, or a set-valid is in its last cycle (``host_set_valid``), since the entry that it would have set is held in reset.
-The old next state of ``table_err`` implies that condition, so its new next state is the old one ORed with the condition gated by the reset.
-The new paths start at CORE_CLK registers (the command flags, ``table_cmd``, ``CTRL`` and the datapath reset synchronizer) and end at these eight flops.
-
-Release 2.1 is a metal-only ECO on the routed database of release 2.0, because a released chip keeps its base layers.
-``rtl/`` stays at release 2.0, so that the flow rebuilds that database, and the RTL and test changes are the patch ``eco/table_reset.patch``, which ``make eco-tree`` applies to a copy under ``build/eco/tree``.
-The ECO stage maps the gates onto spare cells, moves the net of ``REV`` bit 0 and routes only the nets that it touched.
-No cell is added, removed, moved or resized, filler cells stay, and the clock tree, the pins, the pin order and the outline are those of release 2.0 (``[frozen]`` in ``signoff/pamir.toml``).
-
-Each cluster holds two NAND2, two NOR2 and two inverters and one cell of every other kind.
-The ECO takes only NAND2, NOR2 and inverters, at most one of each kind from any cluster, so that every cluster keeps a cell of every kind and the reach of every kind stays as in release 2.0 (Design review, DR-38).
-
+In release 2.1 the net of bit 0 moved from its kept ``sg13g2_tielo`` to the ``sg13g2_tiehi`` beside it.

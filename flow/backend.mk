@@ -214,7 +214,10 @@ current-density:
 
 # soft resets against the registers that they keep
 reset-paths:
-	ODB=$(FINAL_ODB) $(OPENROAD) scripts/reset_paths.tcl
+	CORNER=slow SPEF=$(SIGNOFF_SPEF)/slow_1p08V_125C.spef REPORT_NAME=final_slow ODB=$(FINAL_ODB) \
+	  $(OPENROAD) scripts/reset_paths.tcl
+	CORNER=fast SPEF=$(SIGNOFF_SPEF)/fast_1p32V_m40C.spef REPORT_NAME=final_fast ODB=$(FINAL_ODB) \
+	  $(OPENROAD) scripts/reset_paths.tcl
 
 # The check must reject the design with the core reset's request taken
 # from CTRL.enable, which holds none of its masks, and fail for that alone.

@@ -25,10 +25,27 @@ if {![info exists ::env(ODB)] || ![file exists $::env(ODB)]} {
   exit 1
 }
 
-read_libraries slow
+# one corner a session; the routed database is read with sign-off's
+# parasitics and the built clock tree
+set corner slow
+if {[info exists ::env(CORNER)]} {
+  set corner $::env(CORNER)
+}
+if {$corner ni {slow fast}} {
+  fail "CORNER must be slow or fast, not $corner"
+  exit 1
+}
+read_libraries $corner
 read_db $::env(ODB)
+if {[info exists ::env(SPEF)]} {
+  set ::clock_tree_built 1
+}
 read_sdc constraints/pamir_func.sdc
 source $platform_dir/setRC.tcl
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+}
+say "reset_paths: $corner corner, [expr {[info exists ::env(SPEF)] ? {extracted parasitics} : {no wire parasitics}}]"
 
 # soft resets
 # Each soft reset is a CTRL bit, its request, whose register clears the
