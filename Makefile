@@ -158,8 +158,8 @@ bench-directed:
 # equivalence proofs of mutants that no output can show, with the fault case
 # that must fail
 # bank_read has no verdict yet, so mutant-equiv fails and CI runs the other
-# three alone.
-MUTANT_PROVED := read_reset cancel_last max_estimate
+# four alone.
+MUTANT_PROVED := read_reset cancel_last max_estimate result_slot
 MUTANT_PROOFS := $(MUTANT_PROVED) bank_read
 
 .PHONY: mutant-equiv mutant-proved mutant-equiv-fault

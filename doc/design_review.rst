@@ -11,6 +11,7 @@ Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 f
 Rows DR-38 and DR-39 come from the plan of release 2.1, and rows DR-40 to DR-42 from a review of the specification's change, the RTL change as drafted and the plan of the ECO (its spares and nets), made before the ECO stage was run on the change as fixed (Runs, Release 2.1).
 Rows DR-43 to DR-46 answer the four mutants that survived the bench of release 2.0 and still survive it in release 2.1 (the draw did not move).
 Their status is that of the release 2.1 run (Runs, Release 2.1) unless a row names another run.
+Row DR-52 answers a mutant that survived the bench of release 3.0.
 Rows DR-47 to DR-51 are faults of release 2.1 that were seen at the ports of its RTL or follow from its structure and its timing figures; release 3.0 mends them in a new placement, and their status is that of the release 3.0 run (Runs, Release 3.0).
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
@@ -331,3 +332,9 @@ The last column gives the state of the covering test or run in the release run (
      - Every register that a soft reset keeps takes the reset's request, a timed path from the ``CTRL`` register, wherever it meets data that the reset clears, and the inputs from the reset's registers are held at their reset values while the request is asserted (Specification, Registers kept through a soft reset).
      - ``make reset-paths`` (every request held by case analysis, no timing path from a register that the reset clears to one that it keeps), in CI on the placed database with ``make reset-paths-fault``; it fails on the placed database of release 2.1's RTL with 1,002 registers
      - see Runs, Release 3.0
+   * - DR-52
+     - Survivor of the release 3.0 draw: ``result_index == e`` stuck at 0 in the result condition of entry 37's ``slot`` in ``rtl/replica_table.v``. The mutant's slot differs only in a cycle in which the scheduler gives a start and a result for the same entry, which it never does.
+     - low
+     - Answered by a proof: ``tests/formal/result_slot.sv`` puts the design's table and the mutant's behind one scheduler, RX writer and ``clock_reset``, with the other units as free inputs, and proves every output and register of the two tables equal by k-induction, with invariants of the scheduler's start sequence (a start and a result never name one entry).
+     - ``make mutant-proved`` (``tests/formal/result_slot.patch``), in CI
+     - PASS by k-induction in about 49 s, two copies compared

@@ -96,6 +96,9 @@ input rst_n,
   wire mutant_combiner_m_valid;
   wire [8:0] mutant_combiner_m_row;
 
+  wire rx_hold;
+  wire dp_hold;
+
   clock_reset u_clock_reset (
     .core_clk         (clk),
     .rx_clk           (clk),
@@ -106,7 +109,9 @@ input rst_n,
     .soft_rx_reset    (soft_rx_reset),
     .soft_dec_reset   (soft_dec_reset),
     .soft_core_reset  (soft_core_reset),
-    .dp_reset_request (),
+    .rx_reset_request (rx_hold),
+    .dec_reset_request (),
+    .dp_reset_request (dp_hold),
     .clk_core         (),
     .clk_txdiv        (),
     .clk_rx           (),
@@ -216,6 +221,8 @@ input rst_n,
   sample_store gold_store (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .rx_hold      (rx_hold),
+    .dp_hold      (dp_hold),
     .scan_en      (scan_en),
     .w_valid      (w_valid),
     .w_addr       (w_addr),
@@ -283,6 +290,8 @@ input rst_n,
   sample_store_mutant mutant_store (
     .clk          (clk),
     .rst_n        (rst_core_n),
+    .rx_hold      (rx_hold),
+    .dp_hold      (dp_hold),
     .scan_en      (scan_en),
     .w_valid      (w_valid),
     .w_addr       (w_addr),
