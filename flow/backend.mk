@@ -3,7 +3,7 @@
 chains: $(FLOW_BUILD)/5_5_chains.odb
 cts: $(FLOW_BUILD)/6_3_cts_shift.odb
 route: $(FLOW_BUILD)/7_3_route.odb
-eco: $(FLOW_BUILD)/7_6_eco.odb
+eco: $(FLOW_BUILD)/7_6_antenna.odb
 sta: $(FLOW_BUILD)/7_7_sta.log
 gds: $(FLOW_BUILD)/8_pamir.gds
 
@@ -11,7 +11,8 @@ $(eval $(call stage_key,5_5_chains,$(FLOW_BUILD)/5_place.key flow/chains.tcl $(F
 $(eval $(call stage_key,6_cts,$(FLOW_BUILD)/5_5_chains.key flow/cts.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,7_route,$(FLOW_BUILD)/6_cts.key flow/route.tcl flow/clock_ndr.tcl $(FLOW_COMMON)))
 $(eval $(call stage_key,7_eco,$(FLOW_BUILD)/7_route.key flow/eco.tcl flow/sta.tcl $(FLOW_COMMON)))
-$(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_eco.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
+$(eval $(call stage_key,7_6_antenna,$(FLOW_BUILD)/7_eco.key flow/antenna_fix.tcl $(FLOW_COMMON)))
+$(eval $(call stage_key,8_finish,$(FLOW_BUILD)/7_6_antenna.key flow/finish.tcl scripts/fill.py $(FLOW_COMMON)))
 
 # scan chains by location
 $(FLOW_BUILD)/5_5_chains.odb: $(FLOW_BUILD)/5_5_chains.key $(FLOW_BUILD)/5_2_place.odb
@@ -44,21 +45,31 @@ $(FLOW_BUILD)/7_6_eco.odb: $(FLOW_BUILD)/7_eco.key $(FLOW_BUILD)/7_3_route.odb f
 	$(call eco_pass,7_5_eco_setup,7_5_eco_shift_slow,shift,slow,hold,0)
 	$(call eco_pass,7_5_eco_shift_slow,7_5_eco_func_fast,func,fast,hold,0)
 	$(call eco_pass,7_5_eco_func_fast,7_5_eco_shift_fast,shift,fast,hold,0)
-	$(call eco_pass,7_5_eco_shift_fast,7_6_eco,func,slow,design setup hold,3)
+	STA_MODE=func STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_5_eco_shift_fast.odb \
+	  $(call openroad_stage,flow/sta.tcl,7_5_eco_shift_fast_sta)
+	ECO_INPUT=7_5_eco_shift_fast ECO_OUTPUT=7_6_eco ECO_MODE=func ECO_CORNER=slow ECO_REPAIR="design setup hold" \
+	  ECO_ANTENNA_ROUNDS=3 $(OPENROAD) flow/eco.tcl > $(FLOW_BUILD)/7_6_eco.log 2>&1 || \
+	  grep "^eco 7_6_eco: 0 DRC markers, [1-9][0-9]* antenna nets after 3 antenna rounds" $(FLOW_BUILD)/7_6_eco.log || \
+	  { tail -30 $(FLOW_BUILD)/7_6_eco.log; exit 1; }
+
+# Gates that the last pass leaves over the antenna limit are mended by the
+# next stage, which fails if any is left.
+$(FLOW_BUILD)/7_6_antenna.odb: $(FLOW_BUILD)/7_6_antenna.key $(FLOW_BUILD)/7_6_eco.odb
+	$(call openroad_stage,flow/antenna_fix.tcl,7_6_antenna)
 
 # timing of the final database, one corner and mode a session
-$(FLOW_BUILD)/7_7_sta.log: $(FLOW_BUILD)/7_6_eco.odb flow/sta.tcl
-	rm -f $(FLOW_BUILD)/7_6_eco*.spef
-	STA_MODE=func STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_slow)
-	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_fast)
-	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_slow)
-	STA_MODE=shift STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_eco.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_fast)
+$(FLOW_BUILD)/7_7_sta.log: $(FLOW_BUILD)/7_6_antenna.odb flow/sta.tcl
+	rm -f $(FLOW_BUILD)/7_6_antenna*.spef
+	STA_MODE=func STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_antenna.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_slow)
+	STA_MODE=func STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_antenna.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_func_fast)
+	STA_MODE=shift STA_CORNER=slow ROUTE_ODB=$(FLOW_BUILD)/7_6_antenna.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_slow)
+	STA_MODE=shift STA_CORNER=fast ROUTE_ODB=$(FLOW_BUILD)/7_6_antenna.odb $(call openroad_stage,flow/sta.tcl,7_7_sta_shift_fast)
 	grep -h "^func\|^shift" $(FLOW_BUILD)/7_7_sta_*.log > $@
 	cat $@
 
 # final database, seal ring, metal fill and the stream
-$(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_6_eco.odb
-	$(call openroad_stage,flow/finish.tcl,8_finish)
+$(FLOW_BUILD)/8_pamir.gds $(FLOW_BUILD)/8_pamir.odb &: $(FLOW_BUILD)/8_finish.key $(FLOW_BUILD)/7_6_antenna.odb
+	ROUTE_ODB=$(FLOW_BUILD)/7_6_antenna.odb $(call openroad_stage,flow/finish.tcl,8_finish)
 
 # The tree stage's own checks (leaf bounds, fanout, SRAM clocks below a
 # register clock gate) on the finished tree, and their run on a copy with
