@@ -30,11 +30,13 @@ place: $(FLOW_BUILD)/5_3_checks.log
 # A stage runs again only when the content of its inputs changes. Each key is
 # the checksum of its scripts and of the key of the stage before it, and it is
 # rewritten only when that checksum changes.
+# A make started beside another one in the same build (make signoff runs
+# the strict antenna check so) keeps its own temporary file.
 define stage_key
 $(FLOW_BUILD)/$(1).key: $(2) FORCE
 	@mkdir -p $(FLOW_BUILD)
-	@cat $(2) | md5sum > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$$$(mktemp $$@.XXXXXX) && cat $(2) | md5sum > $$$$new && \
+	  if cmp -s $$$$new $$@; then rm -f $$$$new; else mv -f $$$$new $$@; fi
 endef
 
 define openroad_stage
