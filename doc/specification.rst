@@ -612,6 +612,7 @@ While either shows the reset, the next state of the pending and waiting flags, o
 
 ``make reset-paths`` holds each request by case analysis and fails on any timing path from a register that the reset clears to one that it keeps.
 Registers without a reset count with their unit where every reset register of that unit is cleared, clock gates count with the registers that they clock, and the read port of the return buffer, whose write enable is tied low, keeps no state.
+Scan data and enable pins and the lockup latches between chains are left out, since functional mode holds ``scan_en`` low.
 For the DCLK side, whose reset asserts on a clock edge, it enables the clear-to-output arcs and times every path from the synchronizer to a register or SRAM pin that the reset keeps.
 
 Test

@@ -210,6 +210,9 @@ proc clocked_by {gate} {
         continue
       }
       set inst [$iterm getInst]
+      if {[string match "scan_lockup_*" [$inst getName]]} {
+        continue
+      }
       if {[[$inst getMaster] isSequential] || [[$inst getMaster] getType] eq "BLOCK"} {
         lappend sinks [plain [$inst getName]]
       } else {
@@ -282,11 +285,17 @@ proc read_port_pin {pin} {
 
 # endpoints reached from the cleared registers that belong to registers
 # and macros outside them
+# Scan data and enable pins and the lockup latches between chains take part
+# only in shift, since functional mode holds scan_en low, so they are left
+# out as endpoints and as clock-gate sinks.
 proc kept_ends {cleared paths} {
   set ends {}
   foreach path_end $paths {
     set pin [get_property $path_end endpoint]
     if {[get_property $pin is_port]} {
+      continue
+    }
+    if {[get_name $pin] in {SCD SCE} || [string match "scan_lockup_*" [get_full_name [get_cells -of_objects $pin]]]} {
       continue
     }
     set inst_name [plain [get_full_name [get_cells -of_objects $pin]]]
