@@ -11,6 +11,62 @@ if {[info exists ::env(FINISH_NAME)]} {
 }
 read_db $input
 set block [ord::get_db_block]
+
+# REV tie partners
+# Legalization after placement can move a kept REV tie and the tie of the
+# other value beside it apart. A partner more than 8 um from its kept tie is
+# put back in the nearest free sites beside it, with every other cell held.
+# The partner drives no net, so no wire changes.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc apart {first second} {
+  lassign [centre $first] x1 y1
+  lassign [centre $second] x2 y2
+  return [ord::dbu_to_microns [expr {abs($x1 - $x2) + abs($y1 - $y2)}]]
+}
+set partners {}
+for {set bit 0} {$bit < 16} {incr bit} {
+  set kept [$block findInst "u_core\\/u_spi_regs\\/u_rev_$bit\\/tie.u_cell"]
+  set partner [$block findInst rev_spare_$bit]
+  if {$kept eq "NULL" || $partner eq "NULL"} {
+    error "finish: REV bit $bit has no kept tie or no partner"
+  }
+  if {[apart $kept $partner] > 8.0} {
+    lappend partners [list $bit $kept $partner]
+  }
+}
+if {$partners ne {}} {
+  remove_fillers
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  foreach entry $partners {
+    lassign $entry bit kept partner
+    $partner setPlacementStatus PLACED
+    $partner setLocation {*}[$kept getLocation]
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement
+  foreach entry $partners {
+    lassign $entry bit kept partner
+    set distance [apart $kept $partner]
+    puts "finish: REV bit $bit partner [$partner getName] now [format %.2f $distance] um from its kept tie"
+    if {$distance > 8.0} {
+      error "finish: REV bit $bit partner is still [format %.2f $distance] um away"
+    }
+  }
+}
 write_db $build_dir/$name.odb
 set def $build_dir/$name.def
 write_def $def
