@@ -11,8 +11,8 @@ Rows DR-24 to DR-26 come from the plan of release 2.0, and rows DR-27 to DR-37 f
 Rows DR-38 and DR-39 come from the plan of release 2.1, and rows DR-40 to DR-42 from a review of the specification's change, the RTL change as drafted and the plan of the ECO (its spares and nets), made before the ECO stage was run on the change as fixed (Runs, Release 2.1).
 Rows DR-43 to DR-46 answer the four mutants that survived the bench of release 2.0 and still survive it in release 2.1 (the draw did not move).
 Their status is that of the release 2.1 run (Runs, Release 2.1) unless a row names another run.
-Row DR-52 answers a mutant that survived the bench of release 3.0.
 Rows DR-47 to DR-51 are faults of release 2.1 that were seen at the ports of its RTL or follow from its structure and its timing figures; release 3.0 mends them in a new placement, and their status is that of the release 3.0 run (Runs, Release 3.0).
+Row DR-52 answers a mutant that survived the bench of release 3.0.
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -307,31 +307,31 @@ The last column gives the state of the covering test or run in the release run (
      - high
      - The read is handed to ``TABLE_LO`` and ``TABLE_HI`` in the cycle in which ``rd_word`` holds its word (``table_rd_valid`` is the word-ready condition itself). The reset boundary of a read is unchanged: one that the command logic sees the reset before the word reaches ``TABLE_LO`` and ``TABLE_HI`` is dropped (Interface, Table commands in the datapath reset).
      - ``make table-read-race`` (chip level, host reads while the scheduler reads its entries) and ``make table-read-race-fault`` (release 2.1's RTL must return another entry's word); ``make table-reset-block``
-     - see Runs, Release 3.0
+     - ``make table-read-race`` passes, 160 reads of which 10 met a scheduler read in the next cycle; on release 2.1's RTL those 10 return another entry's word; in CI
    * - DR-48
      - A DEC reset whose ``CTRL`` write came 6 to 15 ns after a frame's ``dec_last`` (DCLK at 16 ns) left the frame counted in ``CNT_DECODED`` and its slot held, while its entry went back to PENDING: the scheduler accepted the frame in the cycle before ``dec_reset`` rose, and the table tested ``dec_reset`` ahead of the result.
      - high
      - An entry takes a result ahead of the DEC reset, as the scheduler does, so a frame accepted before the reset reached the scheduler is taken and one after it is dropped.
      - ``make dec-reset-frame`` (a sweep of the ``CTRL`` write across the frame's end, each point one of the two outcomes) and ``make dec-reset-frame-fault``
-     - see Runs, Release 3.0
+     - ``make dec-reset-frame`` passes, 123 points with 105 taken and 18 dropped; on release 2.1's RTL 51 points give neither outcome; in CI
    * - DR-49
      - At ``LANES`` = 2 a cancellation started with 150 to 190 symbols left ran about 516 cycles, past the swap, and wrote back into slot 0 of the new filling block over samples already stored: the start guard was fixed at the four-lane figure of 136 symbols.
      - medium
      - The guard follows ``LANES`` (512/``LANES`` + 8 symbols: 136 at four lanes, 264 at two). A combine is paced by TX at either lane count, so its guard stays at 560 (Specification, Choice of LANES).
      - ``make two-lane-room`` (``pamir_core`` at ``LANES`` = 2, cancellations and combines near their guards) and ``make two-lane-room-fault``
-     - see Runs, Release 3.0
+     - ``make two-lane-room`` passes over 14 epochs, combines started within 15 symbols of their guard end 95 to 160 cycles before the swap; on release 2.1's RTL a cancellation ends after the swap and 66 to 75 LLRs of a later combine differ; in CI
    * - DR-50
      - The DEC reset cleared the return buffer's write-port registers through the DCLK synchronizer's asynchronous clear, launched from the ``CTRL`` register on CORE_CLK, so the clear could land in the setup and hold window of the macro's ``A_CLK`` and write a partly cleared address or word into a slot that holds decoded bits. The ``reset`` crossing entry named ``ctrl`` with a reason that covered only the release.
      - high
      - The DEC and core requests are registered on CORE_CLK and reach the DCLK synchronizer as data, so the DEC side enters reset on a DCLK edge and the write port changes only in step with DCLK. The ``reset`` crossing entry for ``ctrl`` now covers the RXCLK synchronizer alone, and ``dec_side_request`` is a listed synchroniser.
      - ``signoff`` crossings (fails on the RTL of release 2.1 with the DCLK synchronizer's clear unlisted); ``make reset-paths`` (times the DCLK side's clear-to-output paths to the macro's pins)
-     - see Runs, Release 3.0
+     - release run: ``crossings`` passes, 14 of 14 items, and fails on release 2.1's placed database; ``make reset-paths`` times the DCLK side at +9.549 ns setup and +2.851 ns hold at slow and +0.998 ns hold at fast
    * - DR-51
      - Each soft reset clears its registers through a synchronizer's asynchronous clear, so its assertion reached registers that it keeps (the store's bank enables, the writer's block position, ``IRQ_STATUS``, the event counters, ``MAX_ESTIMATE`` and ``MAX_CANCEL``, the table's entries under a DEC reset) through logic at a moment that static timing does not follow; DR-41 had mended this for the table's command logic alone.
      - high
      - Every register that a soft reset keeps takes the reset's request, a timed path from the ``CTRL`` register, wherever it meets data that the reset clears, and the inputs from the reset's registers are held at their reset values while the request is asserted (Specification, Registers kept through a soft reset).
      - ``make reset-paths`` (every request held by case analysis, no timing path from a register that the reset clears to one that it keeps), in CI on the placed database with ``make reset-paths-fault``; it fails on the placed database of release 2.1's RTL with 1,002 registers
-     - see Runs, Release 3.0
+     - release run: ``make reset-paths`` passes at slow and fast on the final database, and in CI on the placed database with its fault case
    * - DR-52
      - Survivor of the release 3.0 draw: ``result_index == e`` stuck at 0 in the result condition of entry 37's ``slot`` in ``rtl/replica_table.v``. The mutant's slot differs only in a cycle in which the scheduler gives a start and a result for the same entry, which it never does.
      - low

@@ -9,8 +9,8 @@ Delivered files
 ---------------
 
 Every file is built by ``make`` into the build folder.
-The views are written from the final database, which for release 2.1 is the ECO's ``build/flow/11_pamir.odb``, and the parasitics that sign-off's own extraction wrote for it.
-The files under ``handoff/`` are those of release 2.1, written from the release clone's ECO database (Runs, Release 2.1).
+The views are written from the final database ``build/flow/8_pamir.odb`` and the parasitics that sign-off's own extraction wrote for it.
+The files under ``handoff/`` are those of release 3.0, written from the release clone's final database (Runs, Release 3.0).
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
 The layout, the netlists and the parasitics are not committed; their checksums are.
@@ -98,7 +98,7 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
-The file of the release 2.1 build is committed as ``handoff/checksums.txt`` (Runs, Release 2.1).
+The file of the release 3.0 build is committed as ``handoff/checksums.txt`` (Runs, Release 3.0).
 Its layout and netlists are:
 
 .. list-table::
@@ -108,11 +108,11 @@ Its layout and netlists are:
    * - file
      - SHA-256
    * - ``pamir_chip.gds``
-     - ``b5b050777ee434e86d25bbf6bbd3b5d57316d4de40cc5a64f7b522dffff8c247``
+     - ``d4e81fc4e290d1e78161b59e663fdab72f2020ad25ba2aeb849e6e29a38eb8a8``
    * - ``pamir_chip.v``
-     - ``aa57bab6a64883f290504e4279b2dd1e6b676c3d4d4c267ab89146fba4c63688``
+     - ``7b9e1bc44224388af60cdec506242bae08e192d01909cd8b23f0fa62d2293bc4``
    * - ``pamir_chip_pg.v``
-     - ``b578be1c59f2e6edd60516df3900911a08b9e193c07f872cbc87d31906967af9``
+     - ``126e04a2b477452fc48720a32982b5894f2367b525f6c312835aa19805e0df2e``
 
 The stream is written without timestamps and the SPEF views without the extraction's date, so a second build of the same commit gives the same checksums (Runs, Release 1.1).
 Release 1.0's file, at commit a238368, belongs to a build that could not be made again (Runs, Repeatable build).
@@ -326,11 +326,11 @@ A used spare has its dont_touch cleared and its inputs moved from the cluster's 
 A spare counts as used once an input is driven from outside its cluster's tie cells or its output drives a load, and a tie cell once it drives a load outside its cluster.
 The check prints, for each kind, the clusters holding it unused, the used count and the worst distance, followed by the used cells and what they drive.
 ``make check-spares-fault`` uses both NAND2 cells of the cluster nearest the core centre and of every cluster within 250 um of it in a copy of the database, which leaves the cells around that cluster about 400 um from an unused NAND2.
-The check must then fail for the NAND2 reach alone, on release 2.0's database and on the ECO's.
+The check must then fail for the NAND2 reach alone.
 
 The clusters of the final database are listed below, as written by ``make spare-table`` (``scripts/spare_table.tcl``).
 The table marks each used cell with the pins that it drives.
-It is that of release 2.0, in which no spare is used, and it is written again from the ECO database of release 2.1 once that database is final.
+It is that of release 3.0, in which no spare is used.
 
 .. include:: generated/spare_cells.rst
 
@@ -340,10 +340,10 @@ REV tie pairs
 Each bit of ``REV`` is driven by the kept tie cell of its wrapper (``u_core/u_spi_regs/u_rev_N/tie.u_cell``).
 The placement stage marks these sixteen cells dont_touch before it repairs the tie fanout, which would otherwise replace each of them by a copy beside its load.
 After legalization it places a tie cell of the other value beside each (``rev_spare_N``), with its output open and marked dont_touch, so that a metal-only release can change any bit by moving its net from one cell to the other.
-Release 2.1 moves bit 0 from its kept tie-low cell to the tie-high cell beside it, so ``REV`` reads 0x0201, and the kept cell is left open as the spare of the pair.
+Release 2.1 moved bit 0 from its kept tie-low cell to the tie-high cell beside it; release 3.0 is a new placement in which every bit is driven by its kept cell.
 
-``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads ``REVISION`` from the ``spi_regs.v`` that ``design.json`` lists, which is the patched copy of release 2.1 (``make eco-tree`` writes it).
-``SPI_REGS`` names another file, and CI checks the placed database against ``rtl/spi_regs.v`` because that database is built from ``rtl/``.
+``make check-rev-ties`` (``scripts/check_rev_ties.tcl``) reads ``REVISION`` from the ``spi_regs.v`` that ``design.json`` lists, and ``SPI_REGS`` names another file.
+``make check-rev-ties-fault`` also checks the database against a copy of ``rtl/spi_regs.v`` with bit 0 of ``REVISION`` flipped, which must fail for bit 0 alone.
 Each bit's pair is its kept tie cell and the nearest tie of the other value within 10 um, each tie serving one bit.
 While the kept cell drives a net, its partner must be open, and a pair in which both cells drive the net fails.
 Once the kept cell is open, the partner must drive the bit's net, which is the wrapper's net (``u_core/u_spi_regs/u_rev_N/value``) where the change kept it and otherwise the net that the partner drives.

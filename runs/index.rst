@@ -318,6 +318,15 @@ and SRAMs over the core.
      - 0 router markers, 0 DRC violations
      - 52.82% as sized
 
+   * - :doc:`release_3_0`
+     - release 3.0, a new placement with the five mends of release 2.1's faults (clean clone of 9977cfc; antenna stage and finish at 1027641): one antenna net left by the last repair pass mended by the new antenna stage, one REV tie pair moved back by finish; SIGNOFF PASS with ``--release`` at 9cab004; two clean builds equal
+     - +0.148
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 router markers, 0 DRC violations (863 rules, extra rules included)
+     - 52.76% as sized
+
 .. toctree::
    :hidden:
 
@@ -348,3 +357,4 @@ and SRAMs over the core.
    power_2_0
    mutant_survivors_2_1
    release_2_1
+   release_3_0
