@@ -65,7 +65,7 @@ The sign-off bench draw left one new survivor, entry 37's slot load with the res
 The bench of the DEC reset sweep also showed that a frame whose completion reaches the core after the DEC reset's ``CTRL`` write is taken is lost without being counted, in release 2.1 as in release 3.0; the Interface chapter now says so (Clocks, modes and resets).
 
 The check of the soft resets (``scripts/reset_paths.tcl``) was run on the placed database of a build of release 2.1's RTL (commit fafe6de, ``make gds`` at seven threads, stopped in detailed routing once the placed database existed) and on the synthesized and placed databases of release 3.0.
-On release 2.1 it failed for every kept register group that the issue named and for the return buffer's write port under the DEC reset (``runs/excerpts/reset_paths_2_1.txt``):
+On release 2.1 it failed for every kept register group of Design review DR-51 and for the return buffer's write port under the DEC reset (``runs/excerpts/reset_paths_2_1.txt``):
 
 ::
 
@@ -81,7 +81,7 @@ The crossing check, with release 3.0's entries, fails on release 2.1's placed da
 Layout
 ------
 
-A clean clone of commit 9977cfc (the RTL and flow of the release, in ``/work/rel30`` with ``build`` under ``/var/cache``) ran ``make gds sta`` at seven threads.
+A clean clone of commit 9977cfc (the RTL and flow of the release) ran ``make gds sta`` at seven threads.
 Synthesis to the placed database took five minutes, the tree stage six, global and detailed routing 34 and the five repair passes 50.
 After routing the flow's own timing read -0.55 ns of setup and -0.19 ns of hold at slow; the first repair pass took them to +0.14 and +0.12 ns, and the hold passes left +0.050 ns at fast in both modes.
 
@@ -93,7 +93,7 @@ The final pass hands its leftover antenna nets to that stage instead of failing.
 The own report ``make check-rev-ties`` then failed on the first final database: legalization in the tree and route stages had moved the kept tie of ``REV`` bit 4 and the tie-high beside it 11.9 um apart, against the pair reach of 10 um.
 The finish stage now puts a partner more than 8 um from its kept tie back in the free sites beside it with every other cell held (bit 4 at 1.92 um); the partner drives no net, so no wire changed, and the final database was written again at commit 1027641.
 
-A second clean clone, with an empty environment and ``HOME``, built the same commits in ``/var/cache/rel30b`` (``make gds sta`` at 9977cfc up to the antenna stop, then the antenna stage and finish at 1027641).
+A second clean clone in another folder, with an empty environment and ``HOME``, built the same commits (``make gds sta`` at 9977cfc up to the antenna stop, then the antenna stage and finish at 1027641).
 ``scripts/compare_builds.sh`` found every stage output, the final GDS, the views and the hand-off files equal between the two builds.
 
 .. list-table::
@@ -164,7 +164,7 @@ The release run is ``make signoff`` as one command in the release clone; its fin
 Not run or open:
 
 - A build that goes from synthesis to the final database in one ``make`` with the flow of commit 1027641 or later was not run: both builds stopped at the last repair pass under the earlier recipe and went on from there. A rerun of the second build from the repair passes with the final recipe is described in the README if it finished.
-- A frame whose completion reaches the core after the DEC reset's ``CTRL`` write is taken is lost without being counted (Interface, Clocks, modes and resets); the change request asks for a count in ``CNT_DEC_DROPPED`` in the case that it is not taken.
+- A frame whose completion reaches the core after the DEC reset's ``CTRL`` write is taken is lost without being counted (Interface, Clocks, modes and resets), so it is neither of the two outcomes of DR-48 (taken, or dropped and counted in ``CNT_DEC_DROPPED`` and sent again).
 - ``make reset-paths`` holds each request constant and does not time the first cycle, in which the request must reach the kept registers before the clear does; the clear passes through the synchronizer and the reset tree, so it comes later, but this is argued and not timed.
 - The idle bank read mutant still has no proof (DR-45).
 - The protocol models were not run again.
