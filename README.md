@@ -73,7 +73,7 @@ The release narratives are in [runs](runs/index.rst): [release 1.0](runs/release
 
 Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the release bars, every own report and the strict antenna deck, two clean builds with the same stage outputs and hand-off files, `make known-risks`, `make own-faults` and the kit's extra DRC rules ([release 2.0](runs/release_2_0.rst)).
 
-Closed at release 3.0 (commit 9cab004 for the release run, records at the commit that carries this README): the five faults of release 2.1 (Design review, DR-47 to DR-51), each with a test that fails on release 2.1's RTL and passes on release 3.0's (`make rtl-faults`, `make reset-paths`, the crossing check), all in CI; the survivor of release 3.0's mutant draw proved equivalent by a two-copy k-induction (DR-52); the corrected and completed rules of the Interface chapter and the Specification (SPI timing, table commands, `IRQ_STATUS`, counters, start guards, resets, DEC frames, DCLK); a new placement with SIGNOFF PASS under `--release`, the kit's extra DRC rules included; every own report, `make own-faults`, `make known-risks` and the strict antenna deck; two clean builds with the same stage outputs, GDS, views and hand-off files; CI on a clean clone of commit 9cab004 with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
+Closed at release 3.0 (commit 9cab004 for the release run, records at the commit that carries this README): the five faults of release 2.1 (Design review, DR-47 to DR-51), each with a test that fails on release 2.1's RTL and passes on release 3.0's (`make rtl-faults` and `make reset-paths-placed` in CI, and the crossing check of the sign-off run); the survivor of release 3.0's mutant draw proved equivalent by a two-copy k-induction (DR-52); the corrected and completed rules of the Interface chapter and the Specification (SPI timing, table commands, `IRQ_STATUS`, counters, start guards, resets, DEC frames, DCLK); a new placement with SIGNOFF PASS under `--release`, the kit's extra DRC rules included; every own report, `make own-faults`, `make known-risks` and the strict antenna deck; two clean builds with the same stage outputs, GDS, views and hand-off files; CI on a clean clone of commit 9cab004 with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
 
 Open:
 
