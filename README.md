@@ -16,7 +16,7 @@ Release 3.0 is a new placement of release 2.1's function with five faults of rel
 - the DEC and core resets reach the DCLK side as data through its synchronizer, so the return buffer's write port changes only in step with DCLK and keeps the slots that hold decoded bits (DR-50);
 - every register that a soft reset keeps takes the reset's request wherever it meets data that the reset clears, so no untimed clear reaches it (DR-51; Specification, Registers kept through a soft reset).
 
-Release 3.0 is signed off: a clean clone built it (`make gds sta` at commit 9977cfc, which stopped at the last repair pass on one antenna net, then the antenna stage and finish at 1027641), and `make signoff SIGNOFF_FLAGS=--release` at commit 9cab004 gave SIGNOFF PASS for `pamir` with 31 checks passed, the kit's extra DRC rules among them, with every own report of `make signoff` passing and the strict antenna deck clean; `make own-faults` and `make known-risks` pass on its database. A second clean clone in another folder and an empty environment gave the same stage outputs, final GDS, views and hand-off files (`scripts/compare_builds.sh`). `handoff/` holds its files.
+Release 3.0 is signed off: a clean clone built it (`make gds sta` at commit 9977cfc, which stopped at the last repair pass on one antenna net, then the antenna stage and finish at 1027641), and `make signoff SIGNOFF_FLAGS=--release` at commit 9cab004 gave SIGNOFF PASS for `pamir` with 31 checks passed, the kit's extra DRC rules among them, with every own report of `make signoff` passing and the strict antenna deck clean; `make own-faults` and `make known-risks` pass on its database. A second clean clone in another folder and an empty environment gave the same stage outputs, final GDS, views and hand-off files (`scripts/compare_builds.sh`), also when its repair passes, antenna stage and finish were run again in one `make` with the final recipe; no single `make` from synthesis to the final database was run with that recipe. `handoff/` holds its files.
 
 Release 2.1 (commit 5075814) was a metal-only ECO on release 2.0's database and ended with SIGNOFF FAIL on `record` alone. Its ECO flow (`flow/eco.mk`, `flow/eco_table.tcl`) and its patch (`eco/table_reset.patch`) stay in the tree outside the build and CI: they build release 2.1 at commit 84cae84, the last at which `make signoff` runs them, and no longer apply to `rtl/`, which now holds the patched and mended RTL.
 
