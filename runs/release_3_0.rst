@@ -163,7 +163,7 @@ The release run is ``make signoff`` as one command in the release clone; its fin
 
 Not run or open:
 
-- A build from synthesis to the final database in one ``make`` with the flow of commit 1027641 or later was not run: both builds stopped at the last repair pass under the earlier recipe and went on from there. The second build was then run again from the repair passes (its ``7_6_eco.odb`` removed) in one ``make`` at commit 641ce19: the last pass handed its antenna net to the antenna stage as the final recipe intends, and the final GDS came out the same (MD5 ``92a89d70705720466c2197af26b1218f`` in both builds); ``scripts/compare_builds.sh`` found no stage output that differs.
+- A build from synthesis to the final database in one ``make`` with the flow of commit 1027641 or later was not run: both builds stopped at the last repair pass under the earlier recipe and went on from there. The second build was then run again from the repair passes (its ``7_6_eco.odb`` removed) in one ``make`` at commit 1027641: the last pass handed its antenna net to the antenna stage as the final recipe intends, and the final GDS came out the same (MD5 ``92a89d70705720466c2197af26b1218f`` in both builds); ``scripts/compare_builds.sh`` found no stage output that differs.
 - A frame whose completion reaches the core after the DEC reset's ``CTRL`` write is taken is lost without being counted (Interface, Clocks, modes and resets), so it is neither of the two outcomes of DR-48 (taken, or dropped and counted in ``CNT_DEC_DROPPED`` and sent again).
 - ``make reset-paths`` holds each request constant and does not time the first cycle, in which the request must reach the kept registers before the clear does; the clear passes through the synchronizer and the reset tree, so it comes later, but this is argued and not timed.
 - The idle bank read mutant still has no proof (DR-45).
