@@ -236,8 +236,8 @@ The chip is started in functional mode, with ``test_mode`` and ``scan_en`` low:
 #. The host writes the control registers and sets ``CTRL.enable``, which lets the scheduler start work.
 
 After the release the RX writer is unaligned and takes the first ``rx_q_sob`` as slot ``RX_ALIGN.slot`` of block 0.
-The three soft resets in ``CTRL`` are asserted while their bit is 1 and need at least 1 us.
-What each reset clears, alone and together, is given in Interface, Clocks, modes and resets.
+The three soft resets in ``CTRL`` are asserted while their bit is 1.
+Their minimum lengths, and what each reset clears alone and together, are given in Interface, Clocks, modes and resets.
 
 Scan test
 ---------

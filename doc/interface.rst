@@ -192,7 +192,7 @@ In scan shift mode both are 1, every domain clock is replaced by CORE_CLK at 20 
 Only shift is specified for scan; capture patterns are outside this interface.
 
 There is one chip reset and three soft resets.
-Each reset is asserted asynchronously and released synchronously in every clock domain that it reaches.
+Each reset is released synchronously in every clock domain that it reaches, and asserted asynchronously except on the DCLK side (below).
 A structure that spans two clocks is reset in both, and its port accepts a transfer again only when both sides are out of reset.
 
 .. list-table::
@@ -214,22 +214,22 @@ A structure that spans two clocks is reset in both, and its port accepts a trans
    * - DEC path
      - ``CTRL.dec_reset``
      - DEC capture and frame checker, and every return-buffer slot that waits for a frame, on both sides
-     - 1 us
+     - 1 us, and at least three DCLK periods
    * - core datapath
      - ``CTRL.core_reset``
      - scheduler, canceller, combiner, store pipeline, LLR FIFO and TX output, every entry's state, every return-buffer slot on both sides and the DEC frame capture
-     - 1 us
+     - 1 us, and at least three DCLK periods
 
 The chip reset, and every soft reset in the CORE_CLK, RXCLK and TXCLK domains, take effect without a clock, because they are asserted asynchronously.
 The DEC and core resets reach the DCLK side on DCLK edges: that side enters and leaves reset on the second or third rising DCLK edge after the CORE_CLK edge that follows the ``CTRL`` write, so that the return buffer is written only in step with DCLK and keeps the slots that hold decoded bits.
-The minimum lengths leave a wide margin over the cells' reset pulse width, over the four CORE_CLK cycles that a soft reset bit needs to reach every domain and over the three DCLK cycles of the DEC side.
+The minimum lengths leave a wide margin over the cells' reset pulse width and over the four CORE_CLK cycles that a soft reset bit needs to reach every domain, and cover the three DCLK cycles of the DEC side.
 A domain whose clock is stopped leaves reset at its first clock edges after the release, and the ports that it shares stay closed until then.
-A soft reset is asserted while its register bit is 1, so a write of 1 followed by a write of 0 gives a pulse of at least one SPI transfer (4 us at 10 MHz), which is longer than the minimum.
+A soft reset is asserted while its register bit is 1, so a write of 1 followed by a write of 0 gives a pulse of at least one SPI transfer (4 us at 10 MHz), which is longer than 1 us.
 
 What each reset does alone:
 
 * RX path. Samples arriving while the reset is asserted are not captured.
-  Samples in the RX FIFO, and a symbol that waits in the writer for the other symbol of its word, are discarded.
+  Samples that the RX FIFO and the writer hold and have not yet written to the store are discarded.
   After the release the writer is unaligned and discards samples until the first ``rx_q_sob``; these samples are counted in ``RX_SKIPPED``, not in ``RX_DROPPED``.
   The first start-of-burst after the release is slot ``RX_ALIGN.slot`` of the filling block.
   Every replica of the processing block that reaches into the filling block becomes ineligible until the next block swap, and the writer does not write until every pass in flight that reads the filling block has ended (it keeps discarding and counting ``RX_SKIPPED`` meanwhile, and keeps counting start-of-burst pulses, so slot numbering is not lost).
@@ -237,7 +237,7 @@ What each reset does alone:
   Every slot that was waiting for a frame is released, and its entry returns from SENT to PENDING.
   Slots that hold decoded bits for a pending cancellation are kept.
   After the release the next valid nibble starts a frame, so a frame cut by the reset fails the length check and is dropped.
-  A frame whose completion reaches the core (DEC frames, below) after the ``CTRL`` write that sets ``dec_reset`` is taken is lost: it is neither taken nor counted, and its entry is sent again.
+  A frame whose completion reaches the core (DEC frames, below) after the ``CTRL`` write that sets ``dec_reset`` is taken is lost: it is not taken, it may or may not be counted in ``CNT_DEC_DROPPED``, and its entry is sent again.
   No combine starts while the DEC reset is asserted.
 * Core datapath. Every entry returns to IDLE and every return-buffer slot is released on both sides, so no slot is left held.
   A TX burst in progress ends at once (``tx_a_valid`` falls), asynchronously to ``tx_clk``, so the last symbol of a cut burst is not held to the decoder's setup and hold.
@@ -376,7 +376,7 @@ A frame is accepted when all of these hold:
 #. the entry named is still SENT with that slot, and the epoch is still current.
 
 The conditions are checked when the frame's completion reaches the core, three DCLK edges after the edge that samples ``dec_last`` and then in the CORE_CLK cycle that begins on the third or fourth rising edge of CORE_CLK after that.
-A block swap, DEC reset or core reset that comes first drops the frame.
+A block swap that comes first drops the frame; a DEC or core reset that comes first drops it, counted in ``CNT_DEC_DROPPED`` or not (Clocks, modes and resets).
 Any other frame is dropped and counted in ``CNT_DEC_DROPPED`` (interrupt ``dec_drop``): a late frame whose block has swapped, a stale epoch, a wrong index or slot, a wrong length and a reserved bit set.
 A frame that straddles a block swap therefore fails rule 3 or 4 and is dropped, even if its header passed before the swap.
 An accepted frame with status 1 moves its entry to DECODED; with status 0 the entry returns to PENDING, is counted in ``CNT_DEC_FAILED``, and is not sent again until at least one replica of another burst has been cancelled.
@@ -628,7 +628,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
      - ``MAX_CANCEL``
      - RO
      - 0
-     - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read
+     - longest cancellation in core cycles, the cycle of the last write-back minus the cycle of the first estimation read; saturates at 511, which it reads at two lanes
 
 Each bit of ``IRQ_STATUS`` is set by the event that steps the counter of its name (``swap`` ``CNT_SWAPS``, ``decoded`` ``CNT_DECODED``, ``undecoded`` ``CNT_UNDECODED``, ``dec_drop`` ``CNT_DEC_DROPPED``, ``rx_align`` ``CNT_RX_ALIGN_ERR``, ``rx_overflow`` ``RX_DROPPED``, ``rx_skip`` ``RX_SKIPPED``), and ``table_err`` by a refused, dropped or ignored table command.
 An event in the cycle of the write that clears its bit sets it again.

@@ -105,7 +105,7 @@ Clocks and resets
      output rst_txdiv_n,       // chip or core soft reset, TXCLK_DIV
      output rst_sck_n);        // chip reset for the SCK side: asynchronous, test_mode forces it high
 
-Each synchronized reset asserts asynchronously and releases after two edges of its clock.
+Each synchronized reset releases after two edges of its clock, and asserts asynchronously except ``rst_dec_n`` under the DEC and core soft resets, which enter its synchronizer as data (``dec_side_request``) and assert it on DCLK edges.
 In ``test_mode`` every reset output follows ``rst_n`` directly and every domain clock output is ``core_clk`` through a ``clock_mux``.
 ``clk_txdiv`` is the divider flop's output after a clock buffer and the test mux; it runs from the release of ``rst_n``.
 The core soft reset reaches the DCLK side through ``rst_dec_n``, so the slot state there is cleared with the core's.

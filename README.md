@@ -75,15 +75,16 @@ Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the releas
 
 Closed at release 3.0 (commit 9cab004 for the release run, records at the commit that carries this README): the five faults of release 2.1 (Design review, DR-47 to DR-51), each with a test that fails on release 2.1's RTL and passes on release 3.0's (`make rtl-faults` and `make reset-paths-placed` in CI, and the crossing check of the sign-off run); the survivor of release 3.0's mutant draw proved equivalent by a two-copy k-induction (DR-52); the corrected and completed rules of the Interface chapter and the Specification (SPI timing, table commands, `IRQ_STATUS`, counters, start guards, resets, DEC frames, DCLK); a new placement with SIGNOFF PASS under `--release`, the kit's extra DRC rules included; every own report, `make own-faults`, `make known-risks` and the strict antenna deck; two clean builds with the same stage outputs, GDS, views and hand-off files; CI on a clean clone of commit 9cab004 with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
 
+Corrected after the release run, in the documents only (the RTL and layout are release 3.0's): the assertion of the DEC and core resets on the DCLK side, their minimum length of 1 us and at least three DCLK periods, the count of a frame that a DEC or core reset drops (counted in `CNT_DEC_DROPPED` or not), the words that an RX reset discards, and `MAX_CANCEL`'s saturation at 511 (Interface, Clocks, modes and resets, DEC frames and Registers; Microarchitecture, Clocks and resets).
+
 Open:
 
 - Release 2.1 (commit 5075814) was never signed off: its release run failed `record` alone and was not repeated; release 3.0 replaces it.
-- A frame whose completion reaches the core after the `CTRL` write that sets `dec_reset` is taken is lost: it is neither taken nor counted in `CNT_DEC_DROPPED`, and its burst is sent again (Interface, Clocks, modes and resets). The bench's sweep found this for writes whose 40th SCK edge comes from about 160 ns to 4 ns before the frame's `dec_last`; such a frame is neither of the two outcomes of DR-48 (taken, or dropped and counted), because the design counts a frame only when its completion reached the core before the reset.
 - `make reset-paths` proves that no timing path leads from a cleared to a kept register while each request is held. It does not time the first cycle, in which the request must reach the kept registers' inputs before the synchronizer's clear reaches the cleared ones; the clear passes through the synchronizer and the reset tree, so it comes later, but that race is argued and not timed. Registers without a reset are counted with their unit, clock gates with the registers they clock, and scan pins and lockup latches are left out (Specification, Registers kept through a soft reset).
 - The idle bank read mutant (`m_valid` stuck at 1 on bank 4) has no proof yet (DR-45), and the proofs of `cancel_last` and the longest-estimate compare check the design against the condition under which the mutant gives the same next state, not a second copy of the mutant (DR-43, DR-46).
 - The REV tie pairs and the spare clusters are not held after placement: the tree and route stages moved one pair 11.9 um apart, and the finish stage puts a partner back beside its kept tie. The last repair pass can leave antenna nets, which the antenna stage mends; the final pass's recipe accepts its own failure only when its last line reports antenna nets and no marker.
 - At two lanes `MAX_CANCEL` saturates at 511 cycles, below the length of a cancellation there (Specification, Choice of LANES). The chip is built at four lanes.
-- Gaps found in the documents and left as they are: `ENTRY` bits 5:4 read 0 unless the entry is SENT or DECODED, which the register table does not say; the count in `CNT_DEC_DROPPED` of frames around a DEC or core reset is not stated; the protocol models cite the 136 and 560 symbols of Order of work, which now gives 145 and 569 with the FIFO empty; the Specification's clock table does not say that DCLK runs continuously; and an RX reset also discards up to two whole words in the writer's queue.
+- Gaps found in the documents and left as they are: `ENTRY` bits 5:4 read 0 unless the entry is SENT or DECODED, which the register table does not say; the protocol models cite the 136 and 560 symbols of Order of work, which now gives 145 and 569 with the FIFO empty; and the Specification's clock table does not say that DCLK runs continuously.
 - The C library's `exp`, `log` and `pow` give other results on a processor without FMA and AVX2. Global placement was unchanged on that path; the later stages were not run on it, so a build on such a machine may differ.
 - The Liberty view has no arcs for the TX data outputs, because their launch clock is generated inside the chip; each functional view session writes a clock-to-output table for every TX pin instead (Integration, Hand-off views; `handoff/pamir_tx_outputs_*.txt`).
 - The detailed router runs at eight threads in `flow/route.tcl`, while the other stages run at `THREADS` (seven); another count may give another layout.
