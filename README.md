@@ -75,8 +75,6 @@ Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the releas
 
 Closed at release 3.0 (commit 9cab004 for the release run, records at the commit that carries this README): the five faults of release 2.1 (Design review, DR-47 to DR-51), each with a test that fails on release 2.1's RTL and passes on release 3.0's (`make rtl-faults` and `make reset-paths-placed` in CI, and the crossing check of the sign-off run); the survivor of release 3.0's mutant draw proved equivalent by a two-copy k-induction (DR-52); the corrected and completed rules of the Interface chapter and the Specification (SPI timing, table commands, `IRQ_STATUS`, counters, start guards, resets, DEC frames, DCLK); a new placement with SIGNOFF PASS under `--release`, the kit's extra DRC rules included; every own report, `make own-faults`, `make known-risks` and the strict antenna deck; two clean builds with the same stage outputs, GDS, views and hand-off files; CI on a clean clone of commit 9cab004 with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
 
-Corrected after the release run, in the documents only (the RTL and layout are release 3.0's): the assertion of the DEC and core resets on the DCLK side, their minimum length of 1 us and at least three DCLK periods, the count of a frame that a DEC or core reset drops (counted in `CNT_DEC_DROPPED` or not), the words that an RX reset discards, and `MAX_CANCEL`'s saturation at 511 (Interface, Clocks, modes and resets, DEC frames and Registers; Microarchitecture, Clocks and resets).
-
 Open:
 
 - Release 2.1 (commit 5075814) was never signed off: its release run failed `record` alone and was not repeated; release 3.0 replaces it.
