@@ -146,7 +146,7 @@ model:
 	model/murphi/run.sh
 
 ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-proved mutant-equiv-fault bench-directed rtl-faults ci-flow \
-  antenna-strict-fault
+  antenna-strict-fault drc-recommended-fault liberty-duplicates liberty-duplicates-fault
 
 -include flow/backend.mk
 include tests/rules.mk

@@ -122,7 +122,7 @@ FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
 STA_LOG := $(FLOW_BUILD)/7_7_sta.log
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
-  check-spares check-rev-ties path-wall reset-paths
+  check-spares check-rev-ties path-wall reset-paths drc-recommended liberty-duplicates
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -258,7 +258,8 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 .PHONY: own-faults $(OWN_FAULTS)
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
-  antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault reset-paths-fault
+  antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault reset-paths-fault \
+  drc-recommended-fault liberty-duplicates-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -428,6 +429,51 @@ antenna-strict-fault:
 	  echo "antenna_strict passed a gate on a 1,000 um wire"; exit 1; fi
 	@grep "FAIL Ant.b_Metal1: 1 markers" build/antenna_fault/check.log || \
 	  { echo "antenna_strict failed for another reason"; tail -5 build/antenna_fault/check.log; exit 1; }
+
+# The kit's recommended DRC rules on the final GDS: the kit's runner on the
+# tables that hold them, with the rules on, and TM2.bR judged from its text
+# by scripts/tm2_wide_spacing.py, since the kit's deck as installed does not
+# report it. The sign-off DRC runs the deck without these rules.
+.PHONY: drc-recommended drc-recommended-fault liberty-duplicates liberty-duplicates-fault
+DRC_RECOMMENDED := build/drc_recommended/check.log
+
+drc-recommended: $(DRC_RECOMMENDED)
+	@tail -4 $(DRC_RECOMMENDED)
+
+$(DRC_RECOMMENDED): $(FINAL_GDS) scripts/drc_recommended.sh scripts/tm2_wide_spacing.py
+	@mkdir -p build/drc_recommended
+	sh scripts/drc_recommended.sh $(FINAL_GDS) build/drc_recommended/run > $@.new 2>&1 || { tail -8 $@.new; exit 1; }
+	mv $@.new $@
+
+# The check must reject two TopMetal2 lines 10 um wide, 3 um apart over
+# 100 um, as the core ring's lines stood before, and fail for that alone.
+drc-recommended-fault:
+	mkdir -p build/drc_recommended_fault
+	$(PYTHON_EXE) tests/cases/tm2_spacing_fault.py build/drc_recommended_fault/fault.gds
+	@if sh scripts/drc_recommended.sh build/drc_recommended_fault/fault.gds build/drc_recommended_fault/out \
+	    > build/drc_recommended_fault/check.log 2>&1; then \
+	  echo "drc_recommended passed two 10 um TopMetal2 lines 3 um apart"; exit 1; fi
+	@grep "^FAIL TM2.bR: 1 markers" build/drc_recommended_fault/check.log && \
+	  ! grep "^FAIL" build/drc_recommended_fault/check.log | grep -v "^FAIL TM2.bR: 1 markers\|^FAIL recommended rules" || \
+	  { echo "drc_recommended failed for another reason"; tail -8 build/drc_recommended_fault/check.log; exit 1; }
+
+# Cells that two Liberty files of a sign-off corner define: the kit's
+# standard cells, the SRAMs and each corner's extra_lib.
+liberty-duplicates:
+	python3 scripts/liberty_duplicates.py signoff/pamir.toml
+
+# The check must reject the configuration with the kit's dummy I/O Liberty
+# read beside each corner's own, and fail for the pads that both define alone.
+liberty-duplicates-fault:
+	mkdir -p build/liberty_fault
+	sed 's|^extra_lib = \["|extra_lib = ["$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "|' \
+	  signoff/pamir.toml > build/liberty_fault/pamir.toml
+	@if python3 scripts/liberty_duplicates.py build/liberty_fault/pamir.toml > build/liberty_fault/check.log 2>&1; then \
+	  echo "liberty_duplicates passed the dummy I/O Liberty beside each corner's own"; exit 1; fi
+	@grep "^FAIL corner slow_1p08V_125C: sg13g2_IOPadIn is defined in sg13g2_io_dummy.lib, sg13g2_io_slow_1p08V_3p0V_125C.lib" \
+	    build/liberty_fault/check.log && \
+	  ! grep "^FAIL" build/liberty_fault/check.log | grep -v " is defined in sg13g2_io_dummy.lib, sg13g2_io_[a-z]*_1p[0-9]*V_" || \
+	  { echo "liberty_duplicates failed for another reason"; tail -5 build/liberty_fault/check.log; exit 1; }
 
 # tables of doc/known_risks.rst from the two reports of make known-risks,
 # committed after a release run
