@@ -174,7 +174,7 @@ South, west to east
 ``core_clk`` is the first pad after the NW corner and ``rx_clk`` the first below it, so both clocks enter at one corner.
 ``tx_clk`` and ``dclk`` sit in the middle of their lanes to keep the clock-to-data distances of each lane short and even.
 The four corners hold ``sg13g2_Corner``, the gaps are closed with the ``sg13g2_Filler`` cells, and a 70 um bond pad is placed outside each pad cell.
-Each side has 1,655 um between its corner cells, and the longest (west and east, 19 pads) uses 1,520 um of it.
+On the die of 2,419 um each side has 1,779 um between its corner cells, and the longest (west and east, 19 pads) uses 1,520 um of it for pads.
 
 Supplies
 --------

@@ -758,9 +758,10 @@ Rounding only adds area, at most one row to the height and one row and one site 
 ``scripts/utilization.tcl`` holds the final database to these limits, which it derives from its own rows, and reads the synthesized cell area from the floorplan database.
 It reports the utilization with the final cells too, but does not judge it, because that figure measures how well the growth was estimated rather than the floorplan (52.80% in the release run).
 
-From the core edge outwards the die holds a 30 um gap for the core ring (two 5 um rings on TopMetal1 and TopMetal2), the 180 um pad cells, the 70 um bond pads and a 70 um seal-ring margin.
-The die side is 1,595 + 2 x (30 + 180 + 70 + 70) = 2,295 um, about 2.3 mm.
-Between the corner cells each side has 2,295 - 2 x 320 = 1,655 um for pads, which holds the 19 pads of the west and east sides (1,520 um), so the die is core-limited.
+From the core edge outwards the die holds 35 um for the core ring (``ring_space`` in ``flow/settings.tcl``), the 180 um pad cells, the 70 um bond pads and a 70 um seal-ring margin.
+The core ring is a VDD and a VSS ring of 10 um lines on TopMetal1 and TopMetal2, 5 um from the core and 5 um apart, so it takes 30 um of the 35; the 5 um between its lines is the kit's recommended space TM2.bR beside a TopMetal2 line wider than 5 um over a run of more than 50 um (``flow/pdn.tcl``).
+The die side is 1,595 + 2 x (35 + 180 + 70 + 70) = 2,305 um, about 2.3 mm.
+Between the corner cells each side has 2,305 - 2 x 320 = 1,665 um for pads, which holds the 19 pads of the west and east sides (1,520 um), so the die is core-limited.
 
 Memory island
 ~~~~~~~~~~~~~

@@ -20,8 +20,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # core grid
 # The ring sits between the core and the pads and takes the core supply pads
 # of every side. Straps on TopMetal1 and TopMetal2 cross the whole core.
+# Its VDD and VSS lines are 10 um wide and run the length of each side, so on
+# TopMetal2 they stand at least 5 um apart (the kit's recommended rule TM2.bR:
+# lines wider than 5 um with a parallel run over 50 um). Both layers use the
+# same spacing, so the ring's corners meet. Ring: 5 + 10 + 5 + 10 = 30 um from
+# the core edge, inside the 35 um of ring_space.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins $supply_layers
-add_pdn_ring -grid core_grid -layers $supply_layers -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core_grid -layers $supply_layers -widths 10.0 -spacings 5.0 \
   -core_offsets 5.0 -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 4.0 -pitch 75.6 -offset 13.6 -extend_to_core_ring

@@ -1,9 +1,9 @@
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set pdk_libs $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-# typical views, as sign-off's power
+# typical views, as sign-off's power; the I/O corner and filler cells are
+# physical only and have no Liberty (signoff/pamir.toml)
 read_liberty $platform_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib
-read_liberty $pdk_libs/sg13g2_io/lib/sg13g2_io_dummy.lib
 read_liberty $pdk_libs/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach sram {RM_IHPSG13_1P_512x32_c2_bm_bist RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
   read_liberty $pdk_libs/sg13g2_sram/lib/${sram}_typ_1p20V_25C.lib
