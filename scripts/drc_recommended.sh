@@ -14,7 +14,7 @@
 # its text as well. The kit's runner and deck are read, never changed.
 #
 # usage: scripts/drc_recommended.sh [GDS [OUT_DIR [TOPCELL]]]
-# Exits non-zero if the runner fails, its merged report or a table's log is
+# Exits non-zero if the runner stops, its merged report or a table's log is
 # missing or unreadable, a log does not show the recommended rules enabled
 # and each one executed, or either part finds a marker; prints the markers by
 # rule.
@@ -45,19 +45,21 @@ table_args=""
 for table in $tables; do
   table_args="$table_args --table=$table"
 done
+# The runner exits non-zero when it finds a marker as well as when it stops,
+# so its status is judged with its report below.
 # shellcheck disable=SC2086
 "$python" "$drc_dir/run_drc.py" --path="$gds" --topcell="$top" --run_dir="$out" \
-  --mp="${DRC_THREADS:-4}" $table_args > "$out/run_drc.log" 2>&1 || {
-  tail -20 "$out/run_drc.log"; echo "FAIL run_drc.py stopped"; exit 1; }
+  --mp="${DRC_THREADS:-4}" $table_args > "$out/run_drc.log" 2>&1
+runner=$?
 
-"$python" - "$out" "$tables" <<'EOF'
+"$python" - "$out" "$tables" "$runner" <<'EOF'
 import glob
 import os
 import re
 import sys
 import xml.etree.ElementTree as ET
 
-out, tables = sys.argv[1], sys.argv[2].split()
+out, tables, runner = sys.argv[1], sys.argv[2].split(), int(sys.argv[3])
 failed = False
 # rules that the recommended switch adds, by table
 recommended = {
@@ -123,6 +125,9 @@ if root is not None:
                 places.append("%s at (%.2f, %.2f)" % (category, sum(xs) / len(xs), sum(ys) / len(ys)))
             else:
                 places.append("%s: %s" % (category, text[:80]))
+if runner != 0 and not counts:
+    print("FAIL run_drc.py exited with %d and reported no marker" % runner)
+    failed = True
 for category in sorted(counts):
     print("FAIL %s: %d markers" % (category, counts[category]))
 for place in places[:20]:
