@@ -97,7 +97,7 @@ check-floorplan-fault: $(FLOW_BUILD)/5_2_place.odb
 	  grep FAIL $(FLOW_BUILD)/check_floorplan_fault.log; \
 	fi
 
-early: $(FLOW_BUILD)/5_2_place.odb
+early: $(FLOW_BUILD)/5_2_place.odb $(IO_PHYSICAL_LIB)
 	signoff run signoff/pamir.toml --early $(FLOW_BUILD)/5_2_place.odb --out build/signoff/early -j $(THREADS)
 
 # spare clusters and REV tie pairs on the placed design, with their faults
@@ -115,8 +115,20 @@ reset-paths-placed: $(FLOW_BUILD)/5_2_place.odb
 ci-flow: place early check-floorplan check-floorplan-fault spares-placed check-chains-placed scan-shift-placed chains-fault \
   reset-paths-placed
 
+# Liberty of the kit's physical-only I/O cells (corner and fillers), which
+# every sign-off run reads ($io_physical in signoff/pamir.toml), written at
+# run time from the kit's dummy I/O Liberty without the pads that each
+# corner's own I/O Liberty defines.
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_PHYSICAL_LIB := build/lib/sg13g2_io_physical.lib
+
+$(IO_PHYSICAL_LIB): scripts/io_physical_lib.py
+	python3 scripts/io_physical_lib.py $(IO_LIB_DIR)/sg13g2_io_dummy.lib $@ \
+	  $(addprefix $(IO_LIB_DIR)/,sg13g2_io_slow_1p08V_3p0V_125C.lib sg13g2_io_typ_1p2V_3p3V_25C.lib \
+	  sg13g2_io_fast_1p32V_3p6V_m40C.lib)
+
 # function: bench, coverage and mutants on the RTL
-function:
+function: $(IO_PHYSICAL_LIB)
 	signoff run signoff/pamir.toml --only lock,design,bench,coverage,mutants --out build/signoff/function -j $(THREADS)
 
 # four-state reset simulation
@@ -146,7 +158,7 @@ model:
 	model/murphi/run.sh
 
 ci: function reset-xcheck table-reset-block table-reset-block-fault mutant-proved mutant-equiv-fault bench-directed rtl-faults ci-flow \
-  antenna-strict-fault drc-recommended-fault liberty-duplicates liberty-duplicates-fault
+  antenna-strict-fault tm2-wide-spacing-fault liberty-duplicates liberty-duplicates-fault
 
 -include flow/backend.mk
 include tests/rules.mk

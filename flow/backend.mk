@@ -122,7 +122,7 @@ FINAL_GDS := $(FLOW_BUILD)/8_pamir.gds
 STA_LOG := $(FLOW_BUILD)/7_7_sta.log
 VIEWS := $(FLOW_BUILD)/views
 OWN_REPORTS := clock-report-final lane-report utilization check-chains scan-shift current-density views pad-order \
-  check-spares check-rev-ties path-wall reset-paths drc-recommended liberty-duplicates
+  check-spares check-rev-ties path-wall reset-paths tm2-wide-spacing liberty-duplicates
 
 # The views and the own reports read the parasitics that signoff extracts.
 # A run of the parasitics check alone, in a folder of its own, writes them
@@ -132,7 +132,7 @@ SIGNOFF_EXTRACT := build/signoff/extract
 SIGNOFF_SPEF := $(SIGNOFF_EXTRACT)/parasitics
 SPEF_FILES := $(addprefix $(SIGNOFF_SPEF)/,slow_1p08V_125C.spef fast_1p32V_m40C.spef typ_1p20V_25C.spef)
 
-$(SPEF_FILES) &: $(FINAL_GDS) $(FINAL_ODB)
+$(SPEF_FILES) &: $(FINAL_GDS) $(FINAL_ODB) $(IO_PHYSICAL_LIB)
 	@mkdir -p build/signoff
 	signoff run signoff/pamir.toml --only parasitics --out $(SIGNOFF_EXTRACT) -j $(THREADS) > build/signoff/extract.log 2>&1 || \
 	  { tail -20 build/signoff/extract.log; exit 1; }
@@ -145,7 +145,7 @@ extract: $(SPEF_FILES)
 
 # The lane report and the pad order are written ahead of the full run too,
 # since it compares them with their committed copies.
-signoff: $(FINAL_GDS) $(STA_LOG) $(VIEWS)/check.log
+signoff: $(FINAL_GDS) $(STA_LOG) $(VIEWS)/check.log $(IO_PHYSICAL_LIB)
 	@mkdir -p build/signoff
 	@failed=""; \
 	$(MAKE) --no-print-directory antenna-strict > build/signoff/antenna-strict.log 2>&1 & antenna=$$!; \
@@ -166,7 +166,7 @@ signoff: $(FINAL_GDS) $(STA_LOG) $(VIEWS)/check.log
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
-signoff-run: $(FINAL_GDS) $(VIEWS)/check.log
+signoff-run: $(FINAL_GDS) $(VIEWS)/check.log $(IO_PHYSICAL_LIB)
 	mkdir -p build/signoff
 	signoff run signoff/pamir.toml -j $(THREADS) $(SIGNOFF_FLAGS) > build/signoff/pamir.log 2>&1; \
 	  status=$$?; tail -1 build/signoff/pamir.log; exit $$status
@@ -259,7 +259,7 @@ OWN_FAULTS := lane-report-fault utilization-fault current-density-fault
 
 own-faults: clock-report-fault clock-slew-fault $(OWN_FAULTS) views-fault views-tx-fault pad-order-fault known-risks-fault \
   antenna-strict-fault check-spares-fault check-rev-ties-fault cts-check-fault reset-paths-fault \
-  drc-recommended-fault liberty-duplicates-fault
+  tm2-wide-spacing-fault liberty-duplicates-fault
 
 # The report must reject TX lanes held to no skew at all, and fail for that alone.
 lane-report-fault:
@@ -430,41 +430,42 @@ antenna-strict-fault:
 	@grep "FAIL Ant.b_Metal1: 1 markers" build/antenna_fault/check.log || \
 	  { echo "antenna_strict failed for another reason"; tail -5 build/antenna_fault/check.log; exit 1; }
 
-# The kit's recommended DRC rules on the final GDS: the kit's runner on the
-# tables that hold them, with the rules on, and TM2.bR judged from its text
-# by scripts/tm2_wide_spacing.py, since the kit's deck as installed does not
-# report it. The sign-off DRC runs the deck without these rules.
-.PHONY: drc-recommended drc-recommended-fault liberty-duplicates liberty-duplicates-fault
-DRC_RECOMMENDED := build/drc_recommended/check.log
+# The kit's recommended rule TM2.bR on the final GDS, judged from its text.
+# signoff's drc runs the kit's deck with the recommended rules on, but the
+# deck's TM2.bR reports nothing where two TopMetal2 lines 10 um wide stand
+# 3 um apart over 100 um (tests/cases/tm2_spacing_fault.py).
+.PHONY: tm2-wide-spacing tm2-wide-spacing-fault liberty-duplicates liberty-duplicates-fault
+TM2_WIDE_SPACING := build/tm2_wide_spacing/check.log
 
-drc-recommended: $(DRC_RECOMMENDED)
-	@tail -4 $(DRC_RECOMMENDED)
+tm2-wide-spacing: $(TM2_WIDE_SPACING)
+	@tail -2 $(TM2_WIDE_SPACING)
 
-$(DRC_RECOMMENDED): $(FINAL_GDS) scripts/drc_recommended.sh scripts/tm2_wide_spacing.py
-	@mkdir -p build/drc_recommended
-	sh scripts/drc_recommended.sh $(FINAL_GDS) build/drc_recommended/run > $@.new 2>&1 || { tail -8 $@.new; exit 1; }
+$(TM2_WIDE_SPACING): $(FINAL_GDS) scripts/tm2_wide_spacing.py
+	@mkdir -p build/tm2_wide_spacing
+	$(PYTHON_EXE) scripts/tm2_wide_spacing.py $(FINAL_GDS) pamir_chip > $@.new 2>&1 || { tail -8 $@.new; exit 1; }
 	mv $@.new $@
 
 # The check must reject two TopMetal2 lines 10 um wide, 3 um apart over
 # 100 um, as the core ring's lines stood before, and fail for that alone.
-drc-recommended-fault:
-	mkdir -p build/drc_recommended_fault
-	$(PYTHON_EXE) tests/cases/tm2_spacing_fault.py build/drc_recommended_fault/fault.gds
-	@if sh scripts/drc_recommended.sh build/drc_recommended_fault/fault.gds build/drc_recommended_fault/out \
-	    > build/drc_recommended_fault/check.log 2>&1; then \
-	  echo "drc_recommended passed two 10 um TopMetal2 lines 3 um apart"; exit 1; fi
-	@grep "^FAIL TM2.bR: 1 markers" build/drc_recommended_fault/check.log && \
-	  ! grep "^FAIL" build/drc_recommended_fault/check.log | grep -v "^FAIL TM2.bR: 1 markers\|^FAIL recommended rules" || \
-	  { echo "drc_recommended failed for another reason"; tail -8 build/drc_recommended_fault/check.log; exit 1; }
+tm2-wide-spacing-fault:
+	mkdir -p build/tm2_wide_spacing_fault
+	$(PYTHON_EXE) tests/cases/tm2_spacing_fault.py build/tm2_wide_spacing_fault/fault.gds
+	@if $(PYTHON_EXE) scripts/tm2_wide_spacing.py build/tm2_wide_spacing_fault/fault.gds pamir_chip \
+	    > build/tm2_wide_spacing_fault/check.log 2>&1; then \
+	  echo "tm2_wide_spacing passed two 10 um TopMetal2 lines 3 um apart"; exit 1; fi
+	@grep "^FAIL TM2.bR: 1 markers" build/tm2_wide_spacing_fault/check.log && \
+	  ! grep "^FAIL" build/tm2_wide_spacing_fault/check.log | grep -v "^FAIL TM2.bR: 1 markers" || \
+	  { echo "tm2_wide_spacing failed for another reason"; tail -8 build/tm2_wide_spacing_fault/check.log; exit 1; }
 
 # Cells that two Liberty files of a sign-off corner define: the kit's
 # standard cells, the SRAMs and each corner's extra_lib.
-liberty-duplicates:
+liberty-duplicates: $(IO_PHYSICAL_LIB)
 	python3 scripts/liberty_duplicates.py signoff/pamir.toml
 
 # The check must reject the configuration with the kit's dummy I/O Liberty
-# read beside each corner's own, and fail for the pads that both define alone.
-liberty-duplicates-fault:
+# read beside each corner's own, and fail for the cells that the dummy
+# library defines again alone.
+liberty-duplicates-fault: $(IO_PHYSICAL_LIB)
 	mkdir -p build/liberty_fault
 	sed 's|^extra_lib = \["|extra_lib = ["$$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_dummy.lib", "|' \
 	  signoff/pamir.toml > build/liberty_fault/pamir.toml
@@ -472,7 +473,8 @@ liberty-duplicates-fault:
 	  echo "liberty_duplicates passed the dummy I/O Liberty beside each corner's own"; exit 1; fi
 	@grep "^FAIL corner slow_1p08V_125C: sg13g2_IOPadIn is defined in sg13g2_io_dummy.lib, sg13g2_io_slow_1p08V_3p0V_125C.lib" \
 	    build/liberty_fault/check.log && \
-	  ! grep "^FAIL" build/liberty_fault/check.log | grep -v " is defined in sg13g2_io_dummy.lib, sg13g2_io_[a-z]*_1p[0-9]*V_" || \
+	  ! grep "^FAIL" build/liberty_fault/check.log | \
+	    grep -v " is defined in sg13g2_io_dummy.lib, sg13g2_io_\(physical\|[a-z]*_1p[0-9]*V_[0-9a-zA-Z]*_[0-9a-zA-Z]*\)\.lib$$" || \
 	  { echo "liberty_duplicates failed for another reason"; tail -5 build/liberty_fault/check.log; exit 1; }
 
 # tables of doc/known_risks.rst from the two reports of make known-risks,

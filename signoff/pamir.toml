@@ -10,24 +10,29 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
-# Pad cells come from the kit's I/O Liberty of each corner, and from it alone:
-# the kit's sg13g2_io_dummy.lib defines the same pads again and is not read.
-# The I/O corner and filler cells are physical only and have no Liberty.
-# make liberty-duplicates fails on a cell that two files of a corner define.
+# Pad cells come from the kit's I/O Liberty of each corner, and from it alone.
+# The kit's sg13g2_io_dummy.lib defines them again beside the physical-only
+# corner and filler cells, which the RTL's pad ring needs, so sign-off reads
+# those cells alone from $io_physical, which make writes from it at run time
+# (scripts/io_physical_lib.py). make liberty-duplicates fails on a cell that
+# two files of a corner define.
 [[corner]]
 name = "slow_1p08V_125C"
 role = "slow"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+extra_lib = ["$io_physical",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
 
 [[corner]]
 name = "typ_1p20V_25C"
 role = "typical"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+extra_lib = ["$io_physical",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
 
 [[corner]]
 name = "fast_1p32V_m40C"
 role = "fast"
-extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+extra_lib = ["$io_physical",
+             "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # physical flow: modes and the files it builds
 [[mode]]
@@ -41,6 +46,7 @@ sdc = ["constraints/pamir_shift.sdc"]
 # physical flow's results
 [vars]
 final_odb = "build/flow/8_pamir.odb"
+io_physical = "build/lib/sg13g2_io_physical.lib"
 final_gds = "build/flow/8_pamir.gds"
 
 [files]
