@@ -5,8 +5,9 @@ their parallel run is more than 50.0 um (not checked within IND regions).
 The kit's deck as installed computes this rule as a separation between
 TopMetal2 and its own wide part, which KLayout reports as nothing when the
 two layers overlap: on tests/cases/tm2_spacing_fault.py (two lines 10 um
-wide, 3 um apart over 100 um) it gives no TM2.bR marker. This check stands in
-for it:
+wide, 3 um apart over 100 um) it gives no TM2.bR marker, so signoff's drc,
+which runs that deck with the recommended rules on, does not see the rule
+broken. This check stands in for it:
 
 1. TopMetal2 outside IND, merged; its wide part is what survives shrinking by
    2.5 um and growing back by 2.5 um (as the kit's deck derives it);

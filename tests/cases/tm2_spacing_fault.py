@@ -1,4 +1,4 @@
-"""Deliberately bad layout for scripts/drc_recommended.sh: two TopMetal2
+"""Deliberately bad layout for scripts/tm2_wide_spacing.py: two TopMetal2
 lines 10 um wide and 100 um long, 3 um apart, as the core ring's VDD and VSS
 lines stood on TopMetal2 before they were set 5 um apart. The kit's
 recommended rule TM2.bR wants 5 um beside a line wider than 5 um over a
