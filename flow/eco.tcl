@@ -62,15 +62,17 @@ if {"design" in $repairs} {
   # slew or load just over the limit (a sg13g2_a221oi_1 on a 310 um net read
   # 2.53 ns against 2.51 ns at slow, a sg13g2_inv_1 on 900 um read 345 fF
   # against 300 fF), and the cell may have no stronger size. Such a net gets
-  # a sg13g2_buf_4 beside its driver, which then takes every load. Pad pins
-  # face the board and are judged against their tables, so they stay.
+  # a sg13g2_buf_4 beside its driver, which then takes every load. A pad's
+  # board-side pin (pad) faces the board and is judged against its tables, so
+  # it stays; a pad's core-side output (p2c) is repaired like any other
+  # driver, since repair_design leaves nets that a pad drives.
   with_output_to_variable slew_report {report_check_types -max_slew -max_capacitance -violators}
   set slew_nets {}
   foreach line [split $slew_report "\n"] {
     if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
       continue
     }
-    if {[string match u_pad_* $pin_name]} {
+    if {[string match u_pad_*/pad $pin_name]} {
       continue
     }
     set net [get_nets -of_objects [get_pins $pin_name]]
