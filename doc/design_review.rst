@@ -13,6 +13,7 @@ Rows DR-43 to DR-46 answer the four mutants that survived the bench of release 2
 Their status is that of the release 2.1 run (Runs, Release 2.1) unless a row names another run.
 Rows DR-47 to DR-51 are faults of release 2.1 that were seen at the ports of its RTL or follow from its structure and its timing figures; release 3.0 mends them in a new placement, and their status is that of the release 3.0 run (Runs, Release 3.0).
 Row DR-52 answers a mutant that survived the bench of release 3.0.
+Rows DR-53 and DR-54 are breaches of the kit's rules in release 3.0 that its sign-off did not show; release 3.1 mends them, and their status is that of the release 3.1 run (Runs, Release 3.1).
 
 The last column gives the state of the covering test or run in the release run (release 1.0, commit a238368; Runs, Release run), and names an earlier commit only for a test that the release run did not repeat.
 
@@ -338,3 +339,15 @@ The last column gives the state of the covering test or run in the release run (
      - Answered by a proof: ``tests/formal/result_slot.sv`` puts the design's table and the mutant's behind one scheduler, RX writer and ``clock_reset``, with the other units as free inputs, and proves every output and register of the two tables equal by k-induction, with invariants of the scheduler's start sequence (a start and a result never name one entry).
      - ``make mutant-proved`` (``tests/formal/result_slot.patch``), in CI
      - PASS by k-induction in about 49 s, two copies compared
+   * - DR-53
+     - Every pad cell of the layout was defined twice in the Liberty of each sign-off corner: in the kit's dummy I/O library, read first, and in the corner's own I/O library. The dummy definitions give every pad a fixed delay of 1 ns and a fixed output transition of 0.2 ns whatever its load. Release 3.0's sign-off passed the slew check, although with the corner's library the ``test_mode`` pad's core-side output, which drives 20 loads across the core, reads 1.26 ns at slow on release 3.0's final database (its rebuild at commit 6a930d0, with the flow's parasitics of the database before the last repair pass) against its limit of 1.2 ns, so the pads were judged by the dummy definitions there. On the first layout of release 3.1 the sign-off slew check, with each pad read from its corner's library alone, failed on that pin at 1.335 ns in both modes.
+     - medium
+     - Sign-off reads each pad from its corner's I/O library alone, and the pad ring's corner and filler cells, which have no timing, from a Liberty that make writes from the dummy library without the pads (``scripts/io_physical_lib.py``). The repair passes now repair a pad's core-side output like any other driver, and put a ``sg13g2_buf_4`` beside the ``test_mode`` pad.
+     - ``make liberty-duplicates`` and its fault case (the dummy library read again), in CI; ``signoff`` electrical
+     - PASS: no cell defined twice at any corner; ``signoff`` electrical 19 of 19, with ``u_pad_test_mode/p2c`` within 1.2 ns (release 3.1 run, commit 1b06705); the fault case fails for the dummy library's cells alone
+   * - DR-54
+     - The core ring's VDD and VSS lines, 10 um wide on TopMetal2 along the north and south sides, stood 3 um apart over 1,738.8 um, against the kit's recommended 5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR), at (1209.60, 338.82) and (1209.60, 2080.38). The kit's deck, which ``signoff`` runs with the recommended rules on, reports nothing for this rule, so the sign-off DRC passed.
+     - medium
+     - The ring's lines stand 5 um apart on both top metals (``flow/pdn.tcl``), and take 30 um of the 35 um between the core and the pads. An own check judges TM2.bR from the rule's text.
+     - ``make tm2-wide-spacing`` on the final GDS; its fault case (two such lines 3 um apart), in CI
+     - PASS: no TM2.bR marker on release 3.1's final GDS; the two markers above on release 3.0's GDS (rebuilt at commit 6a930d0, MD5 equal to release 3.0's); the fault case fails on TM2.bR alone

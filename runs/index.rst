@@ -327,6 +327,15 @@ and SRAMs over the core.
      - 0 router markers, 0 DRC violations (863 rules, extra rules included)
      - 52.76% as sized
 
+   * - :doc:`release_3_1`
+     - release 3.1, release 3.0's placement and tree routed again with the core ring's lines 5 um apart (DR-54) and the ``test_mode`` pad buffered, the pads read from their corner's Liberty alone (DR-53); a first layout failed sign-off on the pad ring's corner cell left undefined and on that pad's slew; SIGNOFF PASS with ``--release`` at 1b06705
+     - +0.092
+     - 0
+     - +0.024 (fast)
+     - 0
+     - 0 router markers, 0 DRC violations (591 rules; 863 with the extra rules in a run of drc alone), no TM2.bR marker by the own check
+     - 52.76% as sized
+
 .. toctree::
    :hidden:
 
@@ -358,3 +367,4 @@ and SRAMs over the core.
    mutant_survivors_2_1
    release_2_1
    release_3_0
+   release_3_1
