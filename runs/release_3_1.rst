@@ -22,7 +22,7 @@ On it ``scripts/tm2_wide_spacing.py`` gives the two TM2.bR markers of release 3.
     TM2.bR at (1209.60, 338.82): 3.00 um apart beside 1738.8 um of wide line
 
 The kit's deck reports no TM2.bR marker on ``tests/cases/tm2_spacing_fault.py`` (two TopMetal2 lines 10 um wide, 3 um apart over 100 um): its runner, ``run_drc.py --table=topmetal2`` with the recommended rules on, gave 0 markers there, and ``signoff``'s drc runs that deck with the recommended rules on.
-The rule is written as a separation between TopMetal2 and its own wide part, which KLayout reports as nothing where the two layers overlap.
+The deck writes the rule as a separation (``sep``) between TopMetal2 and its own wide part; in a KLayout script on the fault layout, that separation gave no pair, where ``space`` with the same 5 um and projection limit gave one.
 
 With release 3.0's configuration, ``scripts/liberty_duplicates.py`` finds 15 cells defined twice at each corner, the 6 pad cells of the layout among them (``sg13g2_IOPadIn``, ``sg13g2_IOPadOut16mA``, ``sg13g2_IOPadVdd``, ``sg13g2_IOPadVss``, ``sg13g2_IOPadIOVdd``, ``sg13g2_IOPadIOVss``); ``make liberty-duplicates-fault`` keeps that case.
 On that clone's final database, with the corner's I/O library and the flow's parasitics of the database before its last repair pass, the ``test_mode`` pad's ``p2c`` reads 1.26 ns at slow against its limit of 1.2 ns; release 3.0's sign-off passed the slew check.

@@ -3,9 +3,9 @@ lines stand at least 5.0 um apart where one of them is wider than 5.0 um and
 their parallel run is more than 50.0 um (not checked within IND regions).
 
 The kit's deck as installed computes this rule as a separation between
-TopMetal2 and its own wide part, which KLayout reports as nothing when the
-two layers overlap: on tests/cases/tm2_spacing_fault.py (two lines 10 um
-wide, 3 um apart over 100 um) it gives no TM2.bR marker, so signoff's drc,
+TopMetal2 and its own wide part, which gives no pair in KLayout on
+tests/cases/tm2_spacing_fault.py (two lines 10 um wide, 3 um apart over
+100 um): the deck reports no TM2.bR marker there, so signoff's drc,
 which runs that deck with the recommended rules on, does not see the rule
 broken. This check stands in for it:
 

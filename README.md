@@ -137,5 +137,5 @@ The test command is `make ci`, which `.ci/run` calls:
 7. the TM2.bR check (`scripts/tm2_wide_spacing.py`) on a layout with two TopMetal2 lines 10 um wide and 3 um apart over 100 um, which must fail on TM2.bR alone
 8. the Liberty check (`scripts/liberty_duplicates.py`) on the sign-off configuration, and on a copy that reads the kit's dummy I/O Liberty beside each corner's own, which must fail for the pads that both define
 
-`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, five repair passes, the antenna stage (`flow/antenna_fix.tcl`, which mends any gate that the last pass leaves over the antenna limit) and finish (which also puts a `REV` tie partner back beside its kept tie), which write the final database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-paths`, `tm2-wide-spacing`, `liberty-duplicates`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make reset-paths` holds each soft reset's request by case analysis on the final database, at slow and fast with sign-off's parasitics, and fails on a timing path from a register that the reset clears to one that it keeps, or on a DCLK-side clear-to-output path that misses setup or hold (Specification, Registers kept through a soft reset). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged, and runs again only when the GDS or the script changes. `make tm2-wide-spacing` judges the kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um) on the final GDS from the rule's text (`scripts/tm2_wide_spacing.py`): `signoff`'s drc runs the kit's deck with the recommended rules on, but the deck's TM2.bR reports nothing on the fault layout, two such lines 3 um apart. `make liberty-duplicates` fails on a cell that two Liberty files of a sign-off corner define (the kit's standard cells and SRAMs at that corner and the corner's `extra_lib`); the corner and filler cells of the pad ring come from `build/lib/sg13g2_io_physical.lib`, which make writes from the kit's dummy I/O Liberty without the pads (`scripts/io_physical_lib.py`) before every `signoff` run. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs against the `REVISION` of `rtl/spi_regs.v` (`ODB=...` points it and `check-spares` at another database, `SPI_REGS=...` at another register file), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco` (the flow's repair passes on the routed database), `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, `fault-patch` (writes `tests/faults/release_2_1.patch` from git), and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
+`make signoff` builds the level from a clean checkout to the filled GDS: synthesis of `rtl/`, floorplan, scan, power grid, placement with the spare clusters and the `REV` tie pairs, chains, clock tree, route, five repair passes, the antenna stage (`flow/antenna_fix.tcl`, which mends any gate that the last pass leaves over the antenna limit) and finish (which also puts a `REV` tie partner back beside its kept tie), which write the final database `build/flow/8_pamir.odb` and its GDS, at seven threads (`THREADS` in the Makefile; a build repeats exactly only at the same count). It extracts the parasitics of the final database by `signoff run signoff/pamir.toml --only parasitics` into a folder of its own, writes and reads back the views, the lane reports and the pad order, runs `signoff run signoff/pamir.toml` (`SIGNOFF_FLAGS=--release` for a release), which compares the committed copies under `handoff/` with those files, and then the other own reports (`clock-report-final`, `utilization`, `check-chains`, `scan-shift`, `current-density`, `views`, `check-spares`, `check-rev-ties`, `path-wall`, `reset-paths`, `tm2-wide-spacing`, `liberty-duplicates`, `reset-xcheck`), with `antenna-strict` beside them; it fails if any of them fails. `make handoff` adds the checksums of the delivered files (Hand-off), `make handoff-update` copies the text files into `handoff/` after a release run, and `make known-risks` reports the known risks of the requirements (`make known-risks-doc` writes the tables of its notes). `make path-wall` lists the five worst setup and hold paths of each path group in both modes at both corners, with the CORE_CLK endpoints near zero setup slack (Hand-off, Worst paths). `make reset-paths` holds each soft reset's request by case analysis on the final database, at slow and fast with sign-off's parasitics, and fails on a timing path from a register that the reset clears to one that it keeps, or on a DCLK-side clear-to-output path that misses setup or hold (Specification, Registers kept through a soft reset). `make antenna-strict` runs the kit's antenna deck on the final GDS in a stricter copy, in which a diode counts only where it is joined below the metal judged, and runs again only when the GDS or the script changes. `make tm2-wide-spacing` judges the kit's recommended rule TM2.bR (5 um beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um) on the final GDS from the rule's text (`scripts/tm2_wide_spacing.py`): `signoff`'s drc runs the kit's deck with the recommended rules on, but the deck's TM2.bR reports nothing on the fault layout, two such lines 3 um apart. `make liberty-duplicates` fails on a cell that two Liberty files of a sign-off corner define (the kit's standard cells and SRAMs at that corner and the corner's `extra_lib`); the corner and filler cells of the pad ring come from `build/lib/sg13g2_io_physical.lib`, which make writes from the kit's dummy I/O Liberty without the pads (`scripts/io_physical_lib.py`) before every `signoff` run; a `signoff run` started by hand needs `make build/lib/sg13g2_io_physical.lib` first. `make own-faults` runs each own report on a bad input, where it must fail. `make cts-check` repeats the clock tree stage's own checks (leaf bounds, fanout, no SRAM clock below a register clock gate) on the tree database, and `make cts-check-fault` runs them on a copy with a gate put in front of one SRAM clock pin. `make power-breakdown` splits a sign-off run's power by group, clock level and register group ([power of release 1.1](runs/power_1_1.rst)). `make spare-table` writes the table of spare clusters (Hand-off, Spare cells), `make check-rev-ties` counts the sixteen `REV` tie pairs against the `REVISION` of `rtl/spi_regs.v` (`ODB=...` points it and `check-spares` at another database, `SPI_REGS=...` at another register file), and `scripts/compare_builds.sh BUILD BUILD` compares two build folders stage by stage. Other targets: `make synth`, `floorplan`, `pdn`, `place`, `chains`, `cts`, `route`, `eco` (the flow's repair passes on the routed database), `sta`, `gds`, `views`, `model`, `picture`, `picture-routed`, `fault-patch` (writes `tests/faults/release_2_1.patch` from git), and `bench-directed`, which runs the directed cases beside the sign-off bench (in CI).
 Every result is rebuilt into `build/` from committed files, and a stage runs again only when the content of its inputs changes.
