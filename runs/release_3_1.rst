@@ -103,4 +103,4 @@ Not run or open:
 - ``REV`` reads 0x0300, as in release 3.0.
 - The 747 Pad.fR markers at the kit's bond pads stay; no exit metal of the project's own was drawn.
 - ``runs/signoff.csv`` was not renewed, and keeps release 3.0's figures.
-- CI (``.ci/run``) had not yet run on a clean clone when this record was written.
+- CI (``.ci/run``, empty ``HOME``, bare environment) passed on a clean clone of commit 51b24fb in about 17 minutes, with the TM2.bR and Liberty fault cases.

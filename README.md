@@ -83,7 +83,7 @@ Closed at release 2.0 (commit 959f4eb): every check of `signoff` with the releas
 
 Closed at release 3.0 (commit 9cab004 for the release run, records at the commit that carries this README): the five faults of release 2.1 (Design review, DR-47 to DR-51), each with a test that fails on release 2.1's RTL and passes on release 3.0's (`make rtl-faults` and `make reset-paths-placed` in CI, and the crossing check of the sign-off run); the survivor of release 3.0's mutant draw proved equivalent by a two-copy k-induction (DR-52); the corrected and completed rules of the Interface chapter and the Specification (SPI timing, table commands, `IRQ_STATUS`, counters, start guards, resets, DEC frames, DCLK); a new placement with SIGNOFF PASS under `--release`, the kit's extra DRC rules included; every own report, `make own-faults`, `make known-risks` and the strict antenna deck; two clean builds with the same stage outputs, GDS, views and hand-off files; CI on a clean clone of commit 9cab004 with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
 
-Closed at release 3.1 (commit 1b06705 for the release run, records at the commit that carries this README): the core ring's TopMetal2 lines 5 um apart, with no TM2.bR marker on the final GDS (`make tm2-wide-spacing`, whose fault case is in CI) (DR-54); every pad read from its corner's I/O Liberty alone, no cell of a corner defined twice (`make liberty-duplicates` and its fault case, in CI), and the `test_mode` pad's output within its slew limit (DR-53); SIGNOFF PASS under `--release`; every own report of `make signoff` and the strict antenna deck; the kit's extra DRC rules in a run of `drc` alone. `signoff/pending` is empty.
+Closed at release 3.1 (commit 1b06705 for the release run, records at the commit that carries this README): the core ring's TopMetal2 lines 5 um apart, with no TM2.bR marker on the final GDS (`make tm2-wide-spacing`, whose fault case is in CI) (DR-54); every pad read from its corner's I/O Liberty alone, no cell of a corner defined twice (`make liberty-duplicates` and its fault case, in CI), and the `test_mode` pad's output within its slew limit (DR-53); SIGNOFF PASS under `--release`; every own report of `make signoff` and the strict antenna deck; the kit's extra DRC rules in a run of `drc` alone; CI on a clean clone of commit 51b24fb with an empty `HOME` and a bare environment (`.ci/run`). `signoff/pending` is empty.
 
 Open:
 
