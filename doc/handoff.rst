@@ -10,7 +10,7 @@ Delivered files
 
 Every file is built by ``make`` into the build folder.
 The views are written from the final database ``build/flow/8_pamir.odb`` and the parasitics that sign-off's own extraction wrote for it.
-The files under ``handoff/`` are those of release 3.0, written from the release clone's final database (Runs, Release 3.0).
+The files under ``handoff/`` are those of release 3.1, written from its final database (Runs, Release 3.1).
 The files that a receiving team reads as text are also committed under ``handoff/``, copied from the release run by ``make handoff-update``: the LEF, both Liberty views, both written constraint files, the TX tables, both lane reports, the pad order and the checksums.
 The full sign-off run compares each committed copy but the checksums with the one just built (``signoff`` check ``rebuilt``, entries ``[[rebuilt]]`` in ``signoff/pamir.toml``), so a change of the design that moves a view fails sign-off until the copies are renewed.
 The layout, the netlists and the parasitics are not committed; their checksums are.
@@ -98,7 +98,7 @@ Checksums
 It fails, and writes nothing, if a file is missing or empty.
 The receiving team checks a copy with ``sha256sum -c checksums.txt`` from the root of a tree with the same paths.
 
-The file of the release 3.0 build is committed as ``handoff/checksums.txt`` (Runs, Release 3.0).
+The file of the release 3.1 build is committed as ``handoff/checksums.txt`` (Runs, Release 3.1).
 Its layout and netlists are:
 
 .. list-table::
@@ -108,11 +108,11 @@ Its layout and netlists are:
    * - file
      - SHA-256
    * - ``pamir_chip.gds``
-     - ``d4e81fc4e290d1e78161b59e663fdab72f2020ad25ba2aeb849e6e29a38eb8a8``
+     - ``34b26ac1d0b4724617992c3eb84932f189f9a3e7f9eb845fc1fb5c94d8093735``
    * - ``pamir_chip.v``
-     - ``7b9e1bc44224388af60cdec506242bae08e192d01909cd8b23f0fa62d2293bc4``
+     - ``4e6d1e1bb198eeb217900c7054cf642925d0ce8d3e42829cc7f04c5c2aa199e8``
    * - ``pamir_chip_pg.v``
-     - ``126e04a2b477452fc48720a32982b5894f2367b525f6c312835aa19805e0df2e``
+     - ``af248acfa551a77d4afbc696524541af6b0ceeb59e626c518afe9e52ba0280e9``
 
 The stream is written without timestamps and the SPEF views without the extraction's date, so a second build of the same commit gives the same checksums (Runs, Release 1.1).
 Release 1.0's file, at commit a238368, belongs to a build that could not be made again (Runs, Repeatable build).
@@ -330,7 +330,7 @@ The check must then fail for the NAND2 reach alone.
 
 The clusters of the final database are listed below, as written by ``make spare-table`` (``scripts/spare_table.tcl``).
 The table marks each used cell with the pins that it drives.
-It is that of release 3.0, in which no spare is used.
+It is that of release 3.1, in which no spare is used.
 
 .. include:: generated/spare_cells.rst
 

@@ -633,7 +633,7 @@ RW registers read back what was written in their defined bits, W1C bits clear wh
 Each bit of ``IRQ_STATUS`` is set by the event that steps the counter of its name (``swap`` ``CNT_SWAPS``, ``decoded`` ``CNT_DECODED``, ``undecoded`` ``CNT_UNDECODED``, ``dec_drop`` ``CNT_DEC_DROPPED``, ``rx_align`` ``CNT_RX_ALIGN_ERR``, ``rx_overflow`` ``RX_DROPPED``, ``rx_skip`` ``RX_SKIPPED``), and ``table_err`` by a refused, dropped or ignored table command.
 An event in the cycle of the write that clears its bit sets it again.
 
-``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0, 0x0201 in release 2.1 and 0x0300 in release 3.0.
+``REV`` reads 0x0101 in release 1.1, 0x0200 in release 2.0, 0x0201 in release 2.1 and 0x0300 in releases 3.0 and 3.1.
 Release 1.0 has no ``REV`` and reads 0 at 0x0D, as at any unlisted address, so software can tell it from every later release.
 A metal-only release steps the minor number.
 

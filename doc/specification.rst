@@ -832,7 +832,7 @@ Release number
 
 The register ``REV`` gives the release of the chip, a major number in bits 15:8 and a minor number in bits 7:0 (Interface, Registers).
 A new placement steps the major number and clears the minor number, and an ECO on a released layout steps the minor number.
-Release 1.1, an ECO on release 1.0, reads 0x0101, release 2.0, a new placement, reads 0x0200, release 2.1, a metal-only ECO on release 2.0, reads 0x0201, and release 3.0, a new placement, reads 0x0300.
+Release 1.1, an ECO on release 1.0, reads 0x0101, release 2.0, a new placement, reads 0x0200, release 2.1, a metal-only ECO on release 2.0, reads 0x0201, release 3.0, a new placement, and release 3.1, release 3.0 routed again with the same logic, read 0x0300.
 Release 1.0 has no ``REV`` and reads 0 at its address, so a host driver can tell release 1.0 from every later release and work round its behaviour.
 Bits 31:16 read 0.
 
